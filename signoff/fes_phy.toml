@@ -1,0 +1,37 @@
+# ============================================================================
+# fes_phy.toml : sign-off configuration of the PHY instance partition
+# ============================================================================
+
+include = "signoff/fes_phy.limits.toml"
+design  = "designs/fes_phy.json"
+
+[files]
+synth = "build/fes_phy/1_synth.v"
+odb   = "build/fes_phy/6_final.odb"
+gds   = "build/fes_phy/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/fes_phy_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/fes_phy_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x34"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"

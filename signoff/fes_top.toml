@@ -1,0 +1,61 @@
+# ============================================================================
+# fes_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/fes_top.limits.toml"
+design  = "designs/fes_top.json"
+
+[vars]
+views = "build/views"
+
+[files]
+synth = "build/fes_top/1_synth.v"
+odb   = "build/fes_top/6_final.odb"
+gds   = "build/fes_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/fes_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/fes_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened partitions and macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fes_phy"
+lef  = "$views/fes_phy.lef"
+gds  = "build/fes_phy/6_final.gds"
+lib  = { slow = "$views/fes_phy_slow.lib", fast = "$views/fes_phy_fast.lib", typical = "$views/fes_phy_typical.lib" }
+
+[[macro]]
+name = "fes_map"
+lef  = "$views/fes_map.lef"
+gds  = "build/fes_map/6_final.gds"
+lib  = { slow = "$views/fes_map_slow.lib", fast = "$views/fes_map_fast.lib", typical = "$views/fes_map_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through two-stage synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
