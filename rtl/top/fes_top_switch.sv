@@ -1,0 +1,133 @@
+// ============================================================================
+// fes_top_switch.sv : calendar switch request and acknowledge
+// ============================================================================
+
+module fes_top_switch
+  import fes_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                tx_enable,
+  input  logic                tx_request,
+  input  logic                tx_cancel,
+  input  logic                rx_ready,
+  input  logic [NUM_PHYS-1:0] oh_valid,
+  input  logic [NUM_PHYS-1:0] oh_cr,
+  input  logic [NUM_PHYS-1:0] oh_ca,
+  input  logic                boundary,
+  input  logic                rx_boundary,
+  output logic                word_calendar,
+  output logic                tx_active,
+  output logic [2:0]          tx_state,
+  output logic                cr_sent,
+  output logic                ca_sent,
+  output logic                answered,
+  output logic                far_cr_seen
+);
+
+  localparam logic [2:0] IDLE        = 3'd0;
+  localparam logic [2:0] WAIT_CA_LOW = 3'd1;
+  localparam logic [2:0] WAIT_CA     = 3'd2;
+  localparam logic [2:0] CA_SEEN     = 3'd3;
+  localparam logic [2:0] LATCHED     = 3'd4;
+
+  logic [NUM_PHYS-1:0] far_cr;
+  logic                ca_low_all;
+  logic                ca_high_all;
+  logic                flip;
+
+  // --------------------------------------------------------------------------
+  // Far-end overhead
+  // --------------------------------------------------------------------------
+  assign far_cr      = oh_valid & oh_cr;
+  assign far_cr_seen = (far_cr[0] && far_cr[1] && far_cr[2]) ||
+                       (far_cr[0] && far_cr[1] && far_cr[3]) ||
+                       (far_cr[0] && far_cr[2] && far_cr[3]) ||
+                       (far_cr[1] && far_cr[2] && far_cr[3]);
+  assign ca_low_all  = &(oh_valid & ~oh_ca);
+  assign ca_high_all = &(oh_valid & oh_ca);
+
+  // --------------------------------------------------------------------------
+  // Transmit switch
+  // --------------------------------------------------------------------------
+  assign flip          = boundary && tx_state == LATCHED && tx_enable;
+  assign word_calendar = tx_active ^ flip;
+  assign cr_sent       = tx_state != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_state  <= IDLE;
+      tx_active <= 1'b0;
+    end else begin
+      tx_active <= word_calendar;
+
+      if (!tx_enable || tx_cancel) begin
+        tx_state <= IDLE;
+      end else begin
+        case (tx_state)
+          IDLE: begin
+            if (tx_request) begin
+              tx_state <= WAIT_CA_LOW;
+            end
+          end
+
+          WAIT_CA_LOW: begin
+            if (ca_low_all) begin
+              tx_state <= WAIT_CA;
+            end
+          end
+
+          WAIT_CA: begin
+            if (ca_high_all) begin
+              tx_state <= CA_SEEN;
+            end
+          end
+
+          CA_SEEN: begin
+            if (boundary) begin
+              tx_state <= LATCHED;
+            end
+          end
+
+          LATCHED: begin
+            if (boundary) begin
+              tx_state <= IDLE;
+            end
+          end
+
+          default: begin
+            tx_state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Receive acknowledge
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ca_sent <= 1'b0;
+    end else if (rx_ready) begin
+      ca_sent <= 1'b1;
+    end else if (!far_cr_seen) begin
+      ca_sent <= 1'b0;
+    end
+  end
+
+  // The far end drops CR in the first frame of the new multiframe, which can be
+  // written well before the reads reach that boundary. So answered holds until
+  // the first receive boundary after CA has dropped, and the vote there still
+  // sees it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answered <= 1'b0;
+    end else if (rx_ready) begin
+      answered <= 1'b1;
+    end else if (rx_boundary && !ca_sent) begin
+      answered <= 1'b0;
+    end
+  end
+
+endmodule
