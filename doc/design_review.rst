@@ -1,0 +1,158 @@
+#########################
+Manaslu-FES Design Review
+#########################
+
+1. Plan review
+==============
+
+The architecture plan of Manaslu-FES was reviewed before any design work, by
+reviewers who had no part in it and worked from the requirements and the plan alone.
+Each finding below comes with the concrete case that fails, its severity, the fix now
+in the design and the test or run that covers it. A serious finding loses or misplaces
+data, or misses a limit of the specification. A minor one does so only in a corner
+case or costs margin. The findings are listed in the table below.
+
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| ID  | Failing case                             | Severity | Fix                                | Covered by                 |
++=====+==========================================+==========+====================================+============================+
+| R1  | A client holds slot 1 of PHY 0 and slot  | serious  | Group slot g = 4s + k, and both    | fes_tb +test=order, model  |
+|     | 0 of PHY 1. The overhead period has an   |          | packs order the positions by data  | R1 case                    |
+|     | odd count (20,461), so the hole          |          | block count first and PHY second,  |                            |
+|     | alternates between halves. With the hole |          | which is line order wherever the   |                            |
+|     | in half 0, block n goes out in word c    |          | hole falls.                        |                            |
+|     | and block n+1 in word c+1, but both      |          |                                    |                            |
+|     | arrive in one receive word, and packing  |          |                                    |                            |
+|     | by PHY first delivers n+1 before n.      |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R2  | The receive select reached the top only  | serious  | Each instance reports the C bit    | fes_tb +test=switch and    |
+|     | with the flagged word, so it landed 2 to |          | written at address 0, and the      | +test=switch2, model R2    |
+|     | 3 cycles after the data and up to 24     |          | controller decides the receive     | case, Murphi pipeline      |
+|     | blocks were demapped with the old        |          | select before the strobe for       | model                      |
+|     | calendar. On transmit, a CA 2 cycles     |          | address 0 and pipelines it with    |                            |
+|     | before a boundary left the first words   |          | the strobe. Transmit latches at    |                            |
+|     | of the multiframe on the old calendar    |          | one boundary and flips at the      |                            |
+|     | while C already named the new one.       |          | next.                              |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R3  | Software requests A to B, CA arrives,    | serious  | From request to flip, standby      | fes_tb +test=refuse, model |
+|     | and a write to B[37] before the flip is  |          | transmit calendar writes and new   | R3 case, Murphi message    |
+|     | accepted, so the far end acknowledged    |          | requests are refused, and the flip | model                      |
+|     | another calendar. A second request while |          | needs a CA seen low since the      |                            |
+|     | the old CA is still high flips without a |          | request.                           |                            |
+|     | fresh acknowledge.                       |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R4  | Gate-level simulation from all ones with | serious  | Every clock gate is enabled while  | fes_tb +test=regs,         |
+|     | reset held and no traffic opens no clock |          | its domain's reset is asserted,    | gate-level runs of every   |
+|     | gate, so counters, calendars and         |          | including the gates of the         | bench from all ones and    |
+|     | tx_enable keep their ones and the mapper |          | held-off feedthrough stations.     | random starts, four-state  |
+|     | grants before any write.                 |          |                                    | Icarus run                 |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R5  | About 576 wires cross the mapper's       | serious  | The permutation is routed in the   | bus plan track count,      |
+|     | centre line for the permutation from PHY |          | top band (847 usable tracks), and  | global route of fes_map    |
+|     | order to bit order, against about 420    |          | the mapper's south pins are in bit | and fes_top without        |
+|     | usable tracks in the south half of a 31  |          | order.                             | overflow                   |
+|     | um mapper.                               |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R6  | With PHY 0 skewed by 100 ns, end-to-end  | serious  | The spread is measured at any skew | fes_tb +test=workload      |
+|     | latency less partition latencies gave    |          | from blocks that share one word,   | figures bus_rx_cycles,     |
+|     | 109 cycles for instance 0 and a spread   |          | and the absolute figure from a run | bus_tx_cycles,             |
+|     | of 106 on buses of 3 cycles, because the |          | without skew, less the partition   | bus_spread_cycles, fes_tb  |
+|     | deskew wait was counted.                 |          | latencies and the stated loop      | +test=skew, fes_phy_tb     |
+|     |                                          |          | delay.                             | +test=deskew               |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R7  | At r rounds the group carries 8 x        | serious  | The workload runs at 64 rounds     | fes_tb +test=workload      |
+|     | 20r/(20r+1) blocks per cycle, 7.62 at    |          | (7.994) with its streams starting  | figures                    |
+|     | one round and 7.96 at ten, under the     |          | one frame before a multiframe      | tx_blocks_per_cycle,       |
+|     | bound of 7.99. The standard length needs |          | start, and the standard length is  | rx_blocks_per_cycle,       |
+|     | about 5 million cycles to lock and arm.  |          | checked by the instance testbench. | fes_phy_tb +test=standard  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R8  | A pace of 25/34 sends the whole line     | minor    | The default pace is                | fes_tb +test=regs, model   |
+|     | rate, but the PCS takes only             |          | 409,575/557,056 with a 20-bit      | pace case                  |
+|     | 16,383/16,384 of it, so a 64-block PCS   |          | accumulator.                       |                            |
+|     | FIFO overflows in 0.67 ms.               |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R9  | The C bit is used long before the CRC of | minor    | Once CA answers a far-end CR, the  | fes_tb +test=rxswitch,     |
+|     | its frame closes, so one bit error at a  |          | receive select follows a new C     | model R9 case              |
+|     | switch kept one PHY on the old calendar  |          | carried by at least three PHYs,    |                            |
+|     | and held the group on it for a           |          | and the odd PHY raises its         |                            |
+|     | multiframe.                              |          | mismatch alarm.                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R10 | An arm between two instances' multiframe | minor    | The controller arms only while     | fes_tb +test=skew, model   |
+|     | starts makes one of them start a         |          | every instance reports a frame     | R10 case                   |
+|     | multiframe later, and the other          |          | number from 8 to 23.               |                            |
+|     | overflows after 1,024 blocks. At one     |          |                                    |                            |
+|     | round this is 12% of arms.               |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R11 | A launch at 540 ps and a capture at 480  | minor    | Partition trees take 230 to 260    | insertion and skew report  |
+|     | ps with a 100 ps trunk give 1.05 x 540 - |          | ps, the instance clock pins match  | of the final layout, flat  |
+|     | 0.95 x 480 - 0.10 x 100 = 101 ps at SS,  |          | within 10 ps and the common trunk  | across the levels          |
+|     | over the 100 ps cap with both flops      |          | is at least 150 ps, which gives 77 |                            |
+|     | inside their bounds.                     |          | ps at worst.                       |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| R12 | The 12 um channel has about 578 usable   | minor    | About half of each inner bus       | bus plan, global route of  |
+|     | vertical tracks, and the two inner buses |          | climbs to M6 and M7 over the top   | fes_top without overflow   |
+|     | need 548 of them before power vias and   |          | 30 um of its own partition, and    |                            |
+|     | the stations' clock and reset.           |          | the top's power via stacks are     |                            |
+|     |                                          |          | kept off those tracks.             |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+
+2. Second review
+================
+
+A later reading of the fixed plan worked six more cases through it. For each, the
+table below says whether the plan held, and gives the fix and the covering test.
+
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+| ID  | Failing case                         | Held   | Severity | Fix                            | Covered by                 |
++=====+======================================+========+==========+================================+============================+
+| S1  | A far-end reset makes all four PHYs  | no     | serious  | Loss of frame or multiframe    | fes_tb +test=skew, model   |
+|     | lose lock together and restart on a  |        |          | lock on any instance once      | S1 case                    |
+|     | new multiframe. The plan re-armed    |        |          | armed stops the reads, and the |                            |
+|     | only on overflow or apart flags, so  |        |          | re-arm clears all four buffers |                            |
+|     | the buffers kept their old pointers  |        |          | and pointers.                  |                            |
+|     | and the slots were placed wrong.     |        |          |                                |                            |
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+| S2  | After a reset of this core alone,    | no     | serious  | At every arm the receive       | fes_tb +test=corereset,    |
+|     | with both ends on calendar B,        |        |          | select is loaded from the      | model S2 case              |
+|     | receive restarted on A and had no CR |        |          | voted C at the first address   |                            |
+|     | or CA to move it, so it stayed on    |        |          | 0, with no CR or CA condition. |                            |
+|     | the wrong calendar.                  |        |          | CR and CA govern only later    |                            |
+|     |                                      |        |          | changes.                       |                            |
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+| S3  | The port delays counted from the     | partly | minor    | One fixed arrival per corner   | make signoff, mean         |
+|     | mean register arrival, but no        |        |          | is agreed. The design target   | register arrival against   |
+|     | arrival was agreed with the PCS and  |        |          | is a mean register arrival of  | the target                 |
+|     | the client fabric, so a difference   |        |          | 520 ps at SS within 15 ps, and |                            |
+|     | between the two sides was taken from |        |          | make signoff fails on a        |                            |
+|     | one side's budget without being      |        |          | difference.                    |                            |
+|     | seen.                                |        |          |                                |                            |
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+| S4  | The plan sent CA on a far-end CR     | no     | serious  | CA is sent only after software | fes_tb +test=rxswitch,     |
+|     | without knowing that the standby     |        |          | sets RX_READY, and from then   | model S4 case, Murphi      |
+|     | receive calendar was written, so the |        |          | until the flip or the fall of  | message model              |
+|     | far end could flip onto a calendar   |        |          | CR the standby receive         |                            |
+|     | that receive did not hold.           |        |          | calendar refuses writes.       |                            |
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+| S5  | A request that the far end never     | no     | serious  | TX_CANCEL withdraws the        | fes_tb +test=refuse, model |
+|     | acknowledges left the switch waiting |        |          | request until the switch is    | S5 case, Murphi pipeline   |
+|     | for ever, with the standby calendar  |        |          | latched. With the cancel and   | model                      |
+|     | locked and new requests refused.     |        |          | the latch boundary in one      |                            |
+|     |                                      |        |          | cycle, the cancel wins.        |                            |
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+| S6  | The open-loop pace assumes a fixed   | no     | serious  | clk must be frequency-locked   | no test, an integration    |
+|     | ratio between clk and the PHY        |        |          | to the transmit clocks of all  | requirement                |
+|     | transmit clocks, which the plan did  |        |          | four PHYs at the pace ratio    |                            |
+|     | not require. Any frequency offset    |        |          | (Manaslu-FES Integration       |                            |
+|     | accumulates in the PCS FIFOs.        |        |          | Notes, section 2).             |                            |
++-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
+
+3. Coverage notes
+=================
+
+Testbench runs are named by their plusargs. A model case is a pytest case of the
+reference model in ``tests/test_model.py``, named after its subject (for example
+``test_r1_client_order_at_both_hole_phases``). The Murphi models of the switch run
+under ``make model``, outside CI. The gate-level, four-state and layout runs named
+above belong to ``make signoff``.
+
+None of the runs in these tables has yet passed on the full design, so the table says
+which run covers each case and not that the case is closed.

@@ -1,0 +1,1068 @@
+#########################
+Manaslu-FES Specification
+#########################
+
+1. Design
+=========
+
+Manaslu-FES is the FlexE group shim of a carrier line card. It bonds four
+100GBASE-R PHYs into one FlexE group of 80 calendar slots of 5G and maps up to
+``NUM_CLIENTS`` clients onto those slots in both directions. The chip carries twelve
+shims, 4.8 Tb/s of line side in all. The shim is built in ASAP7 and runs on one core
+clock (``clk``) of 1.0625 GHz, with an APB register interface on its own 100 MHz clock
+(``apb_clk``).
+
+The block is hierarchical. The PHY instance partition is placed four times and the
+client mapper partition once, under a top that holds the shared control. The levels
+are listed in the table below.
+
+=========  ==================  ============  ===================================================
+Level      Instances           Layers        Contents
+=========  ==================  ============  ===================================================
+fes_phy    u_phy0 to u_phy3    M1 to M5      overhead insert and extract, frame and multiframe
+                                             lock, deskew buffer, feedthrough stations
+fes_map    u_map               M1 to M6      transmit request and expand crossbar, receive drop
+                                             and pack crossbar, client contexts
+fes_top    top                 M1 to M7      calendars A and B, calendar switch, transmit
+                                             sequencer, deskew controller, bus stations, APB
+                                             slave and register bus
+=========  ==================  ============  ===================================================
+
+The top also carries its power grid on M8 and M9. The partitions are single-clock.
+Only the top crosses between ``apb_clk`` and ``clk``.
+
+1.1 Sizing parameter
+--------------------
+
+The sizing parameter is ``NUM_CLIENTS`` in the package ``fes_pkg``. It is planned at
+16, and every value from 8 to 24 must build and pass. The client number width is
+``CLIENT_W = $clog2(NUM_CLIENTS)``. The parameter is set once in the package and no
+instance overrides it. It changes the number of client contexts in the mapper and the
+width of the client fields, but not the throughput, because the datapath always
+carries eight lanes.
+
+1.2 Size estimate
+-----------------
+
+The estimate below comes before synthesis and will be replaced by the first full-size
+synthesis of every level.
+
+=================  ======  ==========  ======  ============
+Level              Copies  Cells each  SRAMs   Placed cells
+=================  ======  ==========  ======  ============
+fes_phy            4       18,000      8       72,000
+fes_map            1       22,000      0       22,000
+fes_top, own       1       12,000      0       12,000
+Total              6       52,000      32      106,000
+=================  ======  ==========  ======  ============
+
+The sum of one copy of each level, 52,000 cells, is the unique logic. Client contexts
+move the size most. Each context holds at least 195 flops (four 40-bit counters, the high byte of each
+counter's snapshot, the enable and two alarm bits), with the adders that take eight
+increments per cycle.
+
+1.3 Source organisation
+-----------------------
+
+The RTL is SystemVerilog that both Verilator 5 and Yosys ``read_slang`` accept, with one
+module per file and the file named after the module. It holds no system task apart
+from assertions, no ``translate_off``, no ``ifdef`` on a tool and no initial block. The
+shared sizes and latencies are in ``rtl/common/fes_pkg.sv``, and each level has its
+own folder (``rtl/phy``, ``rtl/map``, ``rtl/top``). SRAMs, clock gates and
+synchronizers are reached only through the wrappers in ``rtl/common``, listed below.
+
+==================  ========================================  ==========================================
+Wrapper             Ports                                     Content
+==================  ========================================  ==========================================
+fes_sram_256x34     ``clk``, ``ce``, ``we``, ``addr[7:0]``,   ``fakeram7_256x34``. ``rdata`` is valid in
+                    ``wdata[33:0]``, ``rdata[33:0]``          the cycle after an access with ``ce`` = 1
+                                                              and undefined after a cycle without one.
+fes_clkgate         ``clk``, ``enable``, ``test_enable``,     ``ICGx1_ASAP7_75t_R``, with
+                    ``gated_clk``                             ``test_enable`` on ``scan_en``
+fes_sync            ``clk``, ``rst_n``, ``d``, ``q``          two flops with synchronous reset to
+                                                              ``RESET_VALUE``, one bit
+fes_reset_sync      ``clk``, ``arst_n``, ``rst_n``            asynchronous assert, two-stage release
+==================  ========================================  ==========================================
+
+Read data of an SRAM must therefore be captured in exactly the cycle after its read.
+
+2. Data flow
+============
+
+2.1 Rates
+---------
+
+Each PHY delivers 1.5625 G blocks/s (103.125 Gb/s over 66 bits). A PHY port carries
+two blocks per core cycle, which is 2.125 G blocks/s, so the line fills 25 of every 34
+cycles. The rates that size the datapath are given in the table below.
+
+=======================================  ======================
+Quantity                                 Value
+=======================================  ======================
+PHY line rate                            1.5625 G blocks/s
+PHY port capacity (2 blocks per cycle)   2.125 G blocks/s
+Group rate (four PHYs)                   6.25 G blocks/s
+Datapath (8 blocks per cycle)            8.5 G blocks/s
+Default transmit pace (words per cycle)  409,575/557,056
+=======================================  ======================
+
+The default pace is 25/34 x 16,383/16,384. The second factor leaves room for the
+alignment markers that the PCS inserts (one block in 16,384). At 25/34 alone the PCS
+would receive its whole line rate with no room for them, and a 64-block PCS FIFO would
+overflow in 0.67 ms.
+
+2.2 Blocks, words and group order
+---------------------------------
+
+A block is 66 bits. Bits [1:0] are the sync header and bits [65:2] the payload. A data
+block has sync ``2'b01``. A control block has sync ``2'b10`` and its block type in
+bits [9:2]. The idle block ``IDLE_BLOCK`` is ``{56'h0, 8'h1E, 2'b10}``, and only this
+exact value is taken as an idle.
+
+A PHY port word is two blocks. Bits [65:0] hold block 0, which is first in line
+order, and bits [131:66] hold block 1. Valid bits 0 and 1 qualify them. On receive
+every valid pattern (00, 01, 10, 11) can occur, and blocks are taken in the order
+block 0, block 1. On transmit the valid pattern is always 00 or 11.
+
+The eight blocks of a group word are numbered by position ``q = 4h + k``, where ``k``
+is the PHY (0 to 3) and ``h`` the half (block 0 or 1) of that PHY's word. Lanes and
+positions in the mapper use this numbering. Slot ``s`` of PHY ``k`` is group slot
+``g = 4s + k``, so the group calendar visits the four PHYs in turn.
+
+A client's blocks are carried in group order, which sorts by the data block count on
+each PHY first and by PHY second. Position order within a word is this order, and
+both packs in the mapper use it. A client's order is therefore kept wherever the
+overhead hole falls, including the case of a client holding slot 1 of PHY 0 and slot
+0 of PHY 1 while the hole alternates between the halves.
+
+2.3 Receive
+-----------
+
+Each ``fes_phy`` registers its PHY port, finds the overhead blocks, locks the frame and
+the multiframe, checks the CRC-16 of each overhead frame and removes the overhead
+blocks from the stream (section 3). The deskew controller in the top arms all four
+instances together, each instance writes its data blocks into its deskew buffer from
+its next multiframe start, and the controller then reads all four buffers with one
+common strobe (section 4). A read word holds two blocks from each PHY, and the eight
+blocks of the four words share the same two data block counts of the multiframe.
+
+The top looks up the receive calendar for the eight positions of each word and sends
+the selects to ``fes_map`` in step with the data. The mapper drops unused slots and
+idle blocks, then packs the kept blocks into the lowest client lanes in position
+order, each with its client number (section 7.1). The receive side has no
+backpressure.
+
+2.4 Transmit
+------------
+
+The transmit sequencer in the top paces the group, leaves the overhead holes and
+numbers the slots (section 5). The top looks up the transmit calendar and hands
+``fes_map`` the client of each of the eight positions, or unused. The mapper packs the
+used positions into the lowest lanes and grants each lane one block of its client on
+``cli_tx_ready`` and ``cli_tx_ready_client``. The client fabric answers each grant on
+the same lane 4 cycles later (``TX_ANSWER_CYCLES``). The mapper places the answers back
+into their positions, fills unused and unanswered positions with idles, and sends the
+word to the four instances (section 7.2). Each ``fes_phy`` fills the hole with the
+overhead block that it builds and drives its PHY port (section 3.6).
+
+All four PHYs share one schedule, so their frames and multiframes stay aligned on
+transmit.
+
+3. Overhead
+===========
+
+3.1 Frame structure
+-------------------
+
+On each PHY an overhead period is one overhead block followed by ``20R`` data blocks,
+where ``R`` is the number of rounds (register ``ROUNDS``, 1 to 1023, default 1023). The
+data blocks run through slots 0 to 19, ``R`` times. A frame is eight overhead periods,
+whose overhead blocks are numbered ``i`` = 0 to 7. A multiframe is 32 frames, numbered
+``f`` = 0 to 31. At the default length a frame is 163,688 blocks (104.8 us at the line rate)
+and a multiframe 3.35 ms. The testbenches use short frame lengths so that many
+multiframes fit in a short run.
+
+The fields follow the FlexE overhead of the OIF Flex Ethernet Implementation
+Agreement in name and purpose. The bit positions given here are this design's own.
+
+3.2 Overhead block format
+-------------------------
+
+Every overhead block has sync ``2'b10``, block type ``8'h4B`` in bits [9:2] and an
+O-code in bits [39:36]. Block 0 of a frame carries the fields listed below.
+
+=========  ================  ====================================================
+Bits       Field             Content
+=========  ================  ====================================================
+[1:0]      sync              ``2'b10``
+[9:2]      type              ``8'h4B``
+[10]       C                 calendar in use, 0 = A, 1 = B
+[11]       OMF               0 in frames 0 to 15, 1 in frames 16 to 31
+[12]       RPF               always 0
+[13]       CR                calendar request
+[14]       CA                calendar acknowledge
+[15]       reserved          0
+[35:16]    group number      20 bits
+[39:36]    O-code            ``4'h5``
+[47:40]    PHY number        8 bits
+[55:48]    calendar A entry  entry byte of this frame's slot in calendar A
+[63:56]    calendar B entry  entry byte of this frame's slot in calendar B
+[65:64]    reserved          0
+=========  ================  ====================================================
+
+Blocks 1 to 7 carry O-code ``4'h6``. Block 1 also carries the CRC-16 of block 0 in
+bits [25:10], with ``crc[0]`` at bit 10 and ``crc[15]`` at bit 25. Every other payload
+bit of blocks 1 to 7 is 0.
+
+A calendar entry byte is ``{used, 2'b00, client[4:0]}``, with the client number
+zero-extended. Frame ``f`` of PHY ``k`` carries the entries of group slot ``4f + k``
+for ``f < 20``. Frames 20 to 31 carry ``8'h00`` in both entry bytes.
+
+3.3 CRC-16
+----------
+
+The CRC-16 uses polynomial ``0x8005``, initial value 0 and no final inversion. It runs
+over the 64 bits ``block0[2]``, ``block0[3]`` and so on to ``block0[65]``, in that order.
+For each bit ``b`` the register is updated as follows::
+
+    fb  = crc[15] ^ b
+    crc = {crc[14:0], 1'b0} ^ (fb ? 16'h8005 : 16'h0000)
+
+3.4 Frame and multiframe lock
+-----------------------------
+
+Each ``fes_phy`` counts the valid blocks of its receive stream in stream order and
+locks as follows:
+
+- In HUNT, a block with sync 10, type 4B and O-code 5 is taken as a candidate block 0.
+  The next overhead block is then expected exactly ``20R + 1`` blocks after it.
+- At each expected overhead position the block is good when it has sync 10, type 4B
+  and the O-code of its index (5 for ``i = 0``, 6 otherwise), and bad otherwise.
+- After a candidate, a bad block returns to HUNT. Four good overhead blocks in a row,
+  the candidate and the next three, give frame lock.
+- In frame lock, four bad overhead blocks in a row lose the lock and return to HUNT. A
+  good block clears the count. The index ``i`` counts 0 to 7 from block 0 and advances
+  at every overhead position, because lock is kept by position. A block 0 with the
+  wrong O-code therefore counts as bad, and the index still advances.
+- In frame lock, the OMF of each block 0 is read. The first OMF change seen gives
+  multiframe lock, with frame 0 for a change from 1 to 0 and frame 16 for a change
+  from 0 to 1. The frame number then counts modulo 32 at each block 0.
+- In multiframe lock, an OMF that differs from the value expected for the frame
+  number in two frames in a row loses multiframe lock, and the OMF change is looked
+  for again. Loss of frame lock also loses multiframe lock.
+
+While in frame lock, every block at an overhead position is removed from the stream.
+Without frame lock nothing is written to the deskew buffer. The first data block
+after block 0 of frame 0 carries the multiframe-start flag (mfs) and the C bit of
+that block 0, taken whether or not its CRC passes.
+
+3.5 Received fields
+-------------------
+
+At block 1 the CRC of the preceding block 0 is compared. When it passes, the frame's
+fields are taken: C, CR and CA (``oh_rx_c``, ``oh_rx_cr``, ``oh_rx_ca``), the PHY and
+group numbers, and for ``f < 20`` the received calendar A and B entries into table
+index ``f``. When it fails, the CRC error counter counts and nothing is taken.
+``oh_rx_valid`` is 1 once a CRC-good frame has been taken since frame lock, and it
+falls with frame lock.
+
+The received calendar entries are kept for software, which compares them with its
+receive calendars. No hardware comparison is made.
+
+3.6 Transmit overhead
+---------------------
+
+The transmit bus word marks a hole position (``hole[h] = 1``), and the instance
+replaces that block with overhead block ``i`` of frame ``f``. A hole with mfs set is
+block 0 of frame 0. From there ``i`` counts holes 0 to 7 and ``f`` counts frames 0 to 31.
+The word's cbit, sent with the mfs hole, is latched and used as C for the whole
+multiframe. CR and CA come from the top (``oh_tx_cr``, ``oh_tx_ca``) and are sampled at
+each block 0 hole. The PHY and group numbers come from the instance's own registers
+and the calendar entries from its ``TX_CAL_A`` and ``TX_CAL_B`` tables at index ``f``.
+Before the first mfs hole after reset, holes carry overhead with ``i`` and ``f``
+counting from 0, as if an mfs hole had been seen at reset.
+
+Data and valid bits of positions that are not holes pass through unchanged.
+
+4. Deskew buffer and controller
+===============================
+
+4.1 Buffer
+----------
+
+Each ``fes_phy`` holds a deskew buffer of eight ``fes_sram_256x34`` macros, arranged as
+four banks of two. A bank word is 68 bits and holds one block with its mfs flag and C
+bit (``{cbit, mfs, block}``). Block address ``a`` (0 to 1,023) is in bank ``a[1:0]``,
+row ``a[9:2]``, so a row of four banks holds four blocks and 256 rows hold 1,024 blocks.
+
+Writes use even cycles and reads use odd cycles, so each single-port SRAM sees one
+access per cycle at the full rate of two blocks per cycle in and out. The phase is a
+free-running flop reset to 0 by ``rst_n``. All four instances share the reset, so their
+phases agree.
+
+4.2 Arm and write
+-----------------
+
+An arm pulse (``dsk_arm``, one cycle) clears the buffer pointers, ``dsk_fill``,
+``dsk_overflow`` and ``dsk_writing``. The instance then waits for the next mfs block,
+writes it at address 0 and writes every following data block at the next address,
+modulo 1,024. ``dsk_writing`` is 1 from the first write. ``dsk_cbit0`` is the C bit of
+the block written at address 0 and ``dsk_cbit`` that of the most recent mfs block
+written. Because every instance starts at address 0 with the first data block of a
+multiframe, equal addresses hold equal data block counts on all four PHYs.
+
+4.3 Read and fill
+-----------------
+
+A strobe (``dsk_rd``) at the instance port in cycle ``t`` sends the next two blocks in
+address order out on ``bus_rx`` in cycle ``t + 3`` (``PHY_RD_LAT``), with valid = 11.
+A pair starts at an even address and mfs blocks are only at address 0, so the word's
+mfs and cbit are those of its first block, and ``dsk_rd_mfs`` equals the word's mfs in
+the same cycle. Without a strobe ``bus_rx`` carries valid = 00 with data and flags 0.
+
+``dsk_fill`` is the number of blocks written to the SRAMs less twice the strobes taken.
+It is a registered count that saturates at 2,047 and can lag the buffer by up to 4
+cycles. When it would exceed ``DSK_OVERFLOW`` (1,008), ``dsk_overflow`` is set and
+stays set until the next arm.
+
+``dsk_locked`` is frame lock and multiframe lock together. ``dsk_frame`` is the frame
+number (0 to 31) of the last block 0 seen in multiframe lock, and 0 without it.
+
+4.4 Controller
+--------------
+
+The deskew controller in the top drives all four instances with the same arm and the
+same strobe, which reach every instance port in the same cycle. Its states are listed
+below.
+
+=====  ======================================================================
+State  Action
+=====  ======================================================================
+WAIT   When ``rx_enable`` is 1, all four ``dsk_locked`` are 1 and all four
+       ``dsk_frame`` lie in 8 to 23, pulse ``dsk_arm`` and go to ARMED.
+ARMED  When all four ``dsk_writing`` are 1 and all four ``dsk_fill`` are at
+       least ``DSK_MARGIN`` (64), load the receive calendar select from the
+       vote of the four ``dsk_cbit0`` (section 6.5) and go to RUN.
+RUN    In every cycle in which all four ``dsk_fill`` are at least 64, strobe
+       all four. Count the strobes to know the word and slot numbers.
+=====  ======================================================================
+
+In RUN, word ``j`` of a multiframe holds data blocks ``2j`` and ``2j + 1`` of the
+multiframe on every PHY, which are slots ``(2j) mod 20`` and ``(2j + 1) mod 20``. A
+multiframe has ``2560R`` words. The receive select of word ``j`` reaches the mapper
+ports in the same cycle as the word. For position ``q = 4h + k`` it is the entry of
+group slot ``4s + k`` of the receive calendar in use, where ``s`` is the slot of half
+``h``. Each instance reports on ``dsk_cbit0`` the C bit that it wrote at address 0, so
+the controller decides the select before it issues the strobe for address 0, and the
+select travels down its pipeline beside that strobe.
+
+The arm window of frames 8 to 23 keeps every instance at least eight frames away from
+a multiframe start when the arm lands. All four then start writing at the same
+multiframe, for any skew under eight frames. At one round a frame is 168 blocks, so
+the window covers 1,344 blocks of skew at every frame length, more than the buffer
+holds.
+
+4.5 Alarms and re-arm
+---------------------
+
+Each of the conditions below sets its bit in ``ALARMS`` and returns the controller to
+WAIT, from where it arms again:
+
+- ``dsk_overflow`` of any instance,
+- ``dsk_rd_mfs`` not equal on all four instances in one cycle, or set in a word where
+  the controller expects no multiframe start,
+- ``dsk_locked`` of any instance falling while ARMED or RUN.
+
+Loss of frame or multiframe lock on any instance once armed therefore stops the reads
+in the cycle that it is seen. The next arm clears the buffers' pointers, fill and flags
+on all four instances, and the controller arms again once all four are locked inside
+the window. This covers a far-end reset, in which all four PHYs lose lock together
+and restart on a new multiframe. No word from before the loss reaches the mapper after
+the reads stop, apart from the words already in the read pipeline, and every slot is
+placed from the new multiframe start after the re-arm.
+
+Clearing ``rx_enable`` returns the controller to WAIT without an alarm. The re-arm
+count in ``DESKEW_STATUS`` counts the returns to WAIT that an alarm causes.
+
+4.6 Loop delay
+--------------
+
+The controller's loop delay ``L_loop`` runs from a change of ``dsk_fill`` at the
+instance ports to the first strobe at the instance ports that the change affects. It is
+set by the top's pipeline, and ``fes_phy_tb`` drives the strobe with it.
+
+**L_loop: figure open.** The top's RTL has not yet fixed this figure, so it is not
+stated here. The margins of section 4.7 hold for every ``L_loop`` up to 27 cycles, and
+the top must not exceed that.
+
+4.7 Sizes and margins
+---------------------
+
+The stale time ``D`` of a strobe decision is the fill lag inside the instance plus the
+loop delay, ``D = 4 + L_loop`` cycles. The buffer sizes are derived below.
+
+Depth against skew. A skew of 300 ns between PHYs is 469 blocks at the line rate, and
+638 blocks at the full port rate that the testbenches drive. The strobes stop only
+when a fill seen up to ``D`` cycles late is below the margin, and while they run they
+take two blocks per cycle, as many as any writer can bring. The slowest instance's
+fill therefore stays below ``64 + 2D`` blocks, and the earliest instance holds the
+skew on top of that. At the largest allowed ``L_loop`` (27 cycles, ``D = 31``) the
+earliest fill is at most 126 + 469 = 595 blocks at the line rate, against the
+overflow threshold of 1,008. The buffer therefore holds up to 564 ns of skew at the
+line rate and 415 ns at the full port rate. 1,024 blocks are 655 ns of line data.
+
+Fill margin. A strobe is issued on a fill that is up to ``D`` cycles old, and each of
+the strobes issued in that time takes two blocks. The reads therefore stay behind the
+writes when ``DSK_MARGIN >= 2D + 2``. With ``DSK_MARGIN`` = 64 this holds for
+``L_loop`` up to 27 cycles.
+
+Overflow threshold. ``DSK_OVERFLOW`` = 1,008 is 16 blocks below the capacity. The fill
+lag hides up to 8 blocks written at two per cycle, and up to three strobes in the read
+pipeline (6 blocks) are counted before their rows are read. 1,008 + 14 = 1,022, so the
+alarm is set before any unread block is overwritten.
+
+The figures are summarized in the table below.
+
+================================  ============  ==============================
+Figure                            Value         Basis
+================================  ============  ==============================
+Buffer capacity                   1,024 blocks  8 x 256 x 34 bits, 4 banks
+Skew requirement                  300 ns        469 blocks at the line rate
+Read margin ``DSK_MARGIN``        64 blocks     covers ``L_loop`` up to 27
+Overflow threshold                1,008 blocks  capacity less 16
+Skew held, line rate              564 ns        at ``L_loop`` = 27
+Skew held, full port rate         415 ns        at ``L_loop`` = 27
+================================  ============  ==============================
+
+5. Transmit sequencer
+=====================
+
+A 20-bit accumulator paces the group. Every cycle ``PACE_NUM`` is added to it, and
+when the sum reaches ``PACE_DEN`` the denominator is taken off and the cycle carries a
+word. With ``PACE_NUM = PACE_DEN`` every cycle carries a word. The default pace is
+409,575/557,056 (section 2.1).
+
+When ``tx_enable`` rises, the group starts at a multiframe start. The first word that
+is carried has its hole at ``h = 0`` with mfs set. Each PHY's position stream then runs
+hole, ``20R`` data, hole and so on, and the slot of a data position is its data count
+modulo 20. All four PHYs share this schedule. The hole moves between the halves from
+one overhead period to the next, because ``20R + 1`` is odd. An mfs hole starts each
+multiframe, every 256 holes. While ``tx_enable`` is 0 no words are sent.
+
+Each carried word is handed to the mapper with the marks listed below. A word and its
+selects are at the mapper ports in the same cycle.
+
+===========================  ========================================================
+Signal                       Content
+===========================  ========================================================
+``tx_word_valid``            1 on every carried word
+``tx_word_hole[h]``          1 where half ``h`` is the overhead hole
+``tx_word_mfs``              1 on the word holding block 0 of frame 0
+``tx_word_cbit``             calendar in use for the multiframe that the next mfs
+                             starts, sent on every word and latched by the instance
+                             at the mfs hole
+``tx_sel_used[q]``           used bit of group slot ``4s + k`` of the transmit
+                             calendar in use, for every position that is not a hole
+``tx_sel_client[q]``         client of that entry
+===========================  ========================================================
+
+The calendar in use is known a whole multiframe ahead on transmit and several cycles
+ahead on receive, so both selects are pipelined and copied into one register for each
+group of slots. The select fanout needs no useful skew.
+
+6. Calendar switch
+==================
+
+6.1 Calendars
+-------------
+
+Each direction has calendars A and B of 80 entries. An entry is a used bit and a
+client number. The calendar in use is ``tx_active`` on transmit and ``rx_active`` on
+receive, both 0 (calendar A) after reset. The other calendar of each direction is the
+standby calendar. An accepted write to transmit entry ``g`` is also written, over the
+register bus, to instance ``k = g mod 4`` at table index ``g / 4``, so that the
+overhead carries it.
+
+The switch changes the calendar hitlessly at the same multiframe boundary on all four
+PHYs. The transmit side requests, the far end acknowledges, and the C bit of the
+multiframe tells the receiver which calendar it carries.
+
+6.2 Transmit switch
+-------------------
+
+Software writes the standby transmit calendar and then the switch request
+(``TX_REQUEST``). The states of the transmit switch are listed below, with their codes
+in ``SWITCH_STATUS``.
+
+====  ===========  =================================================================
+Code  State        Action
+====  ===========  =================================================================
+0     IDLE         ``TX_REQUEST`` is accepted only here and only with ``tx_enable``
+                   = 1. It sets CR on all four PHYs and goes to WAIT_CA_LOW.
+1     WAIT_CA_LOW  When all four PHYs report ``oh_rx_valid`` with CA = 0, go to
+                   WAIT_CA.
+2     WAIT_CA      When all four PHYs report ``oh_rx_valid`` with CA = 1, go to
+                   CA_SEEN.
+3     CA_SEEN      At the next transmit multiframe boundary (the sequencer issuing
+                   an mfs hole), go to LATCHED.
+4     LATCHED      At the following boundary ``tx_active`` toggles, CR drops and the
+                   state returns to IDLE.
+====  ===========  =================================================================
+
+The multiframe that starts at the flip carries the new C bit, and every data word of
+it uses the new calendar, on all four PHYs. The flip needs a CA that has been seen low
+since the request, so a CA still high from an earlier switch cannot complete a new one.
+A boundary in the cycle in which CA_SEEN is entered does not latch, so the latch comes
+at the first boundary after that cycle. The switch is latched one whole multiframe
+before it takes effect, which gives the select pipeline a multiframe to carry the new
+calendar.
+
+From the request until the flip or the cancel, a write to the standby transmit
+calendar and a new request are refused. While ``tx_enable`` is 1, a write to the
+active transmit calendar is refused. A refused access completes with PSLVERR and has
+no effect.
+
+6.3 Cancel
+----------
+
+``TX_CANCEL`` withdraws a request that has not been answered. It is accepted in
+WAIT_CA_LOW, WAIT_CA and CA_SEEN, where it drops CR, returns to IDLE and releases the
+standby calendar for writes. It is refused in IDLE and in LATCHED, so a latched switch
+always completes. When the cancel and the boundary that would latch fall in the same
+cycle, the cancel wins and the switch is not latched.
+
+Clearing ``tx_enable`` while a switch is in flight cancels it in the same way, in every
+state including LATCHED, because no further boundary is sent. CR drops and
+``tx_active`` keeps its value.
+
+6.4 Receive switch
+------------------
+
+The far-end CR is seen when at least three PHYs report ``oh_rx_valid`` with CR = 1.
+Software then writes the standby receive calendar and marks it ready (``RX_READY``).
+CA is sent only after that:
+
+- ``RX_READY`` is accepted only while the far-end CR is seen and CA is not yet sent.
+  From then CA = 1 is sent on all four PHYs and the switch is answered.
+- While answered, writes to the standby receive calendar are refused.
+- When the far-end CR is no longer seen, CA drops at once. Answered stays set until the
+  first receive multiframe boundary after that, and clears there once the vote of that
+  boundary has been taken. The far end lowers CR in the first frame of the new
+  multiframe, which is written long before the reads reach that boundary whenever the
+  buffer holds more than 20R+1 blocks, so answered must outlive CA to let the flip happen.
+- At every receive multiframe boundary after the arm, if answered and at least three
+  PHYs carry a C different from ``rx_active``, ``rx_active`` takes that value from the
+  first word of that multiframe.
+- Any PHY whose C differs from the ``rx_active`` used for the multiframe sets its C
+  mismatch alarm.
+- While ``rx_enable`` is 1, writes to the active receive calendar are refused.
+
+The C bit is used before the CRC of its frame has been checked, because block 1 comes
+a whole overhead period after the data block that carries it. The three-of-four vote
+keeps a single bit error on one PHY from holding the group on the old calendar, and
+the odd PHY raises its mismatch alarm.
+
+6.5 Receive calendar at arm
+---------------------------
+
+At every arm the receive select is loaded from the vote of the four ``dsk_cbit0``, the
+value carried by at least three, taken from the first address 0. A 2:2 tie keeps the
+previous value. No CR or CA condition applies at the arm. CR and CA govern only the
+later changes of section 6.4.
+
+This rule covers a reset of this core alone while both ends run on calendar B. After
+the reset ``rx_active`` is A, the first arm loads B from the received C bits, and the
+receive side follows the far end without a switch. The transmitter restarts on
+calendar A with C = 0 once ``tx_enable`` is set. The far end, under the same rules,
+loses lock on this stream while the core is in reset, arms again and loads its own
+receive select from C = 0, so it follows onto calendar A. Software must write both
+transmit calendars before it sets ``tx_enable``, because the reset clears them.
+
+6.6 Protocol models
+-------------------
+
+The switch protocol is checked in Murphi by two models under ``model/murphi``, which
+``make model`` runs outside CI. The message model has two
+shims over four PHYs exchanging CR, CA and C in overhead frames, with lost and
+repeated frames, a reset of one core, the cancel and the ``RX_READY`` rule. The
+pipeline model follows the top's switch pipeline cycle by cycle, from the boundary to
+the select that carries C to the data words, including a cancel in the latch cycle.
+They check that both ends agree on the calendar of each multiframe once settled, that
+no flip happens without a fresh CA, that the standby calendar is never written between
+CA and flip, and that the switch cannot deadlock.
+
+No result of these models is recorded in this section yet. Their state counts, what
+each leaves out and every counterexample belong here, and every counterexample becomes
+a testbench run.
+
+7. Client mapper
+================
+
+7.1 Receive drop and pack
+-------------------------
+
+A position ``q`` is kept when its valid bit is 1, ``rx_sel_used[q]`` is 1, the client
+``rx_sel_client[q]`` is enabled and the block is not ``IDLE_BLOCK``. The kept blocks go
+to the lowest lanes in position order. The ``j``-th kept position goes to lane ``j``
+with ``cli_rx_valid[j]`` = 1 and ``cli_rx_client[j]`` set to its client. The other
+lanes carry valid 0, data 0 and client 0. The mapper ignores the mfs and cbit bits on
+receive. The counter RXB of a client counts each kept block, and RXD counts each idle
+block in a valid, used and enabled position of that client.
+
+7.2 Transmit request, answer and expand
+---------------------------------------
+
+A position ``q = 4h + k`` is requested when ``tx_word_valid`` is 1,
+``tx_word_hole[h]`` is 0, ``tx_sel_used[q]`` is 1 and the client is enabled. The
+requested positions go to the lowest lanes in position order. Lane ``j`` gets
+``cli_tx_ready[j]`` = 1 with ``cli_tx_ready_client[j]`` set to the client, which grants
+it exactly one block of that client.
+
+The answer is taken on the same lane exactly 4 cycles after the grant. It is accepted
+when ``cli_tx_valid[j]`` is 1 and ``cli_tx_client[j]`` equals the granted client. The
+word then leaves for all four instances with valid = ``{2{tx_word_valid}}`` and the
+hole, mfs and cbit marks copied. Each position carries its accepted answer, and an
+idle block where it was not requested, not accepted, or a hole. A word with
+``tx_word_valid`` = 0 leaves as all zeros. Answers on lanes without a grant are
+ignored.
+
+Within one cycle the fabric must answer a client's grants with that client's blocks in
+ascending lane order, and across cycles in time order, so that the line carries them
+in the client's order.
+
+The counter TXB of a client counts its accepted answers and TXI the grants that were
+not accepted. Alarm bit 0 is set by a grant answered with valid 0, and bit 1 by a grant
+answered with another client number.
+
+7.3 Client contexts
+-------------------
+
+A client context holds the client's enable, its two sticky alarms and four 40-bit
+counters (TXB, TXI, RXB, RXD). A counter takes up to eight increments per cycle. The
+counters reset to 0 and read through the register bus, with a snapshot of the whole
+counter taken when the low word is read.
+
+Counter width. One client can hold all 80 slots and so count eight blocks per cycle,
+8.5 x 10^9 increments a second. In 120 s that is 1.02 x 10^12, and 2^40 is
+1.10 x 10^12, so a 40-bit counter does not wrap within 129 s at the full rate. A 39-bit
+counter would wrap after 65 s.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks and modes are listed in the table below. The uncertainty is the same in
+both modes.
+
+===========  ==================================  ===========  ===========  ===========
+Clock        Mode func                           Mode shift   Setup unc.   Hold unc.
+===========  ==================================  ===========  ===========  ===========
+``clk``      0.941 ns (1.0625 GHz)               10 ns        28 ps        8 ps
+``apb_clk``  10 ns, asynchronous to ``clk``      10 ns        28 ps        8 ps
+===========  ==================================  ===========  ===========  ===========
+
+Every target holds at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. ``clk``
+must be frequency-locked to the transmit clocks of the four PHYs at the ratio that the
+pace accumulator assumes, because the sequencer runs open loop and no backpressure
+reaches it from the PCS. The ratio is given in the Manaslu-FES Integration Notes,
+section 2.
+
+8.2 Resets
+----------
+
+``rst_n`` and ``apb_rst_n`` are asserted asynchronously at their pins and leave reset
+through a two-stage synchronizer (``fes_reset_sync``) in their own domain. Every other
+flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+synchronized ``rst_n`` reaches every partition through station registers of equal
+depth to all four instances. Every clock gate is enabled while its domain's reset is
+asserted, so the synchronous reset reaches every flop, including the feedthrough
+stations that are otherwise held off. The deskew SRAMs are not cleared, because the
+arm defines every address before it is read.
+
+What each reset does alone, and its minimum length, are given in the table below.
+
+=============  ================================================  ==========================
+Reset          Effect when asserted alone                        Minimum length
+=============  ================================================  ==========================
+``rst_n``      Clears the whole ``clk`` domain of the top and    8 ``apb_clk`` cycles
+               the partitions. The APB slave keeps running and   (80 ns), with both clocks
+               completes every core access with PSLVERR.         running
+``apb_rst_n``  Clears the APB slave and the ``apb_clk`` side of  4 ``apb_clk`` cycles and
+               the crossing. Traffic, calendars, counters and    8 ``clk`` cycles
+               the switch are unaffected.
+partition      Clears every flop of ``fes_phy`` or ``fes_map``   16 ``clk`` cycles
+               at its own ``rst_n`` port. It is used alone only
+               by the partition testbenches.
+=============  ================================================  ==========================
+
+After ``rst_n`` the core holds these values: ``CONTROL`` = 0, so transmit and
+receive are off, ``ROUNDS`` = 1023, the default pace, both calendars of each direction
+empty, the transmit switch in IDLE with CR and CA low, ``tx_active`` and ``rx_active``
+on calendar A, the deskew controller in WAIT, every lock in HUNT, and every counter,
+alarm, client enable and table at 0. No port accepts a transfer while the logic behind
+it is in reset. In reset the PHY transmit ports send valid = 00, ``cli_tx_ready`` and
+``cli_rx_valid`` stay at 0 and received PHY blocks are not taken. The APB slave holds
+``pready`` low while ``apb_rst_n`` is asserted.
+
+The ``rst_n`` length covers every clock, pipeline and handshake that it must clear:
+
+- ``clk`` domain. All flops reset in parallel at the first edge that sees the reset,
+  so no pipeline needs more than one reset edge. The reset reaches the partitions
+  after the synchronizer and the reset stations, a few cycles. 80 ns is 85 ``clk``
+  cycles.
+- ``core_ready``. The core's reset state is synchronized into ``apb_clk`` by two
+  stages, so the APB side sees it within 3 ``apb_clk`` cycles.
+- Handshake. A request that is pending when the core enters reset completes with
+  PSLVERR once the APB side sees ``core_ready`` low, 1 cycle. The APB side's ack
+  synchronizer then takes 2 cycles to see the cleared ack low, before a new request
+  can rise. The total is 6 ``apb_clk`` cycles, within the 8 required.
+
+If ``rst_n`` were shorter than this, the APB side could miss the reset and wait for an
+ack that the core no longer sends.
+
+The ``apb_rst_n`` length covers the APB domain and the core side of the crossing. In
+4 ``apb_clk`` cycles the APB reset synchronizer and the two-stage ack and
+``core_ready`` synchronizers are cleared. At nominal frequency these 4 cycles are 42
+``clk`` cycles, which cover the core's request synchronizer (2 cycles), the longest
+register bus access (``REG_ACK_MAX``, 8 cycles, plus the stations) and the fall of
+the core's ack, so the core side is idle before a new request can rise. The 8 ``clk``
+cycles keep ``clk`` running through the reset.
+
+A partition alone needs 2 cycles, because the first edge after ``rst_n`` falls may still
+be gated while the gate's latch samples its enable in the low phase, and the second
+edge clears every flop. The 16 cycles leave a wide margin. Inside the top the
+partitions always see the top's ``rst_n`` length.
+
+After ``rst_n`` rises, an access that starts in the first 8 ``apb_clk`` cycles can
+complete with PSLVERR or execute, and from the 8th cycle on it executes. After
+``apb_rst_n`` rises the same window of 8 ``apb_clk`` cycles applies, while ``pready``
+stays low until the APB domain leaves reset.
+
+8.3 Modes, scan and clock gates
+-------------------------------
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds ``scan_en`` at 1 and shifts
+every chain at 100 MHz. The design is fully scanned. Each chain stays within one clock
+domain and one level and holds at most 2,000 flops. The chains are listed in the table
+below.
+
+===========================  ======  ==================================
+Level                        Chains  Slice of ``scan_in``, ``scan_out``
+===========================  ======  ==================================
+u_phy0 to u_phy3             4 each  ``[4k +: 4]`` for instance ``k``
+u_map                        6       ``[16 +: 6]``
+top, ``clk``                 3       ``[22 +: 3]``
+top, ``apb_clk``             1       ``[25]``
+===========================  ======  ==================================
+
+The scan flops are swapped in and stitched after placement, so the RTL ties every
+``scan_out`` to 0.
+
+Clock gates (ICGx1 behind ``fes_clkgate``, with its test enable on ``scan_en``) gate the
+calendars, the configuration registers, the counters, the overhead registers and the
+feedthrough stations. The stations of ``u_phy0`` and ``u_phy3`` are held off. SRAMs sit
+behind ``fes_sram_256x34`` and synchronizers behind ``fes_sync``.
+
+8.4 Clock crossing
+------------------
+
+The APB slave runs on ``apb_clk`` and reaches the core registers through a four-phase
+request and acknowledge handshake. The request and its address and data are held
+stable while the request is high, and the request rises only when the synchronized
+acknowledge is low. Both directions pass through two-stage ``fes_sync``
+synchronizers. The core's synchronized reset state is passed into ``apb_clk`` the
+same way as ``core_ready``. While ``core_ready`` is 0, every access completes in its
+first access cycle with PSLVERR and no effect, and an access that is pending when the
+core enters reset completes with PSLVERR once ``core_ready`` = 0 is seen.
+
+9. Latency
+==========
+
+Every fixed latency is counted at the ports of the level named. A signal at a port in
+cycle ``t`` is the value that the receiving register samples at the end of cycle
+``t``, and a latency ``L`` means that a word at the input port in cycle ``t`` appears at
+the output port in cycle ``t + L``. The latencies are listed in the table below.
+
+==============================  ========================  ========================  ======
+Stage                           From                      To                        Cycles
+==============================  ========================  ========================  ======
+fes_phy read                    ``dsk_rd``                ``bus_rx``                3
+Receive bus                     ``bus_rx`` (instance)     ``bus_rx_in`` (mapper)    1
+fes_map receive                 ``bus_rx_in``             ``cli_rx_*``              3
+fes_map request                 ``tx_word_*``             ``cli_tx_ready``          2
+Client answer                   ``cli_tx_ready``          ``cli_tx_valid``          4
+fes_map transmit                ``tx_word_*``             ``bus_tx_out``            8
+Transmit bus                    ``bus_tx_out`` (mapper)   ``bus_tx`` (instance)     1
+fes_phy transmit                ``bus_tx``                ``phy_tx_*``              3
+Feedthrough station             ``ft_*_in``               ``ft_*_out``              1
+Register bus, fes_phy           ``reg_req``               ``reg_ack``               2
+Register bus, fes_map           ``reg_req``               ``reg_ack``               2 to 8
+Fill lag, fes_phy               SRAM write or strobe      ``dsk_fill``              0 to 4
+Deskew loop, top                ``dsk_fill``              ``dsk_rd``                open
+==============================  ========================  ========================  ======
+
+From a strobe at the instance ports to the client lanes a word takes 3 + 1 + 3 = 7
+cycles, and the receive select reaches the mapper 4 cycles after the strobe. From a
+transmit word at the mapper ports to the PHY ports it takes 8 + 1 + 3 = 12 cycles.
+
+10. Buses and stations
+======================
+
+Every bus between an instance and the mapper has three register stages in each
+direction, both port registers included: the instance's port register, one station
+and the mapper's port register. A block therefore takes 3 cycles each way against the
+specification's limit of 5, and the same on all four instances, so calendar positions
+and the switch stay aligned. Pin to pin the station adds 1 cycle. The two spare stages
+stay in reserve, to be added to every bus alike. The routes are listed in the table
+below.
+
+==================  =============================================  =======================
+Route               Path                                           Station
+==================  =============================================  =======================
+u_phy0, u_phy3      east pins, the neighbour's feedthrough, the    feedthrough register
+                    neighbour's north pins, mapper                 inside the neighbour
+u_phy1, u_phy2      east pins, central channel, top band, mapper   top register in the
+                                                                   top band
+Deskew control      top band to each instance, strobe, arm and     matched, so that every
+                    status                                         instance sees its
+                                                                   strobe in one cycle
+Calendar selects    top band to mapper, 8 x (1 + ``CLIENT_W``)     aligned with the data
+                    each direction
+==================  =============================================  =======================
+
+The receive word is 136 bits and the transmit word 138 bits (Manaslu-FES Interface,
+section 3), so each instance bus carries 274 wires. The feedthrough logic is identical
+in all four copies. In ``u_phy0`` and ``u_phy3`` it is unused, its inputs are tied to 0
+at the top and its clock gate is held off.
+
+The bench figures that check these buses are ``bus_rx_cycles`` and ``bus_tx_cycles``
+(at most 5) and ``bus_spread_cycles`` (0). The spread is measured at any skew from
+blocks that share one word, which must leave the client side in one cycle on receive,
+and from the blocks of one transmit word, which must leave all four PHY ports in one
+cycle. The absolute figure comes from a run without skew, as the end-to-end latency
+less the partition latencies of section 9, so that the deskew wait is not counted.
+
+11. Floorplan
+=============
+
+11.1 Outline and area
+---------------------
+
+The outline is a 2:1 rectangle, fixed at RTL freeze. The first estimate uses an
+average of 0.14 um2 a cell (ASAP7 DFFHQNx1 is 0.29 um2, SDFHx1 0.36 and NAND2xp5
+0.06) and an SRAM of 8.93 x 42 um (375 um2). It will be replaced by the first
+synthesis. The derivation is given in the table below.
+
+=================  =====================================  ===========  ==============
+Item               Derivation                             Area         Size
+=================  =====================================  ===========  ==============
+fes_phy core       (18,000 x 0.14 + 8 x 375) / 0.52       10,600 um2   86 x 124 um
+fes_map core       22,000 x 0.14 / 0.50                   6,200 um2    200 x 31 um
+Die                124 + 31 + 31 um high, twice as wide   69,200 um2   372 x 186 um
+=================  =====================================  ===========  ==============
+
+The die height is the instance row (124 um), the top band (31 um) and the mapper
+(31 um). The width holds four instances of 86 um, the 12 um central channel and the
+edge margins. The starting utilization is 52% in ``fes_phy`` and 50% in the
+wire-bound ``fes_map``. Plain channels at the top are at most 12 um wide. SLVT cells
+are at most 25% of the cells at every level.
+
+11.2 Partition placement
+------------------------
+
+The four ``fes_phy`` copies stand in one row on the south edge, in the order
+``u_phy0``, ``u_phy1``, ``u_phy2``, ``u_phy3``. ``u_phy0`` and ``u_phy1`` are placed R0,
+and ``u_phy2`` and ``u_phy3`` are mirrored (MY), so that the bus edge of every copy
+faces the centre. ``fes_map`` sits against the north edge, centred over ``u_phy1`` and
+``u_phy2``. The top band between the row and the mapper holds the calendars, the
+sequencer, the deskew controller and the stations. The west shoulder beside the mapper
+holds the APB slave, the crossing and the register file.
+
+11.3 fes_phy arrangement and pins
+---------------------------------
+
+Inside ``fes_phy`` the data flows north from the PHY pins through the overhead logic to
+the SRAMs and on to the bus pins. The SRAMs stand in two rows of four. Each pair
+faces its pins (M4, left edge) towards a shared channel, with one copy of the pair
+mirrored. The pin edges of ``fes_phy`` in its R0 orientation are listed below.
+
+=====================  =============================================================
+Edge (R0)              Pins
+=====================  =============================================================
+south                  PHY receive and transmit ports
+east, top 30 um        own bus, receive out and transmit in (274 pins on M4)
+west, top 30 um        feedthrough in from the neighbour's east edge, at the same
+                       heights as the east pins
+north, west half       feedthrough out towards the mapper
+north, east half       register bus, deskew control and status, overhead bits,
+                       clock and reset
+=====================  =============================================================
+
+``u_phy0`` feeds its bus into the west edge of ``u_phy1``, which carries it north to
+the mapper. ``u_phy3`` does the same through ``u_phy2``. The buses of ``u_phy1`` and
+``u_phy2`` leave into the central channel between them.
+
+The mapper's south pins (instance buses and selects) and its north pins (client lanes)
+are both in bit order. The top places its PHY ports on the south edge in instance
+order, its client ports on the north edge, and APB, clock, reset and scan on the west
+edge.
+
+11.4 Central channel
+--------------------
+
+The 12 um channel between ``u_phy1`` and ``u_phy2`` runs north on the vertical layers
+M3, M5 and M7. Its track count is derived below, with the platform's 25% global
+routing adjustment:
+
+- M3 at 36 nm pitch gives 333 tracks, M5 at 48 nm 250 and M7 at 64 nm 187, 770 in
+  all,
+- 75% of 770 leaves 578 usable tracks,
+- the two inner buses need 548 wires, 95% of them, before power vias and the stations'
+  clock and reset.
+
+About half of each inner bus therefore climbs to M6 and M7 over the top 30 um of its
+own partition, which leaves about 274 wires in the channel, 47% of its tracks. The
+top's power via stacks are kept off those tracks.
+
+11.5 Bit-order permutation
+--------------------------
+
+The mapper is bit-sliced, so bit ``b`` of both crossbars for all eight lanes and
+positions sits in one slice. Every slice needs its bit from all four PHYs, so the
+change from PHY order to bit order sends about 580 wires across the centre line. It is
+routed in the top band on M4 and M6 with repeaters:
+
+- the 31 um band has 645 tracks on M4 (48 nm) and 484 on M6 (64 nm), 847 usable after
+  the 25% adjustment,
+- the south half of the mapper (15.5 um) would have 323 and 242, only 423 usable.
+
+The permutation therefore fits the band with 1.46 tracks a wire and does not fit the
+mapper. The crossbar selects fan out to all 66 slices and are copied for groups of
+slices.
+
+11.6 Routing layers
+-------------------
+
+The instance partition routes on M1 to M5 and the mapper on M1 to M6. The top routes
+signals on M1 to M7, over ``fes_phy`` on M6 and M7 and over ``fes_map`` on M7. M8 and M9
+carry the top's power grid.
+
+11.7 Power grid and IR drop
+---------------------------
+
+The partitions have their own grids, with pins on their top layer (M5 in ``fes_phy``,
+M6 in ``fes_map``), and the SRAMs are strapped on M5. The top's grid runs on M8 and M9
+and reaches the partition pins through via stacks. Static IR drop must stay within 3%
+of the supply per rail in total. The drops of the levels add, so the limit is shared
+as follows.
+
+=============  =================  =========================================
+Level          Static IR budget   Note
+=============  =================  =========================================
+fes_phy        1.0%               8 SRAMs at 1.5 mW each (estimate)
+fes_map        1.0%
+fes_top        2.0%               grid on M8 and M9
+Total          3.0%               per rail
+=============  =================  =========================================
+
+The SRAM power of 1.5 mW is an estimate, because the ``fakeram7_256x34`` model has a
+typical view only. Every figure that depends on the SRAM's timing or power is an
+estimate for the same reason.
+
+12. Clocking
+============
+
+12.1 Tree budgets
+-----------------
+
+The clock enters on the west edge. The insertion delay from the top clock port to any
+flop is capped at 590 ps, with skew within 100 ps through the hierarchy. The budget is
+split as in the table below.
+
+=============================================  ===============
+Segment                                        Budget at SS
+=============================================  ===============
+Top tree, clock port to partition clock pins   at most 280 ps
+Match of the four instances' clock pins        within 10 ps
+Partition tree, clock pin to flops             230 to 260 ps
+Common trunk                                   at least 150 ps
+Largest insertion delay                        540 ps
+Margin to the 590 ps cap                       50 ps
+=============================================  ===============
+
+The top's own flops are balanced to the partitions' mean arrival.
+
+12.2 Skew split
+---------------
+
+The 5% derate works on the part of the two clock paths that they do not share, and the
+common trunk earns its credit back. The worst pair launches at 280 + 260 = 540 ps and
+captures at 270 + 230 = 500 ps, with the 10 ps pin match taken against it. Its skew at
+SS is derived below:
+
+- arrival difference: 40 ps (30 ps of partition tree spread and 10 ps of pin match),
+- derate: 0.05 x (540 + 500) - 0.10 x 150 = 37 ps,
+- total: 1.05 x 540 - 0.95 x 500 - 0.10 x 150 = 77 ps.
+
+This leaves 23 ps against the 100 ps cap. Without the split, a launch at 540 ps and a
+capture at 480 ps with a 100 ps trunk reach 101 ps, over the cap with both flops
+inside their insertion bounds.
+
+12.3 Port timing reference
+--------------------------
+
+One fixed clock arrival per corner is agreed with the PCS and the client fabric. The
+tree is built to it, and every port delay counts from it. The design's clock target is
+a mean register arrival of 520 ps at SS, within 15 ps. It follows from the budgets of
+section 12.1, with partition pins at up to 280 ps and partition trees of 230 to
+260 ps. ``make signoff`` compares the achieved mean register arrival at SS with this
+target and fails on a difference beyond 15 ps. The PCS and client fabric registers on
+the other side of the ports must be clocked at the same arrival (Manaslu-FES
+Integration Notes, section 4).
+
+12.4 Port budgets
+-----------------
+
+The top's port budgets are the specification's, counted from the mean register
+arrival. They are listed below with the time left to the first register.
+
+=========  ==============  ==========================================
+Interface  Input, output   Left in the cycle (941 ps less budget and
+                           setup uncertainty)
+=========  ==============  ==========================================
+PHY        330 ps          583 ps
+Client     425 ps          488 ps
+APB        5 ns            on the 10 ns ``apb_clk``
+=========  ==============  ==========================================
+
+The figures are before the register's setup time and the 5% OCV. Every port is
+therefore registered at its first cell row, and no port reaches another port in the
+same cycle. The partition budgets are derived from the bus segment lengths in the
+Manaslu-FES Partition Port Budgets.
+
+13. Verification
+================
+
+A Python reference model and this specification come before the RTL. Each level has
+a self-checking testbench at its ports, written from the specification by someone
+other than the RTL's author: ``fes_phy_tb``, ``fes_map_tb`` and the system testbench
+``fes_tb``. A run of ``fes_phy_tb`` at the standard length (``R`` = 1023) checks the
+overhead spacing and the frame lock. The sustained workload of ``fes_tb`` runs the
+group at every cycle with 64 rounds (8 x 1,280/1,281 = 7.994 blocks per cycle), with
+its PHY streams starting one frame before a multiframe start, and prints the figures
+in the table below. At one round the group carries only 7.62 blocks per cycle, and at
+ten rounds 7.96, both under the bound.
+
+=====================================  =============================================  ==========
+Figure                                 Meaning                                        Bound
+=====================================  =============================================  ==========
+``tx_blocks_per_cycle``                client blocks carried per cycle on transmit    >= 7.99
+``rx_blocks_per_cycle``                client blocks carried per cycle on receive     >= 7.99
+``bus_rx_cycles``, ``bus_tx_cycles``   worst bus latency over the four instances      <= 5
+``bus_spread_cycles``                  largest latency difference between instances   0
+=====================================  =============================================  ==========
+
+No run of any testbench, model or flow stands behind the figures in this document.
+Every figure here is a design value or an estimate.
