@@ -145,7 +145,51 @@ table below says whether the plan held, and gives the fix and the covering test.
 |     | accumulates in the PCS FIFOs.        |        |          | Notes, section 2).             |                            |
 +-----+--------------------------------------+--------+----------+--------------------------------+----------------------------+
 
-3. Coverage notes
+3. Findings of later work
+=========================
+
+The protocol models and the design work found the cases below after the plan was
+fixed. Each is entered as a finding of its own, with the same columns.
+
++-----+---------------------------------------+----------+----------------------------------+----------------------------+
+| ID  | Failing case                          | Severity | Fix                              | Covered by                 |
++=====+=======================================+==========+==================================+============================+
+| M1  | At R = 1 or 2 the far end lowers CR   | serious  | Answered is held until the first | Murphi message model,      |
+|     | in the block 0 that starts the new    |          | receive boundary after CA drops, | fes_tb +test=rxswitch      |
+|     | multiframe. The top sees CR low one   |          | and the vote of that boundary    | (needs a run at R = 1)     |
+|     | overhead period later, before the     |          | still sees it.                   |                            |
+|     | reads reach that boundary (the fill   |          |                                  |                            |
+|     | is at least 64 blocks), so answered   |          |                                  |                            |
+|     | cleared and the new multiframe was    |          |                                  |                            |
+|     | demapped with the old calendar.       |          |                                  |                            |
++-----+---------------------------------------+----------+----------------------------------+----------------------------+
+| M2  | A request at once after a cancel or a | serious  | After a reset, a cancel, or a    | Murphi message model;      |
+|     | reset passed WAIT_CA_LOW on frames    |          | switch cancelled by clearing     | no testbench run yet       |
+|     | sent before the far end answered, and |          | tx_enable, a new request waits   |                            |
+|     | flipped on that stale CA after the    |          | for two transmit multiframe      |                            |
+|     | standby calendar had been rewritten.  |          | boundaries.                      |                            |
++-----+---------------------------------------+----------+----------------------------------+----------------------------+
+| M3  | In a back-to-back switch, RX_READY    | minor    | RX_READY is refused while the    | Murphi message model;      |
+|     | was accepted after the far end's flip |          | switch is answered.              | no testbench run yet       |
+|     | but before the receive boundary that  |          |                                  |                            |
+|     | follows it, for the wrong standby.    |          |                                  |                            |
++-----+---------------------------------------+----------+----------------------------------+----------------------------+
+| M4  | Our core is reset while the far end   | minor    | Open. The model closes it with a | Murphi message model only; |
+|     | holds our CA in CA_SEEN. The far end  |          | lock set at every arm and held   | open                       |
+|     | still flips, and software can rewrite |          | until the far-end CR is seen     |                            |
+|     | the standby receive calendar before   |          | low. The RTL does not have it.   |                            |
+|     | the first arm takes it into use.      |          |                                  |                            |
++-----+---------------------------------------+----------+----------------------------------+----------------------------+
+| M5  | With the arm window of frames 8 to 23 | minor    | None needed. The workload starts | fes_tb +test=workload      |
+|     | and writes starting at a multiframe   |          | its streams so that the first    | prints the cycles taken    |
+|     | start, lock and deskew cannot finish  |          | arm comes soon, and its          |                            |
+|     | in the 6,000 cycles that the plan     |          | throughput window starts after   |                            |
+|     | gave the workload. The reference      |          | the deskew.                      |                            |
+|     | model needs about 92,000 cycles at 64 |          |                                  |                            |
+|     | rounds at the best start frame.       |          |                                  |                            |
++-----+---------------------------------------+----------+----------------------------------+----------------------------+
+
+4. Coverage notes
 =================
 
 Testbench runs are named by their plusargs. A model case is a pytest case of the

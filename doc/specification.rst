@@ -522,6 +522,12 @@ calendar and a new request are refused. While ``tx_enable`` is 1, a write to the
 active transmit calendar is refused. A refused access completes with PSLVERR and has
 no effect.
 
+After a core reset, an accepted ``TX_CANCEL``, or a switch cancelled by clearing
+``tx_enable``, a new ``TX_REQUEST`` is refused until two transmit multiframe boundaries
+have passed. A request made at once could pass WAIT_CA_LOW on overhead frames that the
+far end sent before it answered the earlier request, and then complete on that stale
+CA. The message model of section 6.6 found this case.
+
 6.3 Cancel
 ----------
 
@@ -542,7 +548,7 @@ The far-end CR is seen when at least three PHYs report ``oh_rx_valid`` with CR =
 Software then writes the standby receive calendar and marks it ready (``RX_READY``).
 CA is sent only after that:
 
-- ``RX_READY`` is accepted only while the far-end CR is seen and CA is not yet sent.
+- ``RX_READY`` is accepted only while the far-end CR is seen and the switch is not answered.
   From then CA = 1 is sent on all four PHYs and the switch is answered.
 - While answered, writes to the standby receive calendar are refused.
 - When the far-end CR is no longer seen, CA drops at once. Answered stays set until the
@@ -591,9 +597,39 @@ They check that both ends agree on the calendar of each multiframe once settled,
 no flip happens without a fresh CA, that the standby calendar is never written between
 CA and flip, and that the switch cannot deadlock.
 
-No result of these models is recorded in this section yet. Their state counts, what
-each leaves out and every counterexample belong here, and every counterexample becomes
-a testbench run.
+The table below gives the result of the last run of ``make model`` (rumur, two
+threads, 300 s limit per model).
+
+=======================  ===========  ========  =======
+Model                    States       Time      Result
+=======================  ===========  ========  =======
+``fes_switch_msgs.m``    1,525,112    22-25 s   pass
+``fes_switch_pipe.m``    181,720      55-56 s   pass
+=======================  ===========  ========  =======
+
+The message model passes only with the rules below. Each was found as a
+counterexample with the rule removed, and each is now part of this specification.
+
+1. The receiver misses a switch at short frame lengths. The far end lowers CR in the
+   block 0 that starts the new multiframe, which reaches the top one overhead period
+   later, before the reads reach that boundary. Answered is therefore held until the
+   first receive boundary after CA drops (section 6.4).
+2. A request made at once after a cancel or a reset can complete on a stale CA. A new
+   request is therefore held off for two transmit multiframes (section 6.2).
+3. A ``RX_READY`` accepted between the far end's flip and the receive boundary that
+   follows it would answer for the wrong standby calendar. ``RX_READY`` is therefore
+   refused while the switch is answered (section 6.4).
+4. Our core reset while the far end holds our CA lets the far end flip while software
+   may rewrite the standby receive calendar before the first arm uses it. The model
+   closes this with a lock that is set at every arm and held until the far-end CR has
+   been seen low. The RTL does not implement that lock. The case stays open and is
+   listed in the design review table.
+
+The pipeline model confirms two rules of the plan: the transmit select copies load
+the C carried with each word, never the live register, and the receive select travels
+with the strobe for address 0. The models leave out both ends switching at once, more
+than two frames per multiframe, more than one frame in flight per direction, the arm
+window, and the hold-off as a cycle count (it is modelled by its effect).
 
 7. Client mapper
 ================

@@ -151,6 +151,7 @@ module fes_top
   logic                          ca_sent;
   logic                          answered;
   logic                          rx_boundary;
+  logic                          tx_holdoff;
   logic                          cr_sent;
   logic                          tx_request;
   logic                          tx_cancel;
@@ -213,6 +214,7 @@ module fes_top
     .far_cr_seen      (far_cr_seen),
     .ca_sent          (ca_sent),
     .answered         (answered),
+    .tx_holdoff       (tx_holdoff),
     .tx_request       (tx_request),
     .tx_cancel        (tx_cancel),
     .rx_ready         (rx_ready),
@@ -263,6 +265,7 @@ module fes_top
     .cr_sent       (cr_sent),
     .ca_sent       (ca_sent),
     .answered      (answered),
+    .tx_holdoff    (tx_holdoff),
     .far_cr_seen   (far_cr_seen)
   );
 

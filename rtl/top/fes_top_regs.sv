@@ -44,6 +44,7 @@ module fes_top_regs
   input  logic                           far_cr_seen,
   input  logic                           ca_sent,
   input  logic                           answered,
+  input  logic                           tx_holdoff,
   output logic                           tx_request,
   output logic                           tx_cancel,
   output logic                           rx_ready,
@@ -291,9 +292,9 @@ module fes_top_regs
     if (write && calendar_access) begin
       dynamic_ok = !(calendar_table[1] ? rx_locked : tx_locked);
     end else if (write && command_access) begin
-      dynamic_ok = !(command[0] && !(tx_state == SWITCH_IDLE && tx_enable)) &&
+      dynamic_ok = !(command[0] && !(tx_state == SWITCH_IDLE && tx_enable && !tx_holdoff)) &&
                    !(command[1] && (tx_state == SWITCH_IDLE || tx_state == SWITCH_LATCHED)) &&
-                   !(command[2] && !(far_cr_seen && !ca_sent));
+                   !(command[2] && !(far_cr_seen && !answered));
     end
   end
 

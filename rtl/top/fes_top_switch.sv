@@ -22,6 +22,7 @@ module fes_top_switch
   output logic                cr_sent,
   output logic                ca_sent,
   output logic                answered,
+  output logic                tx_holdoff,
   output logic                far_cr_seen
 );
 
@@ -113,6 +114,23 @@ module fes_top_switch
       ca_sent <= 1'b1;
     end else if (!far_cr_seen) begin
       ca_sent <= 1'b0;
+    end
+  end
+
+  // A request right after a cancel or a reset could pass WAIT_CA_LOW on
+  // overhead sent before the far end answered, and then take that old CA.
+  // So a new request waits for two transmit multiframe boundaries.
+  logic [1:0] holdoff_count;
+
+  assign tx_holdoff = holdoff_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff_count <= 2'd2;
+    end else if (tx_cancel || (!tx_enable && tx_state != IDLE)) begin
+      holdoff_count <= 2'd2;
+    end else if (boundary && tx_holdoff) begin
+      holdoff_count <= holdoff_count - 2'd1;
     end
   end
 

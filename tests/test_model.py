@@ -1,0 +1,620 @@
+# ============================================================================
+# test_model.py : reference model cases and vector checks
+# ============================================================================
+
+import random
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import fes_model as model  # noqa: E402
+from fes_deskew import ALARM_FLAGS_APART, ALARM_LOCK_LOST, ALARM_OVERFLOW, RUN  # noqa: E402
+from fes_mapper import ALARM_MISSING, ALARM_WRONG_CLIENT, Answer, Mapper, Select  # noqa: E402
+from fes_overhead import (  # noqa: E402
+    IDLE_BLOCK,
+    OverheadExtractor,
+    OverheadFields,
+    OverheadInserter,
+    bits,
+    crc16,
+    crc_passes,
+    data_block,
+    decode_block0,
+    encode_frame,
+    omf_of,
+    overhead_ocode,
+)
+from fes_sequencer import Pace, Sequencer  # noqa: E402
+from fes_switch import CA_SEEN, IDLE, LATCHED, WAIT_CA, WAIT_CA_LOW, vote  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+NUM_CLIENTS = 16
+CALENDAR_A = model.spread_calendar(list(range(NUM_CLIENTS)), NUM_CLIENTS)
+CALENDAR_B = [(client * 7 + 3) % NUM_CLIENTS for client in CALENDAR_A]
+MF_CYCLES_R1 = 2688
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+def read_hex(name):
+    lines = (CASES / name).read_text().splitlines()
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def polynomial_crc(payload):
+    message = 0
+    for index in range(64):
+        message = (message << 1) | ((payload >> index) & 1)
+    message <<= 16
+    for degree in range(79, 15, -1):
+        if (message >> degree) & 1:
+            message ^= 0x18005 << (degree - 16)
+    return message
+
+
+def make_pair(rounds=1, hold_answer=True, near_line=None, far_line=None, arm_frames=(8, 23)):
+    near = model.Shim(NUM_CLIENTS, hold_answer=hold_answer, arm_frames=arm_frames)
+    far = model.Shim(NUM_CLIENTS, hold_answer=hold_answer, arm_frames=arm_frames)
+    for shim in (near, far):
+        model.configure(shim, rounds, CALENDAR_A, CALENDAR_B, CALENDAR_A, CALENDAR_B, pace=(1, 1))
+        assert shim.write(model.CONTROL, 3)
+    return near, far, model.System(near, far, near_line, far_line)
+
+
+def order_breaks(sink):
+    breaks = 0
+    for stream in sink.received:
+        for previous, current in zip(stream, stream[1:]):
+            if current != previous + 1:
+                breaks += 1
+    return breaks
+
+
+def running(shim):
+    return shim.controller.state == RUN
+
+
+def switch_near_to_far(near, far, system):
+    """Near requests B, far answers once it sees CR; returns at the flip."""
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+    assert far.write(model.SWITCH_CMD, model.RX_READY)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.flips == 1)
+
+
+def next_word_is_mfs(shim):
+    sequencer = shim.sequencer
+    return (2 * sequencer.words) % (sequencer.period * 256) == 0
+
+
+# ----------------------------------------------------------------------------
+# CRC-16 and overhead encoding
+# ----------------------------------------------------------------------------
+def test_crc_matches_polynomial_division():
+    generator = random.Random(7)
+    payloads = [0, (1 << 64) - 1] + [1 << index for index in range(64)]
+    payloads += [generator.getrandbits(64) for _ in range(200)]
+    for payload in payloads:
+        assert crc16(payload) == polynomial_crc(payload)
+
+
+def test_crc_vectors():
+    lines = read_hex("crc16.hex")
+    assert len(lines) == 64
+    payloads = {line >> 16 for line in lines}
+    assert 0 in payloads and (1 << 64) - 1 in payloads
+    assert sum(1 for payload in payloads if bin(payload).count("1") == 1) >= 16
+    for line in lines:
+        assert polynomial_crc(line >> 16) == line & 0xFFFF
+
+
+def test_overhead_vectors():
+    lines = read_hex("overhead.hex")
+    corrupted = 0
+    for line in lines:
+        blocks = [(line >> (66 * index)) & ((1 << 66) - 1) for index in range(8)]
+        fields = line >> 528
+        decoded = decode_block0(blocks[0])
+        frame = bits(fields, 48, 5)
+        assert overhead_ocode(blocks[0]) == 0x5
+        assert all(overhead_ocode(block) == 0x6 for block in blocks[1:])
+        assert decoded.c == bits(fields, 0, 1)
+        assert decoded.omf == bits(fields, 1, 1) == omf_of(frame)
+        assert decoded.cr == bits(fields, 2, 1)
+        assert decoded.ca == bits(fields, 3, 1)
+        assert decoded.group == bits(fields, 4, 20)
+        assert decoded.phy == bits(fields, 24, 8)
+        assert decoded.cal_a == bits(fields, 32, 8)
+        assert decoded.cal_b == bits(fields, 40, 8)
+        if frame >= 20:
+            assert decoded.cal_a == decoded.cal_b == 0
+        assert bits(blocks[0], 12, 1) == 0 and bits(blocks[0], 15, 1) == 0
+        assert bits(blocks[0], 64, 2) == 0
+        crc_bad = bits(fields, 56, 1)
+        corrupted += crc_bad
+        assert crc_passes(blocks[0], blocks[1]) == (not crc_bad)
+        assert blocks[1] & ~(0xFFFF << 10) == blocks[2]
+    assert corrupted == 8
+
+
+def test_vectors_match_generator():
+    with tempfile.TemporaryDirectory() as directory:
+        subprocess.run(
+            [sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--out", directory],
+            check=True,
+            capture_output=True,
+        )
+        for name in ("crc16.hex", "overhead.hex", "sequencer.hex"):
+            assert (Path(directory) / name).read_text() == (CASES / name).read_text(), name
+
+
+# ----------------------------------------------------------------------------
+# Transmit sequencer and pace
+# ----------------------------------------------------------------------------
+def test_pace_default_and_full_rate():
+    pace = Pace()
+    carried = sum(1 for _ in range(557056) if pace.step())
+    assert carried == 409575
+    pace = Pace(5, 5)
+    assert all(pace.step() for _ in range(1000))
+
+
+def test_sequencer_schedule():
+    for rounds in (1, 2, 3):
+        sequencer = Sequencer(rounds)
+        period = 20 * rounds + 1
+        holes = []
+        for _ in range(2 * period * 256 + 10):
+            word = sequencer.next_word()
+            for half in range(2):
+                stream = 2 * word.index + half
+                if word.hole[half]:
+                    holes.append(stream)
+                    assert word.slots[half] is None
+                else:
+                    assert word.slots[half] == (stream - stream // period - 1) % 20
+            if word.mfs:
+                assert word.hole == (1, 0)
+                assert (2 * word.index) % (period * 256) == 0
+            slots = sequencer.position_slots(word)
+            for half in range(2):
+                for phy in range(4):
+                    slot = slots[4 * half + phy]
+                    if word.slots[half] is not None:
+                        assert slot == 4 * word.slots[half] + phy
+        assert all(second - first == period for first, second in zip(holes, holes[1:]))
+        assert {hole % 2 for hole in holes} == {0, 1}
+
+
+def test_sequencer_vectors():
+    lines = read_hex("sequencer.hex")
+    words = len(lines) // 2
+    for offset, rounds in ((0, 1), (words, 2)):
+        sequencer = Sequencer(rounds)
+        for line in lines[offset:offset + words]:
+            word = sequencer.next_word()
+            assert line >> 72 == rounds
+            assert bits(line, 64, 2) == word.hole[0] | (word.hole[1] << 1)
+            assert bits(line, 66, 1) == word.mfs
+            for index, slot in enumerate(sequencer.position_slots(word)):
+                assert bits(line, 8 * index, 8) == (0xFF if slot is None else slot)
+
+
+# ----------------------------------------------------------------------------
+# Receive lock
+# ----------------------------------------------------------------------------
+def overhead_stream(rounds, multiframes, start_frame=0, payload=0x1234):
+    inserter = OverheadInserter(phy=2, group=0x12345)
+    stream = []
+    holes = multiframes * 256
+    for hole in range(start_frame * 8, start_frame * 8 + holes):
+        inserter.index = hole % 8
+        inserter.frame = (hole // 8) % 32
+        stream.append(inserter.fill(0, 0, 1, 0))
+        stream += [data_block(payload + count) for count in range(20 * rounds)]
+    return stream
+
+
+def test_frame_and_multiframe_lock():
+    rounds = 1
+    extractor = OverheadExtractor(rounds)
+    passed = []
+    frame_lock_at = None
+    mf_lock_at = None
+    for index, block in enumerate(overhead_stream(rounds, 2, start_frame=5)):
+        received = extractor.push(block)
+        if received is not None:
+            passed.append(received)
+        if extractor.status.frame_lock and frame_lock_at is None:
+            frame_lock_at = index
+        if extractor.status.mf_lock and mf_lock_at is None:
+            mf_lock_at = index
+    period = 21
+    assert frame_lock_at == 3 * period
+    assert mf_lock_at == (16 - 5) * 8 * period
+    assert extractor.status.frame == (5 + 2 * 32 - 1) % 32
+    assert extractor.status.oh_valid
+    assert extractor.status.fields.phy == 2
+    assert extractor.status.fields.cr == 1
+    assert extractor.status.crc_errors == 0
+    assert sum(received.mfs for received in passed) == 2
+    assert all(overhead_ocode(received.block) is None for received in passed)
+
+
+def test_lock_loss_after_four_bad_overhead_blocks():
+    rounds = 1
+    stream = overhead_stream(rounds, 1)
+    extractor = OverheadExtractor(rounds)
+    for block in stream[:40 * 21]:
+        extractor.push(block)
+    assert extractor.status.frame_lock
+    damaged = stream[40 * 21:]
+    for count in range(4):
+        damaged[count * 21] = IDLE_BLOCK
+    for count, block in enumerate(damaged[:3 * 21 + 1]):
+        extractor.push(block)
+    assert not extractor.status.frame_lock
+    assert extractor.status.lock_losses == 1
+
+
+def test_crc_error_takes_no_field():
+    rounds = 1
+    stream = overhead_stream(rounds, 1)
+    extractor = OverheadExtractor(rounds)
+    for block in stream[:16 * 8 * 21]:
+        extractor.push(block)
+    errors = extractor.status.crc_errors
+    block0 = stream[16 * 8 * 21]
+    stream[16 * 8 * 21] = block0 ^ (1 << 13)
+    for block in stream[16 * 8 * 21:17 * 8 * 21]:
+        extractor.push(block)
+    assert extractor.status.crc_errors == errors + 1
+    assert extractor.status.fields.cr == 1
+
+
+# ----------------------------------------------------------------------------
+# Mapper
+# ----------------------------------------------------------------------------
+def test_mapper_receive_drop_and_pack():
+    mapper = Mapper(NUM_CLIENTS)
+    for client in (1, 2, 3):
+        mapper.contexts[client].enable = True
+    blocks = [data_block(position) for position in range(8)]
+    blocks[5] = IDLE_BLOCK
+    selects = [Select(True, 1), Select(False, 1), Select(True, 2), Select(True, 4),
+               Select(True, 3), Select(True, 3), Select(True, 2), Select(True, 1)]
+    valid = [True] * 8
+    valid[7] = False
+    lanes = mapper.receive(blocks, valid, selects)
+    assert [(lane.lane, lane.position, lane.client) for lane in lanes] == [(0, 0, 1), (1, 2, 2), (2, 4, 3), (3, 6, 2)]
+    assert mapper.contexts[3].rx_idles == 1
+    assert mapper.contexts[2].rx_blocks == 2
+    assert mapper.contexts[4].rx_blocks == 0
+
+
+def test_mapper_request_expand_and_counters():
+    mapper = Mapper(NUM_CLIENTS)
+    for client in (1, 2, 5):
+        mapper.contexts[client].enable = True
+    selects = [Select(True, 5), Select(True, 1), Select(False, 0), Select(True, 2),
+               Select(True, 9), Select(True, 1), Select(True, 2), Select(True, 5)]
+    grants = mapper.request(True, (0, 1), selects)
+    assert [(grant.lane, grant.position, grant.client) for grant in grants] == [(0, 0, 5), (1, 1, 1), (2, 3, 2)]
+    answers = {0: Answer(True, 5, data_block(50)), 1: Answer(False, 1), 2: Answer(True, 3, data_block(7))}
+    blocks = mapper.expand(grants, answers)
+    assert blocks[0] == data_block(50)
+    assert blocks[1:] == [IDLE_BLOCK] * 7
+    assert mapper.contexts[5].tx_blocks == 1
+    assert mapper.contexts[1].tx_idles == 1 and mapper.contexts[1].alarm == ALARM_MISSING
+    assert mapper.contexts[2].tx_idles == 1 and mapper.contexts[2].alarm == ALARM_WRONG_CLIENT
+    assert mapper.request(False, (0, 0), selects) == []
+
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+def test_register_refusals():
+    shim = model.Shim(NUM_CLIENTS)
+    assert shim.read(0) == 0x46455301
+    assert not shim.write(model.ROUNDS, 0)
+    assert not shim.write(model.PACE_NUM, model.PACE_DEN_DEFAULT + 1)
+    assert not shim.write(model.PACE_DEN, 0)
+    assert not shim.write(model.TX_CAL[0], 0x100 | NUM_CLIENTS)
+    assert not shim.write(model.TX_CAL[0], 0x200)
+    assert not shim.write(model.SWITCH_CMD, model.TX_REQUEST | model.TX_CANCEL)
+    assert not shim.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert shim.write(model.TX_CAL[0] + 4 * 37, 0x105)
+    assert shim.inserters[1].cal_a[9] == 0x85
+    assert shim.write(model.CONTROL, 1)
+    assert not shim.write(model.ROUNDS, 4)
+    assert not shim.write(model.PACE_NUM, 1)
+    assert not shim.write(model.TX_CAL[0], 0x101)
+    assert shim.write(model.TX_CAL[1], 0x101)
+
+
+# ----------------------------------------------------------------------------
+# End to end at several skews
+# ----------------------------------------------------------------------------
+def test_end_to_end_at_skew():
+    for skew in ((0, 0, 0, 0), (0, 469, 3, 231), (900, 0, 451, 17)):
+        near, far, system = make_pair(near_line=model.Line(skew))
+        system.run(3 * MF_CYCLES_R1 + 2000)
+        assert running(far)
+        assert far.read(model.DESKEW_STATUS) & 0xFFFF == 0xFF2
+        assert far.read(model.ALARMS) == 0
+        assert far.sink.wrong_client == 0
+        assert order_breaks(far.sink) == 0
+        assert sum(len(stream) for stream in far.sink.received) > 8 * 1500
+
+
+def test_skew_beyond_buffer_overflows():
+    near, far, system = make_pair(near_line=model.Line((0, 0, 0, 1000)))
+    system.run(3 * MF_CYCLES_R1)
+    assert far.read(model.ALARMS) & ALARM_OVERFLOW
+    assert far.controller.rearms >= 1
+
+
+# ----------------------------------------------------------------------------
+# Design review cases
+# ----------------------------------------------------------------------------
+def test_r1_client_order_at_both_hole_phases():
+    near, far, system = make_pair()
+    calendar = [None] * 80
+    calendar[4] = 0
+    calendar[1] = 0
+    for shim in (near, far):
+        assert shim.write(model.CONTROL, 0)
+        for slot in range(80):
+            value = 0 if calendar[slot] is None else 0x100 | calendar[slot]
+            assert shim.write(model.TX_CAL[0] + 4 * slot, value)
+            assert shim.write(model.RX_CAL[0] + 4 * slot, value)
+        assert shim.write(model.CONTROL, 3)
+
+    split = 0
+    shared = 0
+    sequencer = model.Sequencer(1)
+    for _ in range(4 * MF_CYCLES_R1):
+        slots = sequencer.position_slots(sequencer.next_word())
+        if 1 in slots and 4 in slots:
+            shared += 1
+        elif 1 in slots and None in slots:
+            split += 1
+    assert split > 100 and shared > 100
+
+    system.run(4 * MF_CYCLES_R1)
+    received = far.sink.received[0]
+    assert len(received) > 1000
+    assert received == list(range(received[0], received[0] + len(received)))
+
+    # Packing PHY first, as first planned, reverses pairs at one hole phase
+    positions = [4 * half + phy for phy in range(4) for half in range(2)]
+    reversed_pairs = 0
+    sequencer = model.Sequencer(1)
+    for _ in range(MF_CYCLES_R1):
+        word = sequencer.next_word()
+        slots = sequencer.position_slots(word)
+        if 1 in slots and 4 in slots:
+            if positions.index(slots.index(4)) < positions.index(slots.index(1)):
+                reversed_pairs += 1
+    assert reversed_pairs > 0
+
+
+def test_r2_switch_under_traffic():
+    near, far, system = make_pair()
+    system.run(MF_CYCLES_R1 + 1500)
+    switch_near_to_far(near, far, system)
+    flip_cycle = near.cycle
+    system.run(2 * MF_CYCLES_R1)
+    assert near.tx_cbits[0] == 0 and near.tx_cbits[-1] == 1
+    assert near.tx_cbits == sorted(near.tx_cbits)
+    assert far.rx_switch.flips == 1 and far.rx_switch.active == 1
+    assert far.sink.wrong_client == 0
+    assert order_breaks(far.sink) == 0
+    assert far.read(model.ALARMS) == 0
+    assert near.cycle > flip_cycle
+
+
+def test_r2_answer_cleared_before_boundary_at_short_frames():
+    near, far, system = make_pair(hold_answer=False)
+    system.run(MF_CYCLES_R1 + 1500)
+    switch_near_to_far(near, far, system)
+    system.run(2 * MF_CYCLES_R1)
+    assert near.tx_switch.active == 1
+    assert far.rx_switch.flips == 0
+    assert far.sink.wrong_client > 0
+    assert far.read(model.ALARMS) & 0xF0 == 0xF0
+
+
+def test_r3_standby_writes_and_stale_acknowledge():
+    near, far, system = make_pair()
+    system.run(MF_CYCLES_R1 + 1500)
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert not near.write(model.TX_CAL[1] + 4 * 37, 0x101)
+    assert not near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+    assert far.write(model.SWITCH_CMD, model.RX_READY)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.state == CA_SEEN)
+    assert not near.write(model.TX_CAL[1] + 4 * 37, 0x101)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.flips == 1)
+    assert not near.write(model.TX_CAL[1] + 4 * 37, 0x101)
+    assert near.write(model.TX_CAL[0] + 4 * 37, 0x101)
+
+    # Second request while the old CA is still seen high on every PHY
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert all(status.fields.ca for status in (extractor.status for extractor in near.extractors))
+    system.run(4 * MF_CYCLES_R1)
+    assert near.tx_switch.state == WAIT_CA
+    assert near.tx_switch.flips == 1
+    assert far.rx_switch.ca == 0
+
+
+def test_r9_one_phy_c_corrupted_at_switch():
+    state = {"done": False}
+
+    def corrupt(phy, index, block):
+        if phy == 2 and not state["done"] and overhead_ocode(block) == 0x5 and bits(block, 10, 1):
+            state["done"] = True
+            return block ^ (1 << 10)
+        return block
+
+    near, far, system = make_pair(near_line=model.Line(hook=corrupt))
+    system.run(MF_CYCLES_R1 + 1500)
+    switch_near_to_far(near, far, system)
+    system.run(2 * MF_CYCLES_R1)
+    assert state["done"]
+    assert far.rx_switch.flips == 1
+    assert far.sink.wrong_client == 0
+    assert order_breaks(far.sink) == 0
+    assert far.read(model.ALARMS) == 0x4 << 4
+    assert far.extractors[2].status.crc_errors == 1
+
+
+def test_r10_arm_window():
+    late = 200
+    overflows_without_window = 0
+    for delay in (0, 30, 60, 95, 150, 900):
+        for window in ((8, 23), (0, 31)):
+            near, far, system = make_pair(near_line=model.Line((0, 0, 0, late)), arm_frames=window)
+            assert far.write(model.CONTROL, 1)
+            first = far.extractors[0].status
+            last = far.extractors[3].status
+            assert system.run(3 * MF_CYCLES_R1, until=lambda: first.mf_lock and first.frame == 0 and last.frame == 31)
+            system.run(delay)
+            assert far.write(model.CONTROL, 3)
+            system.run(2 * MF_CYCLES_R1)
+            alarms = far.read(model.ALARMS)
+            if window == (8, 23):
+                assert alarms == 0, (delay, alarms)
+                assert far.controller.arms == 1 and running(far)
+            elif alarms & ALARM_OVERFLOW:
+                overflows_without_window += 1
+    assert overflows_without_window >= 3
+
+
+# ----------------------------------------------------------------------------
+# Second review cases
+# ----------------------------------------------------------------------------
+def test_far_end_reset_rearms_and_places_slots():
+    near, far, system = make_pair()
+    system.run(2 * MF_CYCLES_R1 + 1000)
+    assert running(near)
+    far.reset()
+    model.configure(far, 1, CALENDAR_A, CALENDAR_B, CALENDAR_A, CALENDAR_B, pace=(1, 1))
+    system.run(700)
+    assert far.write(model.CONTROL, 3)
+    assert system.run(4 * MF_CYCLES_R1, until=lambda: near.controller.state != RUN)
+    assert near.read(model.ALARMS) & (ALARM_LOCK_LOST | ALARM_FLAGS_APART)
+    assert system.run(4 * MF_CYCLES_R1, until=lambda: running(near))
+    near.sink = model.ClientSink(NUM_CLIENTS)
+    system.run(2 * MF_CYCLES_R1)
+    assert near.controller.rearms == 1
+    assert near.sink.wrong_client == 0
+    assert order_breaks(near.sink) == 0
+    assert sum(len(stream) for stream in near.sink.received) > 8 * 4000
+
+
+def test_core_reset_alone_on_calendar_b():
+    near, far, system = make_pair()
+    system.run(MF_CYCLES_R1 + 1500)
+    switch_near_to_far(near, far, system)
+    assert far.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.rx_switch.cr_seen)
+    assert near.write(model.SWITCH_CMD, model.RX_READY)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.tx_switch.flips == 1)
+    system.run(2 * MF_CYCLES_R1)
+    assert near.rx_switch.active == 1 and far.rx_switch.active == 1
+
+    # Near core alone in reset, then programmed again with both receive calendars
+    near.reset()
+    model.configure(near, 1, CALENDAR_A, CALENDAR_B, CALENDAR_A, CALENDAR_B, pace=(1, 1))
+    assert near.write(model.CONTROL, 3)
+    far_arms = far.controller.arms
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: running(near) and far.controller.arms > far_arms
+                      and running(far))
+    assert near.tx_cbits[0] == 0
+    assert near.rx_switch.active == 1 and near.rx_switch.ca == 0
+    assert far.rx_switch.active == 0 and far.tx_switch.active == 1
+    assert far.rx_switch.flips == 1
+    near.sink = model.ClientSink(NUM_CLIENTS)
+    far.sink = model.ClientSink(NUM_CLIENTS)
+    system.run(2 * MF_CYCLES_R1)
+    for shim in (near, far):
+        assert shim.sink.wrong_client == 0
+        assert order_breaks(shim.sink) == 0
+
+
+def test_acknowledge_only_after_rx_ready():
+    near, far, system = make_pair()
+    system.run(MF_CYCLES_R1 + 1500)
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+    assert far.write(model.RX_CAL[1] + 4 * 11, 0x100 | CALENDAR_B[11])
+    system.run(3 * MF_CYCLES_R1)
+    assert far.rx_switch.ca == 0 and near.tx_switch.state == WAIT_CA
+    assert near.tx_switch.flips == 0
+
+    assert far.write(model.SWITCH_CMD, model.RX_READY)
+    assert not far.write(model.SWITCH_CMD, model.RX_READY)
+    assert not far.write(model.RX_CAL[1] + 4 * 11, 0x100 | CALENDAR_B[11])
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.flips == 1)
+    assert system.run(2 * MF_CYCLES_R1, until=lambda: not far.rx_switch.answered)
+    assert far.write(model.RX_CAL[0] + 4 * 11, 0x100 | CALENDAR_A[11])
+    assert not far.write(model.RX_CAL[1] + 4 * 11, 0x100 | CALENDAR_B[11])
+
+
+def test_cancel_until_latched():
+    near, far, system = make_pair()
+    system.run(MF_CYCLES_R1 + 1500)
+    assert not near.write(model.SWITCH_CMD, model.TX_CANCEL)
+    for stop in (WAIT_CA_LOW, WAIT_CA, CA_SEEN):
+        assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+        if stop != WAIT_CA_LOW:
+            assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+            if stop == CA_SEEN:
+                assert far.write(model.SWITCH_CMD, model.RX_READY)
+            assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.state == stop)
+        assert near.write(model.SWITCH_CMD, model.TX_CANCEL)
+        assert near.tx_switch.state == IDLE and near.tx_switch.cr == 0
+        assert near.write(model.TX_CAL[1] + 4 * 5, 0x100 | CALENDAR_B[5])
+        system.run(MF_CYCLES_R1)
+
+    # Cancel in the cycle of the boundary that would latch
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: not far.rx_switch.answered and far.rx_switch.ca == 0)
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+    assert far.write(model.SWITCH_CMD, model.RX_READY)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.state == CA_SEEN)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: next_word_is_mfs(near))
+    assert near.write(model.SWITCH_CMD, model.TX_CANCEL)
+    system.run(1)
+    assert near.tx_switch.state == IDLE and near.tx_switch.flips == 0
+
+    # Once latched the cancel is refused and the flip follows
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.ca == 0)
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+    assert far.write(model.SWITCH_CMD, model.RX_READY)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.state == LATCHED)
+    assert not near.write(model.SWITCH_CMD, model.TX_CANCEL)
+    assert system.run(2 * MF_CYCLES_R1, until=lambda: near.tx_switch.flips == 1)
+
+
+def test_vote():
+    assert vote([1, 1, 1, 0], 0) == 1
+    assert vote([0, 0, 1, 0], 1) == 0
+    assert vote([1, 1, 0, 0], 0) == 0
+    assert vote([1, 1, 0, 0], 1) == 1
+
+
+def test_inserter_frame_fields():
+    inserter = OverheadInserter(phy=3, group=0xABCDE)
+    inserter.cal_a[2] = 0x85
+    blocks = [inserter.fill(index == 0, 1, 1, 0) for index in range(8 * 3)]
+    frame2 = blocks[16:24]
+    expected = encode_frame(OverheadFields(c=1, omf=0, cr=1, ca=0, group=0xABCDE, phy=3, cal_a=0x85, cal_b=0))
+    assert frame2 == expected
