@@ -32,7 +32,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=receive",
+      "+test=transmit",
+      "+test=counters",
+      "+test=registers",
+      "+test=workload",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,10 +35,21 @@
       "tb/fes_phy_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16.hex",
+      "tests/cases/overhead.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=standard",
+      "+test=lock",
+      "+test=multiframe",
+      "+test=deskew",
+      "+test=deskew_mixed +loop_cycles=27",
+      "+test=overflow",
+      "+test=transmit",
+      "+test=registers +ft_enable=0",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

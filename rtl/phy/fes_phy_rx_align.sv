@@ -52,11 +52,9 @@ module fes_phy_rx_align
     if (!rst_n) begin
       rx_data  <= '0;
       rx_valid <= '0;
-      rounds   <= '0;
     end else begin
       rx_data  <= phy_rx_data;
       rx_valid <= phy_rx_valid;
-      rounds   <= cfg_rounds;
     end
   end
 
@@ -64,15 +62,13 @@ module fes_phy_rx_align
   // Overhead period
   // --------------------------------------------------------------------------
   // The period register holds 20*R, the data blocks between two overhead
-  // blocks. The rounds are static while receive is enabled.
+  // blocks. The rounds are static, so both registers load through reset too,
+  // and a frame start in the first cycle after reset already sees the period.
   logic [PERIOD_W-1:0] period;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      period <= '0;
-    end else begin
-      period <= PERIOD_W'({rounds, 4'b0000}) + PERIOD_W'({rounds, 2'b00});
-    end
+    rounds <= cfg_rounds;
+    period <= PERIOD_W'({rounds, 4'b0000}) + PERIOD_W'({rounds, 2'b00});
   end
 
   // --------------------------------------------------------------------------

@@ -1,0 +1,2033 @@
+// ============================================================================
+// fes_phy_tb.sv : self-checking testbench of the PHY instance partition
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fes_phy_tb;
+
+  import fes_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam int RESET_CYCLES   = 16;
+  localparam int RING           = 64;
+  localparam int HISTORY        = 16;
+  localparam int STATUS_WINDOW  = 12;
+  localparam int DESKEW_WINDOW  = 16;
+  localparam int STROBE_WINDOW  = 10;
+  localparam int MAX_ERRORS     = 10;
+  localparam int FILL_MAX       = 2047;
+  localparam int TX_WATCH       = 8;
+
+  localparam longint DONT_CARE = -1;
+
+  // Status signals followed by the reference model
+  localparam int S_FRAME_LOCK  = 0;
+  localparam int S_MF_LOCK     = 1;
+  localparam int S_LOCKED      = 2;
+  localparam int S_FRAME       = 3;
+  localparam int S_WRITING     = 4;
+  localparam int S_CBIT0       = 5;
+  localparam int S_CBIT        = 6;
+  localparam int S_OVERFLOW    = 7;
+  localparam int S_OH_VALID    = 8;
+  localparam int S_OH_C        = 9;
+  localparam int S_OH_CR       = 10;
+  localparam int S_OH_CA       = 11;
+  localparam int S_RX_PHY      = 12;
+  localparam int S_RX_GROUP    = 13;
+  localparam int S_CRC_ERRORS  = 14;
+  localparam int S_LOCK_LOSSES = 15;
+  localparam int S_CAL_A       = 16;
+  localparam int S_CAL_B       = 36;
+  localparam int SIGNALS       = 56;
+
+  // Lock states
+  localparam int HUNT      = 0;
+  localparam int CANDIDATE = 1;
+  localparam int LOCKED    = 2;
+
+  // Controller states
+  localparam int CTL_IDLE  = 0;
+  localparam int CTL_ARMED = 1;
+  localparam int CTL_RUN   = 2;
+
+  // Valid patterns of the receive stream
+  localparam int PATTERN_FULL   = 0;
+  localparam int PATTERN_MIXED  = 1;
+  localparam int PATTERN_SINGLE = 2;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic                       clk;
+  logic                       rst_n;
+  logic                       scan_en;
+  logic [PHY_SCAN_CHAINS-1:0] scan_in;
+  logic [PHY_SCAN_CHAINS-1:0] scan_out;
+  logic [131:0]               phy_rx_data;
+  logic [1:0]                 phy_rx_valid;
+  logic [131:0]               phy_tx_data;
+  logic [1:0]                 phy_tx_valid;
+  logic [RX_BUS_W-1:0]        bus_rx;
+  logic [TX_BUS_W-1:0]        bus_tx;
+  logic                       ft_enable;
+  logic [RX_BUS_W-1:0]        ft_rx_in;
+  logic [RX_BUS_W-1:0]        ft_rx_out;
+  logic [TX_BUS_W-1:0]        ft_tx_in;
+  logic [TX_BUS_W-1:0]        ft_tx_out;
+  logic [ROUNDS_W-1:0]        cfg_rounds;
+  logic                       dsk_arm;
+  logic                       dsk_rd;
+  logic                       dsk_locked;
+  logic [4:0]                 dsk_frame;
+  logic                       dsk_writing;
+  logic                       dsk_cbit0;
+  logic                       dsk_cbit;
+  logic [DSK_FILL_W-1:0]      dsk_fill;
+  logic                       dsk_overflow;
+  logic                       dsk_rd_mfs;
+  logic                       oh_tx_cr;
+  logic                       oh_tx_ca;
+  logic                       oh_rx_valid;
+  logic                       oh_rx_c;
+  logic                       oh_rx_cr;
+  logic                       oh_rx_ca;
+  logic                       reg_req;
+  logic                       reg_write;
+  logic [REG_ADDR_W-1:0]      reg_addr;
+  logic [31:0]                reg_wdata;
+  logic                       reg_ack;
+  logic                       reg_err;
+  logic [31:0]                reg_rdata;
+
+  fes_phy dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .phy_rx_data  (phy_rx_data),
+    .phy_rx_valid (phy_rx_valid),
+    .phy_tx_data  (phy_tx_data),
+    .phy_tx_valid (phy_tx_valid),
+    .bus_rx       (bus_rx),
+    .bus_tx       (bus_tx),
+    .ft_enable    (ft_enable),
+    .ft_rx_in     (ft_rx_in),
+    .ft_rx_out    (ft_rx_out),
+    .ft_tx_in     (ft_tx_in),
+    .ft_tx_out    (ft_tx_out),
+    .cfg_rounds   (cfg_rounds),
+    .dsk_arm      (dsk_arm),
+    .dsk_rd       (dsk_rd),
+    .dsk_locked   (dsk_locked),
+    .dsk_frame    (dsk_frame),
+    .dsk_writing  (dsk_writing),
+    .dsk_cbit0    (dsk_cbit0),
+    .dsk_cbit     (dsk_cbit),
+    .dsk_fill     (dsk_fill),
+    .dsk_overflow (dsk_overflow),
+    .dsk_rd_mfs   (dsk_rd_mfs),
+    .oh_tx_cr     (oh_tx_cr),
+    .oh_tx_ca     (oh_tx_ca),
+    .oh_rx_valid  (oh_rx_valid),
+    .oh_rx_c      (oh_rx_c),
+    .oh_rx_cr     (oh_rx_cr),
+    .oh_rx_ca     (oh_rx_ca),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_err      (reg_err),
+    .reg_rdata    (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+  real period_ns;
+  real high_ns;
+
+  // Split the period into whole picoseconds so that 0.941 ns stays exact.
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+  longint unsigned random_state;
+
+  function automatic longint unsigned random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % longint'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [191:0] random192();
+    return {random64(), random64(), random64()};
+  endfunction
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string test_name;
+  int    cycle;
+  int    errors;
+  bit    checking;
+  int    loop_cycles;
+  int    cycle_limit;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= MAX_ERRORS) $display("ERROR cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Overhead encoding
+  // ==========================================================================
+  function automatic logic [15:0] crc16(logic [63:0] payload);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = 16'h0;
+    for (int i = 0; i < 64; i++) begin
+      feedback = crc[15] ^ payload[i];
+      crc = {crc[14:0], 1'b0} ^ (feedback ? CRC_POLY : 16'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] overhead_block(int index, logic [15:0] crc);
+    logic [BLOCK_W-1:0] block;
+    block        = '0;
+    block[1:0]   = SYNC_CONTROL;
+    block[9:2]   = TYPE_ORDERED;
+    block[39:36] = OCODE_OTHER;
+    if (index == 1) block[25:10] = crc;
+    return block;
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] frame_block(logic c, logic omf, logic cr, logic ca, logic [19:0] group,
+                                                     logic [7:0] phy, logic [7:0] cal_a, logic [7:0] cal_b);
+    logic [BLOCK_W-1:0] block;
+    block        = '0;
+    block[1:0]   = SYNC_CONTROL;
+    block[9:2]   = TYPE_ORDERED;
+    block[10]    = c;
+    block[11]    = omf;
+    block[13]    = cr;
+    block[14]    = ca;
+    block[35:16] = group;
+    block[39:36] = OCODE_FRAME;
+    block[47:40] = phy;
+    block[55:48] = cal_a;
+    block[63:56] = cal_b;
+    return block;
+  endfunction
+
+  function automatic bit is_frame_start(logic [BLOCK_W-1:0] block);
+    return block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_ORDERED && block[39:36] == OCODE_FRAME;
+  endfunction
+
+  function automatic bit overhead_good(logic [BLOCK_W-1:0] block, int index);
+    return block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_ORDERED &&
+           block[39:36] == (index == 0 ? OCODE_FRAME : OCODE_OTHER);
+  endfunction
+
+  // ==========================================================================
+  // Model vectors
+  // ==========================================================================
+  localparam int VECTORS = 64;
+
+  logic [79:0]  crc_vectors      [VECTORS];
+  logic [591:0] overhead_vectors [VECTORS];
+
+  // The bench's own CRC and encoder must agree with the model's vectors.
+  function automatic void check_vectors();
+    logic [63:0]        fields;
+    logic [BLOCK_W-1:0] block;
+    logic [15:0]        crc;
+    logic [BLOCK_W-1:0] difference;
+    for (int i = 0; i < VECTORS; i++) begin
+      if (crc16(crc_vectors[i][79:16]) !== crc_vectors[i][15:0]) begin
+        fail($sformatf("bench CRC-16 disagrees with tests/cases/crc16.hex line %0d", i));
+      end
+    end
+    for (int i = 0; i < VECTORS; i++) begin
+      fields = overhead_vectors[i][591:528];
+      block  = frame_block(fields[0], fields[1], fields[2], fields[3], fields[23:4], fields[31:24], fields[39:32], fields[47:40]);
+      crc    = crc16(block[65:2]);
+      if (block !== overhead_vectors[i][65:0]) fail($sformatf("bench block 0 disagrees with tests/cases/overhead.hex line %0d", i));
+      for (int index = 1; index < 8; index++) begin
+        difference = overhead_block(index, crc) ^ overhead_vectors[i][index*66 +: 66];
+        if (index == 1 && fields[56]) begin
+          if ($countones(difference) != 1 || difference[25:10] == '0) begin
+            fail($sformatf("tests/cases/overhead.hex line %0d is marked corrupted but its CRC is not one bit off", i));
+          end
+        end else if (difference != '0) begin
+          fail($sformatf("bench block %0d disagrees with tests/cases/overhead.hex line %0d", index, i));
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Value history for outputs with a pipeline of their own
+  // ==========================================================================
+  longint history_value [SIGNALS][HISTORY];
+  int     history_start [SIGNALS][HISTORY];
+  int     history_head  [SIGNALS];
+
+  function automatic void history_clear(int id, longint value, int at);
+    for (int i = 0; i < HISTORY; i++) begin
+      history_value[id][i] = value;
+      history_start[id][i] = -1000000000;
+    end
+    history_start[id][0] = at;
+    history_head[id]     = 1;
+  endfunction
+
+  function automatic longint history_now(int id);
+    return history_value[id][(history_head[id] + HISTORY - 1) % HISTORY];
+  endfunction
+
+  function automatic void status(int id, longint value, int at);
+    int last;
+    last = (history_head[id] + HISTORY - 1) % HISTORY;
+    if (history_value[id][last] == value) return;
+    if (history_start[id][last] == at) begin
+      history_value[id][last] = value;
+      return;
+    end
+    history_value[id][history_head[id]] = value;
+    history_start[id][history_head[id]] = at;
+    history_head[id] = (history_head[id] + 1) % HISTORY;
+  endfunction
+
+  // Any value held in some cycle of [first, last] matches, and so does any
+  // value while the model marks the signal as free.
+  function automatic bit history_match(int id, longint value, int first, int last);
+    int index;
+    int ends_at;
+    ends_at = 1000000000;
+    for (int i = 0; i < HISTORY; i++) begin
+      index = (history_head[id] + HISTORY - 1 - i) % HISTORY;
+      if (history_start[id][index] <= last && ends_at > first) begin
+        if (history_value[id][index] == DONT_CARE || history_value[id][index] == value) return 1'b1;
+      end
+      if (history_start[id][index] <= first) return 1'b0;
+      ends_at = history_start[id][index];
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Receive stream generator
+  // ==========================================================================
+  int          line_rounds;
+  int          line_pos;
+  int          line_index;
+  int          line_frame;
+  logic        line_c;
+  logic        line_c_next;
+  logic        line_cr;
+  logic        line_ca;
+  logic [7:0]  line_phy;
+  logic [19:0] line_group;
+  logic [7:0]  line_cal_a [32];
+  logic [7:0]  line_cal_b [32];
+  logic [15:0] line_crc;
+  bit          line_vary;
+  int          line_source;
+  int          line_source_next;
+  int          line_vector;
+  bit          line_on;
+  int          line_pattern;
+  int          line_quiet_pct;
+  int          line_quiet;
+  int          line_budget;
+  int          line_sent_frame;
+  int          line_frames_sent;
+
+  int          fault_bad_index;
+  int          fault_bad_count;
+  bit          fault_bad_active;
+  bit [31:0]   fault_crc_frames;
+  bit [31:0]   fault_omf_frames;
+  bit [31:0]   fault_ocode_frames;
+  bit          fault_slip;
+  bit          fault_slip_now;
+
+  localparam int SOURCE_OWN      = 0;
+  localparam int SOURCE_VECTORS  = 1;
+  localparam int SOURCE_POOL     = 2;
+
+  function automatic void line_new_calendar();
+    for (int f = 0; f < 32; f++) begin
+      line_cal_a[f] = f < 20 ? 8'(random64()) : 8'h00;
+      line_cal_b[f] = f < 20 ? 8'(random64()) : 8'h00;
+    end
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] line_data();
+    logic [191:0]       bits;
+    logic [BLOCK_W-1:0] block;
+    bits  = random192();
+    block = bits[BLOCK_W-1:0];
+    if (block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_ORDERED) block[2] = ~block[2];
+    return block;
+  endfunction
+
+  // Vector lines used for the pool multiframe: lines 32 to 63 whose OMF fits.
+  function automatic int pool_line(int frame);
+    int omf;
+    int seen;
+    int wanted;
+    omf    = frame >= 16 ? 1 : 0;
+    wanted = omf == 0 ? (frame + 15) % 18 : (frame - 16) % 14;
+    seen   = 0;
+    for (int i = 32; i < VECTORS; i++) begin
+      if (int'(overhead_vectors[i][528 + 1]) == omf) begin
+        if (seen == wanted) return i;
+        seen++;
+      end
+    end
+    return 32;
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] line_overhead();
+    logic [BLOCK_W-1:0] block;
+    logic               omf;
+    int                 flip;
+    if (line_index == 0) begin
+      if (line_frame == 0) begin
+        line_c      = line_c_next;
+        line_source = line_source_next;
+      end
+      if (line_vary) begin
+        line_cr    = 1'(random64());
+        line_ca    = 1'(random64());
+        line_phy   = 8'(random64());
+        line_group = 20'(random64());
+      end
+      line_vector = line_source == SOURCE_VECTORS ? line_frame : pool_line(line_frame);
+    end
+
+    if (line_source != SOURCE_OWN) begin
+      block = overhead_vectors[line_vector][line_index*66 +: 66];
+    end else if (line_index == 0) begin
+      omf   = (line_frame >= 16) ^ fault_omf_frames[line_frame];
+      block = frame_block(line_c, omf, line_cr, line_ca, line_group, line_phy, line_cal_a[line_frame], line_cal_b[line_frame]);
+      fault_omf_frames[line_frame] = 1'b0;
+      if (fault_ocode_frames[line_frame]) block[39:36] = OCODE_OTHER;
+      fault_ocode_frames[line_frame] = 1'b0;
+      line_crc = crc16(block[65:2]);
+      if (fault_crc_frames[line_frame]) begin
+        flip = random_below(20);
+        if (chance(50)) line_crc = line_crc ^ (16'h1 << flip[3:0]);
+        else block[16 + flip] = ~block[16 + flip];
+        fault_crc_frames[line_frame] = 1'b0;
+      end
+    end else begin
+      block = overhead_block(line_index, line_crc);
+    end
+
+    // bad overhead blocks in a row, never taken for a frame start
+    if (fault_bad_count > 0 && (fault_bad_active || line_index == fault_bad_index)) begin
+      fault_bad_active = 1'b1;
+      case (random_below(3))
+        0:       block[1:0] = SYNC_DATA;
+        1:       block[9:2] = 8'h4C;
+        default: block[39:36] = line_index == 0 ? OCODE_OTHER : 4'h7;
+      endcase
+      fault_bad_count--;
+      if (fault_bad_count == 0) fault_bad_active = 1'b0;
+    end
+
+    if (line_index == 1 && fault_slip) begin
+      fault_slip     = 1'b0;
+      fault_slip_now = 1'b1;
+    end
+    return block;
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] line_block();
+    logic [BLOCK_W-1:0] block;
+    if (line_pos == 0) begin
+      block = line_overhead();
+      if (line_index == 0) begin
+        line_sent_frame = line_frame;
+        line_frames_sent++;
+      end
+      line_index++;
+      if (line_index == 8) begin
+        line_index = 0;
+        line_frame = (line_frame + 1) % 32;
+      end
+    end else begin
+      block = line_data();
+      if (line_budget > 0) line_budget--;
+    end
+
+    // one data block dropped, so the overhead comes a block early
+    if (line_pos == 2 && fault_slip_now) begin
+      fault_slip_now = 1'b0;
+      line_pos++;
+    end
+    line_pos = line_pos >= 20 * line_rounds ? 0 : line_pos + 1;
+    return block;
+  endfunction
+
+  function automatic void line_start(int rounds, int frame, int index);
+    line_rounds = rounds;
+    line_frame  = frame;
+    line_index  = index;
+    line_pos    = 0;
+  endfunction
+
+  function automatic void plan_line();
+    logic [191:0] junk;
+    logic [1:0]   valid;
+    junk = random192();
+    phy_rx_data  = {junk[131:66], junk[65:0]};
+    phy_rx_valid = 2'b00;
+    if (!line_on) return;
+    if (line_quiet > 0) begin
+      line_quiet--;
+      return;
+    end
+    if (line_quiet_pct > 0 && chance(line_quiet_pct)) begin
+      line_quiet = 24 + random_below(24);
+      return;
+    end
+    case (line_pattern)
+      PATTERN_FULL:   valid = 2'b11;
+      PATTERN_MIXED:  valid = 2'(random64());
+      default:        valid = chance(50) ? 2'b00 : (chance(50) ? 2'b01 : 2'b10);
+    endcase
+    if (line_pattern == PATTERN_SINGLE && line_budget == 0) valid = 2'b00;
+    for (int h = 0; h < 2; h++) begin
+      if (valid[h]) phy_rx_data[h*66 +: 66] = line_block();
+    end
+    phy_rx_valid = valid;
+  endfunction
+
+  // ==========================================================================
+  // Receive model
+  // ==========================================================================
+  int                 rounds;
+  int                 lock_state;
+  int                 lock_distance;
+  int                 lock_index;
+  int                 lock_good;
+  int                 lock_bad;
+  bit                 mf_locked;
+  int                 mf_frame;
+  bit                 omf_seen;
+  logic               omf_last;
+  int                 omf_errors;
+  logic               candidate_omf;
+  bit                 mf_unsure;
+  logic [BLOCK_W-1:0] block0;
+  bit                 mfs_next;
+  logic               mfs_c;
+  logic               mf_c;
+  longint             crc_errors;
+  longint             lock_losses;
+  bit                 oh_valid;
+  int                 frame_locks;
+
+  // deskew buffer
+  bit                 armed;
+  bit                 writing;
+  bit                 deskew_unsure;
+  int                 write_addr;
+  int                 written;
+  int                 strobes;
+  int                 read_pair;
+  logic [BLOCK_W-1:0] buffer_block [DSK_BLOCKS];
+  logic               buffer_mfs   [DSK_BLOCKS];
+  logic               buffer_c     [DSK_BLOCKS];
+  int                 buffer_at    [DSK_BLOCKS];
+  int                 fill_written [RING];
+  int                 fill_strobes [RING];
+  bit                 fill_free    [RING];
+  int                 mfs_read;
+
+  function automatic void publish_lock(int n);
+    status(S_FRAME_LOCK, lock_state == LOCKED, n);
+    status(S_MF_LOCK, mf_unsure ? DONT_CARE : longint'(mf_locked), n);
+    status(S_LOCKED, mf_unsure ? DONT_CARE : longint'(lock_state == LOCKED && mf_locked), n);
+    status(S_FRAME, mf_unsure ? DONT_CARE : (mf_locked ? longint'(mf_frame) : 0), n);
+  endfunction
+
+  function automatic void fields_free(int n);
+    status(S_OH_C, DONT_CARE, n);
+    status(S_OH_CR, DONT_CARE, n);
+    status(S_OH_CA, DONT_CARE, n);
+    status(S_RX_PHY, DONT_CARE, n);
+    status(S_RX_GROUP, DONT_CARE, n);
+  endfunction
+
+  function automatic void tables_free(int n);
+    for (int f = 0; f < 20; f++) begin
+      status(S_CAL_A + f, DONT_CARE, n);
+      status(S_CAL_B + f, DONT_CARE, n);
+    end
+  endfunction
+
+  function automatic void deskew_free(int n);
+    deskew_unsure = 1'b1;
+    status(S_WRITING, DONT_CARE, n);
+    status(S_CBIT0, DONT_CARE, n);
+    status(S_CBIT, DONT_CARE, n);
+    status(S_OVERFLOW, DONT_CARE, n);
+  endfunction
+
+  function automatic void update_overflow(int n);
+    if (!deskew_unsure && written - 2 * strobes > DSK_OVERFLOW) begin
+      status(S_OVERFLOW, 1, n);
+    end
+  endfunction
+
+  function automatic void lose_lock(int n);
+    lock_state = HUNT;
+    mf_locked  = 1'b0;
+    mf_unsure  = 1'b0;
+    mfs_next   = 1'b0;
+    oh_valid   = 1'b0;
+    if (lock_losses < 64'hFFFF_FFFF) lock_losses++;
+    status(S_LOCK_LOSSES, lock_losses, n);
+    status(S_OH_VALID, 0, n);
+    if (armed) deskew_free(n);
+    publish_lock(n);
+  endfunction
+
+  function automatic void model_block0(logic [BLOCK_W-1:0] block, int n);
+    logic omf;
+    block0 = block;
+    omf    = block[11];
+    if (mf_locked) begin
+      mf_frame = (mf_frame + 1) % 32;
+      if (omf != (mf_frame >= 16)) begin
+        omf_errors++;
+        if (omf_errors == 2) begin
+          mf_locked = 1'b0;
+          omf_last  = omf;
+          if (armed) deskew_free(n);
+        end
+      end else begin
+        omf_errors = 0;
+      end
+    end else begin
+      if (omf_seen && omf != omf_last) begin
+        mf_locked  = 1'b1;
+        mf_unsure  = 1'b0;
+        mf_frame   = omf ? 16 : 0;
+        omf_errors = 0;
+      end else if (!omf_seen && omf != candidate_omf) begin
+        mf_unsure = 1'b1;
+      end
+      omf_seen = 1'b1;
+      omf_last = omf;
+    end
+    mfs_next = mf_locked && mf_frame == 0;
+    if (mfs_next) mfs_c = block[10];
+    publish_lock(n);
+  endfunction
+
+  function automatic void model_block1(logic [BLOCK_W-1:0] block, int n);
+    bit frame_ok;
+    frame_ok = overhead_good(block0, 0);
+    if (crc16(block0[65:2]) == block[25:10]) begin
+      oh_valid = 1'b1;
+      status(S_OH_VALID, 1, n);
+      if (frame_ok) begin
+        status(S_OH_C, block0[10], n);
+        status(S_OH_CR, block0[13], n);
+        status(S_OH_CA, block0[14], n);
+        status(S_RX_PHY, block0[47:40], n);
+        status(S_RX_GROUP, block0[35:16], n);
+      end else begin
+        fields_free(n);
+      end
+      if (mf_locked && !mf_unsure) begin
+        if (mf_frame < 20) begin
+          status(S_CAL_A + mf_frame, frame_ok ? longint'(block0[55:48]) : DONT_CARE, n);
+          status(S_CAL_B + mf_frame, frame_ok ? longint'(block0[63:56]) : DONT_CARE, n);
+        end
+      end else begin
+        tables_free(n);
+      end
+    end else begin
+      if (crc_errors < 64'hFFFF_FFFF) crc_errors++;
+      status(S_CRC_ERRORS, crc_errors, n);
+    end
+  endfunction
+
+  function automatic void model_data(logic [BLOCK_W-1:0] block, int n);
+    bit is_mfs;
+    is_mfs   = mfs_next;
+    mfs_next = 1'b0;
+    if (is_mfs) mf_c = mfs_c;
+    if (armed && !writing && is_mfs && !deskew_unsure) begin
+      writing    = 1'b1;
+      write_addr = 0;
+      status(S_WRITING, 1, n);
+      status(S_CBIT0, mfs_c, n);
+    end
+    if (!writing || deskew_unsure) return;
+    buffer_block[write_addr] = block;
+    buffer_mfs[write_addr]   = is_mfs;
+    buffer_c[write_addr]     = mf_c;
+    buffer_at[write_addr]    = n;
+    if (is_mfs) begin
+      status(S_CBIT, mfs_c, n);
+      if (write_addr != 0) fail($sformatf("bench: multiframe start written at address %0d", write_addr));
+    end
+    write_addr = (write_addr + 1) % DSK_BLOCKS;
+    written++;
+    update_overflow(n);
+  endfunction
+
+  function automatic void model_line_block(logic [BLOCK_W-1:0] block, int n);
+    bit good;
+    case (lock_state)
+      HUNT: begin
+        if (is_frame_start(block)) begin
+          lock_state    = CANDIDATE;
+          lock_distance = 0;
+          lock_index    = 0;
+          lock_good     = 1;
+          block0        = block;
+          candidate_omf = block[11];
+        end
+      end
+      CANDIDATE: begin
+        lock_distance++;
+        if (lock_distance == 20 * rounds + 1) begin
+          lock_distance = 0;
+          lock_index++;
+          if (!overhead_good(block, lock_index)) begin
+            lock_state = HUNT;
+          end else begin
+            // The candidate's CRC may or may not be checked before lock.
+            if (lock_index == 1) begin
+              fields_free(n);
+              tables_free(n);
+            end
+            lock_good++;
+            if (lock_good == 4) begin
+              lock_state = LOCKED;
+              lock_bad   = 0;
+              omf_seen   = 1'b0;
+              omf_errors = 0;
+              mf_locked  = 1'b0;
+              mf_unsure  = 1'b0;
+              frame_locks++;
+              if (!oh_valid) status(S_OH_VALID, DONT_CARE, n);
+              publish_lock(n);
+            end
+          end
+        end
+      end
+      default: begin
+        lock_distance++;
+        if (lock_distance == 20 * rounds + 1) begin
+          lock_distance = 0;
+          lock_index    = (lock_index + 1) % 8;
+          good          = overhead_good(block, lock_index);
+          lock_bad      = good ? 0 : lock_bad + 1;
+          mfs_next      = 1'b0;
+          if (lock_index == 0) model_block0(block, n);
+          if (lock_index == 1) model_block1(block, n);
+          if (lock_bad == 4) lose_lock(n);
+        end else begin
+          model_data(block, n);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void model_arm(int n);
+    armed         = 1'b1;
+    writing       = 1'b0;
+    deskew_unsure = 1'b0;
+    write_addr    = 0;
+    written       = 0;
+    strobes       = 0;
+    read_pair     = 0;
+    status(S_WRITING, 0, n);
+    status(S_OVERFLOW, 0, n);
+    status(S_CBIT0, DONT_CARE, n);
+    status(S_CBIT, DONT_CARE, n);
+  endfunction
+
+  // ==========================================================================
+  // Transmit sequencer and model
+  // ==========================================================================
+  bit          tx_on;
+  int          tx_pace_pct;
+  int          tx_rounds;
+  int          tx_pos;
+  int          tx_holes;
+  logic        tx_cbit;
+  bit          tx_idle_data;
+  bit          tx_vary_flags;
+  int          tx_since_frame;
+
+  int          tx_index;
+  int          tx_frame;
+  logic        tx_c;
+  logic [15:0] tx_crc;
+  logic [7:0]  phy_number;
+  logic [19:0] group_number;
+  logic [7:0]  tx_cal_a [20];
+  logic [7:0]  tx_cal_b [20];
+  int          tx_frames_checked;
+
+  function automatic void plan_transmit();
+    logic [191:0] bits;
+    bits   = random192();
+    bus_tx = '0;
+    if (tx_on && chance(tx_pace_pct)) begin
+      bus_tx[131:0] = {bits[131:66], bits[65:0]};
+      bus_tx[TX_VALID_LSB +: 2] = 2'b11;
+      bus_tx[TX_CBIT_BIT] = tx_cbit;
+      for (int h = 0; h < 2; h++) begin
+        if (tx_pos == 0) begin
+          bus_tx[TX_HOLE_LSB + h]       = 1'b1;
+          bus_tx[h*66 +: 66]            = IDLE_BLOCK;
+          bus_tx[TX_MFS_BIT]            = tx_holes % 256 == 0;
+          tx_holes++;
+        end
+        tx_pos = tx_pos >= 20 * tx_rounds ? 0 : tx_pos + 1;
+      end
+    end else if (tx_idle_data) begin
+      bus_tx[131:0] = {bits[131:66], bits[65:0]};
+      bus_tx[TX_CBIT_BIT] = bits[191];
+    end
+
+    // CR and CA move only well away from a block 0 hole
+    if (tx_vary_flags && tx_since_frame == TX_WATCH) begin
+      oh_tx_cr = 1'(random64());
+      oh_tx_ca = 1'(random64());
+    end
+  endfunction
+
+  function automatic logic [BLOCK_W-1:0] transmit_overhead(logic cr, logic ca);
+    logic [BLOCK_W-1:0] block;
+    logic [7:0]         cal_a;
+    logic [7:0]         cal_b;
+    if (tx_index == 0) begin
+      cal_a  = tx_frame < 20 ? tx_cal_a[tx_frame] : 8'h00;
+      cal_b  = tx_frame < 20 ? tx_cal_b[tx_frame] : 8'h00;
+      block  = frame_block(tx_c, tx_frame >= 16, cr, ca, group_number, phy_number, cal_a, cal_b);
+      tx_crc = crc16(block[65:2]);
+    end else begin
+      block = overhead_block(tx_index, tx_crc);
+    end
+    return block;
+  endfunction
+
+  logic [133:0] expect_phy_tx [RING];
+
+  function automatic void model_transmit(int n);
+    logic [133:0] word;
+    word = bus_tx[133:0];
+    tx_since_frame++;
+    for (int h = 0; h < 2; h++) begin
+      if (bus_tx[TX_HOLE_LSB + h]) begin
+        if (bus_tx[TX_MFS_BIT]) begin
+          tx_index = 0;
+          tx_frame = 0;
+          tx_c     = bus_tx[TX_CBIT_BIT];
+        end
+        if (tx_index == 0) tx_since_frame = 0;
+        word[h*66 +: 66] = transmit_overhead(oh_tx_cr, oh_tx_ca);
+        tx_index++;
+        if (tx_index == 8) begin
+          tx_index = 0;
+          tx_frame = (tx_frame + 1) % 32;
+          tx_frames_checked++;
+        end
+      end
+    end
+    if (bus_tx[TX_VALID_LSB] && first_tx_in_cycle < 0) first_tx_in_cycle = n;
+    expect_phy_tx[(n + PHY_TX_LAT) % RING] = word;
+  endfunction
+
+  // ==========================================================================
+  // Feedthrough model
+  // ==========================================================================
+  logic [RX_BUS_W-1:0] expect_ft_rx [RING];
+  logic [TX_BUS_W-1:0] expect_ft_tx [RING];
+
+  function automatic void model_feedthrough(int n);
+    if (ft_enable) begin
+      expect_ft_rx[(n + 1) % RING] = ft_rx_in;
+      expect_ft_tx[(n + 1) % RING] = ft_tx_in;
+    end else begin
+      expect_ft_rx[(n + 1) % RING] = expect_ft_rx[n % RING];
+      expect_ft_tx[(n + 1) % RING] = expect_ft_tx[n % RING];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Deskew read model
+  // ==========================================================================
+  logic [RX_BUS_W-1:0] expect_bus_rx [RING];
+  bit                  expect_free   [RING];
+  bit                  latency_on;
+  int                  latency_min;
+  int                  latency_max;
+  int                  first_strobe_cycle;
+  int                  first_word_cycle;
+  int                  first_tx_in_cycle;
+  int                  first_tx_out_cycle;
+
+  function automatic void model_strobe(int n);
+    int                  addr;
+    logic [RX_BUS_W-1:0] word;
+    int                  slot;
+    slot = (n + PHY_RD_LAT) % RING;
+    addr = (2 * read_pair) % DSK_BLOCKS;
+    strobes++;
+    if (first_strobe_cycle < 0) first_strobe_cycle = n;
+    word = '0;
+    word[RX_VALID_LSB +: 2] = 2'b11;
+    if (deskew_unsure || !writing || written < 2 * read_pair + 2) begin
+      if (!deskew_unsure) fail($sformatf("bench: strobe %0d issued before its blocks were received", read_pair));
+      expect_bus_rx[slot] = word;
+      expect_free[slot]   = 1'b1;
+    end else begin
+      word[65:0]        = buffer_block[addr];
+      word[131:66]      = buffer_block[addr + 1];
+      word[RX_MFS_BIT]  = buffer_mfs[addr];
+      word[RX_CBIT_BIT] = buffer_c[addr];
+      expect_bus_rx[slot] = word;
+      expect_free[slot]   = 1'b0;
+      if (buffer_mfs[addr]) mfs_read++;
+      if (latency_on) begin
+        for (int i = 0; i < 2; i++) begin
+          if (n + PHY_RD_LAT - buffer_at[addr + i] < latency_min) latency_min = n + PHY_RD_LAT - buffer_at[addr + i];
+          if (n + PHY_RD_LAT - buffer_at[addr + i] > latency_max) latency_max = n + PHY_RD_LAT - buffer_at[addr + i];
+        end
+      end
+    end
+    read_pair++;
+  endfunction
+
+  // ==========================================================================
+  // Deskew controller, as the top drives it
+  // ==========================================================================
+  int   ctl_state;
+  bit   arm_wanted;
+  int   arm_cycle;
+  bit   reads_on;
+  int   seen_fill    [RING];
+  bit   seen_writing [RING];
+  bit   seen_locked  [RING];
+  int   seen_frame   [RING];
+  bit   seen_overflow[RING];
+
+  function automatic void plan_controller(int n);
+    int slot;
+    slot    = (n - loop_cycles + RING) % RING;
+    dsk_arm = 1'b0;
+    dsk_rd  = 1'b0;
+    // Status from before an arm is ignored until the arm has come back round the loop.
+    if (n < arm_cycle + loop_cycles + DESKEW_WINDOW) return;
+    if (ctl_state != CTL_IDLE && (!seen_locked[slot] || seen_overflow[slot])) ctl_state = CTL_IDLE;
+    if (arm_wanted && ctl_state == CTL_IDLE && seen_locked[slot] && seen_frame[slot] >= 8 && seen_frame[slot] <= 23 && !mf_unsure) begin
+      dsk_arm    = 1'b1;
+      arm_wanted = 1'b0;
+      arm_cycle  = n;
+      ctl_state  = CTL_ARMED;
+      return;
+    end
+    if (ctl_state == CTL_ARMED && seen_writing[slot] && seen_fill[slot] >= DSK_MARGIN) ctl_state = CTL_RUN;
+    if (ctl_state == CTL_RUN && reads_on && seen_fill[slot] >= DSK_MARGIN) dsk_rd = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Register bus
+  // ==========================================================================
+  bit          issue_request;
+  bit          issue_write;
+  int          issue_addr;
+  logic [31:0] issue_wdata;
+  bit          pending;
+  int          pending_cycle;
+  bit          pending_write;
+  int          pending_addr;
+  logic [31:0] pending_wdata;
+  bit          last_done;
+
+  function automatic bit address_mapped(int addr);
+    return addr <= 2 || (addr >= 4 && addr <= 7) || (addr >= 'h20 && addr <= 'h33) || (addr >= 'h40 && addr <= 'h53) ||
+           (addr >= 'h60 && addr <= 'h73) || (addr >= 'h80 && addr <= 'h93);
+  endfunction
+
+  function automatic bit address_writable(int addr);
+    return addr == 1 || addr == 2 || addr == 4 || addr == 5 || (addr >= 'h20 && addr <= 'h33) || (addr >= 'h40 && addr <= 'h53);
+  endfunction
+
+  function automatic void check_read(int n);
+    int          addr;
+    int          first;
+    int          deskew_first;
+    logic [31:0] data;
+    addr         = pending_addr;
+    data         = reg_rdata;
+    first        = pending_cycle - STATUS_WINDOW;
+    deskew_first = pending_cycle - DESKEW_WINDOW;
+    case (addr)
+      'h000: begin
+        if (data[31:10] !== '0 ||
+            !history_match(S_FRAME_LOCK, data[0], first, n) || !history_match(S_MF_LOCK, data[1], first, n) ||
+            !history_match(S_FRAME, data[6:2], first, n) || !history_match(S_WRITING, data[7], deskew_first, n) ||
+            !history_match(S_OVERFLOW, data[8], deskew_first, n) || !history_match(S_OH_VALID, data[9], first, n)) begin
+          fail($sformatf("PHY_STATUS read 0x%08x, model lock %0d mf %0d frame %0d writing %0d overflow %0d oh_valid %0d",
+                         data, history_now(S_FRAME_LOCK), history_now(S_MF_LOCK), history_now(S_FRAME),
+                         history_now(S_WRITING), history_now(S_OVERFLOW), history_now(S_OH_VALID)));
+        end
+      end
+      'h001: if (data !== {24'h0, phy_number}) fail($sformatf("PHY_NUMBER read 0x%08x, expected 0x%02x", data, phy_number));
+      'h002: if (data !== {12'h0, group_number}) fail($sformatf("GROUP_NUMBER read 0x%08x, expected 0x%05x", data, group_number));
+      'h004: if (!history_match(S_CRC_ERRORS, longint'(data), first, n)) fail($sformatf("CRC_ERRORS read %0d, model %0d", data, crc_errors));
+      'h005: if (!history_match(S_LOCK_LOSSES, longint'(data), first, n)) fail($sformatf("LOCK_LOSSES read %0d, model %0d", data, lock_losses));
+      'h006: begin
+        if (data[31:16] !== '0 || data[7:3] !== '0 ||
+            !history_match(S_OH_C, data[0], first, n) || !history_match(S_OH_CR, data[1], first, n) ||
+            !history_match(S_OH_CA, data[2], first, n) || !history_match(S_RX_PHY, data[15:8], first, n)) begin
+          fail($sformatf("RX_OVERHEAD read 0x%08x, model C %0d CR %0d CA %0d PHY 0x%0x", data, history_now(S_OH_C),
+                         history_now(S_OH_CR), history_now(S_OH_CA), history_now(S_RX_PHY)));
+        end
+      end
+      'h007: if (data[31:20] !== '0 || !history_match(S_RX_GROUP, data[19:0], first, n)) fail($sformatf("RX_GROUP read 0x%08x, model 0x%0x", data, history_now(S_RX_GROUP)));
+      default: begin
+        if (addr >= 'h20 && addr <= 'h33) begin
+          if (data !== {24'h0, tx_cal_a[addr - 'h20]}) fail($sformatf("TX_CAL_A[%0d] read 0x%08x, expected 0x%02x", addr - 'h20, data, tx_cal_a[addr - 'h20]));
+        end else if (addr >= 'h40 && addr <= 'h53) begin
+          if (data !== {24'h0, tx_cal_b[addr - 'h40]}) fail($sformatf("TX_CAL_B[%0d] read 0x%08x, expected 0x%02x", addr - 'h40, data, tx_cal_b[addr - 'h40]));
+        end else if (addr >= 'h60 && addr <= 'h73) begin
+          if (data[31:8] !== '0 || !history_match(S_CAL_A + addr - 'h60, data[7:0], first, n)) begin
+            fail($sformatf("RX_CAL_A[%0d] read 0x%08x, model 0x%0x", addr - 'h60, data, history_now(S_CAL_A + addr - 'h60)));
+          end
+        end else if (addr >= 'h80 && addr <= 'h93) begin
+          if (data[31:8] !== '0 || !history_match(S_CAL_B + addr - 'h80, data[7:0], first, n)) begin
+            fail($sformatf("RX_CAL_B[%0d] read 0x%08x, model 0x%0x", addr - 'h80, data, history_now(S_CAL_B + addr - 'h80)));
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void apply_write(int n);
+    int          addr;
+    logic [31:0] data;
+    addr = pending_addr;
+    data = pending_wdata;
+    case (addr)
+      'h001: phy_number   = data[7:0];
+      'h002: group_number = data[19:0];
+      'h004: begin
+        crc_errors = 0;
+        status(S_CRC_ERRORS, 0, n);
+      end
+      'h005: begin
+        lock_losses = 0;
+        status(S_LOCK_LOSSES, 0, n);
+      end
+      default: begin
+        if (addr >= 'h20 && addr <= 'h33) tx_cal_a[addr - 'h20] = data[7:0];
+        if (addr >= 'h40 && addr <= 'h53) tx_cal_b[addr - 'h40] = data[7:0];
+      end
+    endcase
+  endfunction
+
+  function automatic void check_register(int n);
+    bit expect_ack;
+    bit expect_err;
+    expect_ack = pending && n == pending_cycle + 2;
+    if (reg_ack !== expect_ack) begin
+      fail($sformatf("reg_ack %b, expected %b (request in cycle %0d)", reg_ack, expect_ack, pending_cycle));
+    end
+    if (!expect_ack) begin
+      if (pending && n > pending_cycle + 2) begin
+        pending   = 1'b0;
+        last_done = 1'b1;
+      end
+      return;
+    end
+    expect_err = !address_mapped(pending_addr) || (pending_write && !address_writable(pending_addr));
+    if (reg_err !== expect_err) begin
+      fail($sformatf("reg_err %b for %s of 0x%03x, expected %b", reg_err, pending_write ? "write" : "read", pending_addr, expect_err));
+    end
+    if (expect_err) begin
+      if (!pending_write && reg_rdata !== 32'h0) fail($sformatf("refused read of 0x%03x returned 0x%08x", pending_addr, reg_rdata));
+    end else if (pending_write) begin
+      apply_write(n);
+    end else begin
+      check_read(n);
+    end
+    pending    = 1'b0;
+    last_done  = 1'b1;
+  endfunction
+
+  function automatic void plan_registers(int n);
+    reg_req   = 1'b0;
+    reg_write = 1'(random64());
+    reg_addr  = REG_ADDR_W'(random64());
+    reg_wdata = 32'(random64());
+    if (issue_request && !pending) begin
+      reg_req       = 1'b1;
+      reg_write     = issue_write;
+      reg_addr      = REG_ADDR_W'(issue_addr);
+      reg_wdata     = issue_wdata;
+      issue_request = 1'b0;
+      if (rst_n) begin
+        pending       = 1'b1;
+        pending_cycle = n;
+        pending_write = issue_write;
+        pending_addr  = issue_addr;
+        pending_wdata = issue_wdata;
+      end else begin
+        last_done = 1'b1;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+  bit in_reset_before;
+
+  function automatic void check_quiet_outputs();
+    if (phy_tx_data !== '0 || phy_tx_valid !== '0 || bus_rx !== '0 || ft_rx_out !== '0 || ft_tx_out !== '0 ||
+        dsk_locked !== 1'b0 || dsk_frame !== '0 || dsk_writing !== 1'b0 || dsk_cbit0 !== 1'b0 || dsk_cbit !== 1'b0 ||
+        dsk_fill !== '0 || dsk_overflow !== 1'b0 || dsk_rd_mfs !== 1'b0 || oh_rx_valid !== 1'b0 || oh_rx_c !== 1'b0 ||
+        oh_rx_cr !== 1'b0 || oh_rx_ca !== 1'b0 || reg_ack !== 1'b0 || reg_err !== 1'b0 || reg_rdata !== '0) begin
+      fail("an output is not at its reset value 0 while rst_n is low");
+    end
+  endfunction
+
+  function automatic bit fill_ok(int n, int value);
+    int expected;
+    for (int a = 1; a <= DESKEW_WINDOW; a++) begin
+      if (fill_free[(n - a + RING) % RING]) return 1'b1;
+      for (int b = 1; b <= STROBE_WINDOW; b++) begin
+        expected = fill_written[(n - a + RING) % RING] - 2 * fill_strobes[(n - b + RING) % RING];
+        if (expected > FILL_MAX) expected = FILL_MAX;
+        if (expected == value) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_outputs(int n);
+    int slot;
+    int first;
+    int deskew_first;
+    logic [RX_BUS_W-1:0] mask;
+    slot         = n % RING;
+    first        = n - STATUS_WINDOW;
+    deskew_first = n - DESKEW_WINDOW;
+
+    // transmit port
+    if ({phy_tx_valid, phy_tx_data} !== expect_phy_tx[slot]) begin
+      fail($sformatf("phy_tx valid %b, expected %b%s%s", phy_tx_valid, expect_phy_tx[slot][133:132],
+                     phy_tx_data[65:0] !== expect_phy_tx[slot][65:0] ? ", block 0 differs" : "",
+                     phy_tx_data[131:66] !== expect_phy_tx[slot][131:66] ? ", block 1 differs" : ""));
+    end
+
+    // receive bus
+    mask = '1;
+    if (!expect_bus_rx[slot][RX_MFS_BIT]) mask[RX_CBIT_BIT] = 1'b0;
+    if (expect_free[slot]) mask = '0;
+    if (((bus_rx ^ expect_bus_rx[slot]) & mask) !== '0 || (expect_free[slot] && bus_rx[RX_VALID_LSB +: 2] !== 2'b11)) begin
+      fail($sformatf("bus_rx valid %b mfs %b cbit %b, expected valid %b mfs %b cbit %b%s", bus_rx[RX_VALID_LSB +: 2],
+                     bus_rx[RX_MFS_BIT], bus_rx[RX_CBIT_BIT], expect_bus_rx[slot][RX_VALID_LSB +: 2],
+                     expect_bus_rx[slot][RX_MFS_BIT], expect_bus_rx[slot][RX_CBIT_BIT],
+                     bus_rx[131:0] !== expect_bus_rx[slot][131:0] ? " (data differs)" : ""));
+    end
+    if (dsk_rd_mfs !== (expect_free[slot] ? bus_rx[RX_MFS_BIT] : expect_bus_rx[slot][RX_MFS_BIT])) begin
+      fail($sformatf("dsk_rd_mfs %b with bus_rx mfs %b", dsk_rd_mfs, bus_rx[RX_MFS_BIT]));
+    end
+
+    if (bus_rx[RX_VALID_LSB] === 1'b1 && first_strobe_cycle >= 0 && first_word_cycle < 0) first_word_cycle = n;
+    if (phy_tx_valid[0] === 1'b1 && first_tx_in_cycle >= 0 && first_tx_out_cycle < 0) first_tx_out_cycle = n;
+
+    // feedthrough stations
+    if (ft_rx_out !== expect_ft_rx[slot]) fail("ft_rx_out differs from ft_rx_in one cycle earlier");
+    if (ft_tx_out !== expect_ft_tx[slot]) fail("ft_tx_out differs from ft_tx_in one cycle earlier");
+
+    // lock and overhead status
+    if (!history_match(S_LOCKED, longint'(dsk_locked), first, n - 1)) fail($sformatf("dsk_locked %b, model %0d", dsk_locked, history_now(S_LOCKED)));
+    if (!history_match(S_FRAME, longint'(dsk_frame), first, n - 1)) fail($sformatf("dsk_frame %0d, model %0d", dsk_frame, history_now(S_FRAME)));
+    if (!history_match(S_OH_VALID, longint'(oh_rx_valid), first, n - 1)) fail($sformatf("oh_rx_valid %b, model %0d", oh_rx_valid, history_now(S_OH_VALID)));
+    if (!history_match(S_OH_C, longint'(oh_rx_c), first, n - 1)) fail($sformatf("oh_rx_c %b, model %0d", oh_rx_c, history_now(S_OH_C)));
+    if (!history_match(S_OH_CR, longint'(oh_rx_cr), first, n - 1)) fail($sformatf("oh_rx_cr %b, model %0d", oh_rx_cr, history_now(S_OH_CR)));
+    if (!history_match(S_OH_CA, longint'(oh_rx_ca), first, n - 1)) fail($sformatf("oh_rx_ca %b, model %0d", oh_rx_ca, history_now(S_OH_CA)));
+
+    // deskew status
+    if (!history_match(S_WRITING, longint'(dsk_writing), deskew_first, n - 1)) fail($sformatf("dsk_writing %b, model %0d", dsk_writing, history_now(S_WRITING)));
+    if (!history_match(S_CBIT0, longint'(dsk_cbit0), deskew_first, n - 1)) fail($sformatf("dsk_cbit0 %b, model %0d", dsk_cbit0, history_now(S_CBIT0)));
+    if (!history_match(S_CBIT, longint'(dsk_cbit), deskew_first, n - 1)) fail($sformatf("dsk_cbit %b, model %0d", dsk_cbit, history_now(S_CBIT)));
+    if (!history_match(S_OVERFLOW, longint'(dsk_overflow), deskew_first, n - 1)) fail($sformatf("dsk_overflow %b, model %0d", dsk_overflow, history_now(S_OVERFLOW)));
+    if (!fill_ok(n, int'(dsk_fill))) begin
+      fail($sformatf("dsk_fill %0d, model %0d written and %0d strobes", dsk_fill, written, strobes));
+    end
+
+    // register bus
+    check_register(n);
+  endfunction
+
+  // ==========================================================================
+  // One cycle
+  // ==========================================================================
+  int   reset_hold;
+  bit   junk_inputs;
+  bit   ft_enable_next;
+  int   rounds_next;
+  bit   started;
+  event cycle_done;
+
+  function automatic void model_reset(int n);
+    lock_state    = HUNT;
+    mf_locked     = 1'b0;
+    mf_unsure     = 1'b0;
+    omf_seen      = 1'b0;
+    mfs_next      = 1'b0;
+    mf_c          = 1'b0;
+    mfs_c         = 1'b0;
+    oh_valid      = 1'b0;
+    crc_errors    = 0;
+    lock_losses   = 0;
+    armed         = 1'b0;
+    writing       = 1'b0;
+    deskew_unsure = 1'b0;
+    written       = 0;
+    strobes       = 0;
+    read_pair     = 0;
+    for (int id = 0; id < SIGNALS; id++) status(id, 0, n);
+    tx_index       = 0;
+    tx_frame       = 0;
+    tx_c           = 1'b0;
+    tx_crc         = 16'h0;
+    tx_since_frame = -1000000;
+    phy_number     = 8'h0;
+    group_number   = 20'h0;
+    for (int f = 0; f < 20; f++) begin
+      tx_cal_a[f] = 8'h0;
+      tx_cal_b[f] = 8'h0;
+    end
+    for (int i = 0; i < RING; i++) begin
+      expect_phy_tx[i] = '0;
+      expect_bus_rx[i] = '0;
+      expect_free[i]   = 1'b0;
+      expect_ft_rx[i]  = '0;
+      expect_ft_tx[i]  = '0;
+      fill_written[i]  = 0;
+      fill_strobes[i]  = 0;
+      fill_free[i]     = 1'b0;
+    end
+    pending   = 1'b0;
+    ctl_state = CTL_IDLE;
+  endfunction
+
+  function automatic void plan_junk();
+    logic [191:0] bits;
+    logic [191:0] more;
+    bits         = random192();
+    more         = random192();
+    phy_rx_data  = {more[131:66], bits[65:0]};
+    phy_rx_valid = bits[67:66];
+    more         = random192();
+    bus_tx       = {more[137:66], bits[131:66]};
+    dsk_arm      = bits[140];
+    dsk_rd       = bits[141];
+    oh_tx_cr     = bits[142];
+    oh_tx_ca     = bits[143];
+    reg_req      = bits[144];
+    reg_write    = bits[145];
+    reg_addr     = bits[150 +: REG_ADDR_W];
+    reg_wdata    = 32'(random64());
+  endfunction
+
+  function automatic void cycle_work();
+    int           slot;
+    logic [191:0] bits;
+    cycle++;
+    slot = cycle % RING;
+    if (cycle > cycle_limit) begin
+      fail("watchdog: cycle limit reached");
+      finish_run();
+    end
+
+    // checks of this cycle's outputs
+    if (checking) begin
+      if (in_reset_before) check_quiet_outputs();
+      else check_outputs(cycle);
+    end
+    if (errors >= MAX_ERRORS) finish_run();
+    seen_fill[slot]     = int'(dsk_fill);
+    seen_writing[slot]  = dsk_writing === 1'b1;
+    seen_locked[slot]   = dsk_locked === 1'b1;
+    seen_frame[slot]    = int'(dsk_frame);
+    seen_overflow[slot] = dsk_overflow === 1'b1;
+
+    // inputs of this cycle
+    rst_n = reset_hold == 0;
+    if (reset_hold > 0) reset_hold--;
+    if (!rst_n) begin
+      ft_enable  = ft_enable_next;
+      cfg_rounds = ROUNDS_W'(rounds_next);
+    end
+    bits     = random192();
+    ft_rx_in = bits[RX_BUS_W-1:0];
+    bits     = random192();
+    ft_tx_in = bits[TX_BUS_W-1:0];
+    if (junk_inputs) begin
+      plan_junk();
+    end else begin
+      plan_line();
+      plan_transmit();
+      plan_controller(cycle);
+      plan_registers(cycle);
+    end
+    in_reset_before = !rst_n;
+
+    // model
+    if (!rst_n) begin
+      model_reset(cycle);
+      rounds   = rounds_next;
+      checking = 1'b1;
+    end else if (checking) begin
+      if (dsk_arm) model_arm(cycle);
+      for (int h = 0; h < 2; h++) begin
+        if (phy_rx_valid[h]) model_line_block(phy_rx_data[h*66 +: 66], cycle);
+      end
+      model_transmit(cycle);
+      model_feedthrough(cycle);
+      expect_bus_rx[(cycle + PHY_RD_LAT) % RING] = '0;
+      expect_free[(cycle + PHY_RD_LAT) % RING]   = 1'b0;
+      if (dsk_rd) model_strobe(cycle);
+      update_overflow(cycle);
+    end
+    fill_written[slot] = written;
+    fill_strobes[slot] = strobes;
+    fill_free[slot]    = deskew_unsure;
+  endfunction
+
+  always @(negedge clk) begin
+    if (started) begin
+      cycle_work();
+      -> cycle_done;
+    end
+  end
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic run(int cycles);
+    repeat (cycles) @(cycle_done);
+  endtask
+
+  task automatic apply_reset(int cycles);
+    reset_hold = cycles;
+    run(cycles);
+  endtask
+
+  task automatic access(bit write, int addr, logic [31:0] wdata);
+    int waited;
+    issue_request = 1'b1;
+    issue_write   = write;
+    issue_addr    = addr;
+    issue_wdata   = wdata;
+    last_done     = 1'b0;
+    waited        = 0;
+    while (!last_done) begin
+      run(1);
+      waited++;
+      if (waited > 16) begin
+        fail("register access never completed");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic read(int addr);
+    access(1'b0, addr, 32'h0);
+  endtask
+
+  task automatic write(int addr, logic [31:0] wdata);
+    access(1'b1, addr, wdata);
+  endtask
+
+  // Overhead settings change only well away from the next block 0 hole.
+  task automatic tx_write(int addr, logic [31:0] wdata);
+    int waited;
+    waited = 0;
+    while (tx_on && tx_since_frame != TX_WATCH) begin
+      run(1);
+      waited++;
+      if (waited > 100000) begin
+        fail("transmit sequencer stalled");
+        finish_run();
+      end
+    end
+    write(addr, wdata);
+  endtask
+
+  task automatic wait_for(string what, int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      case (what)
+        "frame lock": if (lock_state == LOCKED) return;
+        "locked":     if (dsk_locked === 1'b1 && !mf_unsure) return;
+        "unlocked":   if (dsk_locked === 1'b0) return;
+        "writing":    if (writing && !deskew_unsure) return;
+        "run":        if (ctl_state == CTL_RUN) return;
+        "armed":      if (!arm_wanted) return;
+        "mfs read":   if (mfs_read > 0) return;
+        default:      return;
+      endcase
+      run(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for %s", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Returns once block 0 of the frame has been sent.
+  task automatic wait_line_frame(int frame, int limit);
+    int waited;
+    int count;
+    waited = 0;
+    count  = line_frames_sent;
+    forever begin
+      run(1);
+      if (line_frames_sent != count) begin
+        count = line_frames_sent;
+        if (line_sent_frame == frame) return;
+      end
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timed out waiting for frame %0d of the stream", frame));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic arm();
+    arm_wanted = 1'b1;
+    wait_for("armed", 40 * 8 * 21 * line_rounds + 1000);
+  endtask
+
+  task automatic read_status();
+    read('h000);
+    read('h004);
+    read('h005);
+    read('h006);
+    read('h007);
+  endtask
+
+  task automatic read_tables();
+    for (int f = 0; f < 20; f++) read('h060 + f);
+    for (int f = 0; f < 20; f++) read('h080 + f);
+  endtask
+
+  task automatic write_tx_tables();
+    for (int f = 0; f < 20; f++) tx_write('h020 + f, 32'(random64()));
+    for (int f = 0; f < 20; f++) tx_write('h040 + f, 32'(random64()));
+  endtask
+
+  task automatic quiet_line(int cycles);
+    bit was_on;
+    was_on  = line_on;
+    line_on = 1'b0;
+    run(cycles);
+    line_on = was_on;
+  endtask
+
+  function automatic void settings_defaults();
+    line_on          = 1'b1;
+    line_pattern     = PATTERN_FULL;
+    line_quiet_pct   = 0;
+    line_quiet       = 0;
+    line_budget      = 0;
+    line_vary        = 1'b0;
+    line_source      = SOURCE_OWN;
+    line_source_next = SOURCE_OWN;
+    line_vector      = 0;
+    line_c           = 1'b0;
+    line_c_next      = 1'b0;
+    line_cr          = 1'b0;
+    line_ca          = 1'b0;
+    line_phy         = 8'h5A;
+    line_group       = 20'h1_2345;
+    line_crc         = 16'h0;
+    line_sent_frame  = -1;
+    line_frames_sent = 0;
+    fault_bad_index  = -1;
+    fault_bad_count  = 0;
+    fault_bad_active = 1'b0;
+    fault_crc_frames   = '0;
+    fault_omf_frames   = '0;
+    fault_ocode_frames = '0;
+    fault_slip         = 1'b0;
+    fault_slip_now     = 1'b0;
+    line_new_calendar();
+    line_start(1, 0, 0);
+
+    tx_on         = 1'b1;
+    tx_pace_pct   = 75;
+    tx_rounds     = 1;
+    tx_pos        = 0;
+    tx_holes      = 37;
+    tx_cbit       = 1'b0;
+    tx_idle_data  = 1'b0;
+    tx_vary_flags = 1'b1;
+
+    ctl_state  = CTL_IDLE;
+    arm_wanted = 1'b0;
+    arm_cycle  = -1000;
+    reads_on   = 1'b1;
+    latency_on = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Standard length: spacing of 20,461 blocks, frame lock on the fourth good
+  // overhead block and multiframe lock on the first OMF change.
+  task automatic test_standard();
+    line_start(1023, 13, 7);
+    line_vary = 1'b1;
+    wait_for("frame lock", 60000);
+    if (frame_locks != 1) fail("frame lock not taken on the first candidate");
+    wait_for("locked", 200000);
+    if (mf_frame != 16) fail($sformatf("multiframe lock at frame %0d, expected 16", mf_frame));
+    wait_line_frame(17, 100000);
+    read_status();
+    read('h060 + 16);
+    read('h080 + 16);
+  endtask
+
+  // Frame lock, loss, relock and slip at one round a frame.
+  task automatic test_lock();
+    line_start(1, 5, 6);
+    line_pattern   = PATTERN_MIXED;
+    line_quiet_pct = 1;
+    line_vary      = 1'b1;
+
+    // the first candidate fails at its third overhead block
+    fault_bad_index = 2;
+    fault_bad_count = 1;
+    wait_for("frame lock", 4000);
+    if (frame_locks != 1 || lock_losses != 0) fail("first candidate handling");
+    wait_for("locked", 20000);
+    read_status();
+
+    // isolated bad blocks keep the lock
+    wait_line_frame(3, 20000);
+    fault_bad_index = 4;
+    fault_bad_count = 1;
+    wait_line_frame(5, 20000);
+    fault_bad_index = 2;
+    fault_bad_count = 3;
+    wait_line_frame(8, 20000);
+    fault_ocode_frames[10] = 1'b1;
+    wait_line_frame(12, 20000);
+    if (lock_losses != 0 || !mf_locked) fail("lock lost on fewer than four bad overhead blocks");
+    read_status();
+
+    // four bad blocks lose the lock, and it is found again
+    wait_line_frame(20, 20000);
+    fault_bad_index = 2;
+    fault_bad_count = 4;
+    wait_line_frame(22, 20000);
+    read_status();
+    wait_for("locked", 20000);
+    read_status();
+
+    // a slip moves every overhead position by one block
+    wait_line_frame(3, 20000);
+    fault_slip = 1'b1;
+    wait_line_frame(6, 20000);
+    wait_for("locked", 20000);
+    if (lock_losses != 2) fail($sformatf("%0d lock losses counted by the model, expected 2", lock_losses));
+    read_status();
+
+    // counter clears
+    quiet_line(40);
+    read('h005);
+    write('h005, 32'hFFFF_FFFF);
+    read('h005);
+    write('h004, 32'h0);
+    read('h004);
+    run(2000);
+    read_status();
+  endtask
+
+  // Multiframe lock and loss, CRC errors, received fields and tables.
+  task automatic test_multiframe();
+    line_start(2, 20, 3);
+    line_vary = 1'b1;
+    wait_for("locked", 40000);
+    wait_line_frame(0, 40000);
+    wait_line_frame(1, 40000);
+    read_tables();
+
+    // CRC errors keep the fields and the table entries of earlier frames
+    line_new_calendar();
+    fault_crc_frames = 32'h0000_1860;
+    wait_line_frame(0, 40000);
+    wait_line_frame(1, 40000);
+    if (crc_errors != 4) fail($sformatf("model counted %0d CRC errors, expected 4", crc_errors));
+    read_status();
+    read_tables();
+
+    // the model's frames, then frames drawn from the vectors
+    arm();
+    wait_for("writing", 40000);
+    wait_line_frame(2, 40000);
+    line_source_next = SOURCE_VECTORS;
+    wait_line_frame(1, 40000);
+    line_source_next = SOURCE_POOL;
+    for (int f = 2; f < 32; f += 6) begin
+      wait_line_frame(f, 40000);
+      read_status();
+    end
+    wait_line_frame(1, 40000);
+    read_tables();
+    wait_line_frame(6, 40000);
+    read_status();
+    read_tables();
+    line_source_next = SOURCE_OWN;
+    wait_line_frame(1, 40000);
+    read_tables();
+
+    // isolated OMF errors are tolerated, at random word phases
+    line_pattern     = PATTERN_MIXED;
+    fault_omf_frames = 32'h2492_4924;
+    wait_line_frame(1, 80000);
+    if (!mf_locked) fail("multiframe lock lost on one OMF error");
+
+    // two in a row lose it, and the next OMF change finds it again
+    fault_omf_frames = 32'h0000_C000;
+    wait_line_frame(17, 80000);
+    if (mf_locked) fail("multiframe lock kept after two OMF errors");
+    read_status();
+    wait_line_frame(1, 80000);
+    if (!mf_locked || mf_frame != 1) fail("multiframe lock not found again at frame 0");
+    read_status();
+    fault_omf_frames = 32'hC000_0000;
+    wait_line_frame(1, 80000);
+    wait_line_frame(17, 80000);
+    if (!mf_locked || mf_frame != 17) fail("multiframe lock not found again at frame 16");
+    read_status();
+
+    // counter clear
+    quiet_line(40);
+    read('h004);
+    write('h004, 32'h1234_5678);
+    read('h004);
+    run(400);
+  endtask
+
+  // Deskew writes and reads with the controller's loop delay.
+  task automatic test_deskew(bit mixed);
+    line_start(2, 2, 7);
+    line_vary = 1'b1;
+    if (mixed) begin
+      line_pattern   = PATTERN_MIXED;
+      line_quiet_pct = 1;
+    end
+    wait_for("locked", 40000);
+    arm();
+    wait_for("writing", 40000);
+    wait_for("run", 4000);
+    run(200);
+    latency_on  = !mixed;
+    latency_min = 1000000;
+    latency_max = 0;
+
+    // two multiframes, the second with C = 1
+    line_c_next = 1'b1;
+    wait_line_frame(1, 80000);
+    wait_line_frame(1, 80000);
+    read_status();
+    line_c_next = 1'b0;
+    wait_line_frame(1, 80000);
+    latency_on = 1'b0;
+    if (mfs_read < 2) fail($sformatf("only %0d multiframe starts read back", mfs_read));
+
+    // valid patterns change under the reads
+    line_pattern   = PATTERN_MIXED;
+    line_quiet_pct = 2;
+    run(6000);
+    line_pattern   = PATTERN_SINGLE;
+    line_budget    = 1000000;
+    run(3000);
+    line_pattern   = mixed ? PATTERN_MIXED : PATTERN_FULL;
+    line_quiet_pct = 0;
+
+    // re-arm while the reads run
+    ctl_state = CTL_IDLE;
+    run(20);
+    arm();
+    wait_for("writing", 40000);
+    wait_for("run", 4000);
+    wait_line_frame(2, 80000);
+    read_status();
+    if (!mixed) begin
+      $display("FIGURE rx_latency_min_cycles %0d", latency_min);
+      $display("FIGURE rx_latency_max_cycles %0d", latency_max);
+    end
+  endtask
+
+  // Overflow at exactly 1,008 blocks, saturation at 2,047 and the next arm.
+  task automatic test_overflow();
+    line_start(1, 8, 7);
+    line_pattern = PATTERN_MIXED;
+    wait_for("locked", 20000);
+    reads_on = 1'b0;
+    arm();
+    wait_for("writing", 20000);
+
+    // one block at a time up to the threshold
+    while (written < DSK_OVERFLOW - 8) run(1);
+    line_pattern = PATTERN_SINGLE;
+    while (written < DSK_OVERFLOW) begin
+      line_budget = 1;
+      run(1);
+    end
+    line_budget = 0;
+    run(30);
+    if (written != DSK_OVERFLOW) fail($sformatf("bench stopped at %0d blocks", written));
+    read('h000);
+
+    // one block more sets the alarm
+    while (written == DSK_OVERFLOW) begin
+      line_budget = 1;
+      run(1);
+    end
+    line_budget = 0;
+    run(30);
+    read('h000);
+
+    // saturation
+    line_pattern = PATTERN_FULL;
+    while (written < FILL_MAX + 20) run(1);
+    line_pattern = PATTERN_SINGLE;
+    run(30);
+    line_pattern = PATTERN_MIXED;
+    read('h000);
+
+    // a new arm clears the fill and the alarm, and reads resume
+    reads_on = 1'b1;
+    arm();
+    wait_for("writing", 20000);
+    wait_for("run", 4000);
+    run(3000);
+    read('h000);
+  endtask
+
+  // Transmit overhead: holes, multiframe start, C, CR, CA, numbers, tables.
+  task automatic test_transmit();
+    line_start(3, 31, 7);
+
+    // holes before the first multiframe start count from reset
+    run(400);
+
+    // numbers and tables
+    tx_write('h001, 32'hFFFF_FFA5);
+    tx_write('h002, 32'hFFF5_A5A5);
+    write_tx_tables();
+    for (int f = 0; f < 20; f += 5) begin
+      read('h020 + f);
+      read('h040 + f);
+    end
+    run(3000);
+
+    // C follows the mfs hole only
+    tx_cbit = 1'b1;
+    run(8000);
+    tx_cbit = 1'b0;
+    tx_idle_data = 1'b1;
+    run(8000);
+
+    // every cycle a word, then a slow pace
+    tx_pace_pct = 100;
+    tx_rounds   = 2;
+    run(4000);
+    tx_pace_pct = 30;
+    run(4000);
+    tx_write('h001, 32'h0000_0001);
+    tx_write('h002, 32'h000F_FFFF);
+    run(3000);
+    if (tx_frames_checked < 20) fail($sformatf("only %0d transmit frames produced", tx_frames_checked));
+    $display("FIGURE tx_frames %0d", tx_frames_checked);
+  endtask
+
+  // Every address, RO and RW, and refused addresses.
+  task automatic test_registers();
+    logic [31:0] data;
+    line_start(1, 3, 7);
+    tx_on = 1'b0;
+    wait_for("locked", 20000);
+
+    // reset values and refusals
+    for (int addr = 0; addr < (1 << REG_ADDR_W); addr++) read(addr);
+
+    // writes to every address, read back
+    for (int addr = 0; addr < (1 << REG_ADDR_W); addr++) begin
+      data = 32'(random64());
+      if (addr == 'h004 || addr == 'h005) continue;
+      write(addr, data);
+      if (address_mapped(addr)) read(addr);
+    end
+    line_on = 1'b0;
+    run(40);
+    write('h004, 32'h0);
+    write('h005, 32'h0);
+    read('h004);
+    read('h005);
+
+    // back to back
+    for (int i = 0; i < 300; i++) begin
+      if (chance(50)) read(random_below(256));
+      else write('h020 + random_below(64), 32'(random64()));
+    end
+
+    // the overhead sent with the final tables
+    line_on = 1'b1;
+    tx_on = 1'b1;
+    run(4000);
+  endtask
+
+  // Resets: from a random state, in mid-traffic, during register accesses.
+  task automatic test_reset();
+    // random state, then reset at its minimum length with random inputs
+    junk_inputs = 1'b1;
+    checking    = 1'b0;
+    line_start(1, 3, 5);
+    run(300);
+    reset_hold = RESET_CYCLES;
+    run(RESET_CYCLES);
+    junk_inputs = 1'b0;
+
+    // access in the first cycle after reset
+    read('h000);
+    for (int addr = 0; addr < 'h94; addr++) read(addr);
+
+    // reset in mid-traffic: locked, reading, transmitting
+    line_pattern = PATTERN_MIXED;
+    wait_for("locked", 20000);
+    arm();
+    wait_for("run", 20000);
+    tx_write('h001, 32'h77);
+    run(500);
+    apply_reset(RESET_CYCLES);
+    write('h053, 32'h3C);
+    read('h000);
+    read('h053);
+    wait_for("locked", 20000);
+    arm();
+    wait_for("run", 20000);
+    run(500);
+
+    // feedthrough disabled and rounds changed, both only under reset
+    ft_enable_next = 1'b0;
+    rounds_next    = 2;
+    line_start(2, 27, 0);
+    apply_reset(RESET_CYCLES);
+    run(200);
+    wait_for("locked", 40000);
+    ft_enable_next = 1'b1;
+    apply_reset(RESET_CYCLES);
+    run(200);
+
+    // reset in each cycle of a register access
+    for (int offset = 0; offset <= 2; offset++) begin
+      issue_request = 1'b1;
+      issue_write   = 1'b1;
+      issue_addr    = 'h053;
+      issue_wdata   = 32'hA5;
+      run(offset);
+      apply_reset(RESET_CYCLES);
+      read('h053);
+      run(50);
+    end
+
+    // requests while reset is held get no answer
+    reset_hold = 3 * 3 + RESET_CYCLES;
+    for (int i = 0; i < 3; i++) begin
+      issue_request = 1'b1;
+      issue_write   = 1'b1;
+      issue_addr    = 'h002;
+      issue_wdata   = 32'h5;
+      run(3);
+    end
+    run(RESET_CYCLES);
+    read('h002);
+
+    // random state again, then a write and a frame start in the first cycle
+    // after reset
+    junk_inputs = 1'b1;
+    checking    = 1'b0;
+    run(200);
+    line_start(1, 5, 0);
+    line_pattern = PATTERN_FULL;
+    rounds_next  = 1;
+    reset_hold   = RESET_CYCLES;
+    run(RESET_CYCLES);
+    junk_inputs = 1'b0;
+    write('h053, 32'h1);
+    read('h053);
+    wait_for("locked", 40000);
+    read_status();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    int ft_setting;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "lock";
+    loop_cycles = 3;
+    void'($value$plusargs("loop_cycles=%d", loop_cycles));
+    ft_setting = 1;
+    void'($value$plusargs("ft_enable=%d", ft_setting));
+    random_state = 64'h2545_F491_4F6C_DD1D;
+    void'($value$plusargs("seed=%d", random_state));
+    if (random_state == 0) random_state = 1;
+
+    for (int i = 0; i < VECTORS; i++) begin
+      crc_vectors[i]      = '1;
+      overhead_vectors[i] = '1;
+    end
+    $readmemh("tests/cases/crc16.hex", crc_vectors);
+    $readmemh("tests/cases/overhead.hex", overhead_vectors);
+    if (&crc_vectors[VECTORS-1] || &overhead_vectors[VECTORS-1]) fail("model vectors in tests/cases could not be read");
+    check_vectors();
+
+    cycle           = 0;
+    errors          = 0;
+    checking        = 1'b0;
+    started         = 1'b0;
+    cycle_limit     = 400000;
+    reset_hold      = RESET_CYCLES;
+    junk_inputs     = 1'b0;
+    in_reset_before = 1'b0;
+    issue_request   = 1'b0;
+    pending         = 1'b0;
+    last_done       = 1'b0;
+    frame_locks     = 0;
+    mfs_read        = 0;
+    first_strobe_cycle = -1;
+    first_word_cycle   = -1;
+    first_tx_in_cycle  = -1;
+    first_tx_out_cycle = -1;
+    tx_frames_checked = 0;
+    ft_enable_next  = ft_setting != 0;
+    rounds_next     = 1;
+    for (int id = 0; id < SIGNALS; id++) history_clear(id, 0, 0);
+    for (int i = 0; i < RING; i++) begin
+      seen_fill[i]     = 0;
+      seen_writing[i]  = 1'b0;
+      seen_locked[i]   = 1'b0;
+      seen_frame[i]    = 0;
+      seen_overflow[i] = 1'b0;
+    end
+    settings_defaults();
+    model_reset(0);
+
+    case (test_name)
+      "standard":  rounds_next = 1023;
+      "multiframe": rounds_next = 2;
+      "deskew", "deskew_mixed": rounds_next = 2;
+      "transmit":  rounds_next = 3;
+      default:     rounds_next = 1;
+    endcase
+
+    rst_n        = test_name == "reset";
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    phy_rx_data  = '0;
+    phy_rx_valid = '0;
+    bus_tx       = '0;
+    ft_enable    = ft_enable_next;
+    ft_rx_in     = '0;
+    ft_tx_in     = '0;
+    cfg_rounds   = ROUNDS_W'(rounds_next);
+    dsk_arm      = 1'b0;
+    dsk_rd       = 1'b0;
+    oh_tx_cr     = 1'b0;
+    oh_tx_ca     = 1'b0;
+    reg_req      = 1'b0;
+    reg_write    = 1'b0;
+    reg_addr     = '0;
+    reg_wdata    = '0;
+    started      = 1'b1;
+
+    if (test_name == "reset") begin
+      reset_hold = 0;
+      test_reset();
+    end else begin
+      run(RESET_CYCLES);
+      case (test_name)
+        "standard":     test_standard();
+        "lock":         test_lock();
+        "multiframe":   test_multiframe();
+        "deskew":       test_deskew(1'b0);
+        "deskew_mixed": test_deskew(1'b1);
+        "overflow":     test_overflow();
+        "transmit":     test_transmit();
+        "registers":    test_registers();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    run(40);
+    if (first_word_cycle >= 0) $display("FIGURE rd_latency_cycles %0d", first_word_cycle - first_strobe_cycle);
+    if (first_tx_out_cycle >= 0) $display("FIGURE tx_latency_cycles %0d", first_tx_out_cycle - first_tx_in_cycle);
+    finish_run();
+  end
+
+endmodule
