@@ -64,19 +64,36 @@
   "bench": {
     "top": "fes_tb",
     "files": [
+      "tb/fes_tb_pkg.sv",
       "tb/fes_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16.hex",
+      "tests/cases/overhead.hex",
+      "tests/cases/sequencer.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=regs",
+      "+test=order",
+      "+test=switch",
+      "+test=switch2",
+      "+test=refuse",
+      "+test=rxswitch",
+      "+test=skew",
+      "+test=corereset",
+      "+test=fabric",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fes_model.py",
   "macros": [
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "fes_phy",
+    "fes_map"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,296 @@
+=====================================
+Manaslu-FES Partition Port Budgets
+=====================================
+
+1. Design
+=========
+
+Every bus between a PHY instance partition (``fes_phy``) and the client
+mapper partition (``fes_map``) is a chain of register-to-register segments.
+Each partition port on a bus is registered at its first or last cell row,
+so a segment starts at a port register of one level and ends at a port
+register of another. The top adds only wire, repeaters and its own station
+registers. The budgets below split each segment between the partition at
+each end and the top, and they are written at the partition ports as input
+and output delays in the partition constraints (``flow/sdc``).
+
+All delays count from the mean clock arrival at the registers of the level,
+which is how the port budgets of the specification are counted too. The
+core clock period is 941 ps with 28 ps of setup uncertainty, so a segment
+has 913 ps from launch to capture, less the capture register's setup time.
+
+2. Floorplan Dimensions
+=======================
+
+The dimensions come from the first synthesis of the full RTL, with the
+starting utilization of the specification (52% in ``fes_phy`` and 50% in
+``fes_map``, macros counted as used area). They are recomputed by the
+floorplan scripts at every synthesis, so the figures here are the basis of
+the budgets and not limits.
+
+The partition and die dimensions are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - ``fes_phy`` die
+     - 89.9 x 112.3
+     - 5,000 um2 of cells and SRAMs at 52%, height over width 1.25
+   * - ``fes_map`` die
+     - 192.2 x 51.8
+     - 4,700 um2 of cells at 50%, width spanning ``u_phy1``, ``u_phy2``
+       and their channel
+   * - Channel between PHY partitions
+     - 11.9
+     - at most 12
+   * - Top die
+     - 397.4 x 198.7
+     - four PHY partitions and three channels across, 2:1
+   * - Band between PHY row and mapper
+     - 32.4
+     - die height less both partitions and the core margins
+
+The height over width of ``fes_phy`` is chosen so that the band keeps at
+least the 31 um that the bit-order permutation needs (about 850 usable
+tracks on M4 and M6) once the mapper height follows from its area.
+
+3. Wire Delay
+=============
+
+The estimates use a repeated wire of 1.0 ps/um. It is the delay of a
+BUFx4_ASAP7_75t_R stage at SS, 0.63 V and 100 C driving 100 um of M4
+(19 fF, 2 kohm) into the next stage, which was measured at 77 ps for the
+driver and about 14 ps for the wire, with the 5% late derate added. LVT
+repeaters are about 25% faster, so the estimate is conservative. A port
+register adds 84 ps of clock to output (DFFHQNx2, RVT) and a capture
+register about 22 ps of setup.
+
+4. Partition Port Allowance
+===========================
+
+Each partition keeps 200 ps of every bus or control segment for itself.
+This covers the clock to output of its port register (84 ps), up to 60 um
+of wire inside the partition (60 ps), and 56 ps for the offset of a port
+register from the mean clock arrival and for the derate. The allowance
+applies alike to a registered input, where it covers the wire from the pin
+and the setup of the port register.
+
+The top therefore has 913 - 200 - 200 = 513 ps for a segment between two
+partitions, and 913 - 200 = 713 ps for a segment between a partition and
+one of its own registers, which includes that register's clock to output
+or setup.
+
+5. Segments
+===========
+
+The segment lengths are Manhattan distances between the pins or registers
+at each end, with the worst bit of each bus. Transmit segments are the
+mirror of the receive segments and have the same lengths.
+
+The bus and control segments and their estimated slack are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 10 10 10 12
+
+   * - Segment
+     - Path
+     - Length (um)
+     - Wire (ps)
+     - Budget (ps)
+     - Slack (ps)
+   * - Outer bus, first hop
+     - ``u_phy0`` east pins to ``u_phy1`` feedthrough register
+     - 12
+     - 12
+     - 513
+     - 501
+   * - Outer bus, second hop
+     - ``u_phy1`` north pins to the farthest mapper slice
+     - 224
+     - 224
+     - 513
+     - 289
+   * - Inner bus, first hop
+     - ``u_phy1`` east pins to the top station over the channel
+     - 43
+     - 43 + 22
+     - 713
+     - 648
+   * - Inner bus, second hop
+     - top station to the farthest mapper slice
+     - 122
+     - 122 + 84
+     - 713
+     - 507
+   * - Deskew control and status
+     - deskew controller to the control pins of ``u_phy0`` or ``u_phy3``
+     - 170
+     - 170 + 84
+     - 713
+     - 459
+   * - Register bus
+     - register file in the west shoulder to ``u_phy3``
+     - 358
+     - 358 + 84
+     - 713
+     - 271
+   * - Calendar selects
+     - select pipeline in the band to the middle of the mapper
+     - 40
+     - 40 + 84
+     - 713
+     - 589
+
+No segment needs a second station, so the two spare register stages of the
+bus latency stay in reserve.
+
+6. Partition Budgets
+====================
+
+The budgets are written as the delay outside the partition, from the mean
+clock arrival to the pin. For a bus or control port this is
+913 - 200 = 713 ps in both directions. The minimum delays are 0 ps, which
+leaves every hold margin to the partition.
+
+The ``fes_phy`` budgets are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 12 14 26
+
+   * - Ports
+     - Direction
+     - Delay (ps)
+     - Basis
+   * - ``phy_rx_data``, ``phy_rx_valid``
+     - in
+     - 370
+     - specification's 330, plus 40 for the top's port buffer and wire
+   * - ``phy_tx_data``, ``phy_tx_valid``
+     - out
+     - 370
+     - as above
+   * - ``bus_tx``, ``ft_rx_in``, ``ft_tx_in``
+     - in
+     - 713
+     - Section 4
+   * - ``bus_rx``, ``ft_rx_out``, ``ft_tx_out``
+     - out
+     - 713
+     - Section 4
+   * - ``cfg_rounds``, ``ft_enable``, ``dsk_arm``, ``dsk_rd``,
+       ``oh_tx_cr``, ``oh_tx_ca``, ``reg_*`` inputs, ``scan_en``, ``scan_in``
+     - in
+     - 713
+     - Section 4
+   * - ``dsk_*``, ``oh_rx_*``, ``reg_*`` outputs, ``scan_out``
+     - out
+     - 713
+     - Section 4
+   * - ``rst_n``
+     - in
+     - 200
+     - Section 7
+
+The ``fes_map`` budgets are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 12 14 26
+
+   * - Ports
+     - Direction
+     - Delay (ps)
+     - Basis
+   * - ``cli_tx_data``, ``cli_tx_client``, ``cli_tx_valid``
+     - in
+     - 465
+     - specification's 425, plus 40 for the top's port buffer and wire
+   * - ``cli_rx_*``, ``cli_tx_ready``, ``cli_tx_ready_client``
+     - out
+     - 465
+     - as above
+   * - ``bus_rx_in``, ``rx_sel_*``, ``tx_word_*``, ``tx_sel_*``
+     - in
+     - 713
+     - Section 4
+   * - ``bus_tx_out``
+     - out
+     - 713
+     - Section 4
+   * - ``reg_*`` inputs, ``scan_en``, ``scan_in``
+     - in
+     - 713
+     - Section 4
+   * - ``reg_*`` outputs, ``scan_out``
+     - out
+     - 713
+     - Section 4
+   * - ``rst_n``
+     - in
+     - 200
+     - Section 7
+
+Both partitions use the same budgets in mode ``shift``, where the period is
+10 ns, so every port has ample margin there.
+
+7. Reset
+========
+
+The synchronous reset ``rst_n`` of each partition reaches every register
+of the partition in the same cycle, so its distribution tree takes most of
+the period. The top's last reset station for a partition is placed beside
+its ``rst_n`` pin, and the outside delay is set to 200 ps (84 ps clock to
+output, about 20 um of wire and margin). The partition keeps
+913 - 200 = 713 ps for its tree.
+
+8. Drivers and Loads
+====================
+
+Partition inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF,
+as at the top ports. The timing views of a partition are written with
+``FES_SDC_VIEW=1``, which replaces the driving cell by a 20 ps input slew,
+because ``write_timing_model`` would otherwise add the driver's delay to
+every arc of the model.
+
+9. Results at Placement
+=======================
+
+The top was placed against the partitions' abstracts and timing models,
+which were written from their placed databases. Clocks are ideal, the
+parasitics are placement estimates at SS with the 5% derates, and the SRAM
+model is typical only, so these figures are estimates. The worst top-level
+slack of each segment kind is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Segment
+     - Worst path
+     - Slack (ps)
+   * - Reset station to partition ``rst_n``
+     - ``u_reset.g_station[0]`` to ``u_phy0/rst_n``
+     - 134
+   * - Inner bus, top station to mapper (receive)
+     - ``u_rx_station2`` to ``u_map/bus_rx_in[353]``
+     - 615
+   * - Inner bus, top station to partition (transmit)
+     - ``u_tx_station2`` to ``u_phy2/bus_tx[0]``
+     - 549
+   * - Calendar selects
+     - ``u_tx_lookup`` to ``u_map/tx_sel_client[14]``
+     - 639
+
+Inside the partitions the reset distribution is the longest path: it
+missed its 713 ps by 7 ps in ``fes_phy`` on the placement estimate and by
+249 ps (``fes_phy``) and 44 ps (``fes_map``) on global-route parasitics.
+The status outputs of ``fes_phy`` (``dsk_cbit0``, ``dsk_frame``) missed their
+200 ps allowance by up to 23 ps on global-route parasitics, because their
+registers are not placed beside the north-east pins.

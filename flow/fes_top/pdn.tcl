@@ -1,0 +1,53 @@
+# ============================================================================
+# pdn.tcl : fes_top power grid up to M9
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+read_db $build/2_floorplan.odb
+
+# M8 and M9 have no resistance in the platform, which stops grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid and mesh
+# ----------------------------------------------------------------------------
+# pdngen's default via arrays break the spacing rules above M6, so the M6 to
+# M7 and M8 to M9 connections get an explicit cut pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch $mesh_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partition pins
+# ----------------------------------------------------------------------------
+# Each partition brings its grid up to its own top layer, and the top's next
+# layer up lands on those pins.
+define_pdn_grid -name phy_pins -macro -cells fes_phy -voltage_domains CORE
+add_pdn_connect -grid phy_pins -layers {M5 M6}
+
+define_pdn_grid -name map_pins -macro -cells fes_map -voltage_domains CORE
+add_pdn_connect -grid map_pins -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+write_db $build/3_pdn.odb

@@ -1,0 +1,35 @@
+# ============================================================================
+# settings.tcl : fes_top floorplan, grid and placement settings
+# ============================================================================
+
+set partitions {fes_phy fes_map}
+set sdc_func   flow/sdc/fes_top_func.sdc
+
+# Until scan insertion the partitions tie their scan outputs, so these top
+# ports have no timing arc behind them
+set scan_outputs {scan_out*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_margin      1.08
+set channel          11.88
+set partition_halo   1.08
+set pin_layer_h      M6
+set pin_layer_v      M7
+set tap_row_min      14.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set grid_pin_layer   M9
+set strap_pitch      10.8
+set mesh_pitch       21.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_layer        M7
+set place_density    0.60

@@ -1,0 +1,145 @@
+# ============================================================================
+# flow.mk : synthesis and placement targets for every level
+# ============================================================================
+
+FES_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD_DIR  ?= $(FES_ROOT)/build
+RTL_DIR    ?= $(FES_ROOT)/rtl
+NUM_CORES  ?= 4
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
+
+# Yosys's abc hangs with a long TMPDIR, and save_image needs no display
+export TMPDIR          = /tmp
+export QT_QPA_PLATFORM = offscreen
+
+# The platform bars every ICG and SDF cell. Keep the small and fractional
+# drives barred, free ICGx1 and the SDFH scan flops, and bar DFFHQx4 and
+# DFFLQx4, which have no scan twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
+                        DFFHQx4* DFFLQx4*
+
+FES_LEVELS = fes_phy fes_map fes_top
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+# $(call run_stage,LEVEL,STAGE,INPUTS,OUTPUT,COMMAND)
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds the hash of those inputs (and of the upstream stamps among them) and is
+# written only after the command succeeds.
+define run_stage
+	@mkdir -p $(BUILD_DIR)/$(1)/logs
+	@hash=$$( { sha256sum $(sort $(3)); echo "$(DONT_USE_CELLS)"; } | sha256sum | cut -c1-64 ); \
+	stamp=$(BUILD_DIR)/$(1)/$(2).hash; \
+	log=$(BUILD_DIR)/$(1)/logs/$(2).log; \
+	if [ -f $(4) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1) $(2): running, log in $$log"; \
+	  start=$$(date +%s); \
+	  if ! ( $(5) ) > $$log 2>&1; then \
+	    tail -n 30 $$log; \
+	    echo "$(1) $(2): FAILED"; \
+	    exit 1; \
+	  fi; \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+# $(call openroad_stage,LEVEL,SCRIPT)
+openroad_stage = cd $(FES_ROOT) && FES_LEVEL=$(1) FES_BUILD=$(BUILD_DIR)/$(1) \
+                 $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(2)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+COMMON_RTL = $(wildcard $(RTL_DIR)/common/*.sv)
+fes_phy_RTL = $(COMMON_RTL) $(wildcard $(RTL_DIR)/phy/*.sv)
+fes_map_RTL = $(COMMON_RTL) $(wildcard $(RTL_DIR)/map/*.sv)
+fes_top_RTL = $(COMMON_RTL) $(wildcard $(RTL_DIR)/phy/*.sv $(RTL_DIR)/map/*.sv $(RTL_DIR)/top/*.sv)
+
+SHARED_TCL = $(FES_ROOT)/flow/scripts/libraries.tcl $(FES_ROOT)/flow/scripts/checks.tcl
+level_settings = $(FES_ROOT)/flow/$(1)/settings.tcl $(FES_ROOT)/flow/sdc/$(1)_func.sdc $(SHARED_TCL)
+
+# The top reads the partitions' abstracts, so their views come first
+fes_phy_VIEWS =
+fes_map_VIEWS =
+fes_top_VIEWS = views-fes_phy views-fes_map
+fes_top_VIEW_STAMPS = $(BUILD_DIR)/fes_phy/5_views.hash $(BUILD_DIR)/fes_map/5_views.hash
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+define level_rules
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) check-$(1)
+
+synth-$(1):
+	$$(call run_stage,$(1),1_synth,$$($(1)_RTL) $(FES_ROOT)/flow/$(1)/config.mk $(FES_ROOT)/flow/sdc/$(1)_func.sdc \
+	  $(FES_ROOT)/flow/scripts/synth.tcl,\
+	  $(BUILD_DIR)/$(1)/1_synth.v,\
+	  rm -rf $(BUILD_DIR)/$(1)/orfs && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FES_ROOT)/flow/$(1)/config.mk \
+	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/$(1)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS="$(DONT_USE_CELLS)" $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v && \
+	  cp $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD_DIR)/$(1)/1_synth.v && \
+	  cp $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD_DIR)/$(1)/1_synth_stat.txt)
+
+floorplan-$(1): synth-$(1) $$($(1)_VIEWS)
+	$$(call run_stage,$(1),2_floorplan,$(BUILD_DIR)/$(1)/1_synth.hash $$($(1)_VIEW_STAMPS) \
+	  $(FES_ROOT)/flow/$(1)/floorplan.tcl $(FES_ROOT)/flow/scripts/pins.tcl $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/2_floorplan.odb,\
+	  $$(call openroad_stage,$(1),flow/$(1)/floorplan.tcl))
+
+pdn-$(1): floorplan-$(1)
+	$$(call run_stage,$(1),3_pdn,$(BUILD_DIR)/$(1)/2_floorplan.hash $(FES_ROOT)/flow/$(1)/pdn.tcl $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/3_pdn.odb,\
+	  $$(call openroad_stage,$(1),flow/$(1)/pdn.tcl))
+
+global-$(1): pdn-$(1)
+	$$(call run_stage,$(1),3_global_place,$(BUILD_DIR)/$(1)/3_pdn.hash $(FES_ROOT)/flow/scripts/global_place.tcl \
+	  $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/3_global_place.odb,\
+	  $$(call openroad_stage,$(1),flow/scripts/global_place.tcl))
+
+place-$(1): global-$(1)
+	$$(call run_stage,$(1),4_place,$(BUILD_DIR)/$(1)/3_global_place.hash $(FES_ROOT)/flow/scripts/place.tcl \
+	  $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/4_place.odb,\
+	  $$(call openroad_stage,$(1),flow/scripts/place.tcl))
+
+check-$(1):
+	cd $(FES_ROOT) && FES_LEVEL=$(1) FES_BUILD=$(BUILD_DIR)/$(1) FES_ODB=$$(or $$(FES_ODB),$(BUILD_DIR)/$(1)/4_place.odb) \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/scripts/check_floorplan.tcl
+
+endef
+
+$(foreach level,$(FES_LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# Abstract and timing views are written from the placed database into
+# build/views, one corner per session, from the SDC variant without driving
+# cells.
+.PHONY: views-fes_phy views-fes_map
+
+views-fes_phy views-fes_map: views-%: place-%
+	$(call run_stage,$*,5_views,$(BUILD_DIR)/$*/4_place.hash $(FES_ROOT)/flow/scripts/views.tcl \
+	  $(call level_settings,$*),\
+	  $(BUILD_DIR)/views/$*.lef,\
+	  export FES_CORNER=SS && $(call openroad_stage,$*,flow/scripts/views.tcl) && \
+	  export FES_CORNER=FF && $(call openroad_stage,$*,flow/scripts/views.tcl) && \
+	  export FES_CORNER=TT && $(call openroad_stage,$*,flow/scripts/views.tcl))
+
+# ----------------------------------------------------------------------------
+# Continuous integration path
+# ----------------------------------------------------------------------------
+.PHONY: flow-ci
+
+flow-ci: global-fes_phy
+	$(MAKE) -f $(FES_ROOT)/flow/flow.mk check-fes_phy FES_ODB=$(BUILD_DIR)/fes_phy/3_global_place.odb

@@ -1,0 +1,28 @@
+# ============================================================================
+# global_place.tcl : pre-placement checks and global placement
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+
+read_db $build/3_pdn.odb
+read_constraints $sdc_func
+source $platform/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Checks before placement
+# ----------------------------------------------------------------------------
+check_constraints
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+write_db $build/3_global_place.odb
