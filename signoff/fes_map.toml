@@ -22,6 +22,31 @@ name = "shift"
 sdc  = ["flow/sdc/fes_map_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets (derived in the partition port budgets document)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["cli_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.200]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.713]
+output_ns = [0.0, 0.713]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

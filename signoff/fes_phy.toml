@@ -28,6 +28,31 @@ sdc  = ["flow/sdc/fes_phy_shift.sdc"]
 name = "fakeram7_256x34"
 
 # ----------------------------------------------------------------------------
+# Port budgets (derived in the partition port budgets document)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["phy_rx_*", "phy_tx_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.200]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.713]
+output_ns = [0.0, 0.713]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

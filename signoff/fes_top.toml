@@ -52,6 +52,35 @@ modes  = ["func"]
 reason = "asynchronous reset pins, released through two-stage synchronizers"
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift mode and of the scan ports
+# ----------------------------------------------------------------------------
+# The specification's budgets bind in functional mode; shift mode keeps the
+# same figures at its 10 ns period.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["phy*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["cli_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = ["apb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
