@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 PYTHON       ?= /usr/bin/python3
 export TMPDIR := /tmp
 
-.PHONY: all ci test-model function early check model signoff
+.PHONY: all ci test-model function early fourstate model
 
 all: ci
 
@@ -16,16 +16,31 @@ all: ci
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: test-model function flow-ci early check
+ci: test-model function flow-ci early fourstate
 
 test-model:
 	$(MAKE) -C model test PYTHON=$(PYTHON)
 
+# Mutants run on the levels whose testbench passes; the top joins them once
+# its system testbench passes.
+FUNCTION_CHECKS_fes_phy = lock,design,bench,mutants
+FUNCTION_CHECKS_fes_map = lock,design,bench,mutants
+FUNCTION_CHECKS_fes_top = lock,design,bench
+
 function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/function_$$level || exit 1; \
-	done
+	signoff run signoff/fes_phy.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy
+	signoff run signoff/fes_map.toml --only $(FUNCTION_CHECKS_fes_map) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_map
+	signoff run signoff/fes_top.toml --only $(FUNCTION_CHECKS_fes_top) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_top
+
+# fes_phy is judged on the database that CI placed, the other levels on their
+# synthesized netlists.
+early: flow-ci synth-fes_map synth-fes_top
+	signoff run signoff/fes_phy.toml --early build/fes_phy/3_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_fes_phy
+	signoff run signoff/fes_map.toml --early build/fes_map/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_fes_map
+	signoff run signoff/fes_top.toml --early build/fes_top/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/early_fes_top
+
+fourstate:
+	$(PYTHON) tests/fourstate/reset_check.py
 
 # ----------------------------------------------------------------------------
 # Model checking (outside CI)

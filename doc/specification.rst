@@ -41,25 +41,30 @@ instance overrides it. It changes the number of client contexts in the mapper an
 width of the client fields, but not the throughput, because the datapath always
 carries eight lanes.
 
-1.2 Size estimate
------------------
+1.2 Size
+--------
 
-The estimate below comes before synthesis and will be replaced by the first full-size
-synthesis of every level.
+The planned size was 18,000 cells for the instance partition, 22,000 for the mapper
+and 12,000 for the top's own logic, 52,000 unique and about 106,000 placed. The first
+full-size synthesis and placement (run P1 in ``runs/``) replaced it with the figures
+below. Logic cells leave out tap and end cells.
 
-=================  ======  ==========  ======  ============
-Level              Copies  Cells each  SRAMs   Placed cells
-=================  ======  ==========  ======  ============
-fes_phy            4       18,000      8       72,000
-fes_map            1       22,000      0       22,000
-fes_top, own       1       12,000      0       12,000
-Total              6       52,000      32      106,000
-=================  ======  ==========  ======  ============
+=================  ======  ================  ======  ===================
+Level              Copies  Logic cells each  SRAMs   Logic cells placed
+=================  ======  ================  ======  ===================
+fes_phy            4       14,596            8       58,384
+fes_map            1       34,439            0       34,439
+fes_top, own       1       15,174            0       15,174
+Total              6       64,209            32      107,997
+=================  ======  ================  ======  ===================
 
-The sum of one copy of each level, 52,000 cells, is the unique logic. Client contexts
-move the size most. Each context holds at least 195 flops (four 40-bit counters, the high byte of each
-counter's snapshot, the enable and two alarm bits), with the adders that take eight
-increments per cycle.
+The mapper is about 12,000 cells over the plan and the instance partition about
+3,500 under it, while the placed total stays within 2% of the plan. Client contexts
+move the size most. Each context holds at least 195 flops (four 40-bit counters, the
+high byte of each counter's snapshot, the enable and two alarm bits), with the adders
+that take eight increments per cycle. At ``NUM_CLIENTS`` = 8 the mapper synthesizes
+to about 22,700 cells and the placed total falls to about 98,000, so 16 is the setting
+nearest the planned total.
 
 1.3 Source organisation
 -----------------------
