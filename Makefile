@@ -48,3 +48,38 @@ fourstate:
 model:
 	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model murphi
+
+# ----------------------------------------------------------------------------
+# Hierarchy checks of the project's own
+# ----------------------------------------------------------------------------
+CHECK_CORNERS := SS FF
+CHECK_MODES   := func shift
+final_views    = $(foreach level,$(LEVELS),--netlist $(level)=build/signoff/$(level)/layout/final.v \
+                   --spef $(level)=build/signoff/$(level)/parasitics/$(1).spef)
+placed_views   = $(foreach level,$(LEVELS),--odb $(level)=build/$(level)/4_place.odb)
+
+.PHONY: hierarchy hierarchy-placed
+
+hierarchy:
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    $(PYTHON) checks/flat_timing.py --corner $$corner --mode $$mode $(call final_views,$$corner) || status=1; \
+	    $(PYTHON) checks/clock_tree.py --corner $$corner --mode $$mode $(call final_views,$$corner) || status=1; \
+	  done; \
+	done; \
+	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=build/$(level)/6_final.odb) || status=1; \
+	$(PYTHON) checks/channels.py build/fes_top/6_final.odb || status=1; \
+	exit $$status
+
+hierarchy-placed:
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    $(PYTHON) checks/flat_timing.py --corner $$corner --mode $$mode --estimate --ideal-clocks \
+	      $(placed_views) --out build/checks/placed/flat_timing/$${corner}_$$mode || status=1; \
+	  done; \
+	done; \
+	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=build/$(level)/4_place.odb) || status=1; \
+	$(PYTHON) checks/channels.py build/fes_top/4_place.odb || status=1; \
+	exit $$status
