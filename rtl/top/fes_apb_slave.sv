@@ -32,7 +32,7 @@ module fes_apb_slave (
   state_t state;
   logic   core_ready;
   logic   ack_sync;
-  logic   setup;
+  logic   start;
 
   // --------------------------------------------------------------------------
   // Synchronizers from the core clock
@@ -55,13 +55,16 @@ module fes_apb_slave (
     .q     (ack_sync)
   );
 
-  assign setup = psel && !penable;
+  // An access also starts from its access phase when its setup phase fell in
+  // the cycles in which this slave was still held in reset by its synchronizer.
+  // The cycle that completes an access is not taken as a new one.
+  assign start = psel && (!penable || !pready);
 
   // --------------------------------------------------------------------------
   // Request capture
   // --------------------------------------------------------------------------
   always_ff @(posedge apb_clk) begin
-    if (state == IDLE && setup) begin
+    if (state == IDLE && start) begin
       req_write <= pwrite;
       req_addr  <= paddr[15:2];
       req_wdata <= pwdata;
@@ -87,12 +90,12 @@ module fes_apb_slave (
 
       case (state)
         IDLE: begin
-          if (setup && !core_ready) begin
+          if (start && !core_ready) begin
             pready  <= 1'b1;
             pslverr <= 1'b1;
-          end else if (setup && ack_sync) begin
+          end else if (start && ack_sync) begin
             state <= WAIT_FREE;
-          end else if (setup) begin
+          end else if (start) begin
             req   <= 1'b1;
             state <= WAIT_ACK;
           end

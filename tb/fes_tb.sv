@@ -1,0 +1,3161 @@
+// ============================================================================
+// fes_tb.sv : self-checking system testbench of the group shim
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fes_tb;
+
+  import fes_pkg::*;
+  import fes_tb_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam int  MAX_ERRORS     = 12;
+  localparam int  APB_TIMEOUT    = 400;
+  localparam int  RING           = 2048;
+  localparam int  ARRIVAL        = 16384;
+  localparam int  SEQ_RING       = 4096;
+  localparam int  SETTLE         = 40;
+  localparam real APB_PERIOD_NS  = 10.0;
+  localparam real APB_PHASE_NS   = 3.3;
+  localparam real SKEW_LIMIT_NS  = 300.0;
+
+  // The far end starts two frames before the OMF change at frame 16, so
+  // that frame lock comes first and multiframe lock lands inside the arm
+  // window of frames 8 to 23.
+  localparam int  START_FRAME    = 14;
+
+  localparam logic [31:0] ID_VALUE = 32'h4645_5301;
+
+  // Least receive latency of fes_phy at the full port rate, PHY port to
+  // bus_rx, as the instance testbench measures it (its figure
+  // rx_latency_min_cycles). It does not depend on the controller's loop
+  // delay, and it must follow that figure when fes_phy changes.
+  localparam int PHY_RX_LATENCY_MIN = 39;
+
+  // Top registers
+  localparam logic [15:0] A_ID            = 16'h0000;
+  localparam logic [15:0] A_CONTROL       = 16'h0004;
+  localparam logic [15:0] A_ROUNDS        = 16'h0008;
+  localparam logic [15:0] A_PACE_NUM      = 16'h000C;
+  localparam logic [15:0] A_PACE_DEN      = 16'h0010;
+  localparam logic [15:0] A_SWITCH_CMD    = 16'h0020;
+  localparam logic [15:0] A_SWITCH_STATUS = 16'h0024;
+  localparam logic [15:0] A_ALARMS        = 16'h0028;
+  localparam logic [15:0] A_DESKEW_STATUS = 16'h002C;
+
+  localparam logic [31:0] CMD_TX_REQUEST = 32'h1;
+  localparam logic [31:0] CMD_TX_CANCEL  = 32'h2;
+  localparam logic [31:0] CMD_RX_READY   = 32'h4;
+
+  // Instance registers (word addresses)
+  localparam int P_STATUS      = 'h000;
+  localparam int P_NUMBER      = 'h001;
+  localparam int P_GROUP       = 'h002;
+  localparam int P_CRC_ERRORS  = 'h004;
+  localparam int P_LOCK_LOSSES = 'h005;
+  localparam int P_RX_OVERHEAD = 'h006;
+  localparam int P_RX_GROUP    = 'h007;
+  localparam int P_TX_CAL_A    = 'h020;
+  localparam int P_TX_CAL_B    = 'h040;
+  localparam int P_RX_CAL_A    = 'h060;
+  localparam int P_RX_CAL_B    = 'h080;
+
+  // Client context registers (word offsets)
+  localparam int C_CTRL  = 0;
+  localparam int C_ALARM = 1;
+  localparam int C_TXB   = 2;
+  localparam int C_TXI   = 4;
+  localparam int C_RXB   = 6;
+  localparam int C_RXD   = 8;
+
+  // Transmit checker modes
+  localparam int TX_OFF   = 0;
+  localparam int TX_START = 1;
+  localparam int TX_ON    = 2;
+  localparam int TX_STOP  = 3;
+
+  // Receive client modes
+  localparam int RX_STRICT = 0;
+  localparam int RX_ABSENT = 1;
+
+  // Far-end answer to a grant
+  localparam int ANSWER_OK      = 0;
+  localparam int ANSWER_MISSING = 1;
+  localparam int ANSWER_WRONG   = 2;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic                   clk;
+  logic                   rst_n;
+  logic                   apb_clk;
+  logic                   apb_rst_n;
+  logic                   apb_psel;
+  logic                   apb_penable;
+  logic                   apb_pwrite;
+  logic [15:0]            apb_paddr;
+  logic [31:0]            apb_pwdata;
+  wire  [31:0]            apb_prdata;
+  wire                    apb_pready;
+  wire                    apb_pslverr;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  logic [131:0]           phy_rx_data  [NUM_PHYS];
+  logic [1:0]             phy_rx_valid [NUM_PHYS];
+  wire  [131:0]           phy_tx_data  [NUM_PHYS];
+  wire  [1:0]             phy_tx_valid [NUM_PHYS];
+
+  wire  [8*BLOCK_W-1:0]   cli_rx_data;
+  wire  [8*CLIENT_W-1:0]  cli_rx_client;
+  wire  [7:0]             cli_rx_valid;
+  logic [8*BLOCK_W-1:0]   cli_tx_data;
+  logic [8*CLIENT_W-1:0]  cli_tx_client;
+  logic [7:0]             cli_tx_valid;
+  wire  [7:0]             cli_tx_ready;
+  wire  [8*CLIENT_W-1:0]  cli_tx_ready_client;
+
+  fes_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .phy0_rx_data        (phy_rx_data[0]),
+    .phy0_rx_valid       (phy_rx_valid[0]),
+    .phy0_tx_data        (phy_tx_data[0]),
+    .phy0_tx_valid       (phy_tx_valid[0]),
+    .phy1_rx_data        (phy_rx_data[1]),
+    .phy1_rx_valid       (phy_rx_valid[1]),
+    .phy1_tx_data        (phy_tx_data[1]),
+    .phy1_tx_valid       (phy_tx_valid[1]),
+    .phy2_rx_data        (phy_rx_data[2]),
+    .phy2_rx_valid       (phy_rx_valid[2]),
+    .phy2_tx_data        (phy_tx_data[2]),
+    .phy2_tx_valid       (phy_tx_valid[2]),
+    .phy3_rx_data        (phy_rx_data[3]),
+    .phy3_rx_valid       (phy_rx_valid[3]),
+    .phy3_tx_data        (phy_tx_data[3]),
+    .phy3_tx_valid       (phy_tx_valid[3]),
+    .cli_rx_data         (cli_rx_data),
+    .cli_rx_client       (cli_rx_client),
+    .cli_rx_valid        (cli_rx_valid),
+    .cli_tx_data         (cli_tx_data),
+    .cli_tx_client       (cli_tx_client),
+    .cli_tx_valid        (cli_tx_valid),
+    .cli_tx_ready        (cli_tx_ready),
+    .cli_tx_ready_client (cli_tx_ready_client),
+    .apb_clk             (apb_clk),
+    .apb_rst_n           (apb_rst_n),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real    period_ns;
+  real    clk_high_ns;
+  longint cycle;
+  real    apb_align_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - clk_high_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // A pending alignment stretches one low phase so that the next rising
+  // edge lands at apb_align_ns. Only the cancel sweep uses it.
+  initial begin
+    apb_clk      = 1'b0;
+    apb_align_ns = 0.0;
+    #(APB_PHASE_NS);
+    forever begin
+      apb_clk = 1'b1;
+      #(APB_PERIOD_NS / 2.0);
+      apb_clk = 1'b0;
+      if (apb_align_ns > $realtime + APB_PERIOD_NS / 2.0) begin
+        #(apb_align_ns - $realtime);
+        apb_align_ns = 0.0;
+      end else begin
+        #(APB_PERIOD_NS / 2.0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Random numbers, errors and the end of a run
+  // ==========================================================================
+  logic [63:0] rng;
+  int          error_count;
+  string       test_name;
+
+  function automatic logic [31:0] random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic block_t random_block();
+    logic [31:0] top;
+    top = random32();
+    return {top[1:0], random32(), random32()};
+  endfunction
+
+  bit finished;
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void error(string text);
+    if (finished)
+      return;
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (error_count >= MAX_ERRORS)
+      finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Models of the programmed state
+  // ==========================================================================
+  // Calendars by direction (0 transmit, 1 receive) and letter (0 A, 1 B)
+  bit          cal_used   [2][2][NUM_SLOTS];
+  int          cal_client [2][2][NUM_SLOTS];
+  bit          plan_used   [2][2][NUM_SLOTS];
+  int          plan_client [2][2][NUM_SLOTS];
+  bit          client_en  [NUM_CLIENTS];
+  int          rounds;
+  int          pace_num;
+  int          pace_den;
+  logic [7:0]  phy_number   [NUM_PHYS];
+  logic [19:0] group_number [NUM_PHYS];
+
+  // Entry bytes that the instances send. A write in flight allows the old
+  // and the new byte until SETTLE cycles after it completes.
+  logic [7:0]  tx_byte_now  [2][NUM_SLOTS];
+  logic [7:0]  tx_byte_old  [2][NUM_SLOTS];
+  longint      tx_byte_firm [2][NUM_SLOTS];
+
+  // Expected client context counters and alarms
+  longint      count_txb [NUM_CLIENTS];
+  longint      count_txi [NUM_CLIENTS];
+  longint      count_rxb [NUM_CLIENTS];
+  longint      count_rxd [NUM_CLIENTS];
+  logic [1:0]  client_alarm [NUM_CLIENTS];
+
+  // ==========================================================================
+  // Far end: receive streams
+  // ==========================================================================
+  bit          fe_run;
+  int          fe_rounds;
+  int          fe_period;
+  int          fe_pos;
+  int          fe_oh;
+  int          fe_frame;
+  int          fe_mf;
+  longint      fe_mf_total;
+  int          fe_dmf;
+  bit          fe_c;
+  bit          fe_c_next;
+  bit          fe_cr;
+  bit          fe_ca;
+  logic [3:0]  fe_c_flip_mf;
+  logic [3:0]  fe_c_flip_next;
+  logic [3:0]  fe_c_flip_always;
+  int          fe_bad_frames [NUM_PHYS];
+  int          fe_omf_flips  [NUM_PHYS];
+  int          fe_crc_errors [NUM_PHYS];
+  int          fe_stall;
+  int          fe_gap_percent;
+  int          fe_idle_percent;
+  int          fe_lost;
+  bit          fe_restart_pending;
+  int          fe_restart_frame;
+  logic [19:0] fe_group;
+  logic [7:0]  fe_phy_number [NUM_PHYS];
+  block_t      fe_block0 [NUM_PHYS];
+  bit          fe_used   [2][NUM_SLOTS];
+  int          fe_client [2][NUM_SLOTS];
+  logic [SEQ_W-1:0] fe_seq [NUM_CLIENTS];
+  longint      fe_seq_cycle [NUM_CLIENTS][SEQ_RING];
+  logic [SEQ_W-1:0] fe_mf_seq [16][NUM_CLIENTS];
+
+  // Idles sent in used slots, kept per client until their word is read.
+  // These are rings, not queues, because an array of queues of a size that
+  // is no power of two is mis-indexed by the Verilator version in use.
+  localparam int IDLE_RING = 4096;
+  int          idle_mf    [NUM_CLIENTS][IDLE_RING];
+  int          idle_index [NUM_CLIENTS][IDLE_RING];
+  int          idle_head  [NUM_CLIENTS];
+  int          idle_size  [NUM_CLIENTS];
+
+  function automatic void idle_push(int client, int mf, int index);
+    int slot;
+    if (idle_size[client] == IDLE_RING) begin
+      idle_head[client] = (idle_head[client] + 1) % IDLE_RING;
+      idle_size[client]--;
+    end
+    slot = (idle_head[client] + idle_size[client]) % IDLE_RING;
+    idle_mf[client][slot]    = mf;
+    idle_index[client][slot] = index;
+    idle_size[client]++;
+  endfunction
+
+  function automatic void idle_pop(int client);
+    idle_head[client] = (idle_head[client] + 1) % IDLE_RING;
+    idle_size[client]--;
+  endfunction
+
+  // Delay lines between the far end and the PHY ports
+  logic [133:0] ring_word  [NUM_PHYS][RING];
+  int           ring_index [RING][2];
+  int           ring_wp;
+  int           phy_rp      [NUM_PHYS];
+  int           phy_pause   [NUM_PHYS];
+  int           phy_garbage [NUM_PHYS];
+  longint       fe_arrival  [NUM_PHYS][ARRIVAL];
+
+  function automatic int phy_delay(int k);
+    return (ring_wp - phy_rp[k] + RING) % RING;
+  endfunction
+
+  function automatic int max_delay();
+    int worst = 0;
+    for (int k = 0; k < NUM_PHYS; k++)
+      if (phy_delay(k) + phy_pause[k] > worst)
+        worst = phy_delay(k) + phy_pause[k];
+    return worst;
+  endfunction
+
+  function automatic void fe_snapshot();
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      fe_mf_seq[fe_mf][c] = fe_seq[c];
+  endfunction
+
+  function automatic void fe_new_multiframe();
+    fe_mf          = (fe_mf + 1) % 16;
+    fe_mf_total++;
+    fe_dmf         = 0;
+    fe_c           = fe_c_next;
+    fe_c_flip_mf   = fe_c_flip_next | fe_c_flip_always;
+    fe_c_flip_next = '0;
+    fe_snapshot();
+  endfunction
+
+  function automatic block_t fe_block(int k);
+    block_t      block;
+    logic [7:0]  entry_a;
+    logic [7:0]  entry_b;
+    logic [15:0] crc;
+    logic [7:0]  number;
+    logic [19:0] group;
+    int          slot;
+    int          client;
+    tag_t        tag;
+
+    // Overhead
+    if (fe_pos == 0) begin
+      if (fe_oh == 0) begin
+        entry_a = 8'h00;
+        entry_b = 8'h00;
+        if (fe_frame < 20) begin
+          entry_a = entry_byte(fe_used[0][4*fe_frame+k], fe_client[0][4*fe_frame+k]);
+          entry_b = entry_byte(fe_used[1][4*fe_frame+k], fe_client[1][4*fe_frame+k]);
+        end
+        number = fe_phy_number[k];
+        group  = fe_group;
+        if (fe_bad_frames[k] > 0) begin
+          number = 8'hE0 | 8'(k);
+          group  = ~fe_group;
+        end
+        block = overhead_block0(fe_c, (fe_frame >= 16) ^ (fe_omf_flips[k] > 0), fe_cr, fe_ca, group, number,
+                                entry_a, entry_b);
+        if (fe_omf_flips[k] > 0)
+          fe_omf_flips[k]--;
+        fe_block0[k] = block;
+        if (fe_frame == 0 && fe_c_flip_mf[k])
+          block[10] = ~block[10];
+        return block;
+      end
+      if (fe_oh == 1) begin
+        crc = crc16(fe_block0[k][65:2]);
+        if (fe_bad_frames[k] > 0) begin
+          crc = crc ^ 16'h0100;
+          fe_bad_frames[k]--;
+          fe_crc_errors[k]++;
+        end else if (fe_frame == 0 && fe_c_flip_mf[k]) begin
+          fe_crc_errors[k]++;
+        end
+        return overhead_block(1, crc);
+      end
+      return overhead_block(fe_oh, 16'h0);
+    end
+
+    // Data
+    slot = 4 * ((fe_pos - 1) % PHY_SLOTS) + k;
+    if (!fe_used[fe_c][slot])
+      return {MARK_FILL, 24'(random32()), random32(), SYNC_DATA};
+    client = fe_client[fe_c][slot];
+    if (fe_idle_percent > 0 && chance(fe_idle_percent)) begin
+      idle_push(client, fe_mf, fe_dmf);
+      return IDLE_BLOCK;
+    end
+    tag.marker   = MARK_CLIENT;
+    tag.transmit = 1'b0;
+    tag.phy      = 2'(k);
+    tag.client   = 5'(client);
+    tag.seq      = fe_seq[client];
+    tag.mf       = 4'(fe_mf);
+    tag.index    = DMF_W'(fe_dmf);
+    fe_seq_cycle[client][fe_seq[client] % SEQ_RING] = cycle;
+    fe_seq[client]++;
+    return tag_block(tag);
+  endfunction
+
+  function automatic void fe_advance();
+    if (fe_pos != 0)
+      fe_dmf++;
+    fe_pos++;
+    if (fe_pos == fe_period) begin
+      fe_pos = 0;
+      fe_oh++;
+      if (fe_oh == OH_PER_FRAME) begin
+        fe_oh    = 0;
+        fe_frame = (fe_frame + 1) % FRAMES_PER_MF;
+        if (fe_frame == 0)
+          fe_new_multiframe();
+      end
+    end
+  endfunction
+
+  function automatic void fe_restart();
+    fe_period = 20 * fe_rounds + 1;
+    fe_pos    = 0;
+    fe_oh     = 0;
+    fe_frame  = fe_restart_frame;
+    fe_new_multiframe();
+    fe_dmf    = fe_restart_frame * 160 * fe_rounds;
+  endfunction
+
+  function automatic void far_end_cycle();
+    logic [1:0] valid;
+    block_t     blocks [NUM_PHYS][2];
+    int         slot;
+    int         pick;
+
+    valid = 2'b00;
+    slot  = ring_wp;
+    if (fe_run) begin
+      if (fe_stall > 0) begin
+        fe_stall--;
+      end else if (fe_lost > 0) begin
+        valid = 2'b11;
+      end else if (fe_gap_percent > 0 && chance(fe_gap_percent)) begin
+        pick  = random_below(3);
+        valid = pick == 0 ? 2'b00 : (pick == 1 ? 2'b01 : 2'b10);
+      end else begin
+        valid = 2'b11;
+      end
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      ring_index[slot][h] = -1;
+      if (valid[h] && fe_lost > 0) begin
+        for (int k = 0; k < NUM_PHYS; k++)
+          blocks[k][h] = IDLE_BLOCK;
+      end else if (valid[h]) begin
+        for (int k = 0; k < NUM_PHYS; k++)
+          blocks[k][h] = fe_block(k);
+        if (fe_pos != 0)
+          ring_index[slot][h] = fe_dmf;
+        fe_advance();
+      end else begin
+        for (int k = 0; k < NUM_PHYS; k++)
+          blocks[k][h] = random_block();
+      end
+    end
+
+    if (fe_lost > 0) begin
+      fe_lost--;
+      if (fe_lost == 0 && fe_restart_pending) begin
+        fe_restart_pending = 1'b0;
+        fe_restart();
+      end
+    end
+
+    for (int k = 0; k < NUM_PHYS; k++)
+      ring_word[k][slot] = {valid, blocks[k][1], blocks[k][0]};
+  endfunction
+
+  function automatic void drive_phys();
+    logic [133:0] word;
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      if (phy_pause[k] > 0) begin
+        phy_pause[k]--;
+        phy_rx_valid[k] = 2'b00;
+        phy_rx_data[k]  = {random_block(), random_block()};
+        continue;
+      end
+      word = ring_word[k][phy_rp[k]];
+      if (phy_garbage[k] > 0) begin
+        phy_garbage[k]--;
+        phy_rx_valid[k] = 2'b11;
+        phy_rx_data[k]  = {IDLE_BLOCK, IDLE_BLOCK};
+      end else begin
+        phy_rx_valid[k] = word[133:132];
+        phy_rx_data[k]  = word[131:0];
+        for (int h = 0; h < 2; h++)
+          if (word[132+h] && ring_index[phy_rp[k]][h] >= 0)
+            fe_arrival[k][ring_index[phy_rp[k]][h] % ARRIVAL] = cycle;
+      end
+      phy_rp[k] = (phy_rp[k] + 1) % RING;
+    end
+    ring_wp = (ring_wp + 1) % RING;
+  endfunction
+
+  // ==========================================================================
+  // Client fabric: grants and answers
+  // ==========================================================================
+  logic [7:0]            grant_mask    [64];
+  logic [8*CLIENT_W-1:0] grant_client  [64];
+  bit                    grant_checked [64];
+  int                    grant_offset;
+  bit                    answer_set    [8][8];
+  bit                    answer_valid  [8][8];
+  int                    answer_client [8][8];
+  block_t                answer_data   [8][8];
+  // Outcome of every grant per client, in grant order: the answered block,
+  // or an idle where the answer was refused
+  localparam int TX_RING = 256;
+  block_t                tx_ring      [NUM_CLIENTS][TX_RING];
+  int                    tx_ring_head [NUM_CLIENTS];
+  int                    tx_ring_size [NUM_CLIENTS];
+
+  function automatic void tx_push(int client, block_t block);
+    if (tx_ring_size[client] == TX_RING) begin
+      error($sformatf("more than %0d grants of client %0d are outstanding", TX_RING, client));
+      return;
+    end
+    tx_ring[client][(tx_ring_head[client] + tx_ring_size[client]) % TX_RING] = block;
+    tx_ring_size[client]++;
+  endfunction
+
+  function automatic block_t tx_pop(int client);
+    block_t block;
+    block                = tx_ring[client][tx_ring_head[client]];
+    tx_ring_head[client] = (tx_ring_head[client] + 1) % TX_RING;
+    tx_ring_size[client]--;
+    return block;
+  endfunction
+  logic [SEQ_W-1:0]      tx_seq  [NUM_CLIENTS];
+  int                    answer_missing_percent;
+  int                    answer_wrong_percent;
+  bit                    answer_junk;
+
+  function automatic void fabric_cycle();
+    int     slot;
+    int     client;
+    int     other;
+    int     mode;
+    tag_t   tag;
+
+    // Record this cycle's grants and plan their answers
+    slot                = int'(cycle % 64);
+    grant_mask[slot]    = cli_tx_ready;
+    grant_client[slot]  = cli_tx_ready_client;
+    grant_checked[slot] = 1'b0;
+    slot = int'((cycle + TX_ANSWER_CYCLES) % 8);
+    for (int j = 0; j < 8; j++)
+      answer_set[slot][j] = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      if (!cli_tx_ready[j])
+        continue;
+      client = int'(cli_tx_ready_client[j*CLIENT_W +: CLIENT_W]);
+      if (client >= NUM_CLIENTS) begin
+        error($sformatf("lane %0d granted client %0d", j, client));
+        continue;
+      end
+      mode = ANSWER_OK;
+      if (chance(answer_missing_percent))
+        mode = ANSWER_MISSING;
+      else if (chance(answer_wrong_percent))
+        mode = ANSWER_WRONG;
+      answer_set[slot][j] = 1'b1;
+      case (mode)
+        ANSWER_OK: begin
+          tag.marker   = MARK_CLIENT;
+          tag.transmit = 1'b1;
+          tag.phy      = 2'b00;
+          tag.client   = 5'(client);
+          tag.seq      = tx_seq[client];
+          tag.mf       = 4'h0;
+          tag.index    = DMF_W'(cycle + TX_ANSWER_CYCLES);
+          tx_seq[client]++;
+          answer_valid[slot][j]  = 1'b1;
+          answer_client[slot][j] = client;
+          answer_data[slot][j]   = tag_block(tag);
+          tx_push(client, tag_block(tag));
+          count_txb[client]++;
+        end
+        ANSWER_MISSING: begin
+          answer_valid[slot][j]  = 1'b0;
+          answer_client[slot][j] = client;
+          answer_data[slot][j]   = random_block();
+          tx_push(client, IDLE_BLOCK);
+          count_txi[client]++;
+          client_alarm[client][0] = 1'b1;
+        end
+        default: begin
+          other = (client + 1 + random_below(NUM_CLIENTS - 1)) % NUM_CLIENTS;
+          answer_valid[slot][j]  = 1'b1;
+          answer_client[slot][j] = other;
+          answer_data[slot][j]   = random_block();
+          tx_push(client, IDLE_BLOCK);
+          count_txi[client]++;
+          client_alarm[client][1] = 1'b1;
+        end
+      endcase
+    end
+
+    // Drive the answers due now; lanes without a grant carry junk
+    slot = int'(cycle % 8);
+    for (int j = 0; j < 8; j++) begin
+      if (answer_set[slot][j]) begin
+        cli_tx_valid[j]                        = answer_valid[slot][j];
+        cli_tx_client[j*CLIENT_W +: CLIENT_W]  = CLIENT_W'(answer_client[slot][j]);
+        cli_tx_data[j*BLOCK_W +: BLOCK_W]      = answer_data[slot][j];
+        answer_set[slot][j]                    = 1'b0;
+      end else if (answer_junk) begin
+        cli_tx_valid[j]                        = 1'(random32());
+        cli_tx_client[j*CLIENT_W +: CLIENT_W]  = CLIENT_W'(random32());
+        cli_tx_data[j*BLOCK_W +: BLOCK_W]      = random_block();
+      end else begin
+        cli_tx_valid[j]                        = 1'b0;
+        cli_tx_client[j*CLIENT_W +: CLIENT_W]  = '0;
+        cli_tx_data[j*BLOCK_W +: BLOCK_W]      = '0;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Transmit checker: far-end receiver of the four PHY streams
+  // ==========================================================================
+  int          tx_mode;
+  longint      tx_mode_cycle;
+  longint      tx_stop_deadline;
+  int          tx_pos;
+  int          tx_oh;
+  int          tx_frame;
+  bit          tx_c;
+  bit          tx_c_known;
+  bit          tx_active_model;
+  longint      tx_mfs_cycle;
+  longint      tx_mf_count;
+  longint      tx_words;
+  block_t      tx_b0 [NUM_PHYS];
+  int          exp_cr;
+  int          exp_ca;
+  bit          obs_cr;
+  bit          obs_ca;
+  longint      obs_ca_cycle;
+  bit          tx_flip_expected;
+  longint      tx_flip_lo;
+  longint      tx_flip_hi;
+  longint      tx_flip_cycle;
+  int          tx_flips;
+  int          tx_latency_min;
+  int          tx_latency_max;
+  bit          tx_full_pace;
+  longint      pace_window_start;
+  int          pace_window_count;
+  int          pace_windows;
+  int          pace_gap;
+  longint      count_tx_accepted;
+
+  localparam int PACE_WINDOW = 4096;
+
+  function automatic void set_tx_mode(int mode);
+    tx_mode       = mode;
+    tx_mode_cycle = cycle;
+  endfunction
+
+  function automatic void pace_step(bit carried);
+    longint lower;
+    if (tx_mode != TX_ON || tx_full_pace)
+      return;
+    if (carried)
+      pace_gap = 0;
+    else
+      pace_gap++;
+    if (pace_gap > (pace_den + pace_num - 1) / pace_num)
+      error($sformatf("%0d cycles without a transmit word at pace %0d/%0d", pace_gap, pace_num, pace_den));
+    pace_window_count += carried;
+    if (cycle - pace_window_start + 1 == PACE_WINDOW) begin
+      lower = (longint'(PACE_WINDOW) * pace_num) / pace_den;
+      if (pace_window_count != lower && pace_window_count != lower + 1)
+        error($sformatf("%0d words in %0d cycles at pace %0d/%0d", pace_window_count, PACE_WINDOW, pace_num, pace_den));
+      pace_windows++;
+      pace_window_start = cycle + 1;
+      pace_window_count = 0;
+    end
+  endfunction
+
+  function automatic bit byte_allowed(int which, int slot, logic [7:0] value);
+    if (value == tx_byte_now[which][slot])
+      return 1'b1;
+    return cycle < tx_byte_firm[which][slot] && value == tx_byte_old[which][slot];
+  endfunction
+
+  function automatic void tx_multiframe_start(bit c);
+    if (!tx_c_known) begin
+      tx_c_known = 1'b1;
+      if (c != tx_active_model)
+        error($sformatf("first multiframe after the start carries C %0d, expected %0d", c, tx_active_model));
+      tx_c = c;
+    end else if (c != tx_c) begin
+      if (!tx_flip_expected)
+        error($sformatf("transmit calendar flipped to %0d at an unexpected multiframe", c));
+      else if (cycle < tx_flip_lo || cycle > tx_flip_hi)
+        error($sformatf("transmit calendar flipped at cycle %0d, allowed %0d to %0d", cycle, tx_flip_lo, tx_flip_hi));
+      tx_flip_expected = 1'b0;
+      tx_flip_cycle    = cycle;
+      tx_flips++;
+      tx_c             = c;
+      tx_active_model  = c;
+      switch_in_flight = 1'b0;
+      if (exp_cr == 1)
+        exp_cr = 0;
+    end else if (tx_flip_expected && cycle >= tx_flip_hi) begin
+      error($sformatf("transmit calendar did not flip by cycle %0d", tx_flip_hi));
+      tx_flip_expected = 1'b0;
+    end
+    tx_mfs_cycle = cycle;
+    tx_mf_count++;
+  endfunction
+
+  function automatic void check_tx_overhead(int h);
+    block_t     block;
+    block_t     expected;
+    logic [7:0] entry_a;
+    logic [7:0] entry_b;
+    int         slot;
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      block = phy_tx_data[k][h*BLOCK_W +: BLOCK_W];
+      if (tx_oh == 0) begin
+        if (k == 0 && tx_frame == 0)
+          tx_multiframe_start(block[10]);
+        if (k == 0) begin
+          obs_cr = block[13];
+          if (block[14] && !obs_ca)
+            obs_ca_cycle = cycle;
+          obs_ca = block[14];
+        end
+        if (block[13] != obs_cr || block[14] != obs_ca)
+          error($sformatf("PHY %0d sends CR %0d CA %0d, PHY 0 sends %0d %0d", k, block[13], block[14], obs_cr, obs_ca));
+        if (exp_cr != 2 && block[13] != exp_cr[0])
+          error($sformatf("PHY %0d frame %0d sends CR %0d, expected %0d", k, tx_frame, block[13], exp_cr));
+        if (exp_ca != 2 && block[14] != exp_ca[0])
+          error($sformatf("PHY %0d frame %0d sends CA %0d, expected %0d", k, tx_frame, block[14], exp_ca));
+        entry_a = 8'h00;
+        entry_b = 8'h00;
+        if (tx_frame < 20) begin
+          slot    = 4 * tx_frame + k;
+          entry_a = byte_allowed(0, slot, block[55:48]) ? block[55:48] : tx_byte_now[0][slot];
+          entry_b = byte_allowed(1, slot, block[63:56]) ? block[63:56] : tx_byte_now[1][slot];
+        end
+        expected = overhead_block0(tx_c, tx_frame >= 16, block[13], block[14],
+                                   group_number[k], phy_number[k], entry_a, entry_b);
+        tx_b0[k] = block;
+      end else begin
+        expected = overhead_block(tx_oh, crc16(tx_b0[k][65:2]));
+      end
+      if (block != expected)
+        error($sformatf("PHY %0d overhead block %0d of frame %0d is %h, expected %h",
+                        k, tx_oh, tx_frame, block, expected));
+    end
+  endfunction
+
+  int requested_count;
+  int requested_client [8];
+
+  function automatic void check_tx_data(int h);
+    block_t block;
+    block_t expected;
+    int     slot;
+    int     client;
+    int     latency;
+    tag_t   tag;
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      block    = phy_tx_data[k][h*BLOCK_W +: BLOCK_W];
+      slot     = 4 * ((tx_pos - 1) % PHY_SLOTS) + k;
+      client   = cal_client[0][tx_c][slot];
+      expected = IDLE_BLOCK;
+      if (cal_used[0][tx_c][slot] && client_en[client]) begin
+        requested_client[requested_count] = client;
+        requested_count++;
+        if (tx_ring_size[client] == 0)
+          error($sformatf("PHY %0d slot %0d: no grant of client %0d is outstanding", k, slot, client));
+        else
+          expected = tx_pop(client);
+      end
+      if (block != expected) begin
+        error($sformatf("PHY %0d group slot %0d carries %h, expected %h", k, slot, block, expected));
+      end else if (block != IDLE_BLOCK) begin
+        count_tx_accepted++;
+        tag     = block_tag(block);
+        latency = int'((cycle - longint'(tag.index)) % (longint'(1) << DMF_W));
+        if (grant_offset < 0) begin
+          grant_offset   = latency + TX_ANSWER_CYCLES;
+          tx_latency_min = latency;
+          tx_latency_max = latency;
+        end
+        if (latency < tx_latency_min)
+          tx_latency_min = latency;
+        if (latency > tx_latency_max)
+          tx_latency_max = latency;
+        if (latency != grant_offset - TX_ANSWER_CYCLES)
+          error($sformatf("PHY %0d block of client %0d left %0d cycles after its answer, others %0d",
+                          k, client, latency, grant_offset - TX_ANSWER_CYCLES));
+      end
+    end
+  endfunction
+
+  function automatic void check_grant_word(bit word);
+    int slot;
+    logic [7:0] mask;
+    if (grant_offset < 0)
+      return;
+    slot = int'((cycle - grant_offset) % 64);
+    mask = 8'((16'h1 << requested_count) - 1);
+    if (!word)
+      mask = 8'h00;
+    if (grant_mask[slot] != mask)
+      error($sformatf("grants %b for the word at the PHY ports now, expected %b", grant_mask[slot], mask));
+    else
+      for (int j = 0; j < requested_count && word; j++)
+        if (int'(grant_client[slot][j*CLIENT_W +: CLIENT_W]) != requested_client[j])
+          error($sformatf("lane %0d granted client %0d, expected %0d", j,
+                          grant_client[slot][j*CLIENT_W +: CLIENT_W], requested_client[j]));
+    grant_checked[slot] = 1'b1;
+  endfunction
+
+  function automatic void check_tx();
+    logic [1:0] valid;
+    valid = phy_tx_valid[0];
+    requested_count = 0;
+    for (int k = 1; k < NUM_PHYS; k++)
+      if (phy_tx_valid[k] != valid)
+        error($sformatf("PHY %0d transmit valid %b, PHY 0 %b", k, phy_tx_valid[k], valid));
+
+    if (valid == 2'b00) begin
+      for (int k = 0; k < NUM_PHYS; k++)
+        if (phy_tx_data[k] != '0)
+          error($sformatf("PHY %0d transmit data %h with valid 00", k, phy_tx_data[k]));
+      if (tx_mode == TX_ON && tx_full_pace)
+        error("no transmit word in a cycle at the full pace");
+      if (tx_mode == TX_STOP && cycle > tx_stop_deadline)
+        set_tx_mode(TX_OFF);
+      pace_step(1'b0);
+      check_grant_word(1'b0);
+      return;
+    end
+    if (valid != 2'b11) begin
+      error($sformatf("transmit valid %b", valid));
+      return;
+    end
+
+    case (tx_mode)
+      TX_OFF: begin
+        if (cycle > tx_mode_cycle + SETTLE)
+          error("transmit word while transmit is off");
+        return;
+      end
+      TX_START: begin
+        tx_pos            = 0;
+        tx_oh             = 0;
+        tx_frame          = 0;
+        tx_c_known        = 1'b0;
+        pace_window_start = cycle;
+        pace_window_count = 0;
+        pace_gap          = 0;
+        set_tx_mode(TX_ON);
+      end
+      TX_STOP: begin
+        if (cycle > tx_stop_deadline) begin
+          error("transmit word after transmit was disabled");
+          return;
+        end
+      end
+      default: ;
+    endcase
+
+    pace_step(1'b1);
+    for (int h = 0; h < 2; h++) begin
+      if (tx_pos == 0)
+        check_tx_overhead(h);
+      else
+        check_tx_data(h);
+      tx_pos++;
+      if (tx_pos == 20 * rounds + 1) begin
+        tx_pos = 0;
+        tx_oh++;
+        if (tx_oh == OH_PER_FRAME) begin
+          tx_oh    = 0;
+          tx_frame = (tx_frame + 1) % FRAMES_PER_MF;
+        end
+      end
+    end
+    tx_words++;
+    check_grant_word(1'b1);
+  endfunction
+
+  function automatic void check_grants();
+    int slot;
+    if (tx_mode == TX_OFF && cycle > tx_mode_cycle + SETTLE && cli_tx_ready != 8'h00)
+      error($sformatf("cli_tx_ready %b while transmit is off", cli_tx_ready));
+    if (grant_offset < 0)
+      return;
+    slot = int'((cycle - grant_offset) % 64);
+    if (!grant_checked[slot] && grant_mask[slot] != 8'h00)
+      error($sformatf("grants %b were never followed by a transmit word", grant_mask[slot]));
+    grant_checked[slot] = 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Receive checker: client side
+  // ==========================================================================
+  bit               rx_allowed;
+  bit               rx_resync;
+  int               rx_mode [NUM_CLIENTS];
+  logic [SEQ_W-1:0] rx_exp  [NUM_CLIENTS];
+  bit               rx_last_valid;
+  int               rx_last_mf;
+  int               rx_last_word;
+  longint           rx_sync_cycle;
+  longint           rx_last_cycle;
+  longint           rx_delivered;
+  int               rx_lost_limit;
+  int               rx_latency_min [NUM_PHYS];
+  int               rx_latency_max [NUM_PHYS];
+  int               rx_spread;
+  int               rx_syncs;
+  int               rx_resync_mf;
+
+  function automatic void request_resync();
+    rx_resync    = 1'b1;
+    rx_resync_mf = fe_mf;
+  endfunction
+
+  // True when word (mf_a, word_a) is at or before (mf_b, word_b)
+  function automatic bit word_at_or_before(int mf_a, int word_a, int mf_b, int word_b);
+    int distance = (mf_b - mf_a + 16) % 16;
+    if (distance == 0)
+      return word_a <= word_b;
+    return distance < 8;
+  endfunction
+
+  function automatic void rx_count_idles(int mf, int word);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      while (idle_size[c] > 0 &&
+             word_at_or_before(idle_mf[c][idle_head[c]], idle_index[c][idle_head[c]] / 2, mf, word)) begin
+        if (rx_mode[c] != RX_ABSENT)
+          count_rxd[c]++;
+        idle_pop(c);
+      end
+  endfunction
+
+  function automatic void rx_drop_idles_before(int mf);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      while (idle_size[c] > 0 && idle_mf[c][idle_head[c]] != mf)
+        idle_pop(c);
+  endfunction
+
+  function automatic void check_rx();
+    logic [7:0] valid;
+    block_t     block;
+    tag_t       tag;
+    tag_t       first;
+    int         client;
+    int         position;
+    int         last_position;
+    int         lanes;
+    int         latency;
+    bit         restart;
+
+    valid = cli_rx_valid;
+    if ((valid & (valid + 8'h01)) != 8'h00)
+      error($sformatf("cli_rx_valid %b is not packed into the lowest lanes", valid));
+    for (int j = 0; j < 8; j++)
+      if (!valid[j] && (cli_rx_data[j*BLOCK_W +: BLOCK_W] != '0 || cli_rx_client[j*CLIENT_W +: CLIENT_W] != '0))
+        error($sformatf("idle lane %0d carries data %h client %0d", j,
+                        cli_rx_data[j*BLOCK_W +: BLOCK_W], cli_rx_client[j*CLIENT_W +: CLIENT_W]));
+    if (valid == 8'h00)
+      return;
+    if (!rx_allowed) begin
+      error($sformatf("client blocks delivered (valid %b) while receive is stopped", valid));
+      return;
+    end
+
+    // Every lane of the cycle comes from one read word, in position order
+    lanes         = 0;
+    last_position = -1;
+    for (int j = 0; j < 8; j++) begin
+      if (!valid[j])
+        continue;
+      block  = cli_rx_data[j*BLOCK_W +: BLOCK_W];
+      client = int'(cli_rx_client[j*CLIENT_W +: CLIENT_W]);
+      if (!is_client_block(block) || block_tag(block).transmit) begin
+        error($sformatf("lane %0d delivers a block that no client sent: %h", j, block));
+        return;
+      end
+      tag = block_tag(block);
+      if (int'(tag.client) != client)
+        error($sformatf("lane %0d marked client %0d carries a block of client %0d", j, client, tag.client));
+      if (lanes == 0) begin
+        first = tag;
+      end else if (tag.mf != first.mf || tag.index / 2 != first.index / 2) begin
+        error($sformatf("lane %0d holds word %0d.%0d, lane 0 word %0d.%0d", j, tag.mf, tag.index / 2,
+                        first.mf, first.index / 2));
+      end
+      position = 4 * int'(tag.index % 2) + int'(tag.phy);
+      if (position <= last_position)
+        error($sformatf("lane %0d holds position %0d after position %0d", j, position, last_position));
+      last_position = position;
+      lanes++;
+    end
+    if (rx_last_valid && int'(first.mf) == rx_last_mf && int'(first.index / 2) == rx_last_word) begin
+      error($sformatf("word %0d.%0d left the client side over more than one cycle", first.mf, first.index / 2));
+      if (cycle - rx_last_cycle > rx_spread)
+        rx_spread = int'(cycle - rx_last_cycle);
+    end
+
+    // A resync starts at the first word of a multiframe that the far end
+    // began after the resync was requested. Idles of the words before it
+    // were never read.
+    restart = rx_resync && first.index / 2 == 0 && (int'(first.mf) - rx_resync_mf + 16) % 16 != 0 &&
+              (int'(first.mf) - rx_resync_mf + 16) % 16 < 8;
+    if (restart)
+      rx_drop_idles_before(int'(first.mf));
+
+    // Counters see every kept block, in a resync too
+    for (int j = 0; j < lanes; j++)
+      count_rxb[int'(cli_rx_client[j*CLIENT_W +: CLIENT_W])]++;
+    rx_count_idles(int'(first.mf), int'(first.index / 2));
+    rx_delivered += lanes;
+
+    if (rx_resync) begin
+      if (!restart)
+        return;
+      for (int c = 0; c < NUM_CLIENTS; c++)
+        rx_exp[c] = fe_mf_seq[first.mf][c];
+      rx_resync     = 1'b0;
+      rx_sync_cycle = cycle;
+      rx_syncs++;
+    end
+
+    // Order and loss per client
+    for (int j = 0; j < lanes; j++) begin
+      block  = cli_rx_data[j*BLOCK_W +: BLOCK_W];
+      tag    = block_tag(block);
+      client = int'(cli_rx_client[j*CLIENT_W +: CLIENT_W]);
+      case (rx_mode[client])
+        RX_STRICT: begin
+          if (tag.seq != rx_exp[client])
+            error($sformatf("client %0d received block %0d, expected %0d", client, tag.seq, rx_exp[client]));
+        end
+        default: begin
+          error($sformatf("client %0d is disabled but received block %0d", client, tag.seq));
+        end
+      endcase
+      rx_exp[client] = tag.seq + 1'b1;
+      latency = int'(cycle - fe_arrival[tag.phy][tag.index % ARRIVAL]);
+      if (latency < rx_latency_min[tag.phy])
+        rx_latency_min[tag.phy] = latency;
+      if (latency > rx_latency_max[tag.phy])
+        rx_latency_max[tag.phy] = latency;
+    end
+    rx_last_valid = 1'b1;
+    rx_last_mf    = int'(first.mf);
+    rx_last_word  = int'(first.index / 2);
+    rx_last_cycle = cycle;
+  endfunction
+
+  function automatic void check_rx_loss();
+    longint sent;
+    longint limit;
+    if (rx_resync || !rx_allowed || cycle % 16 != 0)
+      return;
+    limit = rx_lost_limit + max_delay();
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (rx_mode[c] != RX_STRICT || fe_seq[c] == rx_exp[c])
+        continue;
+      sent = fe_seq_cycle[c][rx_exp[c] % SEQ_RING];
+      if (cycle - sent > limit) begin
+        error($sformatf("client %0d block %0d, sent at cycle %0d, was never delivered", c, rx_exp[c], sent));
+        rx_exp[c] = fe_seq[c];
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle work: check the outputs of this cycle, then drive the inputs
+  // ==========================================================================
+  longint hold_checks_until;
+  bit     core_in_reset;
+
+  real    last_negedge_ns;
+  longint last_negedge_cycle;
+
+  always @(negedge clk) begin
+    cycle              = cycle + 1;
+    last_negedge_ns    = $realtime;
+    last_negedge_cycle = cycle;
+    if (cycle > hold_checks_until && !core_in_reset) begin
+      check_tx();
+      check_grants();
+      check_rx();
+      check_rx_loss();
+    end else if (cycle > hold_checks_until) begin
+      if (phy_tx_valid[0] != 2'b00 || phy_tx_valid[1] != 2'b00 || phy_tx_valid[2] != 2'b00 ||
+          phy_tx_valid[3] != 2'b00)
+        error("transmit valid while the core is in reset");
+      if (cli_rx_valid != 8'h00)
+        error("cli_rx_valid while the core is in reset");
+      if (cli_tx_ready != 8'h00)
+        error("cli_tx_ready while the core is in reset");
+    end
+    fabric_cycle();
+    far_end_cycle();
+    drive_phys();
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  bit     apb_abort;
+  int     apb_length;
+  int     apb_in_reset;
+
+  // A reset of the APB domain ends a transfer with length -1. An immediate
+  // transfer drives its setup phase at the current falling edge.
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output int length,
+                              input bit immediate = 1'b0);
+    int waited;
+    if (!immediate)
+      @(negedge apb_clk);
+    apb_psel        = 1'b1;
+    apb_penable     = 1'b0;
+    apb_pwrite      = write;
+    apb_paddr       = address;
+    apb_pwdata      = write ? wdata : random32();
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waited      = 0;
+    rdata       = '0;
+    slverr      = 1'b0;
+    length      = -1;
+    forever begin
+      @(posedge apb_clk);
+      waited++;
+      if (apb_abort)
+        break;
+      if (apb_pready) begin
+        rdata  = apb_prdata;
+        slverr = apb_pslverr;
+        length = waited;
+        break;
+      end
+      if (waited > APB_TIMEOUT) begin
+        error($sformatf("APB access to %h, set up %0d cycles earlier, got no pready", address, waited));
+        finish_run();
+      end
+    end
+    apb_length = length;
+    if (length < 0) begin
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  // Every test thread hands its accesses to one server process, which also
+  // judges the response, so the transfer sequence is built only once.
+  bit          request_pending;
+  bit          request_done;
+  bit          request_write;
+  bit          request_immediate;
+  bit          request_judge;
+  bit          request_refuse;
+  bit          request_compare;
+  logic [15:0] request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] request_mask;
+  logic [31:0] response_rdata;
+  bit          response_slverr;
+  int          response_length;
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            input bit judge, input bit refuse, input bit compare, input logic [31:0] mask,
+                            input bit immediate);
+    while (request_pending)
+      @(apb_clk);
+    request_write     = write;
+    request_address   = address;
+    request_wdata     = wdata;
+    request_judge     = judge;
+    request_refuse    = refuse;
+    request_compare   = compare;
+    request_mask      = mask;
+    request_immediate = immediate;
+    request_done      = 1'b0;
+    request_pending   = 1'b1;
+    wait (request_done);
+  endtask
+
+  function automatic void judge_access();
+    if (!request_judge || response_length <= 0)
+      return;
+    if (response_slverr != request_refuse)
+      error($sformatf("%s %h: PSLVERR %0d, expected %0d", request_write ? "write to" : "read of",
+                      request_address, response_slverr, request_refuse));
+    else if (response_slverr && !request_write && response_rdata != 32'h0)
+      error($sformatf("refused read of %h returns %h", request_address, response_rdata));
+    else if (request_compare && (response_rdata & request_mask) != (request_wdata & request_mask))
+      error($sformatf("register %h reads %h, expected %h (mask %h)", request_address, response_rdata,
+                      request_wdata, request_mask));
+  endfunction
+
+  // A request that is waiting when a transfer ends goes straight to its
+  // setup phase, without an idle cycle
+  initial begin
+    bit chained;
+    request_pending = 1'b0;
+    request_done    = 1'b0;
+    chained         = 1'b0;
+    forever begin
+      wait (request_pending);
+      apb_transfer(request_write, request_address, request_write ? request_wdata : 32'h0,
+                   response_rdata, response_slverr, response_length, request_immediate || chained);
+      judge_access();
+      request_pending = 1'b0;
+      request_done    = 1'b1;
+      @(negedge apb_clk);
+      apb_penable = 1'b0;
+      chained     = request_pending && !apb_abort;
+      if (!chained)
+        apb_psel = 1'b0;
+    end
+  end
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input bit refuse = 1'b0);
+    apb_access(1'b1, address, data, 1'b1, refuse, 1'b0, '0, 1'b0);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, input bit refuse = 1'b0);
+    apb_access(1'b0, address, '0, 1'b1, refuse, 1'b0, '0, 1'b0);
+    data = response_rdata;
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    apb_access(1'b0, address, expected, 1'b1, 1'b0, 1'b1, mask, 1'b0);
+  endtask
+
+  // Unjudged access; the caller reads the response
+  task automatic raw_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output int length,
+                            input bit immediate = 1'b0);
+    apb_access(write, address, wdata, 1'b0, 1'b0, 1'b0, '0, immediate);
+    rdata  = response_rdata;
+    slverr = response_slverr;
+    length = response_length;
+  endtask
+
+  // APB side held in reset: pready stays low from the second edge on
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_in_reset++;
+      if (apb_in_reset >= 2 && apb_pready)
+        error("apb_pready high while apb_rst_n is asserted");
+    end else begin
+      apb_in_reset = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Register addresses
+  // ==========================================================================
+  function automatic logic [15:0] cal_address(int dir, int which, int slot);
+    logic [15:0] base;
+    base = dir == 0 ? (which == 0 ? 16'h0400 : 16'h0600) : (which == 0 ? 16'h0800 : 16'h0A00);
+    return base + 16'(4 * slot);
+  endfunction
+
+  function automatic logic [15:0] phy_address(int k, int word);
+    return 16'(16'h1000 * (k + 1) + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] client_address(int client, int offset);
+    return 16'(16'h8000 + 4 * (16 * client + offset));
+  endfunction
+
+  // ==========================================================================
+  // Programming with model updates
+  // ==========================================================================
+  task automatic cal_write(input int dir, input int which, input int slot, input bit used,
+                           input int client, input bit refuse = 1'b0);
+    logic [31:0] data;
+    data = {23'h0, used, 3'b000, 5'(client)};
+    if (dir == 0 && !refuse) begin
+      tx_byte_old[which][slot]  = tx_byte_now[which][slot];
+      tx_byte_now[which][slot]  = entry_byte(used, client);
+      tx_byte_firm[which][slot] = longint'(1) << 60;
+    end
+    reg_write(cal_address(dir, which, slot), data, refuse);
+    if (!refuse) begin
+      cal_used[dir][which][slot]    = used;
+      cal_client[dir][which][slot]  = client;
+      plan_used[dir][which][slot]   = used;
+      plan_client[dir][which][slot] = client;
+      if (dir == 0)
+        tx_byte_firm[which][slot] = cycle + SETTLE;
+    end
+  endtask
+
+  // Writes the planned calendar where it differs from the device
+  task automatic program_calendar(input int dir, input int which);
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      if (plan_used[dir][which][slot] != cal_used[dir][which][slot] ||
+          plan_client[dir][which][slot] != cal_client[dir][which][slot])
+        cal_write(dir, which, slot, plan_used[dir][which][slot], plan_client[dir][which][slot]);
+  endtask
+
+  // Fills the model (not the device) with a random calendar. The first
+  // eight slots are always used so that every multiframe starts with kept
+  // blocks, which the receive resync needs.
+  function automatic void plan_calendar(int dir, int which, int used_percent, int clients);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      plan_used[dir][which][slot]   = slot < 8 || chance(used_percent);
+      plan_client[dir][which][slot] = random_below(clients);
+    end
+  endfunction
+
+  function automatic void far_end_follows(int which);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      fe_used[which][slot]   = plan_used[1][which][slot];
+      fe_client[which][slot] = plan_client[1][which][slot];
+    end
+  endfunction
+
+  task automatic set_control(input bit tx_enable, input bit rx_enable);
+    if (!tx_enable && tx_mode != TX_OFF) begin
+      tx_stop_deadline = longint'(1) << 60;
+      set_tx_mode(TX_STOP);
+    end
+    if (!tx_enable && switch_in_flight)
+      start_holdoff();
+    if (tx_enable && tx_mode == TX_OFF)
+      set_tx_mode(TX_START);
+    if (rx_enable && !rx_allowed) begin
+      rx_allowed = 1'b1;
+      request_resync();
+    end
+    if (!rx_enable)
+      request_resync();
+    reg_write(A_CONTROL, {30'h0, rx_enable, tx_enable});
+    if (!tx_enable && tx_mode == TX_STOP)
+      tx_stop_deadline = cycle + SETTLE;
+    if (!rx_enable) begin
+      wait_cycles(SETTLE);
+      rx_allowed = 1'b0;
+    end
+  endtask
+
+  task automatic set_pace(input int numerator, input int denominator);
+    if (numerator <= pace_den) begin
+      reg_write(A_PACE_NUM, numerator);
+      reg_write(A_PACE_DEN, denominator);
+    end else begin
+      reg_write(A_PACE_DEN, denominator);
+      reg_write(A_PACE_NUM, numerator);
+    end
+    pace_num     = numerator;
+    pace_den     = denominator;
+    tx_full_pace = numerator == denominator;
+  endtask
+
+  task automatic set_rounds(input int value);
+    reg_write(A_ROUNDS, value);
+    rounds = value;
+  endtask
+
+  task automatic enable_clients(input int count);
+    for (int c = 0; c < count; c++) begin
+      reg_write(client_address(c, C_CTRL), 32'h1);
+      client_en[c] = 1'b1;
+    end
+  endtask
+
+  task automatic set_numbers();
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      phy_number[k]   = 8'h30 + 8'(k);
+      group_number[k] = 20'h5A000 + 20'(k);
+      reg_write(phy_address(k, P_NUMBER), {24'h0, phy_number[k]});
+      reg_write(phy_address(k, P_GROUP), {12'h0, group_number[k]});
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  function automatic void reset_models();
+    for (int d = 0; d < 2; d++)
+      for (int w = 0; w < 2; w++)
+        for (int s = 0; s < NUM_SLOTS; s++) begin
+          cal_used[d][w][s]    = 1'b0;
+          cal_client[d][w][s]  = 0;
+          plan_used[d][w][s]   = 1'b0;
+          plan_client[d][w][s] = 0;
+        end
+    for (int w = 0; w < 2; w++)
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        tx_byte_now[w][s]  = 8'h00;
+        tx_byte_old[w][s]  = 8'h00;
+        tx_byte_firm[w][s] = 0;
+      end
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      client_en[c]    = 1'b0;
+      count_txb[c]    = 0;
+      count_txi[c]    = 0;
+      count_rxb[c]    = 0;
+      count_rxd[c]    = 0;
+      client_alarm[c] = 2'b00;
+      rx_mode[c]      = RX_STRICT;
+      tx_ring_head[c] = 0;
+      tx_ring_size[c] = 0;
+      idle_head[c]    = 0;
+      idle_size[c]    = 0;
+    end
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      phy_number[k]   = 8'h00;
+      group_number[k] = 20'h0;
+    end
+    for (int s = 0; s < 64; s++) begin
+      grant_mask[s]    = 8'h00;
+      grant_checked[s] = 1'b1;
+    end
+    rounds           = ROUNDS_DEFAULT;
+    pace_num         = PACE_NUM_DEFAULT;
+    pace_den         = PACE_DEN_DEFAULT;
+    tx_full_pace     = 1'b0;
+    tx_active_model  = 1'b0;
+    tx_c_known       = 1'b0;
+    exp_cr           = 0;
+    exp_ca           = 0;
+    tx_flip_expected = 1'b0;
+    start_holdoff();
+    rx_allowed       = 1'b0;
+    rx_last_valid    = 1'b0;
+    request_resync();
+    set_tx_mode(TX_OFF);
+  endfunction
+
+  // Core reset alone for exactly `length` apb_clk cycles, starting at a
+  // falling edge of apb_clk
+  task automatic core_reset(input int length);
+    @(negedge apb_clk);
+    rst_n         = 1'b0;
+    core_in_reset = 1'b1;
+    hold_checks_until = cycle + SETTLE;
+    reset_models();
+    repeat (length) @(negedge apb_clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Grants made while the reset was reaching the partitions are dropped
+  task automatic core_settle();
+    wait_cycles(SETTLE);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      tx_ring_head[c] = 0;
+      tx_ring_size[c] = 0;
+      count_txb[c] = 0;
+      count_txi[c] = 0;
+      client_alarm[c] = 2'b00;
+    end
+    for (int s = 0; s < 64; s++) begin
+      grant_mask[s]    = 8'h00;
+      grant_checked[s] = 1'b1;
+    end
+    core_in_reset = 1'b0;
+    hold_checks_until = cycle + 2;
+  endtask
+
+  task automatic apb_reset(input int length);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_abort = 1'b1;
+    repeat (length) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_abort = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+  function automatic void init_bench();
+    finished          = 1'b0;
+    vector_count      = 64;
+    frame_blocks      = OH_PER_FRAME;
+    cycle             = 0;
+    error_count       = 0;
+    hold_checks_until = 60;
+    core_in_reset     = 1'b0;
+    apb_abort         = 1'b0;
+    apb_in_reset      = 0;
+    apb_psel          = 1'b0;
+    apb_penable       = 1'b0;
+    apb_pwrite        = 1'b0;
+    apb_paddr         = '0;
+    apb_pwdata        = '0;
+    scan_en           = 1'b0;
+    scan_in           = '0;
+    cli_tx_valid      = '0;
+    cli_tx_client     = '0;
+    cli_tx_data       = '0;
+    grant_offset      = -1;
+    answer_missing_percent = 0;
+    answer_wrong_percent   = 0;
+    answer_junk       = 1'b0;
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < 8; j++)
+        answer_set[s][j] = 1'b0;
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      tx_seq[c] = '0;
+      fe_seq[c] = '0;
+      rx_exp[c] = '0;
+      for (int s = 0; s < SEQ_RING; s++)
+        fe_seq_cycle[c][s] = 0;
+      for (int m = 0; m < 16; m++)
+        fe_mf_seq[m][c] = '0;
+    end
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      phy_rx_data[k]   = '0;
+      phy_rx_valid[k]  = 2'b00;
+      phy_rp[k]        = 0;
+      phy_pause[k]     = 0;
+      phy_garbage[k]   = 0;
+      fe_bad_frames[k] = 0;
+      fe_omf_flips[k]  = 0;
+      fe_crc_errors[k] = 0;
+      fe_phy_number[k] = 8'h20 + 8'(k);
+      fe_block0[k]     = '0;
+      rx_latency_min[k] = 1 << 30;
+      rx_latency_max[k] = 0;
+      for (int s = 0; s < RING; s++)
+        ring_word[k][s] = '0;
+      for (int s = 0; s < ARRIVAL; s++)
+        fe_arrival[k][s] = 0;
+    end
+    for (int s = 0; s < RING; s++) begin
+      ring_index[s][0] = -1;
+      ring_index[s][1] = -1;
+    end
+    for (int w = 0; w < 2; w++)
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        fe_used[w][s]   = 1'b0;
+        fe_client[w][s] = 0;
+      end
+    ring_wp           = 0;
+    rx_active_model   = 1'b0;
+    holdoff_mf        = 0;
+    switch_in_flight  = 1'b0;
+    fe_run            = 1'b0;
+    fe_rounds         = 1;
+    fe_period         = 21;
+    fe_pos            = 0;
+    fe_oh             = 0;
+    fe_frame          = 0;
+    fe_mf             = 0;
+    fe_mf_total       = 0;
+    fe_dmf            = 0;
+    fe_c              = 1'b0;
+    fe_c_next         = 1'b0;
+    fe_cr             = 1'b0;
+    fe_ca             = 1'b0;
+    fe_c_flip_mf      = '0;
+    fe_c_flip_next    = '0;
+    fe_c_flip_always  = '0;
+    fe_stall          = 0;
+    fe_gap_percent    = 0;
+    fe_idle_percent   = 0;
+    fe_lost           = 0;
+    fe_restart_pending = 1'b0;
+    fe_restart_frame  = START_FRAME;
+    fe_group          = 20'hA5C3E;
+    tx_mf_count       = 0;
+    tx_mfs_cycle      = 0;
+    tx_words          = 0;
+    tx_flips          = 0;
+    tx_flip_cycle     = 0;
+    obs_cr            = 1'b0;
+    obs_ca            = 1'b0;
+    obs_ca_cycle      = 0;
+    tx_latency_min    = 0;
+    tx_latency_max    = 0;
+    pace_windows      = 0;
+    pace_gap          = 0;
+    count_tx_accepted = 0;
+    rx_delivered      = 0;
+    rx_lost_limit     = 2000;
+    rx_spread         = 0;
+    rx_syncs          = 0;
+    rx_sync_cycle     = 0;
+    rx_last_cycle     = 0;
+    rx_last_mf        = 0;
+    rx_last_word      = 0;
+    reset_models();
+  endfunction
+
+  // Both resets from time 0: apb_rst_n for 4 and rst_n for 8 apb_clk
+  // cycles, the minimum lengths
+  task automatic power_on();
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+    #(4 * APB_PERIOD_NS);
+    apb_rst_n = 1'b1;
+    #(4 * APB_PERIOD_NS);
+    rst_n = 1'b1;
+    repeat (9) @(posedge apb_clk);
+  endtask
+
+  // Far end starts framing at `frame`, with each PHY delayed by its skew
+  task automatic far_end_start(input int frame_rounds, input int frame, input int skew0,
+                               input int skew1, input int skew2, input int skew3);
+    int skew [NUM_PHYS];
+    skew = '{skew0, skew1, skew2, skew3};
+    @(posedge clk);
+    fe_rounds        = frame_rounds;
+    fe_restart_frame = frame;
+    fe_restart();
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      phy_rp[k]    = (ring_wp - skew[k] + RING) % RING;
+      phy_pause[k] = 0;
+    end
+    fe_run = 1'b1;
+    if (debug)
+      note($sformatf("far end delays %0d %0d %0d %0d", phy_delay(0), phy_delay(1), phy_delay(2), phy_delay(3)));
+  endtask
+
+  task automatic far_end_stop();
+    @(posedge clk);
+    fe_run = 1'b0;
+  endtask
+
+  function automatic int skew_cycles(real nanoseconds);
+    return int'($floor(nanoseconds / period_ns));
+  endfunction
+
+  // ==========================================================================
+  // Vectors of the reference model
+  // ==========================================================================
+  logic [79:0]  crc_vectors      [64];
+  logic [591:0] overhead_vectors [64];
+  logic [79:0]  sequencer_vectors [12000];
+  int           vector_count;
+  int           frame_blocks;
+
+  task automatic check_vectors();
+    block_t      block;
+    block_t      expected;
+    logic [63:0] fields;
+    logic [15:0] crc;
+    int          mismatches;
+    int          index;
+    int          position;
+    logic [79:0] word;
+
+    mismatches = 0;
+    $readmemh("tests/cases/crc16.hex", crc_vectors);
+    for (int n = 0; n < vector_count; n++)
+      if (crc16(crc_vectors[n][79:16]) != crc_vectors[n][15:0])
+        mismatches++;
+
+    $readmemh("tests/cases/overhead.hex", overhead_vectors);
+    for (int n = 0; n < vector_count; n++) begin
+      fields   = overhead_vectors[n][591:528];
+      expected = overhead_block0(fields[0], fields[1], fields[2], fields[3], fields[23:4], fields[31:24],
+                                 fields[39:32], fields[47:40]);
+      if (overhead_vectors[n][65:0] != expected)
+        mismatches++;
+      crc = crc16(expected[65:2]);
+      for (int i = 1; i < frame_blocks; i++) begin
+        block = overhead_vectors[n][66*i +: 66];
+        if (i == 1 && fields[56]) begin
+          if (block[25:10] == crc || overhead_block(1, block[25:10]) != block)
+            mismatches++;
+        end else if (block != overhead_block(i, crc)) begin
+          mismatches++;
+        end
+      end
+    end
+
+    // Transmit schedule at the full pace, R = 1 then R = 2
+    $readmemh("tests/cases/sequencer.hex", sequencer_vectors);
+    for (int n = 0; n < 12000; n++) begin
+      int r     = n < 6000 ? 1 : 2;
+      int w     = n < 6000 ? n : n - 6000;
+      word      = '0;
+      word[79:72] = 8'(r);
+      for (int h = 0; h < 2; h++) begin
+        index    = 2 * w + h;
+        position = index % (20 * r + 1);
+        if (position == 0) begin
+          word[64 + h] = 1'b1;
+          if (index / (20 * r + 1) % (OH_PER_FRAME * FRAMES_PER_MF) == 0)
+            word[66] = 1'b1;
+          for (int k = 0; k < NUM_PHYS; k++)
+            word[8*(4*h+k) +: 8] = 8'hFF;
+        end else begin
+          for (int k = 0; k < NUM_PHYS; k++)
+            word[8*(4*h+k) +: 8] = 8'(4 * ((position - 1) % PHY_SLOTS) + k);
+        end
+      end
+      if (word != sequencer_vectors[n])
+        mismatches++;
+    end
+
+    if (mismatches != 0)
+      error($sformatf("%0d reference vectors disagree with the testbench's CRC, overhead or schedule", mismatches));
+  endtask
+
+  // ==========================================================================
+  // Steps shared by the test sequences
+  // ==========================================================================
+  bit     rx_active_model;
+  longint holdoff_mf;
+  bit     switch_in_flight;
+
+  function automatic int multiframe_cycles();
+    return 128 * (20 * rounds + 1);
+  endfunction
+
+  function automatic int frame_cycles();
+    return 4 * (20 * fe_rounds + 1);
+  endfunction
+
+  // First transmit multiframe start at the PHY ports at or after `after`
+  function automatic longint next_boundary(longint after);
+    longint boundary = tx_mfs_cycle;
+    while (boundary < after)
+      boundary += multiframe_cycles();
+    return boundary;
+  endfunction
+
+  task automatic wait_rx_synced(input int limit);
+    longint deadline = cycle + limit;
+    while (rx_resync && cycle < deadline)
+      @(posedge clk);
+    if (rx_resync) begin
+      error("the client side never received the start of a multiframe");
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_status(input logic [15:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask, input int limit);
+    logic [31:0] data;
+    longint      deadline = cycle + limit;
+    forever begin
+      reg_read(address, data);
+      if ((data & mask) == (expected & mask))
+        return;
+      if (cycle > deadline) begin
+        error($sformatf("register %h stays %h, waiting for %h (mask %h)", address, data, expected, mask));
+        return;
+      end
+      wait_cycles(50);
+    end
+  endtask
+
+  task automatic wait_far_end_multiframe();
+    longint start = fe_mf_total;
+    while (fe_mf_total == start)
+      @(posedge clk);
+  endtask
+
+  task automatic expect_switch_state(input int state);
+    reg_expect(A_SWITCH_STATUS, {28'h0, 3'(state), tx_active_model}, 32'h0000_000F);
+  endtask
+
+  // Usual set-up: calendars, clients and numbers programmed, far end
+  // running, both directions enabled and the receive side delivering
+  // Only the switch tests need the standby transmit calendar; the receive
+  // switch writes its own standby calendar.
+  task automatic start_traffic(input int frame_rounds, input bit standby, input int used_percent,
+                               input int skew0, input int skew1, input int skew2, input int skew3);
+    set_rounds(frame_rounds);
+    set_pace(1, 1);
+    for (int w = 0; w < 2; w++) begin
+      plan_calendar(0, w, used_percent, NUM_CLIENTS - 1);
+      plan_calendar(1, w, used_percent, NUM_CLIENTS - 1);
+      far_end_follows(w);
+    end
+    program_calendar(1, 0);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+    set_control(1'b0, 1'b1);
+    far_end_start(frame_rounds, START_FRAME, skew0, skew1, skew2, skew3);
+    program_calendar(0, 0);
+    if (standby)
+      program_calendar(0, 1);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(400 * frame_cycles() + 20000);
+  endtask
+
+  // The far end raises CA so that block 1 of the first frame carrying it
+  // reaches the last PHY in cycle `target`. A stall of the whole far end
+  // moves its frames to the cycle needed.
+  task automatic place_ca(input longint target);
+    longint blocks;
+    longint arrival;
+    longint stall;
+    forever begin
+      @(posedge clk);
+      if (fe_stall != 0 || fe_pos == 0 || fe_lost != 0)
+        continue;
+      blocks  = longint'(OH_PER_FRAME - fe_oh) * fe_period - fe_pos + fe_period;
+      arrival = cycle + 1 + blocks / 2 + max_delay();
+      stall   = target - arrival;
+      if (stall < 0) begin
+        error($sformatf("CA cannot reach the PHYs by cycle %0d", target));
+        return;
+      end
+      if (stall < frame_cycles()) begin
+        fe_stall = int'(stall);
+        fe_ca    = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // A request waits out the hold-off of two transmit multiframes that
+  // follows a reset or a cancel
+  task automatic tx_request();
+    longint deadline = cycle + 4 * multiframe_cycles();
+    while (tx_mf_count < holdoff_mf && cycle < deadline)
+      @(posedge clk);
+    exp_cr = 2;
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST);
+    switch_in_flight = 1'b1;
+    wait_cycles(SETTLE);
+    exp_cr = 1;
+  endtask
+
+  function automatic void start_holdoff();
+    holdoff_mf       = tx_mf_count + 2;
+    switch_in_flight = 1'b0;
+  endfunction
+
+  task automatic wait_ca_sent();
+    longint deadline = cycle + 4 * frame_cycles() + SETTLE;
+    while (!obs_ca && cycle < deadline)
+      @(posedge clk);
+    if (!obs_ca)
+      error("CA never reached the PHY ports after RX_READY");
+  endtask
+
+  task automatic far_end_drops_ca();
+    longint deadline = cycle + 3 * multiframe_cycles();
+    while (obs_cr && cycle < deadline)
+      @(posedge clk);
+    fe_ca = 1'b0;
+  endtask
+
+  // One transmit switch with CA placed `delta` cycles from a boundary at the
+  // PHY ports. Returns 1 when it latched at that boundary, 2 at the next.
+  task automatic tx_switch_trial(input int delta, output int outcome);
+    longint boundary;
+    int     which;
+    int     slot;
+    which = !tx_active_model;
+    if (debug)
+      note($sformatf("transmit switch trial, CA at %0d", delta));
+    for (int n = 0; n < 4; n++) begin
+      slot = random_below(NUM_SLOTS);
+      cal_write(0, which, slot, 1'b1, random_below(NUM_CLIENTS - 1));
+    end
+    tx_request();
+    wait_cycles(3 * frame_cycles() + max_delay());
+    expect_switch_state(2);
+    boundary         = next_boundary(cycle + 4 * frame_cycles() + max_delay() + 300);
+    tx_flip_lo       = boundary + multiframe_cycles();
+    tx_flip_hi       = boundary + 2 * multiframe_cycles();
+    tx_flip_expected = 1'b1;
+    place_ca(boundary + delta);
+    while (tx_flip_expected && cycle < tx_flip_hi + 20)
+      @(posedge clk);
+    outcome = tx_flip_cycle == tx_flip_lo ? 1 : (tx_flip_cycle == tx_flip_hi ? 2 : 0);
+    if (outcome == 0)
+      error($sformatf("switch with CA at %0d from the boundary did not flip", delta));
+    far_end_drops_ca();
+    expect_switch_state(0);
+  endtask
+
+  // Receive switch as the far end asks for it. `corrupt` inverts the C bit
+  // of PHY 1 one multiframe early and of PHY 2 at the flip.
+  task automatic rx_switch(input bit corrupt);
+    int which;
+    which = !rx_active_model;
+    if (debug)
+      note("receive switch");
+    plan_calendar(1, which, 50, NUM_CLIENTS - 1);
+    program_calendar(1, which);
+    far_end_follows(which);
+    fe_cr = 1'b1;
+    wait_status(A_SWITCH_STATUS, 32'h20, 32'h20, 6 * frame_cycles() + max_delay() + 2000);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    wait_cycles(SETTLE);
+    exp_ca = 1;
+    reg_expect(A_SWITCH_STATUS, {24'h0, 4'b1110, 4'h0} | (32'(rx_active_model) << 4), 32'hF0);
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+    cal_write(1, which, 3, 1'b1, 2, 1'b1);
+    cal_write(1, !which, 3, 1'b1, 2, 1'b1);
+    wait_ca_sent();
+    if (corrupt) begin
+      wait_far_end_multiframe();
+      fe_c_flip_next = 4'b0010;
+    end
+    wait_far_end_multiframe();
+    fe_c_next = which;
+    if (corrupt)
+      fe_c_flip_next = 4'b0100;
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 600);
+    reg_expect(A_SWITCH_STATUS, 32'(which) << 4, 32'h10);
+    rx_active_model = which;
+    if (corrupt) begin
+      reg_expect(A_ALARMS, 32'h60, 32'hF0);
+      reg_write(A_ALARMS, 32'hF0);
+      reg_expect(A_ALARMS, 32'h00, 32'hF0);
+    end
+    fe_cr  = 1'b0;
+    exp_ca = 2;
+    wait_status(A_SWITCH_STATUS, 32'h00, 32'hE0, 6 * frame_cycles() + max_delay() + 2000);
+    wait_cycles(SETTLE);
+    exp_ca = 0;
+    cal_write(1, !which, 3, 1'b1, cal_client[1][!which][3]);
+  endtask
+
+  // Cancel written so that its setup phase is sampled right after the core
+  // edge of `target`. Returns 1 when it was refused.
+  task automatic cancel_at(input longint target, output bit refused);
+    real         edge_ns;
+    logic [31:0] rdata;
+    bit          slverr;
+    int          length;
+    wait_until(target - 60);
+    forever begin
+      @(posedge apb_clk);
+      edge_ns = last_negedge_ns + real'(target - last_negedge_cycle) * period_ns
+                + (period_ns - clk_high_ns) + 0.2;
+      if (edge_ns > $realtime + 10.5 && edge_ns <= $realtime + 20.5)
+        break;
+    end
+    apb_align_ns = edge_ns;
+    exp_cr = 2;
+    raw_access(1'b1, A_SWITCH_CMD, CMD_TX_CANCEL, rdata, slverr, length);
+    refused = slverr;
+  endtask
+
+  // Request, CA well before boundary B, cancel at B - offset
+  task automatic cancel_trial(input int offset, output bit refused);
+    longint boundary;
+    if (debug)
+      note($sformatf("cancel trial %0d cycles before the boundary", offset));
+    tx_request();
+    wait_cycles(3 * frame_cycles() + max_delay());
+    expect_switch_state(2);
+    boundary = next_boundary(cycle + 4 * frame_cycles() + max_delay() + 900);
+    place_ca(boundary - 600);
+    cancel_at(boundary - offset, refused);
+    if (refused) begin
+      tx_flip_lo       = boundary + multiframe_cycles();
+      tx_flip_hi       = tx_flip_lo;
+      tx_flip_expected = 1'b1;
+      exp_cr           = 1;
+      while (tx_flip_expected && cycle < tx_flip_hi + 20)
+        @(posedge clk);
+    end else begin
+      start_holdoff();
+      wait_cycles(SETTLE);
+      exp_cr = 0;
+      wait_until(boundary + multiframe_cycles() + 20);
+    end
+    far_end_drops_ca();
+    fe_ca = 1'b0;
+    expect_switch_state(0);
+  endtask
+
+  // Every client context read back against the model
+  task automatic check_clients(input bit transmit, input bit receive);
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      if (transmit) begin
+        reg_expect(client_address(c, C_TXB), 32'(count_txb[c]));
+        reg_expect(client_address(c, C_TXB + 1), 32'(count_txb[c] >> 32));
+        reg_expect(client_address(c, C_TXI), 32'(count_txi[c]));
+        reg_expect(client_address(c, C_TXI + 1), 32'(count_txi[c] >> 32));
+        reg_expect(client_address(c, C_ALARM), {30'h0, client_alarm[c]});
+      end
+      if (receive) begin
+        reg_expect(client_address(c, C_RXB), 32'(count_rxb[c]));
+        reg_expect(client_address(c, C_RXB + 1), 32'(count_rxb[c] >> 32));
+        reg_expect(client_address(c, C_RXD), 32'(count_rxd[c]));
+        reg_expect(client_address(c, C_RXD + 1), 32'(count_rxd[c] >> 32));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload and the bus figures
+  // ==========================================================================
+  task automatic test_workload();
+    longint      stream_start;
+    longint      locked_at;
+    longint      armed_at;
+    longint      run_at;
+    longint      window_start;
+    longint      window_end;
+    longint      tx_start;
+    longint      rx_start;
+    logic [31:0] status;
+    real         tx_rate;
+    real         rx_rate;
+    int          bus_tx;
+    int          bus_rx;
+    int          spread;
+    int          latency_low;
+    int          latency_high;
+
+    set_rounds(64);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      plan_used[0][0][slot]   = 1'b1;
+      plan_client[0][0][slot] = (7 * slot + slot / 8) % NUM_CLIENTS;
+      plan_used[1][0][slot]   = 1'b1;
+      plan_client[1][0][slot] = (5 * slot + slot / 16) % NUM_CLIENTS;
+    end
+    far_end_follows(0);
+    far_end_start(64, START_FRAME, 0, 0, 0, 0);
+    stream_start = cycle;
+    set_pace(1, 1);
+    locked_at = 0;
+    armed_at  = 0;
+    run_at    = 0;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      reg_expect(cal_address(1, 0, slot), 32'h0);
+      cal_write(1, 0, slot, plan_used[1][0][slot], plan_client[1][0][slot]);
+      if (slot % 4 == 3 && locked_at == 0) begin
+        reg_read(A_DESKEW_STATUS, status);
+        if (status[7:4] == 4'hF)
+          locked_at = cycle;
+      end
+    end
+    enable_clients(NUM_CLIENTS);
+    set_numbers();
+    set_control(1'b0, 1'b1);
+
+    // Lock and arm, then transmit while the first multiframe is written
+    for (int phase = 0; phase < 2; phase++) begin
+      while (phase == 0 ? armed_at == 0 : (rx_resync || run_at == 0)) begin
+        reg_read(A_DESKEW_STATUS, status);
+        if (locked_at == 0 && status[7:4] == 4'hF)
+          locked_at = cycle;
+        if (armed_at == 0 && status[1:0] != 2'd0)
+          armed_at = cycle;
+        if (run_at == 0 && status[1:0] == 2'd2)
+          run_at = cycle;
+        if (cycle - stream_start > 200000) begin
+          error("the receive side did not start within 200,000 cycles");
+          finish_run();
+        end
+        wait_cycles(200);
+      end
+      // The first multiframe takes long to arrive, so the reset values of
+      // the other calendars and of the client contexts are read meanwhile
+      if (phase == 0) begin
+        for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+          reg_expect(cal_address(0, 0, slot), 32'h0);
+          reg_expect(cal_address(0, 1, slot), 32'h0);
+          reg_expect(cal_address(1, 1, slot), 32'h0);
+        end
+        for (int c = 0; c < NUM_CLIENTS; c++)
+          for (int n = 1; n < 10; n++)
+            reg_expect(client_address(c, n), 32'h0);
+        program_calendar(0, 0);
+        set_control(1'b1, 1'b1);
+      end
+    end
+    $display("receive stream started at cycle %0d in frame %0d of 64-round frames", stream_start, START_FRAME);
+    $display("all four PHYs locked by cycle %0d (%0d after the start)", locked_at, locked_at - stream_start);
+    $display("deskew armed by cycle %0d (%0d), reading by cycle %0d (%0d)", armed_at,
+             armed_at - stream_start, run_at, run_at - stream_start);
+    $display("first multiframe word at the client side in cycle %0d (%0d)", rx_sync_cycle,
+             rx_sync_cycle - stream_start);
+
+    // Throughput window of 20 overhead periods
+    wait_cycles(3000);
+    window_start = cycle;
+    tx_start     = 0;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      tx_start += count_txb[c];
+    rx_start = rx_delivered;
+    wait_cycles(20 * (20 * 64 + 1) / 2);
+    window_end = cycle;
+    tx_rate    = 0.0;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      tx_rate += real'(count_txb[c]);
+    tx_rate = (tx_rate - real'(tx_start)) / real'(window_end - window_start);
+    rx_rate = real'(rx_delivered - rx_start) / real'(window_end - window_start);
+    $display("throughput window: cycles %0d to %0d (%0d cycles)", window_start, window_end,
+             window_end - window_start);
+
+    // Bus latencies: the end-to-end latency less the partition latencies.
+    // Each port register counts in its partition's latency and in the bus,
+    // so the two are added back. On receive the least latency of each PHY
+    // is taken, because the deskew wait varies from block to block.
+    bus_tx       = tx_latency_max - (MAP_TX_LAT - MAP_REQ_LAT - TX_ANSWER_CYCLES) - PHY_TX_LAT + 2;
+    latency_low  = rx_latency_min[0];
+    latency_high = rx_latency_min[0];
+    for (int k = 1; k < NUM_PHYS; k++) begin
+      if (rx_latency_min[k] < latency_low)
+        latency_low = rx_latency_min[k];
+      if (rx_latency_min[k] > latency_high)
+        latency_high = rx_latency_min[k];
+    end
+    bus_rx = latency_high - PHY_RX_LATENCY_MIN - MAP_RX_LAT + 2;
+    spread = tx_latency_max - tx_latency_min;
+    if (rx_spread > spread)
+      spread = rx_spread;
+    if (latency_high - latency_low > spread)
+      spread = latency_high - latency_low;
+    $display("transmit: answer to PHY port %0d to %0d cycles on every PHY", tx_latency_min, tx_latency_max);
+    for (int k = 0; k < NUM_PHYS; k++)
+      $display("receive PHY %0d: PHY port to client side %0d to %0d cycles", k, rx_latency_min[k],
+               rx_latency_max[k]);
+    $display("receive bus taken as the least latency less %0d (fes_phy) and %0d (fes_map), plus 2 port registers",
+             PHY_RX_LATENCY_MIN, MAP_RX_LAT);
+
+    $display("FIGURE tx_blocks_per_cycle %0.4f", tx_rate);
+    $display("FIGURE rx_blocks_per_cycle %0.4f", rx_rate);
+    $display("FIGURE bus_rx_cycles %0d", bus_rx);
+    $display("FIGURE bus_tx_cycles %0d", bus_tx);
+    $display("FIGURE bus_spread_cycles %0d", spread);
+    if (tx_rate < 7.99 || rx_rate < 7.99)
+      error($sformatf("throughput %0.4f / %0.4f blocks per cycle, below 7.99", tx_rate, rx_rate));
+    if (bus_tx > 5 || bus_rx > 5 || spread != 0)
+      error($sformatf("bus latency %0d / %0d cycles, spread %0d", bus_rx, bus_tx, spread));
+  endtask
+
+  // ==========================================================================
+  // Test: every register after reset, storage and the default pace
+  // ==========================================================================
+  task automatic test_regs();
+    int          phy_words [7];
+    logic [31:0] patterns  [4];
+    phy_words = '{P_STATUS, P_NUMBER, P_GROUP, P_CRC_ERRORS, P_LOCK_LOSSES, P_RX_OVERHEAD, P_RX_GROUP};
+    patterns  = '{32'h3FF, 32'h155, 32'h2AA, 32'h001};
+
+    // Reset values
+    reg_expect(A_ID, ID_VALUE);
+    reg_expect(A_CONTROL, 32'h0);
+    reg_expect(A_ROUNDS, ROUNDS_DEFAULT);
+    reg_expect(A_PACE_NUM, PACE_NUM_DEFAULT);
+    reg_expect(A_PACE_DEN, PACE_DEN_DEFAULT);
+    reg_expect(A_SWITCH_STATUS, 32'h0);
+    reg_expect(A_ALARMS, 32'h0);
+    reg_expect(A_DESKEW_STATUS, 32'h0);
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      foreach (phy_words[n])
+        reg_expect(phy_address(k, phy_words[n]), 32'h0);
+      for (int f = 0; f < 20; f++) begin
+        reg_expect(phy_address(k, P_TX_CAL_A + f), 32'h0);
+        reg_expect(phy_address(k, P_TX_CAL_B + f), 32'h0);
+        reg_expect(phy_address(k, P_RX_CAL_A + f), 32'h0);
+        reg_expect(phy_address(k, P_RX_CAL_B + f), 32'h0);
+      end
+    end
+
+    // Storage of every writable field
+    foreach (patterns[n]) begin
+      reg_write(A_ROUNDS, patterns[n]);
+      reg_expect(A_ROUNDS, patterns[n]);
+    end
+    rounds = 1;
+    reg_write(A_PACE_DEN, 32'hFFFFF);
+    reg_write(A_PACE_NUM, 32'hAAAAA);
+    reg_expect(A_PACE_NUM, 32'hAAAAA);
+    reg_write(A_PACE_NUM, 32'h55555);
+    reg_expect(A_PACE_NUM, 32'h55555);
+    reg_write(A_PACE_DEN, 32'h55555);
+    reg_expect(A_PACE_DEN, 32'h55555);
+    reg_write(A_PACE_DEN, 32'hAAAAA);
+    reg_expect(A_PACE_DEN, 32'hAAAAA);
+    for (int n = 0; n < 24; n++) begin
+      int d      = n % 2;
+      int w      = (n / 2) % 2;
+      int slot   = random_below(NUM_SLOTS);
+      int client = n % 2 == 0 ? NUM_CLIENTS - 1 : random_below(NUM_CLIENTS);
+      cal_write(d, w, slot, n % 3 != 0, client);
+      reg_expect(cal_address(d, w, slot), {23'h0, n % 3 != 0, 3'b000, 5'(client)});
+      if (d == 0)
+        reg_expect(phy_address(slot % 4, (w == 0 ? P_TX_CAL_A : P_TX_CAL_B) + slot / 4),
+                   {24'h0, entry_byte(n % 3 != 0, client)});
+    end
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      reg_write(phy_address(k, P_NUMBER), 32'hFF);
+      reg_expect(phy_address(k, P_NUMBER), 32'hFF);
+      reg_write(phy_address(k, P_GROUP), 32'hFFFFF);
+      reg_expect(phy_address(k, P_GROUP), 32'hFFFFF);
+      reg_write(phy_address(k, P_GROUP), 32'h5A5A5);
+      reg_expect(phy_address(k, P_GROUP), 32'h5A5A5);
+      reg_write(phy_address(k, P_TX_CAL_B + 19), 32'hA5);
+      reg_expect(phy_address(k, P_TX_CAL_B + 19), 32'hA5);
+      reg_write(phy_address(k, P_TX_CAL_B + 19), 32'h00);
+      reg_write(phy_address(k, P_CRC_ERRORS), 32'h1234);
+      reg_expect(phy_address(k, P_CRC_ERRORS), 32'h0);
+      reg_write(phy_address(k, P_LOCK_LOSSES), 32'h1234);
+      reg_expect(phy_address(k, P_LOCK_LOSSES), 32'h0);
+    end
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      reg_write(client_address(c, C_CTRL), 32'h1);
+      reg_expect(client_address(c, C_CTRL), 32'h1);
+      reg_write(client_address(c, C_ALARM), 32'h3);
+      reg_expect(client_address(c, C_ALARM), 32'h0);
+    end
+    reg_write(A_ALARMS, 32'hFF);
+    reg_expect(A_ALARMS, 32'h0);
+    reg_write(A_SWITCH_CMD, 32'h0);
+    reg_expect(A_SWITCH_CMD, 32'h0);
+    reg_expect(A_SWITCH_STATUS, 32'h0);
+    reg_write(A_CONTROL, 32'hFFFF_FFFC);
+    reg_expect(A_CONTROL, 32'h0);
+    reg_write(A_ROUNDS, 32'hFFFF_FC01);
+    reg_expect(A_ROUNDS, 32'h1);
+    reg_write(client_address(0, C_CTRL), 32'hFFFF_FFFE);
+    reg_expect(client_address(0, C_CTRL), 32'h0);
+
+    // Default pace over three windows of 4,096 cycles
+    reset_models();
+    core_reset(8);
+    core_settle();
+    wait_cycles(100);
+    set_rounds(1);
+    for (int slot = 0; slot < 12; slot++)
+      cal_write(0, 0, 7 * slot % NUM_SLOTS, 1'b1, slot % NUM_CLIENTS);
+    enable_clients(NUM_CLIENTS);
+    set_control(1'b1, 1'b0);
+    wait_cycles(2 * PACE_WINDOW + 200);
+    if (pace_windows < 2)
+      error($sformatf("only %0d pace windows were checked", pace_windows));
+    set_control(1'b0, 1'b0);
+    wait_cycles(100);
+    check_clients(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test: client order across PHYs and hole phases (R1)
+  // ==========================================================================
+  task automatic test_order();
+    answer_junk     = 1'b1;
+    fe_gap_percent  = 8;
+    fe_idle_percent = 4;
+
+    // One round a period at the default pace, with the case of a client on
+    // slot 1 of PHY 0 and slot 0 of PHY 1
+    set_rounds(1);
+    for (int w = 0; w < 2; w++) begin
+      plan_calendar(0, w, 85, NUM_CLIENTS - 1);
+      plan_calendar(1, w, 85, NUM_CLIENTS - 1);
+    end
+    for (int d = 0; d < 2; d++) begin
+      plan_used[d][0][4]   = 1'b1;
+      plan_client[d][0][4] = 3;
+      plan_used[d][0][1]   = 1'b1;
+      plan_client[d][0][1] = 3;
+    end
+    program_calendar(1, 0);
+    far_end_follows(0);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+    set_control(1'b0, 1'b1);
+    far_end_start(1, START_FRAME, 0, 23, 7, 41);
+    program_calendar(0, 0);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(60000);
+    wait_cycles(16000);
+
+    // Three rounds at the full pace
+    set_control(1'b0, 1'b0);
+    wait_cycles(200);
+    set_rounds(3);
+    set_pace(1, 1);
+    plan_calendar(0, 0, 70, NUM_CLIENTS - 1);
+    plan_calendar(1, 0, 70, NUM_CLIENTS - 1);
+    program_calendar(1, 0);
+    program_calendar(0, 0);
+    far_end_follows(0);
+    set_control(1'b0, 1'b1);
+    far_end_start(3, START_FRAME, 5, 0, 31, 12);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(120000);
+    wait_cycles(10000);
+
+    // Counters once both directions are quiet
+    fe_idle_percent = 0;
+    wait_cycles(3000);
+    set_control(1'b0, 1'b1);
+    wait_cycles(100);
+    set_control(1'b0, 1'b0);
+    wait_cycles(200);
+    check_clients(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: calendar switch in both directions under full traffic (R2)
+  // ==========================================================================
+  task automatic test_switch(input int variant);
+    int early;
+    int late;
+    int middle;
+    int outcome;
+
+    answer_junk = 1'b1;
+    if (variant == 1)
+      start_traffic(1, 1'b1, 50, 0, skew_cycles(100.0), skew_cycles(200.0), skew_cycles(SKEW_LIMIT_NS));
+    else
+      start_traffic(1, 1'b1, 50, skew_cycles(SKEW_LIMIT_NS), 0, skew_cycles(150.0), skew_cycles(50.0));
+
+    // Bisect the CA arrival at which the latch moves to the next boundary
+    early  = -48;
+    late   = 16;
+    tx_switch_trial(early, outcome);
+    if (outcome != 1)
+      error($sformatf("CA %0d cycles before the boundary did not latch there", -early));
+    tx_switch_trial(late, outcome);
+    if (outcome != 2)
+      error($sformatf("CA %0d cycles after the boundary latched there", late));
+    while (late - early > 1 && error_count == 0) begin
+      middle = (early + late) / 2;
+      tx_switch_trial(middle, outcome);
+      if (outcome == 1)
+        early = middle;
+      else
+        late = middle;
+    end
+    $display("latest CA that latches at a boundary: block 1 on the last PHY %0d cycles before it at the PHY ports",
+             -early);
+
+    // Receive switch there and back
+    rx_switch(1'b0);
+    if (variant == 1)
+      rx_switch(1'b0);
+    wait_cycles(2000);
+  endtask
+
+  // ==========================================================================
+  // Test: refused writes and requests, cancel, back-to-back (R3)
+  // ==========================================================================
+  task automatic test_refuse();
+    longint boundary;
+    int     early;
+    int     late;
+    int     middle;
+    bit     refused;
+    int     standby;
+
+    start_traffic(1, 1'b1, 50, 0, 10, 20, 5);
+
+    // Idle
+    standby = !tx_active_model;
+    reg_write(A_SWITCH_CMD, CMD_TX_CANCEL, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST | CMD_TX_CANCEL, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST | CMD_RX_READY, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+    cal_write(0, tx_active_model, 5, 1'b1, 2, 1'b1);
+    cal_write(1, rx_active_model, 5, 1'b1, 2, 1'b1);
+    cal_write(0, standby, 5, 1'b1, 2);
+    cal_write(1, !rx_active_model, 5, 1'b1, 2);
+    cal_write(1, !rx_active_model, 5, cal_used[1][!rx_active_model][5], cal_client[1][!rx_active_model][5]);
+
+    // WAIT_CA_LOW: CA still high from the far end
+    fe_ca = 1'b1;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    tx_request();
+    wait_cycles(4 * frame_cycles() + max_delay());
+    expect_switch_state(1);
+    cal_write(0, standby, 6, 1'b1, 1, 1'b1);
+    cal_write(0, tx_active_model, 6, 1'b1, 1, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    exp_cr = 2;
+    reg_write(A_SWITCH_CMD, CMD_TX_CANCEL);
+    start_holdoff();
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    wait_cycles(SETTLE);
+    exp_cr = 0;
+    expect_switch_state(0);
+    cal_write(0, standby, 6, 1'b1, 1);
+
+    // WAIT_CA
+    tx_request();
+    wait_cycles(2 * frame_cycles() + max_delay());
+    expect_switch_state(1);
+    fe_ca = 1'b0;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    expect_switch_state(2);
+    cal_write(0, standby, 7, 1'b1, 1, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    exp_cr = 2;
+    reg_write(A_SWITCH_CMD, CMD_TX_CANCEL);
+    start_holdoff();
+    wait_cycles(SETTLE);
+    exp_cr = 0;
+    expect_switch_state(0);
+
+    // CA_SEEN, then LATCHED: cancel refused there, the flip follows. A
+    // cancel in CA_SEEN is accepted in the trials further down.
+    tx_request();
+    wait_cycles(3 * frame_cycles() + max_delay());
+    boundary = next_boundary(cycle + 4 * frame_cycles() + max_delay() + 300);
+    place_ca(boundary + 300);
+    tx_flip_lo       = boundary + 2 * multiframe_cycles();
+    tx_flip_hi       = tx_flip_lo;
+    tx_flip_expected = 1'b1;
+    wait_until(boundary + 500);
+    expect_switch_state(3);
+    cal_write(0, standby, 8, 1'b1, 4, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    wait_until(boundary + multiframe_cycles() + 300);
+    expect_switch_state(4);
+    cal_write(0, standby, 9, 1'b1, 4, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_CANCEL, 1'b1);
+    wait_until(tx_flip_hi + 20);
+    expect_switch_state(0);
+
+    // Back to back with CA still high: no flip until CA has been low
+    standby = !tx_active_model;
+    tx_request();
+    wait_cycles(multiframe_cycles() + 600);
+    expect_switch_state(1);
+    fe_ca = 1'b0;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    expect_switch_state(2);
+    boundary = next_boundary(cycle + 4 * frame_cycles() + max_delay() + 300);
+    tx_flip_lo       = boundary + 2 * multiframe_cycles();
+    tx_flip_hi       = tx_flip_lo;
+    tx_flip_expected = 1'b1;
+    place_ca(boundary + 300);
+    wait_until(tx_flip_hi + 20);
+    far_end_drops_ca();
+    expect_switch_state(0);
+
+    // Cancel against the latching boundary, bisected to the cycle
+    early = 48;
+    late  = -16;
+    cancel_trial(early, refused);
+    if (refused)
+      error($sformatf("cancel %0d cycles before the boundary was refused", early));
+    cancel_trial(late, refused);
+    if (!refused)
+      error($sformatf("cancel %0d cycles after the boundary was accepted", -late));
+    while (early - late > 1 && error_count == 0) begin
+      middle = (early + late) / 2;
+      cancel_trial(middle, refused);
+      if (refused)
+        late = middle;
+      else
+        early = middle;
+    end
+    $display("a cancel sampled %0d cycles before the boundary at the PHY ports is the last accepted", early);
+
+    // A far end that never acknowledges, then transmit disabled mid-switch
+    tx_request();
+    wait_cycles(2 * multiframe_cycles());
+    expect_switch_state(2);
+    exp_cr = 2;
+    set_control(1'b0, 1'b1);
+    wait_cycles(200);
+    expect_switch_state(0);
+    exp_cr = 0;
+    set_control(1'b1, 1'b1);
+    wait_cycles(multiframe_cycles() + 600);
+
+    // Transmit disabled while latched: the switch is dropped
+    tx_request();
+    wait_cycles(3 * frame_cycles() + max_delay());
+    boundary = next_boundary(cycle + 4 * frame_cycles() + max_delay() + 300);
+    place_ca(boundary + 300);
+    wait_until(boundary + multiframe_cycles() + 300);
+    expect_switch_state(4);
+    exp_cr = 2;
+    set_control(1'b0, 1'b1);
+    wait_cycles(200);
+    expect_switch_state(0);
+    exp_cr = 0;
+    fe_ca  = 1'b0;
+    set_control(1'b1, 1'b1);
+    wait_cycles(multiframe_cycles() + 600);
+    expect_switch_state(0);
+  endtask
+
+  // ==========================================================================
+  // Test: receive switch, RX_READY and the C vote (R9)
+  // ==========================================================================
+  task automatic test_rxswitch();
+    int crc_before [NUM_PHYS];
+    int which;
+
+    start_traffic(1, 1'b0, 50, 0, skew_cycles(50.0), skew_cycles(120.0), skew_cycles(30.0));
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+
+    // Switch with one C bit wrong before and one at the flip
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      reg_write(phy_address(k, P_CRC_ERRORS), 32'h0);
+      crc_before[k] = fe_crc_errors[k];
+    end
+    rx_switch(1'b1);
+    for (int k = 0; k < NUM_PHYS; k++)
+      reg_expect(phy_address(k, P_CRC_ERRORS), 32'(fe_crc_errors[k] - crc_before[k]));
+
+    // CR withdrawn without a flip
+    fe_cr = 1'b1;
+    wait_status(A_SWITCH_STATUS, 32'h20, 32'h20, 6 * frame_cycles() + max_delay() + 2000);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    wait_cycles(SETTLE);
+    exp_ca = 1;
+    wait_ca_sent();
+    wait_cycles(2 * frame_cycles());
+    cal_write(1, !rx_active_model, 11, 1'b1, 3, 1'b1);
+    fe_cr  = 1'b0;
+    exp_ca = 2;
+    wait_status(A_SWITCH_STATUS, 32'(rx_active_model) << 4, 32'hF0, 6 * frame_cycles() + max_delay() + 2000);
+    wait_cycles(SETTLE);
+    exp_ca = 0;
+    cal_write(1, !rx_active_model, 11, 1'b1, 3);
+    far_end_follows(!rx_active_model);
+
+    // Far end flips without an answer: the select stays, all four alarm
+    which = !rx_active_model;
+    for (int slot = 0; slot < NUM_SLOTS; slot++)
+      cal_write(1, which, slot, cal_used[1][!which][slot], cal_client[1][!which][slot]);
+    far_end_follows(which);
+    reg_write(A_ALARMS, 32'hFF);
+    fe_c_next = which;
+    wait_far_end_multiframe();
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 600);
+    reg_expect(A_ALARMS, 32'hF0, 32'hF0);
+    reg_expect(A_SWITCH_STATUS, 32'(rx_active_model) << 4, 32'h10);
+    fe_c_next = !which;
+    wait_far_end_multiframe();
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 600);
+    reg_write(A_ALARMS, 32'hFF);
+    reg_expect(A_ALARMS, 32'h00);
+
+    // Switch back cleanly
+    rx_switch(1'b0);
+    wait_cycles(2000);
+  endtask
+
+  // ==========================================================================
+  // Test: skew, arm phases, overflow, lock loss and far-end restart (R10)
+  // ==========================================================================
+  task automatic test_skew();
+    int          skew;
+    logic [31:0] status;
+    int          rearms;
+
+    skew = skew_cycles(SKEW_LIMIT_NS);
+    start_traffic(1, 1'b0, 50, 0, skew, skew / 2, skew / 4);
+    wait_cycles(2000);
+    reg_expect(A_ALARMS, 32'h0);
+
+    // Arms at several phases of the window
+    for (int n = 0; n < 3; n++) begin
+      set_control(1'b1, 1'b0);
+      wait_cycles(random_below(16 * frame_cycles()));
+      set_control(1'b1, 1'b1);
+      wait_rx_synced(6 * multiframe_cycles());
+      wait_cycles(1000);
+      reg_expect(A_ALARMS, 32'h0);
+    end
+    reg_expect(A_DESKEW_STATUS, 32'h0000_0FF2);
+
+    // Overflow: PHY 3 falls far behind, the controller re-arms and overflows
+    // again until the skew is taken back
+    request_resync();
+    phy_pause[3] = 2 * skew + 100;
+    wait_cycles(3 * multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h1, 32'h1);
+    reg_read(A_DESKEW_STATUS, status);
+    rearms = int'(status[31:16]);
+    if (rearms < 2)
+      error($sformatf("re-arm count %0d after repeated overflows", rearms));
+    for (int k = 0; k < 3; k++)
+      phy_pause[k] = 2 * skew + 100;
+    wait_cycles(2 * skew + 200);
+    reg_write(A_ALARMS, 32'hFF);
+    wait_rx_synced(6 * multiframe_cycles());
+    wait_cycles(multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h0);
+
+    // CRC errors on PHY 1: the fields of those frames are not taken
+    fe_bad_frames[1] = 8;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    reg_expect(phy_address(1, P_RX_OVERHEAD), {16'h0, fe_phy_number[1], 8'h00}, 32'hFF00);
+    reg_expect(phy_address(1, P_RX_GROUP), {12'h0, fe_group});
+    wait_cycles(8 * frame_cycles());
+    reg_expect(phy_address(1, P_CRC_ERRORS), 32'd8);
+    reg_expect(phy_address(0, P_CRC_ERRORS), 32'd0);
+    reg_write(phy_address(1, P_CRC_ERRORS), 32'h0);
+    reg_expect(phy_address(1, P_CRC_ERRORS), 32'd0);
+    reg_expect(phy_address(1, P_STATUS), 32'h283, 32'h383);
+
+    // OMF wrong in three frames on PHY 3: multiframe lock is lost, frame
+    // lock is kept
+    request_resync();
+    reg_write(A_ALARMS, 32'hFF);
+    fe_omf_flips[3] = 3;
+    wait_rx_synced(6 * multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h4, 32'h7);
+    reg_write(A_ALARMS, 32'hFF);
+    reg_expect(phy_address(3, P_LOCK_LOSSES), 32'd0);
+
+    // One PHY lost and locked again
+    request_resync();
+    phy_garbage[2] = 6 * frame_cycles();
+    wait_cycles(3 * frame_cycles());
+    reg_expect(A_DESKEW_STATUS, 32'h0, 32'h0040);
+    wait_rx_synced(6 * multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h4, 32'h4);
+    reg_write(A_ALARMS, 32'hFF);
+    reg_expect(phy_address(2, P_LOCK_LOSSES), 32'd1);
+    reg_expect(phy_address(0, P_LOCK_LOSSES), 32'd0);
+
+    // All four lost at the same word, far end restarts on a new multiframe
+    request_resync();
+    fe_restart_frame   = START_FRAME - random_below(3);
+    fe_restart_pending = 1'b1;
+    fe_lost            = 6 * frame_cycles() + max_delay();
+    wait_cycles(3 * frame_cycles() + max_delay());
+    reg_expect(A_DESKEW_STATUS, 32'h0, 32'h00F0);
+    wait_rx_synced(6 * multiframe_cycles());
+    wait_cycles(multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h4, 32'hF);
+    for (int k = 0; k < NUM_PHYS; k++)
+      reg_expect(phy_address(k, P_LOCK_LOSSES), k == 2 ? 32'd2 : 32'd1);
+    reg_write(A_ALARMS, 32'hFF);
+    reg_expect(A_ALARMS, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Test: reset of this core alone while both ends run on calendar B
+  // ==========================================================================
+  task automatic test_corereset();
+    int          outcome;
+    logic [31:0] rdata;
+    bit          slverr;
+    int          length;
+    bit          saved_used   [NUM_SLOTS];
+    int          saved_client [NUM_SLOTS];
+
+    start_traffic(1, 1'b1, 50, 0, skew_cycles(40.0), skew_cycles(90.0), skew_cycles(20.0));
+    tx_switch_trial(-400, outcome);
+    rx_switch(1'b0);
+    wait_cycles(2000);
+    if (tx_active_model != 1'b1 || rx_active_model != 1'b1)
+      error("both directions should run on calendar B");
+
+    // Core reset alone, with an access while it is held
+    fork
+      core_reset(8);
+      begin
+        repeat (5) @(negedge apb_clk);
+        raw_access(1'b0, A_ID, '0, rdata, slverr, length);
+        if (!slverr || length != 1)
+          error($sformatf("access during core reset: PSLVERR %0d after %0d access cycles", slverr, length));
+      end
+    join
+    raw_access(1'b0, A_ID, '0, rdata, slverr, length, 1'b1);
+    if (!slverr && rdata != ID_VALUE)
+      error($sformatf("ID read in the first cycle after reset gives %h", rdata));
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    rx_active_model = 1'b0;
+    reg_expect(A_CONTROL, 32'h0);
+    reg_expect(A_SWITCH_STATUS, 32'h0);
+    reg_expect(A_DESKEW_STATUS, 32'h0, 32'h3);
+    reg_expect(cal_address(1, 1, 0), 32'h0);
+    reg_expect(cal_address(0, 1, 0), 32'h0);
+    reg_expect(client_address(0, C_CTRL), 32'h0);
+
+    // Program again: receive B equal to the far end's, A different
+    set_rounds(1);
+    set_pace(1, 1);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      plan_used[1][1][slot]   = fe_used[1][slot];
+      plan_client[1][1][slot] = fe_client[1][slot];
+    end
+    plan_calendar(1, 0, 50, NUM_CLIENTS - 1);
+    program_calendar(1, 0);
+    program_calendar(1, 1);
+    far_end_follows(0);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+    set_control(1'b0, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    reg_expect(A_SWITCH_STATUS, 32'h10, 32'h10);
+    rx_active_model = 1'b1;
+    plan_calendar(0, 0, 50, NUM_CLIENTS - 1);
+    plan_calendar(0, 1, 50, NUM_CLIENTS - 1);
+    program_calendar(0, 0);
+    program_calendar(0, 1);
+    set_control(1'b1, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    wait_cycles(multiframe_cycles() + 600);
+
+    // 2:2 vote at the arm keeps calendar B
+    set_control(1'b1, 1'b0);
+    fe_c_flip_always = 4'b1100;
+    wait_far_end_multiframe();
+    reg_write(A_ALARMS, 32'hFF);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    wait_cycles(multiframe_cycles() + 600);
+    reg_expect(A_SWITCH_STATUS, 32'h10, 32'h10);
+    reg_expect(A_ALARMS, 32'hC0, 32'hF0);
+
+    // The far end moves to A while receive is off; the arm follows it
+    set_control(1'b1, 1'b0);
+    fe_c_flip_always = 4'b0000;
+    fe_c_next        = 1'b0;
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 100);
+    reg_write(A_ALARMS, 32'hFF);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    reg_expect(A_SWITCH_STATUS, 32'h00, 32'h10);
+    rx_active_model = 1'b0;
+
+    // 3:1 at the arm, the odd PHY alarms
+    set_control(1'b1, 1'b0);
+    fe_c_flip_always = 4'b1000;
+    wait_far_end_multiframe();
+    reg_write(A_ALARMS, 32'hFF);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    wait_cycles(multiframe_cycles() + 600);
+    reg_expect(A_SWITCH_STATUS, 32'h00, 32'h10);
+    reg_expect(A_ALARMS, 32'h80, 32'hF0);
+    fe_c_flip_always = 4'b0000;
+    wait_cycles(multiframe_cycles() + 600);
+  endtask
+
+  // ==========================================================================
+  // Test: fabric answers, counters, client enable and APB errors
+  // ==========================================================================
+  task automatic test_fabric();
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    bit          slverr;
+    int          length;
+    longint      lower;
+    longint      upper;
+    int          client;
+    logic [15:0] unmapped  [12];
+    logic [15:0] read_only [12];
+
+    answer_missing_percent = 8;
+    answer_wrong_percent   = 8;
+    answer_junk            = 1'b1;
+    fe_idle_percent        = 10;
+    start_traffic(2, 1'b0, 100, 0, 3, 9, 1);
+    wait_cycles(15000);
+
+    // Counter snapshot while counting
+    lower = count_rxb[0];
+    wait_cycles(SETTLE);
+    reg_read(client_address(0, C_RXB), rdata);
+    reg_expect(client_address(0, C_RXB + 1), 32'h0);
+    wait_cycles(SETTLE);
+    upper = count_rxb[0];
+    if (longint'(rdata) < lower || longint'(rdata) > upper)
+      error($sformatf("RXB of client 0 read %0d while counting, bounds %0d to %0d", rdata, lower, upper));
+
+    // Exact counters when quiet
+    fe_idle_percent = 0;
+    wait_cycles(3000);
+    set_control(1'b0, 1'b1);
+    wait_cycles(100);
+    set_control(1'b0, 1'b0);
+    wait_cycles(200);
+    check_clients(1'b1, 1'b1);
+
+    // Alarm bits clear one at a time
+    client = -1;
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      if (client < 0 && client_alarm[c] == 2'b11)
+        client = c;
+    if (client < 0) begin
+      error("no client saw both kinds of wrong answer");
+    end else begin
+      reg_write(client_address(client, C_ALARM), 32'h1);
+      reg_expect(client_address(client, C_ALARM), 32'h2);
+      reg_write(client_address(client, C_ALARM), 32'h2);
+      reg_expect(client_address(client, C_ALARM), 32'h0);
+      client_alarm[client] = 2'b00;
+    end
+
+    // Client 5 disabled: no grants, its received blocks dropped
+    reg_write(client_address(5, C_CTRL), 32'h0);
+    reg_expect(client_address(5, C_CTRL), 32'h0);
+    client_en[5] = 1'b0;
+    rx_mode[5]   = RX_ABSENT;
+    answer_missing_percent = 0;
+    answer_wrong_percent   = 0;
+    fe_idle_percent        = 10;
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    wait_cycles(5000);
+    fe_idle_percent = 0;
+    wait_cycles(3000);
+    set_control(1'b0, 1'b1);
+    wait_cycles(100);
+    set_control(1'b0, 1'b0);
+    wait_cycles(200);
+    check_clients(1'b1, 1'b1);
+
+    // Unmapped addresses
+    unmapped = '{16'h5000, 16'h7FFC, 16'h9000, 16'hFFFC, 16'h0014, 16'h0540,
+                 16'h0D00, 16'h100C, 16'h1250, 16'h8028, 16'h8000, 16'h2FFC};
+    unmapped[10] = 16'h8000 + 16'(64 * NUM_CLIENTS);
+    foreach (unmapped[n]) begin
+      raw_access(1'b0, unmapped[n], '0, rdata, slverr, length);
+      if (!slverr)
+        error($sformatf("read of unmapped %h completed without PSLVERR", unmapped[n]));
+      if (rdata != 32'h0)
+        error($sformatf("read of unmapped %h returned %h", unmapped[n], rdata));
+      reg_write(unmapped[n], 32'hFFFF_FFFF, 1'b1);
+    end
+
+    // Read-only registers refuse writes and keep their value
+    read_only[0]  = A_ID;
+    read_only[1]  = A_SWITCH_STATUS;
+    read_only[2]  = A_DESKEW_STATUS;
+    read_only[3]  = phy_address(0, P_STATUS);
+    read_only[4]  = phy_address(1, P_RX_OVERHEAD);
+    read_only[5]  = phy_address(2, P_RX_GROUP);
+    read_only[6]  = phy_address(3, P_RX_CAL_A + 3);
+    read_only[7]  = phy_address(0, P_RX_CAL_B + 7);
+    read_only[8]  = client_address(1, C_TXB);
+    read_only[9]  = client_address(2, C_TXI + 1);
+    read_only[10] = client_address(3, C_RXB);
+    read_only[11] = client_address(4, C_RXD + 1);
+    foreach (read_only[n]) begin
+      reg_read(read_only[n], previous);
+      reg_write(read_only[n], ~previous, 1'b1);
+      // The frame number and the deskew state move on between the reads
+      if (n == 2 || n == 3)
+        reg_expect(read_only[n], previous, n == 2 ? 32'hFFFF_0003 : 32'hFFFF_FF83);
+      else
+        reg_expect(read_only[n], previous);
+    end
+
+    // Refused configuration writes
+    reg_write(A_ROUNDS, 32'h0, 1'b1);
+    reg_expect(A_ROUNDS, 32'd2);
+    reg_write(A_PACE_DEN, 32'd100);
+    reg_write(A_PACE_NUM, 32'd100);
+    reg_write(A_PACE_NUM, 32'd101, 1'b1);
+    reg_write(A_PACE_DEN, 32'd99, 1'b1);
+    reg_write(A_PACE_DEN, 32'd0, 1'b1);
+    reg_expect(A_PACE_NUM, 32'd100);
+    reg_expect(A_PACE_DEN, 32'd100);
+    reg_write(A_SWITCH_CMD, CMD_TX_REQUEST, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_TX_CANCEL | CMD_RX_READY, 1'b1);
+    cal_write(0, 0, 17, 1'b1, NUM_CLIENTS, 1'b1);
+    reg_write(cal_address(1, 1, 18), 32'h0000_0120, 1'b1);
+    reg_write(cal_address(1, 0, 19), 32'h0000_0301, 1'b1);
+    reg_write(cal_address(0, 1, 20), 32'h8000_0101, 1'b1);
+    reg_expect(cal_address(0, 0, 17), {23'h0, cal_used[0][0][17], 3'b000, 5'(cal_client[0][0][17])});
+    reg_expect(cal_address(1, 1, 18), {23'h0, cal_used[1][1][18], 3'b000, 5'(cal_client[1][1][18])});
+    reg_expect(cal_address(1, 0, 19), {23'h0, cal_used[1][0][19], 3'b000, 5'(cal_client[1][0][19])});
+    reg_expect(cal_address(0, 1, 20), {23'h0, cal_used[0][1][20], 3'b000, 5'(cal_client[0][1][20])});
+    set_control(1'b0, 1'b1);
+    reg_write(A_ROUNDS, 32'd5, 1'b1);
+    cal_write(1, rx_active_model, 21, 1'b0, 0, 1'b1);
+    set_control(1'b1, 1'b0);
+    reg_write(A_PACE_NUM, 32'd50, 1'b1);
+    reg_write(A_PACE_DEN, 32'd200, 1'b1);
+    reg_write(A_ROUNDS, 32'd5, 1'b1);
+    cal_write(0, tx_active_model, 21, 1'b0, 0, 1'b1);
+    set_control(1'b0, 1'b0);
+    reg_expect(A_ROUNDS, 32'd2);
+    reg_expect(A_PACE_DEN, 32'd100);
+    pace_num = 100;
+    pace_den = 100;
+
+    // Access while the core is held in reset has no effect
+    fork
+      core_reset(8);
+      begin
+        repeat (4) @(negedge apb_clk);
+        raw_access(1'b1, phy_address(0, P_NUMBER), 32'h77, rdata, slverr, length);
+        if (!slverr || length != 1)
+          error($sformatf("write during core reset: PSLVERR %0d after %0d access cycles", slverr, length));
+      end
+    join
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    reg_expect(phy_address(0, P_NUMBER), 32'h0);
+    reg_expect(A_ROUNDS, ROUNDS_DEFAULT);
+  endtask
+
+  // ==========================================================================
+  // Test: resets alone, together and in every cycle of a transfer
+  // ==========================================================================
+  bit saved_used   [2][2][NUM_SLOTS];
+  int saved_client [2][2][NUM_SLOTS];
+
+  task automatic save_calendars();
+    saved_used   = cal_used;
+    saved_client = cal_client;
+  endtask
+
+  // Programs the saved calendars again after a core reset; the far end has
+  // kept running
+  task automatic resume_traffic();
+    set_rounds(fe_rounds);
+    set_pace(1, 1);
+    plan_used   = saved_used;
+    plan_client = saved_client;
+    program_calendar(1, 0);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+    set_control(1'b0, 1'b1);
+    program_calendar(0, 0);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    wait_cycles(2000);
+  endtask
+
+  task automatic first_access_after_reset();
+    logic [31:0] rdata;
+    bit          slverr;
+    int          length;
+    if (debug)
+      note($sformatf("access in the first cycle after a reset, rst_n %0d apb_rst_n %0d", rst_n, apb_rst_n));
+    raw_access(1'b0, A_ID, '0, rdata, slverr, length, 1'b1);
+    if (length < 0)
+      error("the first access after a reset did not complete");
+    else if (!slverr && rdata != ID_VALUE)
+      error($sformatf("ID read in the first cycle after a reset gives %h", rdata));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] rdata;
+    bit          slverr;
+    int          length;
+    int          transfer_cycles;
+    logic [15:0] spare;
+    logic [31:0] old_value;
+
+    answer_junk = 1'b1;
+    start_traffic(1, 1'b0, 50, 0, 11, 29, 5);
+    save_calendars();
+    spare = client_address(NUM_CLIENTS - 1, C_CTRL);
+    reg_write(spare, 32'h0);
+    reg_write(spare, 32'h1);
+    transfer_cycles = apb_length + 2;
+
+    // APB reset in each cycle of a transfer; traffic must not notice
+    old_value = 32'h1;
+    for (int offset = 0; offset <= transfer_cycles + 3; offset++) begin
+      if (debug)
+        note($sformatf("APB reset %0d cycles into a transfer of %0d", offset, transfer_cycles));
+      fork
+        raw_access(1'b1, spare, 32'(offset % 2), rdata, slverr, length);
+        begin
+          repeat (offset + 1) @(negedge apb_clk);
+          apb_reset(4);
+        end
+      join
+      repeat (8) @(negedge apb_clk);
+      reg_expect(A_ID, ID_VALUE);
+      reg_read(spare, rdata);
+      if (rdata != old_value && rdata != 32'(offset % 2))
+        error($sformatf("spare client enable reads %h after an APB reset", rdata));
+      if (length > 0 && !slverr && rdata != 32'(offset % 2))
+        error("a write that completed before an APB reset was lost");
+      old_value = rdata;
+    end
+    reg_expect(A_CONTROL, 32'h3);
+    wait_cycles(2000);
+
+    // Core reset alone in mid-traffic
+    core_reset(8);
+    first_access_after_reset();
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    reg_expect(A_CONTROL, 32'h0);
+    resume_traffic();
+
+    // Core reset in each cycle of two transfers back to back
+    for (int offset = 0; offset <= 2 * transfer_cycles + 3; offset++) begin
+      fork
+        begin
+          raw_access(1'b1, spare, 32'h1, rdata, slverr, length);
+          if (length < 0)
+            error("a transfer during core reset did not complete");
+          raw_access(1'b0, A_ID, '0, rdata, slverr, length);
+          if (length < 0)
+            error("a transfer during core reset did not complete");
+          else if (!slverr && rdata != ID_VALUE)
+            error($sformatf("ID read around a core reset gives %h", rdata));
+        end
+        begin
+          repeat (offset + 1) @(negedge apb_clk);
+          core_reset(8);
+          first_access_after_reset();
+        end
+      join
+      repeat (9) @(negedge apb_clk);
+      core_settle();
+      reg_expect(spare, 32'h0);
+    end
+
+    // Both resets together, then with the APB side released first
+    fork
+      core_reset(8);
+      apb_reset(8);
+    join
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    fork
+      core_reset(8);
+      apb_reset(4);
+    join
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    reg_expect(A_ID, ID_VALUE);
+    resume_traffic();
+    wait_cycles(multiframe_cycles());
+
+    // Access set up in the first cycle after an APB reset alone
+    apb_reset(4);
+    first_access_after_reset();
+    wait_cycles(multiframe_cycles());
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  longint cycle_limit;
+  bit     debug;
+
+  initial begin
+    int    seed;
+    string name;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    for (int n = 0; n < test_name.len(); n++)
+      rng = (rng << 5) ^ (rng >> 3) ^ 64'(test_name[n]) ^ 64'h1;
+    init_bench();
+    debug = $test$plusargs("debug");
+    cycle_limit = 300000;
+    void'($value$plusargs("cycles=%d", cycle_limit));
+
+    power_on();
+    check_vectors();
+    case (test_name)
+      "workload":  test_workload();
+      "regs":      test_regs();
+      "order":     test_order();
+      "switch":    test_switch(1);
+      "switch2":   test_switch(2);
+      "refuse":    test_refuse();
+      "rxswitch":  test_rxswitch();
+      "skew":      test_skew();
+      "corereset": test_corereset();
+      "fabric":    test_fabric();
+      "resets":    test_resets();
+      default:     error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(200);
+    $display("%s: %0d transmit words, %0d client blocks received, %0d cycles", test_name, tx_words,
+             rx_delivered, cycle);
+    finish_run();
+  end
+
+  // Watchdog
+  always @(posedge clk)
+    if (cycle > cycle_limit) begin
+      error($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+
+endmodule
