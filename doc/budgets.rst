@@ -22,9 +22,10 @@ has 913 ps from launch to capture, less the capture register's setup time.
 2. Floorplan Dimensions
 =======================
 
-The dimensions come from the first synthesis of the full RTL, with the
-starting utilization of the specification (52% in ``fes_phy`` and 50% in
-``fes_map``, macros counted as used area). They are recomputed by the
+The dimensions come from the synthesis of the full RTL with its scan flops
+(SDFH in place of every flip-flop), with the starting utilization of the
+specification (52% in ``fes_phy`` and 50% in ``fes_map``, macros counted as
+used area). They are recomputed by the
 floorplan scripts at every synthesis, so the figures here are the basis of
 the budgets and not limits.
 
@@ -38,25 +39,30 @@ The partition and die dimensions are listed in the following table.
      - Size (um)
      - Derivation
    * - ``fes_phy`` die
-     - 89.9 x 112.3
-     - 5,000 um2 of cells and SRAMs at 52%, height over width 1.25
+     - 90.7 x 116.6
+     - 5,250 um2 of cells and SRAMs at 52%, height over width 1.3
    * - ``fes_map`` die
-     - 192.2 x 51.8
-     - 4,700 um2 of cells at 50%, width spanning ``u_phy1``, ``u_phy2``
-       and their channel
+     - 209.5 x 54.0
+     - 5,240 um2 of cells at 50%, 207.4 um of core width
    * - Channel between PHY partitions
      - 11.9
      - at most 12
    * - Top die
-     - 397.4 x 198.7
+     - 401.8 x 200.9
      - four PHY partitions and three channels across, 2:1
    * - Band between PHY row and mapper
-     - 32.4
+     - 28.1
      - die height less both partitions and the core margins
 
-The height over width of ``fes_phy`` is chosen so that the band keeps at
-least the 31 um that the bit-order permutation needs (about 850 usable
-tracks on M4 and M6) once the mapper height follows from its area.
+Inside ``fes_phy`` the SRAM array blocks M2 and M4 over 48 um of the
+width, so every east-west route passes above, below or between the two SRAM
+rows. The array therefore leaves 14 um of rows above it for the bus and
+feedthrough registers, whose pins are on the east and west edges and the
+north edge. A height over width of 1.25 left 5.6 um there and overflowed in
+global routing (411 edges on M2 and M4). A taller partition makes the top
+band lower, so the mapper is made about 8% wider than the two inner PHY
+partitions and their channel. The band then keeps 28.1 um, against the 31
+um of the first estimate, for the bit-order permutation.
 
 3. Wire Delay
 =============
@@ -155,8 +161,14 @@ bus latency stay in reserve.
 
 The budgets are written as the delay outside the partition, from the mean
 clock arrival to the pin. For a bus or control port this is
-913 - 200 = 713 ps in both directions. The minimum delays are 0 ps, which
-leaves every hold margin to the partition.
+913 - 200 = 713 ps in both directions. The minimum delay of an input that
+another level's port register drives (bus, control and reset inputs) is
+25 ps, because an SDFHx1 takes at least 35 ps from clock to output at the
+fast corner. The PHY, client and scan inputs, which come from outside the
+shim, and every output keep a minimum delay of 0 ps. With 0 ps on the
+register-driven inputs, the hold buffers that they needed at the fast corner
+(about 55 ps there) took about 200 ps at the slow corner, more than the
+setup allowance of Section 4.
 
 The ``fes_phy`` budgets are listed in the following table.
 
@@ -245,7 +257,8 @@ Both partitions use the same budgets in mode ``shift``, where the period is
 
 The synchronous reset ``rst_n`` of each partition reaches every register
 of the partition in the same cycle, so its distribution tree takes most of
-the period. The top's last reset station for a partition is placed beside
+the period. The tree is built by the placement flow from the placed loads,
+with a fanout limit of 24 in the constraints. The top's last reset station for a partition is placed beside
 its ``rst_n`` pin, and the outside delay is set to 200 ps (84 ps clock to
 output, about 20 um of wire and margin). The partition keeps
 913 - 200 = 713 ps for its tree.

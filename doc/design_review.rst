@@ -198,5 +198,8 @@ reference model in ``tests/test_model.py``, named after its subject (for example
 under ``make model``, outside CI. The gate-level, four-state and layout runs named
 above belong to ``make signoff``.
 
-None of the runs in these tables has yet passed on the full design, so the table says
-which run covers each case and not that the case is closed.
+Every testbench run named in these tables passes on the RTL of the full design
+(``signoff run --only bench`` on each level). The gate-level, four-state, layout
+and flat timing runs named above belong to ``make signoff``; of those only the
+four-state reset simulation has run so far. Rows whose covering run has not run
+are not closed.

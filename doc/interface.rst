@@ -71,6 +71,11 @@ The APB slave follows APB3. ``pready`` is low while ``apb_rst_n`` is asserted. A
 access completes with ``pready`` high for one cycle, and its length depends on the
 target, because core registers are reached through the crossing and the register bus.
 A refused access completes with ``pslverr`` high, read data 0 and no effect.
+The slave starts an access on its setup phase, and also on an access phase that
+has not yet completed while it is idle. The second case covers a setup phase that
+fell in the two cycles after ``apb_rst_n`` rises, while the slave is still held by its
+reset synchronizer. A master that is still in an access phase when ``apb_rst_n``
+rises therefore has that access executed.
 
 2. Partition ports
 ==================
@@ -529,8 +534,9 @@ the Manaslu-FES Specification, section 6.
 |                            | reset is free, and the core ends in its reset state in either    |
 |                            | case.                                                            |
 +----------------------------+------------------------------------------------------------------+
-| apb_rst_n asserted during  | The access is abandoned with pready low and must be issued again |
-| an APB transfer            | after the reset. The order is free for a request that had        |
+| apb_rst_n asserted during  | The access is abandoned with pready low. A master that holds the |
+| an APB transfer            | access phase through the reset has it executed after the reset.  |
+|                            | The order is free for a request that had                         |
 |                            | already crossed: its write may take effect in the core, and a LO |
 |                            | read may take its snapshot.                                      |
 +----------------------------+------------------------------------------------------------------+

@@ -28,7 +28,7 @@ commit that carries this README, as named in each row.
 | Clock skew through the hierarchy | <= 100 ps | not measured | |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
-| Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 4 / 3, spread 0 | `fes_tb +test=workload` |
+| Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
 | Placed cells | about 106,000 | 107,997 logic cells | run P1 |
 | SLVT share | <= 25% of cells | 8.3%, 12.3%, 7.7% | run P1 |
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.7%, 49.8% | run P1 |
