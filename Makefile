@@ -21,11 +21,10 @@ ci: test-model function flow-ci early fourstate
 test-model:
 	$(MAKE) -C model test PYTHON=$(PYTHON)
 
-# Mutants run on the levels whose testbench passes; the top joins them once
-# its system testbench passes.
+# Mutants run on every level, since every testbench passes.
 FUNCTION_CHECKS_fes_phy = lock,design,bench,mutants
 FUNCTION_CHECKS_fes_map = lock,design,bench,mutants
-FUNCTION_CHECKS_fes_top = lock,design,bench
+FUNCTION_CHECKS_fes_top = lock,design,bench,mutants
 
 function:
 	signoff run signoff/fes_phy.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy
