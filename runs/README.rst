@@ -59,5 +59,6 @@ parasitics.
 ==========
 
 Each run that decided something has a short record: ``p1_first_placement.rst``
-(the first full-size synthesis and placement of every level). The layout pictures of
+(the first full-size synthesis and placement of every level) and
+``f1_function.rst`` (testbenches, coverage and mutants of every level). The layout pictures of
 the placed levels are in ``img/``.
