@@ -35,13 +35,13 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.200]
+input_ns  = [0.025, 0.200]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.713]
+input_ns  = [0.025, 0.713]
 output_ns = [0.0, 0.713]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
