@@ -37,7 +37,8 @@
       "+test=counters",
       "+test=registers",
       "+test=workload",
-      "+test=reset"
+      "+test=reset",
+      "+test=carry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,7 @@ module fes_map_tb;
   localparam int DRAIN_CYCLES  = 12;
   localparam int MAX_ERRORS    = 10;
   localparam int CYCLE_LIMIT   = 200000;
+  localparam int CARRY_CYCLES  = 16400;
 
   localparam int RX_W = 4 * RX_BUS_W;
   localparam int TX_W = 4 * TX_BUS_W;
@@ -156,6 +157,7 @@ module fes_map_tb;
   // ==========================================================================
   string test_name;
   int    cycle;
+  int    cycle_limit;
   int    errors;
   bit    checking;
 
@@ -454,7 +456,7 @@ module fes_map_tb;
                      reg_err, pending_write ? "write" : "read", pending_addr, expect_err));
     end
     if (expect_err) begin
-      if (!pending_write && reg_rdata !== 32'h0) fail($sformatf("refused read of 0x%03x returned 0x%08x", pending_addr, reg_rdata));
+      if (reg_rdata !== 32'h0) fail($sformatf("refused %s of 0x%03x returned 0x%08x", pending_write ? "write" : "read", pending_addr, reg_rdata));
       return;
     end
     if (pending_write) begin
@@ -694,7 +696,7 @@ module fes_map_tb;
   function automatic void cycle_work();
     int slot;
     cycle++;
-    if (cycle > CYCLE_LIMIT) begin
+    if (cycle > cycle_limit) begin
       fail("watchdog: cycle limit reached");
       finish_run();
     end
@@ -1051,6 +1053,41 @@ module fes_map_tb;
     read_all_contexts();
   endtask
 
+  // Each client in turn holds every position in both directions, with every
+  // grant answered and only idles received. TXB and RXD of every client
+  // then count 8 x CARRY_CYCLES, past bit 17, through the carries between
+  // the counter bytes.
+  task automatic test_carry();
+    enable_clients(100);
+    rx_on = 1'b1;
+    tx_on = 1'b1;
+    rx_valid_pct = 100;
+    rx_used_pct  = 100;
+    rx_idle_pct  = 100;
+    tx_valid_pct = 100;
+    tx_used_pct  = 100;
+    tx_hole_pct  = 0;
+    answer_missing_pct = 0;
+    answer_wrong_pct   = 0;
+    lane_junk = 1'b0;
+
+    for (int c = 0; c < NC; c++) begin
+      client_low  = c;
+      client_high = c;
+      run(CARRY_CYCLES);
+    end
+
+    // counters at rest
+    quiet(20);
+    read_all_contexts();
+    for (int c = 0; c < NC; c++) begin
+      if (counter[TXB][c] != 8 * CARRY_CYCLES || counter[RXD][c] != 8 * CARRY_CYCLES) begin
+        fail($sformatf("client %0d counted %0d transmitted blocks and %0d idles, expected %0d each", c,
+                       counter[TXB][c], counter[RXD][c], 8 * CARRY_CYCLES));
+      end
+    end
+  endtask
+
   task automatic junk_reset(int cycles);
     junk_inputs = 1'b1;
     reset_hold  = cycles;
@@ -1129,6 +1166,7 @@ module fes_map_tb;
     if (random_state == 0) random_state = 1;
 
     cycle       = 0;
+    cycle_limit = test_name == "carry" ? NC * CARRY_CYCLES + CYCLE_LIMIT : CYCLE_LIMIT;
     errors      = 0;
     checking    = 1'b0;
     reset_hold  = RESET_CYCLES;
@@ -1176,6 +1214,7 @@ module fes_map_tb;
         "counters":  test_counters();
         "registers": test_registers();
         "workload":  test_workload();
+        "carry":     test_carry();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
     end

@@ -1095,7 +1095,7 @@ module fes_phy_tb;
       fail($sformatf("reg_err %b for %s of 0x%03x, expected %b", reg_err, pending_write ? "write" : "read", pending_addr, expect_err));
     end
     if (expect_err) begin
-      if (!pending_write && reg_rdata !== 32'h0) fail($sformatf("refused read of 0x%03x returned 0x%08x", pending_addr, reg_rdata));
+      if (reg_rdata !== 32'h0) fail($sformatf("refused %s of 0x%03x returned 0x%08x", pending_write ? "write" : "read", pending_addr, reg_rdata));
     end else if (pending_write) begin
       apply_write(n);
     end else begin

@@ -29,6 +29,10 @@ module fes_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4645_5301;
 
+  // O-code of a faulty overhead block, neither a frame start nor another
+  // overhead block, with sync and block type intact
+  localparam logic [3:0] OCODE_WRONG = 4'hC;
+
   // Least receive latency of fes_phy at the full port rate, PHY port to
   // bus_rx, as the instance testbench measures it (its figure
   // rx_latency_min_cycles). It does not depend on the controller's loop
@@ -314,6 +318,9 @@ module fes_tb;
   int          fe_bad_frames [NUM_PHYS];
   int          fe_omf_flips  [NUM_PHYS];
   int          fe_crc_errors [NUM_PHYS];
+  logic [7:0]  fe_ocode_next [NUM_PHYS];
+  logic [7:0]  fe_ocode_now  [NUM_PHYS];
+  bit          fe_slip;
   int          fe_stall;
   int          fe_gap_percent;
   int          fe_idle_percent;
@@ -363,6 +370,7 @@ module fes_tb;
   int           phy_pause   [NUM_PHYS];
   int           phy_garbage [NUM_PHYS];
   longint       fe_arrival  [NUM_PHYS][ARRIVAL];
+  longint       mfs_arrival [NUM_PHYS];
 
   function automatic int phy_delay(int k);
     return (ring_wp - phy_rp[k] + RING) % RING;
@@ -402,7 +410,17 @@ module fes_tb;
     int          client;
     tag_t        tag;
 
-    // Overhead
+    // Overhead. The O-code faults planned for a PHY apply to the next frame
+    // that starts.
+    if (fe_pos == 0 && fe_oh == 0) begin
+      fe_ocode_now[k]  = fe_ocode_next[k];
+      fe_ocode_next[k] = '0;
+    end
+    if (fe_pos == 0 && fe_oh >= 2 && fe_ocode_now[k][fe_oh]) begin
+      block = overhead_block(fe_oh, 16'h0);
+      block[39:36] = OCODE_WRONG;
+      return block;
+    end
     if (fe_pos == 0) begin
       if (fe_oh == 0) begin
         entry_a = 8'h00;
@@ -499,6 +517,9 @@ module fes_tb;
         fe_stall--;
       end else if (fe_lost > 0) begin
         valid = 2'b11;
+      end else if (fe_slip) begin
+        fe_slip = 1'b0;
+        valid   = 2'b10;
       end else if (fe_gap_percent > 0 && chance(fe_gap_percent)) begin
         pick  = random_below(3);
         valid = pick == 0 ? 2'b00 : (pick == 1 ? 2'b01 : 2'b10);
@@ -553,9 +574,12 @@ module fes_tb;
       end else begin
         phy_rx_valid[k] = word[133:132];
         phy_rx_data[k]  = word[131:0];
-        for (int h = 0; h < 2; h++)
+        for (int h = 0; h < 2; h++) begin
           if (word[132+h] && ring_index[phy_rp[k]][h] >= 0)
             fe_arrival[k][ring_index[phy_rp[k]][h] % ARRIVAL] = cycle;
+          if (word[132+h] && ring_index[phy_rp[k]][h] == 0)
+            mfs_arrival[k] = cycle;
+        end
       end
       phy_rp[k] = (phy_rp[k] + 1) % RING;
     end
@@ -608,16 +632,18 @@ module fes_tb;
     int     mode;
     tag_t   tag;
 
-    // Record this cycle's grants and plan their answers
+    // Record this cycle's grants and plan their answers. Grants seen before
+    // reset has acted are neither answered nor counted, because no output
+    // is judged until then.
     slot                = int'(cycle % 64);
-    grant_mask[slot]    = cli_tx_ready;
+    grant_mask[slot]    = cycle > hold_checks_until ? cli_tx_ready : 8'h00;
     grant_client[slot]  = cli_tx_ready_client;
     grant_checked[slot] = 1'b0;
     slot = int'((cycle + TX_ANSWER_CYCLES) % 8);
     for (int j = 0; j < 8; j++)
       answer_set[slot][j] = 1'b0;
     for (int j = 0; j < 8; j++) begin
-      if (!cli_tx_ready[j])
+      if (!grant_mask[int'(cycle % 64)][j])
         continue;
       client = int'(cli_tx_ready_client[j*CLIENT_W +: CLIENT_W]);
       if (client >= NUM_CLIENTS) begin
@@ -1596,8 +1622,11 @@ module fes_tb;
       fe_bad_frames[k] = 0;
       fe_omf_flips[k]  = 0;
       fe_crc_errors[k] = 0;
+      fe_ocode_next[k] = '0;
+      fe_ocode_now[k]  = '0;
       fe_phy_number[k] = 8'h20 + 8'(k);
       fe_block0[k]     = '0;
+      mfs_arrival[k]   = 0;
       rx_latency_min[k] = 1 << 30;
       rx_latency_max[k] = 0;
       for (int s = 0; s < RING; s++)
@@ -1638,6 +1667,7 @@ module fes_tb;
     fe_gap_percent    = 0;
     fe_idle_percent   = 0;
     fe_lost           = 0;
+    fe_slip           = 1'b0;
     fe_restart_pending = 1'b0;
     fe_restart_frame  = START_FRAME;
     fe_group          = 20'hA5C3E;
@@ -2065,6 +2095,35 @@ module fes_tb;
     end
   endtask
 
+  // Every counter of every client read while it counts. Each LO read must
+  // fall between the model's counts before and after the sweep, and each HI
+  // read returns the high bits of the snapshot just taken.
+  task automatic check_clients_counting();
+    longint      lower [4][NUM_CLIENTS];
+    longint      upper;
+    logic [31:0] value [4][NUM_CLIENTS];
+    for (int c = 0; c < NUM_CLIENTS; c++) begin
+      lower[0][c] = count_txb[c];
+      lower[1][c] = count_txi[c];
+      lower[2][c] = count_rxb[c];
+      lower[3][c] = count_rxd[c];
+    end
+    wait_cycles(SETTLE);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      for (int n = 0; n < 4; n++) begin
+        reg_read(client_address(c, C_TXB + 2 * n), value[n][c]);
+        reg_expect(client_address(c, C_TXB + 2 * n + 1), 32'h0);
+      end
+    wait_cycles(SETTLE);
+    for (int c = 0; c < NUM_CLIENTS; c++)
+      for (int n = 0; n < 4; n++) begin
+        upper = n == 0 ? count_txb[c] : n == 1 ? count_txi[c] : n == 2 ? count_rxb[c] : count_rxd[c];
+        if (longint'(value[n][c]) < lower[n][c] || longint'(value[n][c]) > upper)
+          error($sformatf("counter %0d of client %0d read %0d while counting, bounds %0d to %0d", n, c,
+                          value[n][c], lower[n][c], upper));
+      end
+  endtask
+
   // ==========================================================================
   // Test: sustained workload and the bus figures
   // ==========================================================================
@@ -2305,6 +2364,20 @@ module fes_tb;
     set_control(1'b1, 1'b0);
     wait_cycles(2 * PACE_WINDOW + 200);
     if (pace_windows < 2)
+      error($sformatf("only %0d pace windows were checked", pace_windows));
+    set_control(1'b0, 1'b0);
+    wait_cycles(100);
+
+    // The bare line rate and a slow pace, each from a new start
+    set_pace(25, 34);
+    set_control(1'b1, 1'b0);
+    wait_cycles(PACE_WINDOW + 200);
+    set_control(1'b0, 1'b0);
+    wait_cycles(100);
+    set_pace(1, 3);
+    set_control(1'b1, 1'b0);
+    wait_cycles(PACE_WINDOW + 200);
+    if (pace_windows < 4)
       error($sformatf("only %0d pace windows were checked", pace_windows));
     set_control(1'b0, 1'b0);
     wait_cycles(100);
@@ -2621,10 +2694,35 @@ module fes_tb;
   // ==========================================================================
   // Test: skew, arm phases, overflow, lock loss and far-end restart (R10)
   // ==========================================================================
+  // While the controller is armed, a PHY may report writing only once a
+  // multiframe start has reached its port since receive was enabled. The
+  // first armed reading is not judged, because the arm takes a few cycles
+  // to clear the flags at the instances.
+  task automatic watch_arm(input longint enabled_at);
+    logic [31:0] status;
+    int          armed_reads;
+    longint      deadline;
+    armed_reads = 0;
+    deadline    = cycle + 2 * multiframe_cycles();
+    while (cycle < deadline) begin
+      reg_read(A_DESKEW_STATUS, status);
+      if (status[1:0] == 2'd2)
+        return;
+      if (status[1:0] == 2'd1)
+        armed_reads++;
+      for (int k = 0; k < NUM_PHYS; k++)
+        if (armed_reads > 1 && status[1:0] == 2'd1 && status[8+k] && mfs_arrival[k] < enabled_at)
+          error($sformatf("PHY %0d reports writing after the arm before a multiframe start reached it", k));
+      wait_cycles(20);
+    end
+    error("the deskew controller did not reach RUN after receive was enabled");
+  endtask
+
   task automatic test_skew();
     int          skew;
     logic [31:0] status;
     int          rearms;
+    longint      enabled_at;
 
     skew = skew_cycles(SKEW_LIMIT_NS);
     start_traffic(1, 1'b0, 50, 0, skew, skew / 2, skew / 4);
@@ -2635,7 +2733,9 @@ module fes_tb;
     for (int n = 0; n < 3; n++) begin
       set_control(1'b1, 1'b0);
       wait_cycles(random_below(16 * frame_cycles()));
+      enabled_at = cycle;
       set_control(1'b1, 1'b1);
+      watch_arm(enabled_at);
       wait_rx_synced(6 * multiframe_cycles());
       wait_cycles(1000);
       reg_expect(A_ALARMS, 32'h0);
@@ -2672,15 +2772,18 @@ module fes_tb;
     reg_expect(phy_address(1, P_CRC_ERRORS), 32'd0);
     reg_expect(phy_address(1, P_STATUS), 32'h283, 32'h383);
 
-    // OMF wrong in three frames on PHY 3: multiframe lock is lost, frame
-    // lock is kept
-    request_resync();
-    reg_write(A_ALARMS, 32'hFF);
-    fe_omf_flips[3] = 3;
-    wait_rx_synced(6 * multiframe_cycles());
-    reg_expect(A_ALARMS, 32'h4, 32'h7);
-    reg_write(A_ALARMS, 32'hFF);
-    reg_expect(phy_address(3, P_LOCK_LOSSES), 32'd0);
+    // OMF wrong in three frames on each PHY in turn: multiframe lock is
+    // lost, frame lock is kept
+    for (int n = 0; n < NUM_PHYS; n++) begin
+      int k = (n + 3) % NUM_PHYS;
+      request_resync();
+      reg_write(A_ALARMS, 32'hFF);
+      fe_omf_flips[k] = 3;
+      wait_rx_synced(6 * multiframe_cycles());
+      reg_expect(A_ALARMS, 32'h4, 32'h7);
+      reg_write(A_ALARMS, 32'hFF);
+      reg_expect(phy_address(k, P_LOCK_LOSSES), 32'd0);
+    end
 
     // One PHY lost and locked again
     request_resync();
@@ -2693,11 +2796,17 @@ module fes_tb;
     reg_expect(phy_address(2, P_LOCK_LOSSES), 32'd1);
     reg_expect(phy_address(0, P_LOCK_LOSSES), 32'd0);
 
-    // All four lost at the same word, far end restarts on a new multiframe
+    // All four lost at the same word, far end restarts on a new multiframe.
+    // The restart is one block late, so block 0 arrives in half 1, and
+    // overhead blocks 4 to 6 of its first frame are bad: three bad blocks
+    // right after the lock do not lose it.
     request_resync();
     fe_restart_frame   = START_FRAME - random_below(3);
     fe_restart_pending = 1'b1;
     fe_lost            = 6 * frame_cycles() + max_delay();
+    fe_slip            = 1'b1;
+    for (int k = 0; k < NUM_PHYS; k++)
+      fe_ocode_next[k] = 8'b0111_0000;
     wait_cycles(3 * frame_cycles() + max_delay());
     reg_expect(A_DESKEW_STATUS, 32'h0, 32'h00F0);
     wait_rx_synced(6 * multiframe_cycles());
@@ -2705,6 +2814,19 @@ module fes_tb;
     reg_expect(A_ALARMS, 32'h4, 32'hF);
     for (int k = 0; k < NUM_PHYS; k++)
       reg_expect(phy_address(k, P_LOCK_LOSSES), k == 2 ? 32'd2 : 32'd1);
+    reg_write(A_ALARMS, 32'hFF);
+    reg_expect(A_ALARMS, 32'h0);
+
+    // Wrong O-codes in overhead blocks 2 to 5 on every PHY: four bad blocks
+    // in a row lose the lock in both halves
+    request_resync();
+    for (int k = 0; k < NUM_PHYS; k++)
+      fe_ocode_next[k] = 8'b0011_1100;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    wait_rx_synced(6 * multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h4, 32'hF);
+    for (int k = 0; k < NUM_PHYS; k++)
+      reg_expect(phy_address(k, P_LOCK_LOSSES), k == 2 ? 32'd3 : 32'd2);
     reg_write(A_ALARMS, 32'hFF);
     reg_expect(A_ALARMS, 32'h0);
   endtask
@@ -2842,6 +2964,9 @@ module fes_tb;
     upper = count_rxb[0];
     if (longint'(rdata) < lower || longint'(rdata) > upper)
       error($sformatf("RXB of client 0 read %0d while counting, bounds %0d to %0d", rdata, lower, upper));
+    check_clients_counting();
+    wait_cycles(1000);
+    check_clients_counting();
 
     // Exact counters when quiet
     fe_idle_percent = 0;
