@@ -47,9 +47,22 @@ change, not to a change of the test.
 4. Survivors
 ============
 
-The surviving mutants fall into three groups. The counter high bytes (bits 32 to 39)
-and the saturation of the 32-bit event counters cannot be reached in a short run.
-Reads of the counters of every client, and multiframe-lock errors on every instance
-at the top, can be reached, and the testbenches are being extended for them. The
-inverted clock of one mapper counter gate (a top-level survivor) has not been
-analysed yet. Gate-level simulation was not run.
+The first draw left 22 survivors. The testbenches were then extended, and ten of them
+are now caught. The second draw on the same expressions gave the figures below.
+
+=========  ========================  ========================  =================
+Level      Mutants caught, first     Mutants caught, now       Survivors left
+=========  ========================  ========================  =================
+fes_phy    96.7% all, 90% control    100% all, 90% control     2
+fes_map    86.7% all, 70% control    90% all, 80% control      7
+fes_top    86.7% all, 75% control    93.3% all, 95% control    3
+=========  ========================  ========================  =================
+
+The twelve left cannot be shown by a short run from the ports. Nine need a counter
+past 2^24 to 2^36 counts (the counter high bytes and their snapshot, the saturation of
+the 32-bit event counters, the carry into the high half of the lock-loss counter).
+One reset mutant in ``fes_phy`` is masked from the second cycle of any reset, since
+the register reloads from a register that resets. At the top, one changes the
+receive calendar lock for a single core cycle after a flip, which no APB write can
+be placed on, and one makes a forwarded calendar write land half a cycle earlier,
+inside the window that the specification allows. Gate-level simulation was not run.
