@@ -263,7 +263,46 @@ its ``rst_n`` pin, and the outside delay is set to 200 ps (84 ps clock to
 output, about 20 um of wire and margin). The partition keeps
 913 - 200 = 713 ps for its tree.
 
-8. Drivers and Loads
+8. Clock Tree
+=============
+
+The clock budget follows the specification's cap of 590 ps from the top
+clock port to any register and 100 ps of skew across all levels. Each
+partition builds its own tree to a mean insertion of 230 to 260 ps at SS,
+counted from the first cell on its clock net. The top reaches the four
+``fes_phy`` clock pins at about 275 ps, matched within 10 ps, so the mean
+register arrival is about 520 ps, and the top's own registers are delayed
+at their root to the same mean. The trunk that the partitions and the top's
+registers share is at least 150 ps long, which earns back most of the 5%
+derate.
+
+The partition trees use SLVT BUFx12 and BUFx16f buffers in clusters of at
+most 20 registers within 40 um. RVT buffers gave 416 ps (``fes_phy``) and
+455 ps (``fes_map``) at SS, and LVT buffers 335 ps (``fes_phy``). The SRAM
+clock pins are taken off the clock net while the tree is built and are then
+connected to the nearest ungated leaf net, so that they are clocked with
+the registers around them. The measured trees are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Partition
+     - Tree from its first cell, SS (ps)
+     - Mean register arrival from the port, SS / FF (ps)
+   * - ``fes_phy``
+     - 243.1
+     - 282.3 / 177.1
+   * - ``fes_map``
+     - 243.8
+     - 332.4 / 198.0
+
+The arrival from the port includes the BUFx2 driving cell of the partition
+constraints and, in ``fes_map``, about 100 um of wire from the west clock
+pin to the root of the tree, which the top's branch buffer drives instead.
+
+9. Drivers and Loads
 ====================
 
 Partition inputs are driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF,
@@ -272,38 +311,44 @@ as at the top ports. The timing views of a partition are written with
 because ``write_timing_model`` would otherwise add the driver's delay to
 every arc of the model.
 
-9. Results at Placement
-=======================
+10. Routed Partitions
+=====================
 
-The top was placed against the partitions' abstracts and timing models,
-which were written from their placed databases. Clocks are ideal, the
-parasitics are placement estimates at SS with the 5% derates, and the SRAM
-model is typical only, so these figures are estimates. The worst top-level
-slack of each segment kind is listed in the following table.
+Both partitions were taken through clock tree, global and detailed routing
+by ``flow/flow.mk``. The figures below were read from the routed databases
+with OpenRCX parasitics, the 5% derates and both corners loaded in one
+session, so they are the flow's own and not sign-off figures. The SRAM has a
+typical view only, so every path through it is an estimate. The routed
+results are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 40 16
+   :widths: 34 33 33
 
-   * - Segment
-     - Worst path
-     - Slack (ps)
-   * - Reset station to partition ``rst_n``
-     - ``u_reset.g_station[0]`` to ``u_phy0/rst_n``
-     - 134
-   * - Inner bus, top station to mapper (receive)
-     - ``u_rx_station2`` to ``u_map/bus_rx_in[353]``
-     - 615
-   * - Inner bus, top station to partition (transmit)
-     - ``u_tx_station2`` to ``u_phy2/bus_tx[0]``
-     - 549
-   * - Calendar selects
-     - ``u_tx_lookup`` to ``u_map/tx_sel_client[14]``
-     - 639
+   * - Figure
+     - ``fes_phy``
+     - ``fes_map``
+   * - Setup WNS, SS / FF (ps)
+     - -26.2 / 38.7
+     - 3.5 / 45.7
+   * - Setup TNS, SS (ps)
+     - -878.6
+     - 0.0
+   * - Hold WNS, SS / FF (ps)
+     - 26.1 / -11.3
+     - -18.9 / -14.5
+   * - Router violations
+     - 0
+     - 0
+   * - Design area, utilization
+     - 5,704 um2, 56%
+     - 5,944 um2, 55%
+   * - Mean register arrival from the port, SS / FF (ps)
+     - 292.5 / 187.2
+     - 322.4 / 195.3
 
-Inside the partitions the reset distribution is the longest path: it
-missed its 713 ps by 7 ps in ``fes_phy`` on the placement estimate and by
-249 ps (``fes_phy``) and 44 ps (``fes_map``) on global-route parasitics.
-The status outputs of ``fes_phy`` (``dsk_cbit0``, ``dsk_frame``) missed their
-200 ps allowance by up to 23 ps on global-route parasitics, because their
-registers are not placed beside the north-east pins.
+The worst setup path of ``fes_phy`` ends at the bus output registers
+(``u_dsk_read.bus_rx``), whose read data comes from the SRAMs in the middle
+of the array. The worst hold paths end at an SRAM write data pin in
+``fes_phy`` and at a scan input in ``fes_map``. Neither partition meets its
+budgets yet, and the top has not been timed against these views.

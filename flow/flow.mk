@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis and placement targets for every level
+# flow.mk : implementation stages for every level, synthesis to GDS
 # ============================================================================
 
 FES_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -69,14 +69,41 @@ level_settings = $(FES_ROOT)/flow/$(1)/settings.tcl $(FES_ROOT)/flow/sdc/$(1)_fu
 fes_phy_VIEWS =
 fes_map_VIEWS =
 fes_top_VIEWS = views-fes_phy views-fes_map
-fes_top_VIEW_STAMPS = $(BUILD_DIR)/fes_phy/5_views.hash $(BUILD_DIR)/fes_map/5_views.hash
+fes_top_VIEW_STAMPS = $(BUILD_DIR)/fes_phy/7_views.hash $(BUILD_DIR)/fes_map/7_views.hash
+
+# ----------------------------------------------------------------------------
+# GDS merge
+# ----------------------------------------------------------------------------
+# KLayout reads the LEFs named in the technology file relative to the DEF's
+# folder, so the .lyt is written into the level's build folder beside it.
+# The SRAM abstracts have no layout in the kit and are left empty.
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_CMD  ?= klayout
+CELL_GDS      = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+fes_phy_GDS_IN = $(CELL_GDS)
+fes_map_GDS_IN = $(CELL_GDS)
+fes_top_GDS_IN = $(CELL_GDS) $(BUILD_DIR)/fes_phy/6_final.gds $(BUILD_DIR)/fes_map/6_final.gds
+fes_top_LEFS   = $(BUILD_DIR)/views/fes_phy.lef $(BUILD_DIR)/views/fes_map.lef
+
+# $(call gds_stage,LEVEL)
+gds_stage = cd $(BUILD_DIR)/$(1) && \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(BUILD_DIR)/$(1)/klayout.lyt --lef-files $(CELL_LEFS) $($(1)_LEFS) \
+    --reference-dir $(BUILD_DIR)/$(1) && \
+  GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT_CMD) -zz -rd design_name=$(1) -rd in_def=$(BUILD_DIR)/$(1)/6_final.def \
+    -rd in_files="$($(1)_GDS_IN)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/$(1)/6_final.gds \
+    -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py
 
 # ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
 define level_rules
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) check-$(1)
 
 synth-$(1):
 	$$(call run_stage,$(1),1_synth,$$($(1)_RTL) $(FES_ROOT)/flow/$(1)/config.mk $(FES_ROOT)/flow/sdc/$(1)_func.sdc \
@@ -91,7 +118,8 @@ synth-$(1):
 
 floorplan-$(1): synth-$(1) $$($(1)_VIEWS)
 	$$(call run_stage,$(1),2_floorplan,$(BUILD_DIR)/$(1)/1_synth.hash $$($(1)_VIEW_STAMPS) \
-	  $(FES_ROOT)/flow/$(1)/floorplan.tcl $(FES_ROOT)/flow/scripts/pins.tcl $$(call level_settings,$(1)),\
+	  $(FES_ROOT)/flow/$(1)/floorplan.tcl $(FES_ROOT)/flow/scripts/pins.tcl $(FES_ROOT)/flow/scripts/scan_insert.tcl \
+	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/2_floorplan.odb,\
 	  $$(call openroad_stage,$(1),flow/$(1)/floorplan.tcl))
 
@@ -102,6 +130,7 @@ pdn-$(1): floorplan-$(1)
 
 global-$(1): pdn-$(1)
 	$$(call run_stage,$(1),3_global_place,$(BUILD_DIR)/$(1)/3_pdn.hash $(FES_ROOT)/flow/scripts/global_place.tcl \
+	  $(FES_ROOT)/flow/scripts/scan_chains.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/3_global_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/global_place.tcl))
@@ -111,6 +140,30 @@ place-$(1): global-$(1)
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/4_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/place.tcl))
+
+cts-$(1): place-$(1)
+	$$(call run_stage,$(1),5_cts,$(BUILD_DIR)/$(1)/4_place.hash $(FES_ROOT)/flow/scripts/cts.tcl \
+	  $(FES_ROOT)/flow/scripts/clock_$$(if $$($(1)_VIEWS),top,partition).tcl $(FES_ROOT)/flow/$(1)/clock.tcl \
+	  $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/5_cts.odb,\
+	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/cts.tcl))
+
+grt-$(1): cts-$(1)
+	$$(call run_stage,$(1),6_global_route,$(BUILD_DIR)/$(1)/5_cts.hash $(FES_ROOT)/flow/scripts/global_route.tcl \
+	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/6_global_route.odb,\
+	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/global_route.tcl))
+
+route-$(1): grt-$(1)
+	$$(call run_stage,$(1),6_route,$(BUILD_DIR)/$(1)/6_global_route.hash $(FES_ROOT)/flow/scripts/route.tcl \
+	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/6_final.odb,\
+	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/route.tcl))
+
+final-$(1): route-$(1)
+	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/6_route.hash $$($(1)_GDS_IN),\
+	  $(BUILD_DIR)/$(1)/6_final.gds,\
+	  $$(call gds_stage,$(1)))
 
 check-$(1):
 	cd $(FES_ROOT) && FES_LEVEL=$(1) FES_BUILD=$(BUILD_DIR)/$(1) FES_ODB=$$(or $$(FES_ODB),$(BUILD_DIR)/$(1)/4_place.odb) \
@@ -123,18 +176,29 @@ $(foreach level,$(FES_LEVELS),$(eval $(call level_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# Abstract and timing views are written from the placed database into
-# build/views, one corner per session, from the SDC variant without driving
-# cells.
+# Abstract and timing views are written from the routed database and its
+# extracted parasitics into build/views, one corner per session, from the SDC
+# variant without driving cells.
 .PHONY: views-fes_phy views-fes_map
 
-views-fes_phy views-fes_map: views-%: place-%
-	$(call run_stage,$*,5_views,$(BUILD_DIR)/$*/4_place.hash $(FES_ROOT)/flow/scripts/views.tcl \
+views-fes_phy views-fes_map: views-%: route-%
+	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_route.hash $(FES_ROOT)/flow/scripts/views.tcl \
 	  $(call level_settings,$*),\
 	  $(BUILD_DIR)/views/$*.lef,\
 	  export FES_CORNER=SS && $(call openroad_stage,$*,flow/scripts/views.tcl) && \
 	  export FES_CORNER=FF && $(call openroad_stage,$*,flow/scripts/views.tcl) && \
 	  export FES_CORNER=TT && $(call openroad_stage,$*,flow/scripts/views.tcl))
+
+# ----------------------------------------------------------------------------
+# Every level to GDS
+# ----------------------------------------------------------------------------
+# The partitions go first, then their views, then the top, which reads them.
+.PHONY: flow-all
+
+flow-all:
+	$(MAKE) -f $(FES_ROOT)/flow/flow.mk final-fes_phy final-fes_map
+	$(MAKE) -f $(FES_ROOT)/flow/flow.mk views-fes_phy views-fes_map
+	$(MAKE) -f $(FES_ROOT)/flow/flow.mk final-fes_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration path

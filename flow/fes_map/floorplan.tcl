@@ -12,6 +12,7 @@ foreach lef $lef_files {
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $sdc_func
+source flow/scripts/scan_insert.tcl
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -19,8 +20,10 @@ set micron [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The width spans the two inner PHY partitions and their channel. The height
-# follows from the starting utilization, on 2.16 um (row and M4 track) steps.
+# The width reaches a little past the two inner PHY partitions and their
+# channel, which keeps the mapper low enough to leave the top's band its
+# height. The height follows from the starting utilization, on 2.16 um (row
+# and M4 track) steps.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

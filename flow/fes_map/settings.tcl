@@ -10,7 +10,7 @@ set scan_outputs {}
 # Floorplan
 # ----------------------------------------------------------------------------
 set core_utilization 0.50
-set core_width       190.08
+set core_width       207.36
 set core_margin      1.08
 set pin_layer_h      M4
 set pin_layer_v      M5
@@ -28,3 +28,4 @@ set signal_layers    M2-M6
 set clock_layers     M4-M6
 set top_layer        M6
 set place_density    0.60
+

@@ -12,6 +12,7 @@ foreach lef $lef_files {
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $sdc_func
+source flow/scripts/scan_insert.tcl
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -81,11 +82,13 @@ place_edge_pins north $pin_layer_v $control_pins $middle [expr {$die_width - $co
 # ----------------------------------------------------------------------------
 # Two rows of two banks. The two SRAMs of a bank face their pins (M4, left
 # edge in R0) towards one shared channel, so the west one is mirrored (MY).
+# The banks stand back to back, because a gap there would only add a strip of
+# blocked M2 and M4 without any pins to serve.
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width  [expr {[$sram_master getWidth] / double($micron)}]
 set sram_height [expr {[$sram_master getHeight] / double($micron)}]
 set pair_width  [expr {2 * $sram_width + $macro_channel}]
-set array_width [expr {2 * $pair_width + 2 * $macro_halo}]
+set array_width [expr {2 * $pair_width}]
 set array_height [expr {2 * $sram_height + $macro_row_gap}]
 
 # Rows beside the array must stay wide enough to hold taps
@@ -94,10 +97,12 @@ if {$side_rows < $tap_row_min} {
   error [format "rows beside the SRAM array are %.2f um wide, under %.1f um" $side_rows $tap_row_min]
 }
 
-# Array centred across the core, with 6 um of rows above it for the bus and
-# feedthrough registers. The overhead logic takes the rows to the south.
+# Array centred across the core, with bus_rows of rows above it for the bus
+# and feedthrough registers. Their routes run east and west to the edge pins,
+# and the SRAMs block M2 and M4, so these rows carry most of the horizontal
+# wiring. The overhead logic takes the rows to the south.
 set array_x [expr {round(($core_margin + ($core_width - $array_width) / 2) / 0.432) * 0.432}]
-set array_y [expr {floor(($top_of_band - 6.0 - $array_height) / 2.16) * 2.16}]
+set array_y [expr {floor(($top_of_band - $bus_rows - $array_height) / 2.16) * 2.16}]
 if {$array_y < $core_margin + 10.0} {
   error [format "SRAM array starts at y = %.2f um, leaving too few rows for the overhead logic" $array_y]
 }
@@ -106,7 +111,7 @@ set index 0
 foreach row {0 1} {
   set y [expr {$array_y + $row * ($sram_height + $macro_row_gap)}]
   foreach pair {0 1} {
-    set x [expr {round(($array_x + $pair * ($pair_width + 2 * $macro_halo)) / 0.054) * 0.054}]
+    set x [expr {round(($array_x + $pair * $pair_width) / 0.054) * 0.054}]
     place_macro -macro_name [lindex $srams $index] -location [list $x $y] -orientation MY
     incr index
     set x [expr {round(($x + $sram_width + $macro_channel) / 0.054) * 0.054}]

@@ -10,7 +10,7 @@ set scan_outputs {}
 # Floorplan
 # ----------------------------------------------------------------------------
 set core_utilization 0.52
-set core_aspect      1.25
+set core_aspect      1.3
 set core_margin      1.08
 set pin_layer_h      M4
 set pin_layer_v      M5
@@ -18,6 +18,7 @@ set bus_band         30.0
 set macro_halo       2.16
 set macro_channel    6.0
 set macro_row_gap    4.32
+set bus_rows         14.0
 set tap_row_min      14.0
 
 # ----------------------------------------------------------------------------
@@ -33,3 +34,4 @@ set signal_layers    M2-M5
 set clock_layers     M4-M5
 set top_layer        M5
 set place_density    0.62
+

@@ -12,6 +12,7 @@ foreach lef $lef_files {
 read_verilog $build/1_synth.v
 link_design $level
 read_sdc $sdc_func
+source flow/scripts/scan_insert.tcl
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

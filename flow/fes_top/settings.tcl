@@ -9,6 +9,9 @@ set sdc_func   flow/sdc/fes_top_func.sdc
 # ports have no timing arc behind them
 set scan_outputs {scan_out*}
 
+# The top's own chains, in scan port order after the partitions' bits
+set scan_chains_by_clock {clk 3 apb_clk 1}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -33,3 +36,4 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set top_layer        M7
 set place_density    0.60
+

@@ -303,61 +303,70 @@ if {$level eq "fes_top"} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Each chain runs from scan_in[i] through scan flops (and any buffers) to
-# scan_out[i]. Before scan insertion there are no scan flops and nothing is judged.
+# Judged from the stitching report. Before scan insertion there are no scan
+# flops and nothing is judged, but once there are, a missing or unreadable
+# report fails.
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
+set scan_ports [llength [dict keys $sides scan_in*]]
 if {!$scan_flops} {
   puts "scan: no scan flops yet, chains not judged"
 } else {
-  set chains [llength [dict keys $sides scan_in*]]
-  if {$chains != [dict get $target chains]} {
-    fault "$chains scan chains instead of [dict get $target chains]"
+  if {$scan_ports != [dict get $target chains]} {
+    fault "$scan_ports scan ports instead of [dict get $target chains]"
   }
-  set longest 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set ended 0
-    for {set step 0} {$step < 5000} {incr step} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[string match {BUF*} $master] || [string match {INV*} $master]} {
-          set next [[$inst findITerm Y] getNet]
-        }
-        if {$next ne ""} {
-          break
-        }
-      }
-      if {[$net findBTerm "scan_out\[$chain\]"] ne "NULL"} {
-        set ended 1
-        break
-      }
-      if {$next eq "" || $next eq "NULL"} {
-        break
-      }
-      set net $next
-    }
-    if {!$ended} {
-      fault "scan chain $chain does not reach scan_out\[$chain\]"
-    }
-    set longest [expr {max($longest, $length)}]
+
+  # The top stitches only its own chains, the partitions all of theirs
+  set own_chains $scan_ports
+  if {[info exists scan_chains_by_clock]} {
+    set own_chains [tcl::mathop::+ {*}[dict values $scan_chains_by_clock]]
   }
-  puts "scan: $scan_flops scan flops, longest chain $longest"
-  if {$longest > 2000} {
-    fault "a scan chain holds $longest flops, over 2000"
+  set clock_ports [lmap name [dict keys $sides] {expr {$name in {clk apb_clk} ? $name : [continue]}}]
+
+  set report $build/scan_chains.rpt
+  if {![file exists $report]} {
+    fault "$report is missing"
+  } else {
+    set file [open $report]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set rows 0
+    set listed 0
+    set stated -1
+    set longest 0
+    foreach line $lines {
+      if {[regexp {^# (\d+) scan flops} $line -> count]} {
+        set stated $count
+      } elseif {[string match "#*" $line] || [string match "chain *" $line]} {
+        continue
+      } elseif {[regexp {^(\d+)\s+scan_in\[(\d+)\]\s+scan_out\[(\d+)\]\s+(\S+)\s+(\d+)\s} $line -> chain in out clock length]} {
+        incr rows
+        incr listed $length
+        set longest [expr {max($longest, $length)}]
+        if {$in != $chain || $out != $chain} {
+          fault "scan chain $chain runs from scan_in\[$in\] to scan_out\[$out\]"
+        }
+        if {$clock ni $clock_ports} {
+          fault "scan chain $chain is clocked by $clock, not by one clock port"
+        }
+        if {$length > 2000} {
+          fault "scan chain $chain holds $length flops, over 2000"
+        }
+      } else {
+        fault "scan report line not understood: $line"
+      }
+    }
+    if {$rows != $own_chains} {
+      fault "the scan report lists $rows chains, $own_chains expected"
+    }
+    if {$stated != $scan_flops || $listed != $scan_flops} {
+      fault "the scan report holds $listed flops in chains and states $stated, the layout has $scan_flops"
+    }
+    puts "scan: $scan_flops scan flops in $rows chains, longest $longest"
   }
 }
 

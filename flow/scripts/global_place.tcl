@@ -23,6 +23,16 @@ check_supplies
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Synthesis buffers the reset and scan enable nets before anything is placed,
+# and its trees ignore location, so they are taken out here and rebuilt by
+# repair_design once the loads have places.
+remove_buffers
+
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source flow/scripts/scan_chains.tcl
 
 write_db $build/3_global_place.odb

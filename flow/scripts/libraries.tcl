@@ -22,21 +22,38 @@ foreach partition $partitions {
 }
 
 # ----------------------------------------------------------------------------
-# Timing, slow corner unless a stage asks for the fast one
+# Timing
 # ----------------------------------------------------------------------------
+# One corner (FES_CORNER, slow by default) for placement and views. Stages
+# that repair hold set FES_CORNERS to the slow and fast corners together.
 # The first library read sets the units (ps, fF), so the standard cells go first.
+proc read_corner_libraries {corner args} {
+  global platform partitions views
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$args [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    }
+  }
+  read_liberty {*}$args $platform/lib/NLDM/fakeram7_256x34.lib
+  set view [dict get {SS slow FF fast TT typical} $corner]
+  foreach partition $partitions {
+    read_liberty {*}$args $views/${partition}_$view.lib
+  }
+}
+
+suppress_message STA 1212
 set corner SS
 if {[info exists ::env(FES_CORNER)]} {
   set corner $::env(FES_CORNER)
 }
-suppress_message STA 1212
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 set view [dict get {SS slow FF fast TT typical} $corner]
-foreach partition $partitions {
-  read_liberty $views/${partition}_$view.lib
+if {[info exists ::env(FES_CORNERS)]} {
+  set corners $::env(FES_CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_corner_libraries $corner -corner $corner
+  }
+  set corner [lindex $corners 0]
+} else {
+  read_corner_libraries $corner
 }

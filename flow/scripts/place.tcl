@@ -9,6 +9,11 @@ read_db $build/3_global_place.odb
 read_constraints $sdc_func
 source $platform/setRC.tcl
 
+# The scan enable is a constant in both sign-off modes, but it still needs a
+# buffer tree, which repair_design builds only for a net that is not constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set_dont_use $::env(DONT_USE_CELLS)

@@ -9,10 +9,10 @@ set ::env(FES_SDC_VIEW) 1
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
 
-read_db $build/4_place.odb
+read_db $build/6_final.odb
+set ::clock_tree_built 1
 read_constraints $sdc_func
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 file mkdir $views
 write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib

@@ -32,11 +32,22 @@ if {[info exists ::env(FES_SDC_VIEW)] && $::env(FES_SDC_VIEW)} {
 }
 set_load 4 [all_outputs]
 
+# The synchronous reset and the scan enable each reach thousands of flops.
+# This limit makes repair_design build them into trees by location, and the
+# clock tree's leaf clusters are kept under it as well.
+set_max_fanout 24 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# An input driven by another level's port register changes no sooner than
+# that register's clock to output, about 35 ps for SDFHx1 at the fast corner.
+# Its minimum delay is 25 ps, which leaves the hold buffers on such inputs
+# room inside the setup budget.
+set register_min 25
 
 # Client ports, north edge
 set client_inputs  [get_ports {cli_tx_data[*] cli_tx_client[*] cli_tx_valid[*]}]
@@ -51,21 +62,21 @@ set_output_delay {*}$outside -min 0   $client_outputs
 set bus_inputs [get_ports {bus_rx_in[*] rx_sel_used[*] rx_sel_client[*] tx_word_valid tx_word_hole[*]
                            tx_word_mfs tx_word_cbit tx_sel_used[*] tx_sel_client[*]}]
 set_input_delay  {*}$outside -max 713 $bus_inputs
-set_input_delay  {*}$outside -min 0   $bus_inputs
+set_input_delay  {*}$outside -min $register_min $bus_inputs
 set_output_delay {*}$outside -max 713 [get_ports {bus_tx_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {bus_tx_out[*]}]
 
 # Register bus, west edge
 set control_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay  {*}$outside -max 713 $control_inputs
-set_input_delay  {*}$outside -min 0   $control_inputs
+set_input_delay  {*}$outside -min $register_min $control_inputs
 set_output_delay {*}$outside -max 713 [get_ports {reg_ack reg_err reg_rdata[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {reg_ack reg_err reg_rdata[*]}]
 
 # Synchronous reset, from the top's last reset station beside the pin. It
 # fans out to every register here, so most of the period is left inside.
 set_input_delay  {*}$outside -max 200 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$outside -min $register_min [get_ports rst_n]
 
 # Scan ports
 set_input_delay  {*}$outside -max 713 [get_ports {scan_en scan_in[*]}]

@@ -36,11 +36,22 @@ if {[info exists ::env(FES_SDC_VIEW)] && $::env(FES_SDC_VIEW)} {
 }
 set_load 4 [all_outputs]
 
+# The synchronous reset and the scan enable each reach thousands of flops.
+# This limit makes repair_design build them into trees by location, and the
+# clock tree's leaf clusters are kept under it as well.
+set_max_fanout 24 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# An input driven by another level's port register changes no sooner than
+# that register's clock to output, about 35 ps for SDFHx1 at the fast corner.
+# Its minimum delay is 25 ps, which leaves the hold buffers on such inputs
+# room inside the setup budget.
+set register_min 25
 
 # PHY ports, south edge
 set phy_inputs  [get_ports {phy_rx_data[*] phy_rx_valid[*]}]
@@ -54,7 +65,7 @@ set_output_delay {*}$outside -min 0   $phy_outputs
 set bus_inputs  [get_ports {bus_tx[*] ft_rx_in[*] ft_tx_in[*]}]
 set bus_outputs [get_ports {bus_rx[*] ft_rx_out[*] ft_tx_out[*]}]
 set_input_delay  {*}$outside -max 713 $bus_inputs
-set_input_delay  {*}$outside -min 0   $bus_inputs
+set_input_delay  {*}$outside -min $register_min $bus_inputs
 set_output_delay {*}$outside -max 713 $bus_outputs
 set_output_delay {*}$outside -min 0   $bus_outputs
 
@@ -64,15 +75,20 @@ set control_inputs  [get_ports {ft_enable cfg_rounds[*] dsk_arm dsk_rd oh_tx_cr 
 set control_outputs [get_ports {dsk_locked dsk_frame[*] dsk_writing dsk_cbit0 dsk_cbit dsk_fill[*]
                                 dsk_overflow dsk_rd_mfs oh_rx_valid oh_rx_c oh_rx_cr oh_rx_ca
                                 reg_ack reg_err reg_rdata[*]}]
+# The top ties ft_enable (1 in u_phy1 and u_phy2, 0 in u_phy0 and u_phy3), so
+# it never changes while the clock runs. It feeds a clock gate whose own clock
+# arrives well before the registers' mean, so it is bounded without clock
+# latency instead of by the gate's setup check.
+set_max_delay 941 -ignore_clock_latency -from [get_ports ft_enable]
 set_input_delay  {*}$outside -max 713 $control_inputs
-set_input_delay  {*}$outside -min 0   $control_inputs
+set_input_delay  {*}$outside -min $register_min $control_inputs
 set_output_delay {*}$outside -max 713 $control_outputs
 set_output_delay {*}$outside -min 0   $control_outputs
 
 # Synchronous reset, from the top's last reset station beside the pin. It
 # fans out to every register here, so most of the period is left inside.
 set_input_delay  {*}$outside -max 200 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$outside -min $register_min [get_ports rst_n]
 
 # Scan ports
 set_input_delay  {*}$outside -max 713 [get_ports {scan_en scan_in[*]}]

@@ -27,6 +27,11 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The synchronous reset and the scan enable each reach thousands of flops.
+# This limit makes repair_design build them into trees by location, and the
+# clock tree's leaf clusters are kept under it as well.
+set_max_fanout 24 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

@@ -1,0 +1,24 @@
+# ============================================================================
+# clock.tcl : fes_top clock tree and timing repair settings
+# ============================================================================
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The partitions' own trees take 230 to 260 ps, so their pins are reached at
+# 275 ps for a mean register arrival of 520 ps at the slow corner.
+set clock_wire_layer       M7
+set clock_root_buffer      BUFx12_ASAP7_75t_SL
+set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_trunk_buffer     BUFx12_ASAP7_75t_SL
+set clock_delay_buffer     BUFx4_ASAP7_75t_SL
+set clock_trunk_stages     4
+set clock_band_offset      3.0
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_pin_target       275
+set clock_register_target  520
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set hold_margin            10

@@ -1,0 +1,117 @@
+# ============================================================================
+# clock_partition.tcl : partition register tree and SRAM clocks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the flops. Their clock pins are taken off the net here and hung on
+# the nearest ungated leaf of the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin
+    $pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Leaf nets of the register tree, which drive flops and lie behind no clock gate
+proc ungated_leaf {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    return 0
+  }
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match {BUF*} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [ungated_leaf $net]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y $net]
+    }
+  }
+}
+if {[llength $sram_clocks] && ![llength $leaves]} {
+  error "no ungated leaf of the register tree to hang the SRAM clocks on"
+}
+
+foreach pin $sram_clocks {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "SRAM clock %s/clk on %s, %.1f um from its buffer" \
+    [[$pin getInst] getName] [$best getName] [expr {$best_distance / $units_per_micron}]]
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# Every partition tree is built to the same insertion window at the slow
+# corner, counted from its clock pin, so that the top can match them. The
+# port's driving cell in the SDC stands for the top's branch buffer and is
+# left out. A tree that comes out early gets buffers added at its root.
+proc tree_insertion {} {
+  return [expr {[mean_clock_arrival clk SS] - [clock_pin_arrival [clock_root_pin]]}]
+}
+
+estimate_parasitics -placement
+lassign $clock_insertion_window insertion_low insertion_high
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_location [list [expr {[$pin_box xMin] / $units_per_micron}] [expr {[$pin_box yMin] / $units_per_micron}]]
+set insertion [tree_insertion]
+puts [format "clock tree insertion at SS: %.1f ps after the tree" $insertion]
+for {set added 0} {$insertion < ($insertion_low + $insertion_high) / 2.0 - 8.0 && $added < 12} {incr added} {
+  insert_buffer -buffer_cell $clock_delay_buffer -net [[$clock_port getNet] getName] \
+    -location $root_location -buffer_name clock_root_delay_$added
+  estimate_parasitics -placement
+  set insertion [tree_insertion]
+  puts [format "clock tree insertion at SS: %.1f ps with %d root buffers" $insertion [expr {$added + 1}]]
+}
+if {$insertion < $insertion_low || $insertion > $insertion_high} {
+  error [format "clock tree insertion %.1f ps is outside %g to %g ps" $insertion $insertion_low $insertion_high]
+}

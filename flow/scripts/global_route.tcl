@@ -1,0 +1,72 @@
+# ============================================================================
+# global_route.tcl : global route and repair on routed parasitics
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+source flow/$level/clock.tcl
+source flow/scripts/checks.tcl
+
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use $::env(DONT_USE_CELLS)
+
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# No pin_access here: with its access points computed first, the repairs
+# below stopped with GRT-0183 (heap underflow in the 3D maze route) on the
+# first net that repair_design created.
+global_route -congestion_report_file $reports/6_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+# Each repair is legalized and its changed nets rerouted before the next.
+# Inside an incremental session the hold repair itself stopped with GRT-0232.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_timing.rpt
+check_placement -verbose
+
+# The hold buffers crowd a few edges, so the design is routed again in full.
+# In fes_phy three M4 edges beside the SRAM array stayed over capacity there
+# (GRT-0116), which the detailed router resolves, so congestion is allowed and
+# the overflow is left in the report for the run record.
+global_route -allow_congestion -congestion_report_file $reports/6_congestion_final.rpt -verbose
+
+write_db $build/6_global_route.odb
+write_guides $build/6_global_route.guide
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_grt_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_grt_hold_paths.rpt
+report_worst_slack -max -digits 1 > $reports/6_grt_wns.rpt
+report_tns -max -digits 1 > $reports/6_grt_tns.rpt
+report_worst_slack -min -digits 1 > $reports/6_grt_hold.rpt
+foreach corner $corners {
+  report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $reports/6_grt_ends_$corner.rpt
+}
+report_design_area
