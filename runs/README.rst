@@ -54,11 +54,41 @@ parasitics.
      - 0
      - not run
      - 2,489 (synthesis, own cells)
+   * - R2
+     - fes_phy
+     - fa217c0
+     - GDS and views
+     - SS -26.2, FF +38.7
+     - SS -878.6
+     - SS +26.1, FF -11.3
+     - 0
+     - 0 (router)
+     - 5,704
+   * - R2
+     - fes_map
+     - fa217c0
+     - GDS and views
+     - SS +3.5, FF +45.7
+     - 0
+     - SS -18.9, FF -14.5
+     - 0
+     - 0 (router)
+     - 5,944
+   * - R2
+     - fes_top
+     - fa217c0
+     - clock tree
+     - +20.6
+     - 0
+     - -32.7
+     - not routed
+     - not run
+     - 56,473 (with partitions)
 
 2. Records
 ==========
 
 Each run that decided something has a short record: ``p1_first_placement.rst``
-(the first full-size synthesis and placement of every level) and
-``f1_function.rst`` (testbenches, coverage and mutants of every level). The layout pictures of
+(the first full-size synthesis and placement of every level) ``f1_function.rst`` (testbenches, coverage and mutants of every level) and
+``r2_partition_route.rst`` (partitions routed to GDS, the top's clock tree). The layout pictures of
 the placed levels are in ``img/``.
