@@ -82,3 +82,33 @@ hierarchy-placed:
 	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=build/$(level)/4_place.odb) || status=1; \
 	$(PYTHON) checks/channels.py build/fes_top/4_place.odb || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Full sign-off and hand-off (outside CI)
+# ----------------------------------------------------------------------------
+.PHONY: signoff scan-shift handoff
+
+signoff: flow-all
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) scan-shift hierarchy || status=1; \
+	exit $$status
+
+scan-shift:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) tests/scan/scan_shift.py build/$$level/6_final.v build/$$level/scan_chains.rpt || status=1; \
+	done; \
+	exit $$status
+
+handoff: flow-all
+	mkdir -p build/handoff
+	for level in $(LEVELS); do \
+	  cp build/$$level/6_final.gds build/handoff/$$level.gds && \
+	  cp build/$$level/6_final.v build/handoff/$$level.v && \
+	  cp build/$$level/6_final.spef build/handoff/$$level.spef && \
+	  cp flow/sdc/$${level}_func.sdc flow/sdc/$${level}_shift.sdc build/handoff/ || exit 1; \
+	done
+	cp build/views/*.lef build/views/*.lib build/handoff/

@@ -15,17 +15,21 @@ south edge, `fes_map` on the north edge and the top's own cells in the band betw
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized and placed at full size;
-clock trees, routing, GDS and the full sign-off run are not done yet. The figures
-below come from commit 1667609 (flow runs P1) and from the testbench runs of the
-commit that carries this README, as named in each row.
+The design is **not signed off**. Both partitions are routed to GDS with no router
+violations and their views are written (run R2); the top has its clock tree but is
+not routed. The figures below are the flow's own (runs P1 and R2 in `runs/`, on the
+flow of commit fa217c0) and the testbench figures of the commit that carries this
+README. Figures that involve the SRAM rest on its typical-only model and are
+estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | placement: fes_phy -7.1 ps, fes_map 0, fes_top 0; global route: -249, -44, 0 | run P1 |
-| Hold at FF | >= 0 | not measured | |
-| Clock insertion, `clk` port to any flop | <= 590 ps | not measured (no clock tree) | |
-| Clock skew through the hierarchy | <= 100 ps | not measured | |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy -26.2 ps, fes_map +3.5 ps (routed); fes_top +20.6 ps (clock tree) | run R2 |
+| Hold at FF and SS | >= 0 | fes_phy -11.3 ps (FF), fes_map -18.9 ps (SS); fes_top -32.7 ps | run R2 |
+| Clock insertion, `clk` port to any flop | <= 590 ps | top registers 518.6 ps at SS; flat figure not measured | run R2 |
+| Clock skew through the hierarchy | <= 100 ps | not measured flat | |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | top registers 518.6 ps; partitions not measured flat | run R2 |
+| Instance clock pins matched | within 10 ps | 1.0 ps | run R2 |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
@@ -34,19 +38,21 @@ commit that carries this README, as named in each row.
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.7%, 49.8% | run P1 |
 | Top channels | <= 12 um | 11.88 um | run P1 |
 | Static IR drop | <= 3% per rail | not measured | |
-| DRC and LVS | clean | not run | |
+| DRC and LVS | clean | router clean in both partitions; DRC and LVS decks not run | run R2 |
 
 ## Closed and open
 
 Closed: the specification, interface and review documents; the Python reference
 model and the two Murphi models of the calendar switch (`make model`); full-size RTL of
-every level; the partition testbenches, which pass with coverage and mutants; the
-constraints of both modes at every level, which pass `signoff --early`; the flow
-through placement of every level.
+every level; the testbenches of every level, which pass with coverage and mutants;
+the constraints of both modes at every level, which pass `signoff --early`; scan
+insertion and the floorplan check; the flow through placement of every level and to
+GDS of both partitions.
 
-Open: the items in `signoff/pending` and `tb/pending`, among them the clock trees,
-routing, GDS and views, the full sign-off run, flat timing, and the review finding M4
-(`doc/design_review.rst`).
+Open: the items in `signoff/pending`, among them the partitions' setup and hold
+misses (an ECO stage on the routed databases is not written yet), the top's routing
+and GDS, the full sign-off run of every level, flat timing and skew on the final
+layout, and the review finding M4 (`doc/design_review.rst`).
 
 ## Layout of the repository
 
@@ -73,5 +79,8 @@ The test command is `make ci` (called by `.ci/run`): the model tests, the
 lock/design/bench/mutants checks of every level, the flow of `fes_phy` through global
 placement with its floorplan check, `signoff --early` on every level, and the
 four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
-`floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL` and `place-LEVEL`; each redoes itself
-only when the content of its inputs changes.
+`floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`, `cts-LEVEL`,
+`grt-LEVEL`, `route-LEVEL` and `final-LEVEL`, and `make flow-all` takes every level to
+GDS in order; each stage redoes itself only when the content of its inputs changes.
+`make hierarchy` runs the project's own flat timing, clock tree, SLVT and channel
+checks on the final layout.
