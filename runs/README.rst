@@ -89,6 +89,7 @@ parasitics.
 ==========
 
 Each run that decided something has a short record: ``p1_first_placement.rst``
-(the first full-size synthesis and placement of every level) ``f1_function.rst`` (testbenches, coverage and mutants of every level) and
-``r2_partition_route.rst`` (partitions routed to GDS, the top's clock tree). The layout pictures of
+(the first full-size synthesis and placement of every level) ``f1_function.rst`` (testbenches, coverage and mutants of every level),
+``r2_partition_route.rst`` (partitions routed to GDS, the top's clock tree) and
+``s1_partition_signoff.rst`` (the first whole sign-off run of both partitions). The layout pictures of
 the placed levels are in ``img/``.

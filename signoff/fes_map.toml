@@ -47,6 +47,19 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["bus_rx_in[134]", "bus_rx_in[135]", "bus_rx_in[270]", "bus_rx_in[271]", "bus_rx_in[406]", "bus_rx_in[407]", "bus_rx_in[542]", "bus_rx_in[543]"]
+reason = "the receive pack ignores the multiframe flag and C bit of each instance word; the deskew controller reads them from the status ports"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no client register has a field above bit 1"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

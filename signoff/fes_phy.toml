@@ -53,6 +53,23 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Static inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "static"
+from   = ["ft_enable"]
+to     = ["u_feedthrough.u_station_gate.u_icg.ENA"]
+reason = "tied to a constant at the top (1 in u_phy1 and u_phy2, 0 in u_phy0 and u_phy3)"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the instance partition has a field above bit 19"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

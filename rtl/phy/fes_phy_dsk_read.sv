@@ -133,18 +133,31 @@ module fes_phy_dsk_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bus_rx     <= '0;
-      dsk_rd_mfs <= 1'b0;
+      bus_rx <= '0;
     end else if (strobe_late) begin
       bus_rx[RX_DATA_LSB +: 2*BLOCK_W] <= {second, first[BLOCK_W-1:0]};
       bus_rx[RX_VALID_LSB +: 2]        <= 2'b11;
       bus_rx[RX_MFS_BIT]               <= first[WORD_W-2];
       bus_rx[RX_CBIT_BIT]              <= first[WORD_W-1];
-      dsk_rd_mfs                       <= first[WORD_W-2];
     end else begin
-      bus_rx     <= '0;
-      dsk_rd_mfs <= 1'b0;
+      bus_rx <= '0;
     end
   end
+
+  // The status copy of the multiframe flag is kept as a register of its own.
+  // Merged with the bus flag, one flop would drive two output ports, and the
+  // netlist then joins the two ports into one net.
+  (* keep *) logic rd_mfs;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_mfs <= 1'b0;
+    end else begin
+      rd_mfs <= strobe_late && first[WORD_W-2];
+    end
+  end
+
+  assign dsk_rd_mfs = rd_mfs;
 
 endmodule

@@ -16,8 +16,10 @@ south edge, `fes_map` on the north edge and the top's own cells in the band betw
 ## Status
 
 The design is **not signed off**. Both partitions are routed to GDS with no router
-violations and their views are written (run R2); the top has its clock tree but is
-not routed. The figures below are the flow's own (runs P1 and R2 in `runs/`, on the
+violations and their views are written (run R2), and their first whole sign-off run
+passes placement, grid, routing, antenna, DRC, LVS and power and fails on timing,
+slew, IR drop and, in fes_phy, a netlist fault now fixed in the RTL (run S1); the top
+has its clock tree but is not routed. The figures below are the flow's own (runs P1 and R2 in `runs/`, on the
 flow of commit fa217c0) and the testbench figures of the commit that carries this
 README. Figures that involve the SRAM rest on its typical-only model and are
 estimates.
@@ -37,8 +39,8 @@ estimates.
 | SLVT share | <= 25% of cells | 8.3%, 12.3%, 7.7% | run P1 |
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.7%, 49.8% | run P1 |
 | Top channels | <= 12 um | 11.88 um | run P1 |
-| Static IR drop | <= 3% per rail | not measured | |
-| DRC and LVS | clean | router clean in both partitions; DRC and LVS decks not run | run R2 |
+| DRC and LVS | clean | pass in both partitions; top not routed | run S1 |
+| Static IR drop, partition share | <= 1.0% | fes_phy VSS 3.07% (estimate, SRAM power assumed), fes_map pass | run S1 |
 
 ## Closed and open
 
