@@ -27,8 +27,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 # SRAM straps
 # ----------------------------------------------------------------------------
 # The core M5 straps cross the SRAMs, and this grid drops vias onto their M4 rails.
+# Its halo stops one row short of the array keep-out in y. With the full halo,
+# the rail on the keep-out's edge lost every via along the array and fed its
+# cells over M1 alone (3.1% drop on VSS).
+set rail_halo [expr {$macro_halo - 0.27}]
 define_pdn_grid -name sram -macro -cells fakeram7_256x34 -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $rail_halo $macro_halo $rail_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -9,6 +9,7 @@
 # ahead of the flops. Their clock pins are taken off the net here and hung on
 # the nearest ungated leaf of the register tree afterwards.
 set sram_clocks {}
+set sram_buffer_locations {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
@@ -26,11 +27,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Leaf nets of the register tree, which drive flops and lie behind no clock gate
+# Leaf nets of the register tree: they clock flops and reach the clk port
+# through buffers alone, behind no clock gate
 proc ungated_leaf {net} {
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       incr loads
     }
   }
@@ -38,8 +40,8 @@ proc ungated_leaf {net} {
     return 0
   }
   for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 1
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -81,11 +83,25 @@ foreach pin $sram_clocks {
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_location [list [expr {$x / $units_per_micron}] [expr {$y / $units_per_micron}]]
     }
   }
   $pin connect $best
+  lappend sram_buffer_locations $best_location
   puts [format "SRAM clock %s/clk on %s, %.1f um from its buffer" \
     [[$pin getInst] getName] [$best getName] [expr {$best_distance / $units_per_micron}]]
+}
+
+# An SRAM clock pin loads a leaf like 40 flops, which made the leaf 90 ps slow
+# and put its registers outside the port register window. Each SRAM gets a
+# buffer of its own, so the leaf sees one buffer input. It stands beside the
+# leaf's driver, because the SRAM pins face channels inside the array keep-out.
+set sram_index 0
+foreach pin $sram_clocks location $sram_buffer_locations {
+  set inst_name [[$pin getInst] getName]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "$inst_name/clk"] \
+    -location $location -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
+  incr sram_index
 }
 
 # ----------------------------------------------------------------------------
@@ -105,7 +121,7 @@ set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_location [list [expr {[$pin_box xMin] / $units_per_micron}] [expr {[$pin_box yMin] / $units_per_micron}]]
 set insertion [tree_insertion]
 puts [format "clock tree insertion at SS: %.1f ps after the tree" $insertion]
-for {set added 0} {$insertion < ($insertion_low + $insertion_high) / 2.0 - 8.0 && $added < 12} {incr added} {
+for {set added 0} {$insertion < $insertion_low && $added < 12} {incr added} {
   insert_buffer -buffer_cell $clock_delay_buffer -net [[$clock_port getNet] getName] \
     -location $root_location -buffer_name clock_root_delay_$added
   estimate_parasitics -placement

@@ -78,8 +78,9 @@ set control_outputs [get_ports {dsk_locked dsk_frame[*] dsk_writing dsk_cbit0 ds
 # The top ties ft_enable (1 in u_phy1 and u_phy2, 0 in u_phy0 and u_phy3), so
 # it never changes while the clock runs. It feeds a clock gate whose own clock
 # arrives well before the registers' mean, so it is bounded without clock
-# latency instead of by the gate's setup check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports ft_enable]
+# latency instead of by the gate's setup check. The bound is two periods
+# because the input delay still counts from the mean register arrival.
+set_max_delay 1882 -ignore_clock_latency -from [get_ports ft_enable]
 set_input_delay  {*}$outside -max 713 $control_inputs
 set_input_delay  {*}$outside -min $register_min $control_inputs
 set_output_delay {*}$outside -max 713 $control_outputs
