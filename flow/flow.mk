@@ -70,6 +70,7 @@ fes_phy_VIEWS =
 fes_map_VIEWS =
 fes_top_VIEWS = views-fes_phy views-fes_map
 fes_top_VIEW_STAMPS = $(BUILD_DIR)/fes_phy/7_views.hash $(BUILD_DIR)/fes_map/7_views.hash
+fes_top_CLOCK_MATCH = $(FES_ROOT)/flow/scripts/clock_match.tcl
 
 # ----------------------------------------------------------------------------
 # GDS merge
@@ -103,7 +104,7 @@ gds_stage = cd $(BUILD_DIR)/$(1) && \
 # ----------------------------------------------------------------------------
 define level_rules
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) check-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) check-$(1)
 
 synth-$(1):
 	$$(call run_stage,$(1),1_synth,$$($(1)_RTL) $(FES_ROOT)/flow/$(1)/config.mk $(FES_ROOT)/flow/sdc/$(1)_func.sdc \
@@ -150,18 +151,24 @@ cts-$(1): place-$(1)
 
 grt-$(1): cts-$(1)
 	$$(call run_stage,$(1),6_global_route,$(BUILD_DIR)/$(1)/5_cts.hash $(FES_ROOT)/flow/scripts/global_route.tcl \
-	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
+	  $(FES_ROOT)/flow/$(1)/clock.tcl $$($(1)_CLOCK_MATCH) $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/6_global_route.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/global_route.tcl))
 
 route-$(1): grt-$(1)
 	$$(call run_stage,$(1),6_route,$(BUILD_DIR)/$(1)/6_global_route.hash $(FES_ROOT)/flow/scripts/route.tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
-	  $(BUILD_DIR)/$(1)/6_final.odb,\
+	  $(BUILD_DIR)/$(1)/6_1_route.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/route.tcl))
 
-final-$(1): route-$(1)
-	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/6_route.hash $$($(1)_GDS_IN),\
+eco-$(1): route-$(1)
+	$$(call run_stage,$(1),6_eco,$(BUILD_DIR)/$(1)/6_route.hash $(FES_ROOT)/flow/scripts/eco.tcl \
+	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
+	  $(BUILD_DIR)/$(1)/6_final.odb,\
+	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/eco.tcl))
+
+final-$(1): eco-$(1)
+	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/6_eco.hash $$($(1)_GDS_IN),\
 	  $(BUILD_DIR)/$(1)/6_final.gds,\
 	  $$(call gds_stage,$(1)))
 
@@ -181,8 +188,8 @@ $(foreach level,$(FES_LEVELS),$(eval $(call level_rules,$(level))))
 # variant without driving cells.
 .PHONY: views-fes_phy views-fes_map
 
-views-fes_phy views-fes_map: views-%: route-%
-	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_route.hash $(FES_ROOT)/flow/scripts/views.tcl \
+views-fes_phy views-fes_map: views-%: eco-%
+	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_eco.hash $(FES_ROOT)/flow/scripts/views.tcl \
 	  $(call level_settings,$*),\
 	  $(BUILD_DIR)/views/$*.lef,\
 	  export FES_CORNER=SS && $(call openroad_stage,$*,flow/scripts/views.tcl) && \

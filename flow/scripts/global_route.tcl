@@ -26,8 +26,15 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # No pin_access here: with its access points computed first, the repairs
 # below stopped with GRT-0183 (heap underflow in the 3D maze route) on the
-# first net that repair_design created.
-global_route -congestion_report_file $reports/6_congestion.rpt -verbose
+# first net that repair_design created. A few edges beside the fes_phy SRAM
+# pins can stay over capacity after this first pass, and the passes below
+# route the design again, so congestion is allowed and reported.
+global_route -allow_congestion -congestion_report_file $reports/6_congestion.rpt -verbose
+
+# The top's clock branches are matched on these parasitics
+if {[llength $partitions]} {
+  source flow/scripts/clock_match.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics

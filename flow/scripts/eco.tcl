@@ -1,0 +1,159 @@
+# ============================================================================
+# eco.tcl : repair on extracted parasitics, fill and final views
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+source flow/$level/clock.tcl
+source flow/scripts/checks.tcl
+
+read_db $build/6_1_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use $::env(DONT_USE_CELLS)
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Each corner reads the SPEF on its own, since a single read left the fast
+# corner's hold a few ps off the sign-off figure.
+define_process_corner -ext_model_index 0 X
+
+proc extract_corners {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {stage} {
+  global reports corners
+  report_worst_slack -max -digits 1 > $reports/${stage}_wns.rpt
+  report_tns -max -digits 1 > $reports/${stage}_tns.rpt
+  report_worst_slack -min -digits 1 > $reports/${stage}_hold.rpt
+  foreach corner $corners {
+    report_checks -path_delay min_max -scenes $corner -format end -digits 1 > $reports/${stage}_ends_$corner.rpt
+    puts [format "%s at %s: setup %.1f ps, hold %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}
+
+extract_corners $build/6_1_route.spef
+report_slack 6_eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The cells as routed, to find what the repair adds, resizes or moves
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Flat timing read hold inside a block a few ps worse than the block alone,
+# so the hold margin stays in the block.
+set eco_hold_margin 8
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells may move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router read the kept wires of untouched nets as broken (1.4 million
+# markers on fes_map), so once any cell has changed, every signal wire is
+# removed and the design is routed again, global route first.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "eco: $changed cells new, resized or moved"
+
+if {$changed} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+  detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  if {[check_antennas -report_file $reports/6_eco_antennas.rpt]} {
+    error "antenna violations after the ECO route, see $reports/6_eco_antennas.rpt"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+write_db $build/6_final.odb
+write_def $build/6_final.def
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/6_final.v
+
+# ----------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------------
+extract_corners $build/6_final.spef
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final_hold_paths.rpt
+report_slack 6_final
+report_clock_skew -setup -digits 1 > $reports/6_final_skew.rpt
+foreach corner $corners {
+  puts [format "clock insertion at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+report_design_area
+
+save_image -resolution 0.1 -display_option {Nets/Power false} $build/6_final_full.png
+exec convert $build/6_final_full.png -resize 800x800 -colors 64 $build/6_final.png
+file delete $build/6_final_full.png
