@@ -96,7 +96,7 @@ figure.
 5. Pin edges
 ============
 
-The outline is a 2:1 rectangle, estimated at 372 x 186 um, and fixed at RTL freeze.
+The outline is a 2:1 rectangle of 401.76 x 200.88 um, fixed at RTL freeze and derived in
 The pins are placed as in the table below.
 
 ======  ==================================================================

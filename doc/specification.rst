@@ -891,24 +891,50 @@ less the partition latencies of section 9, so that the deskew wait is not counte
 11.1 Outline and area
 ---------------------
 
-The outline is a 2:1 rectangle, fixed at RTL freeze. The first estimate uses an
-average of 0.14 um2 a cell (ASAP7 DFFHQNx1 is 0.29 um2, SDFHx1 0.36 and NAND2xp5
-0.06) and an SRAM of 8.93 x 42 um (375 um2). It will be replaced by the first
-synthesis. The derivation is given in the table below.
+The outline is a 2:1 rectangle, fixed at RTL freeze. It follows from the partition
+outlines at their starting utilization (52% in ``fes_phy``, 50% in the wire-bound
+``fes_map``) and from the channels, as derived in the table below. Cell areas are from
+the synthesis of the frozen RTL, and the SRAM area is from its abstract (8.93 x 42 um).
+The partition outlines are those of the partition floorplans that run S2 starts from.
 
-=================  =====================================  ===========  ==============
-Item               Derivation                             Area         Size
-=================  =====================================  ===========  ==============
-fes_phy core       (18,000 x 0.14 + 8 x 375) / 0.52       10,600 um2   86 x 124 um
-fes_map core       22,000 x 0.14 / 0.50                   6,200 um2    200 x 31 um
-Die                124 + 31 + 31 um high, twice as wide   69,200 um2   372 x 186 um
-=================  =====================================  ===========  ==============
+=================  ========================================  ============  ==================
+Item               Derivation                                Area          Size
+=================  ========================================  ============  ==================
+fes_phy cells      1,996.8 + 3,495 scan flops x 0.0729       2,251.6 um2
+fes_phy SRAMs      8 x 8.93 x 42                             3,000.5 um2
+fes_phy core       5,252.1 / 0.52 at aspect 1.3, width on    10,138.3 um2  88.56 x 114.48 um
+                   0.432 um steps, height on 2.16 um steps
+fes_phy outline    core and a 1.08 um margin each side       10,581.6 um2  90.72 x 116.64 um
+fes_map cells      4,702.5 + 7,401 scan flops x 0.0729       5,242.0 um2
+fes_map core       5,242.0 / 0.50 / 207.36, height on        10,749.5 um2  207.36 x 51.84 um
+                   2.16 um steps
+fes_map outline    core and a 1.08 um margin each side       11,314.1 um2  209.52 x 54.00 um
+PHY row            4 x 90.72 + 3 channels x 11.88                          398.52 um wide
+Die                398.52 + 2 x 1.08 rounded up to 4.32 um,  80,705.5 um2  401.76 x 200.88 um
+                   half as high
+Top band           200.88 - 2 x 1.08 - 116.64 - 54.00 high,  11,220.8 um2  399.60 x 28.08 um
+                   across the core width
+fes_top own cells  synthesis, partitions excluded            2,490.9 um2
+=================  ========================================  ============  ==================
 
-The die height is the instance row (124 um), the top band (31 um) and the mapper
-(31 um). The width holds four instances of 86 um, the 12 um central channel and the
-edge margins. The starting utilization is 52% in ``fes_phy`` and 50% in the
-wire-bound ``fes_map``. Plain channels at the top are at most 12 um wide. SLVT cells
-are at most 25% of the cells at every level.
+Before it sizes the core, each partition floorplan swaps every flop for its scan twin
+(DFFHQNx1 at 0.2916 um2 becomes SDFHx1 at 0.3645 um2), so the outlines include the
+0.0729 um2 that each scan flop adds. The synthesis report counts each SRAM at its
+Liberty area of 365.5 um2 (4,920.7 um2 for ``fes_phy`` in all), and the floorplan
+takes the abstract's 375.1 um2 instead. Rounding the core edges up to the row and track
+steps leaves an effective utilization of 51.8% in ``fes_phy`` and 48.8% in
+``fes_map``. The ``fes_map`` core width is fixed at 207.36 um, a little wider than the
+two inner instances and their channel (193.32 um), and only its height follows from
+the area.
+
+The die is the figure that the top floorplan script gives for these partition
+outlines. The channels are 11.88 um wide, within the specification's 12 um for plain
+channels. The band is what the 2:1 outline leaves over the partitions, and the
+floorplan script stops if it falls under 20 um, which the bus stations need. The top's
+own cells take 2,490.9 um2 in synthesis, 22% of the band, and 2,785.2 um2 (25%) once
+their flops are swapped for scan flops, so the band holds them with room to spare
+before the shoulders beside the mapper are counted. SLVT cells are at most 25% of the
+cells at every level.
 
 11.2 Partition placement
 ------------------------
