@@ -22,9 +22,9 @@ test-model:
 	$(MAKE) -C model test PYTHON=$(PYTHON)
 
 # Mutants run on every level, since every testbench passes.
-FUNCTION_CHECKS_fes_phy = lock,design,bench,mutants
-FUNCTION_CHECKS_fes_map = lock,design,bench,mutants
-FUNCTION_CHECKS_fes_top = lock,design,bench,mutants
+FUNCTION_CHECKS_fes_phy = lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_fes_map = lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_fes_top = lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/fes_phy.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy
@@ -88,11 +88,19 @@ hierarchy-placed:
 # ----------------------------------------------------------------------------
 .PHONY: signoff scan-shift handoff
 
+# The three levels are signed off side by side, five cores each
+SIGNOFF_LEVEL_JOBS ?= 5
+
 signoff: flow-all
-	@status=0; \
+	@mkdir -p build/signoff; \
+	pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
 	$(MAKE) scan-shift hierarchy || status=1; \
 	exit $$status
 
