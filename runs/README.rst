@@ -84,12 +84,53 @@ parasitics.
      - not routed
      - not run
      - 56,473 (with partitions)
+   * - R3
+     - fes_phy
+     - 241d116
+     - GDS and views (S2 sign-off)
+     - S2 -109.4
+     - S2 -8,602
+     - S2 FF -8.7
+     - 6 before repair
+     - 0
+     - 2,667 and SRAMs
+   * - R3
+     - fes_map
+     - 241d116
+     - GDS and views (S2 sign-off)
+     - S2 -2.1
+     - S2 -2.1
+     - S2 FF -1.2
+     - 0
+     - 0
+     - 5,913
+   * - S2
+     - fes_top
+     - 019d6fc
+     - GDS, ``make signoff``
+     - -13.8
+     - -14.6
+     - FF -4.3
+     - 0
+     - 0
+     - 2,845 own cells
 
 2. Records
 ==========
 
 Each run that decided something has a short record: ``p1_first_placement.rst``
 (the first full-size synthesis and placement of every level) ``f1_function.rst`` (testbenches, coverage and mutants of every level),
-``r2_partition_route.rst`` (partitions routed to GDS, the top's clock tree) and
-``s1_partition_signoff.rst`` (the first whole sign-off run of both partitions). The layout pictures of
-the placed levels are in ``img/``.
+``r2_partition_route.rst`` (partitions routed to GDS, the top's clock tree),
+``s1_partition_signoff.rst`` (the first whole sign-off run of both partitions),
+``r3_partition_eco.rst`` (partitions rebuilt with the ECO stage, their run S2) and
+``s2_signoff.rst`` (the top routed, ``make signoff`` on every level, flat timing). The layout pictures of
+the placed and routed levels are in ``img/``.
+
+3. RTL Freeze
+=============
+
+The RTL is frozen at commit b73064e, whose last change keeps the status flag
+``dsk_rd_mfs`` in a register of its own (run S1). Runs R3 and S2 use it, and
+coverage of every level runs in CI (``make ci``) from the freeze on. The top's outline
+that follows from the frozen partitions is derived in the specification, section 11.1
+(Outline and area).

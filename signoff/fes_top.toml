@@ -51,6 +51,34 @@ from   = ["rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through two-stage synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.req", "u_apb_crossing.ack"]
+reason = "four-phase request and acknowledge between apb_clk and clk, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.g_station[5].u_station.q"]
+reason = "the core reset state, read by the APB slave through two stages so that it refuses accesses while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.req_write", "u_apb_slave.req_wdata", "u_apb_slave.req_addr"]
+reason = "held by the APB slave from the request until the acknowledge, and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.done_rdata", "u_regs.done_err"]
+reason = "held from the acknowledge until the request falls, and taken when the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "register addresses are word aligned, so the byte address bits are not decoded"
+
 # ----------------------------------------------------------------------------
 # Port budgets in shift mode and of the scan ports
 # ----------------------------------------------------------------------------

@@ -11,7 +11,6 @@ set clock_root_buffer      BUFx12_ASAP7_75t_SL
 set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_trunk_buffer     BUFx12_ASAP7_75t_SL
 set clock_branch_buffer    BUFx16f_ASAP7_75t_SL
-set clock_trim_buffers     {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
 set clock_delay_buffer     BUFx4_ASAP7_75t_SL
 set clock_delay_step       22.0
 set clock_trunk_stages     3

@@ -93,7 +93,7 @@ set trunk_net $net
 # The PHY clock pins are reached by an H: a hub midway between the two pairs,
 # one buffer over each pair, and one buffer beside each pin, so the four paths
 # are of equal length. Each pin loads its net like 20 flops, so it gets a
-# buffer of its own, which is also where the branches are trimmed.
+# buffer of its own.
 set hub_net  [add_clock_buffer clock_phy_hub  $clock_branch_buffer $hub_x  $band_y $trunk_net]
 set west_net [add_clock_buffer clock_phy_west $clock_branch_buffer $west_x $band_y $hub_net]
 set east_net [add_clock_buffer clock_phy_east $clock_branch_buffer $east_x $band_y $hub_net]
@@ -121,18 +121,12 @@ odb::dbNet_destroy $register_net
 # Matching
 # ----------------------------------------------------------------------------
 # Placement estimates put these branches 70 to 100 ps early against
-# global-route parasitics, so they are matched on a global route. The
-# global-route estimate stops (EST-0104) once insert_buffer has changed a net,
-# so the delay buffers are counted on a first route and inserted at once, and
-# the leaf buffers are trimmed by size on a second.
-proc report_arrivals {label} {
-  set arrivals [phy_pin_arrivals]
-  puts [format "clock at SS on the global route %s: PHY pins %s ps, mapper pin %.1f ps, common trunk %.1f ps, top registers %.1f ps" \
-    $label [join [lmap value $arrivals {format %.1f $value}] " "] [clock_pin_arrival u_map/clk] \
-    [clock_pin_arrival clock_phy_hub/A] [mean_clock_arrival clk SS]]
-  return $arrivals
-}
-
+# global-route parasitics, so the delay buffers are counted on a global route.
+# Global-route figures ran 30 to 40 ps over extraction in common mode, and
+# their west-to-east difference was 45 ps off, so the H is left as built and
+# only the trunk, the mapper branch and the register root get delay buffers.
+# The global-route estimate stops (EST-0104) once insert_buffer has changed a
+# net, so the buffers are inserted at once after the measurement.
 proc steps {need} {
   global clock_delay_step
   return [expr {$need > $clock_delay_step / 2.0 ? int(round($need / $clock_delay_step)) : 0}]
@@ -140,67 +134,36 @@ proc steps {need} {
 
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set arrivals [report_arrivals "before delay buffers"]
+set arrivals [phy_pin_arrivals]
+set pin_mean [mean $arrivals]
 set trunk [clock_pin_arrival clock_phy_hub/A]
 set map_arrival [clock_pin_arrival u_map/clk]
 set register_mean [mean_clock_arrival clk SS]
+puts [format "clock at SS on the global route: PHY pins %s ps, mapper pin %.1f ps, common trunk %.1f ps, top registers %.1f ps" \
+  [join [lmap value $arrivals {format %.1f $value}] " "] $map_arrival $trunk $register_mean]
 
-# The earlier pair of PHY pins is delayed to the later. The trunk then brings
-# the PHY pins to their target, the mapper pin follows the PHY pins, and the
-# top registers follow the partitions' registers, one partition tree later.
-set west [mean [lrange $arrivals 0 1]]
-set east [mean [lrange $arrivals 2 3]]
-set west_steps [steps [expr {$east - $west}]]
-set east_steps [steps [expr {$west - $east}]]
-set pin_mean [mean [list [expr {$west + $west_steps * $clock_delay_step}] [expr {$east + $east_steps * $clock_delay_step}]]]
+# The trunk brings the PHY pins to their target, the mapper pin follows the
+# PHY pins, and the top registers follow the partitions' registers, one
+# partition tree after their pins.
 set trunk_steps [steps [tcl::mathfunc::max [expr {$clock_pin_target - $pin_mean}] [expr {150.0 - $trunk}]]]
 set map_steps [steps [expr {$pin_mean - $map_arrival}]]
 set register_steps [steps [expr {$pin_mean + $clock_partition_tree - $register_mean}]]
-puts [format "clock delay buffers: %d west, %d east, %d on the trunk, %d on the mapper branch, %d at the register root" \
-  $west_steps $east_steps $trunk_steps $map_steps $register_steps]
+puts [format "clock delay buffers: %d on the trunk, %d on the mapper branch, %d at the register root" \
+  $trunk_steps $map_steps $register_steps]
 
 estimate_parasitics -placement
 set delays [list \
-  $west_steps     [list -load_pins [get_pins clock_phy_west/A]]      [list $west_x $band_y] \
-  $east_steps     [list -load_pins [get_pins clock_phy_east/A]]      [list $east_x $band_y] \
   $trunk_steps    [list -net [$port_net getName]]                    [list $start_x $band_y] \
   $map_steps      [list -load_pins [get_pins clock_map_hub/A]]       [list $hub_x $band_y] \
   $register_steps [list -load_pins [get_pins clock_register_root/A]] [list $hub_x $band_y]]
 set count 0
-foreach {count_here target location} $delays {
-  for {set i 0} {$i < $count_here} {incr i} {
+foreach {needed target location} $delays {
+  for {set i 0} {$i < $needed} {incr i} {
     insert_buffer -buffer_cell $clock_delay_buffer {*}$target -location $location \
       -buffer_name clock_delay_$count -net_name clock_delay_${count}_out
     incr count
   }
 }
-
-global_route -allow_congestion
-estimate_parasitics -global_routing
-
-# Leaf buffers of early pins weaker, one size at a time
-set arrivals [phy_pin_arrivals]
-set latest [tcl::mathfunc::max {*}$arrivals]
-for {set k 0} {$k < 4} {incr k} {
-  set leaf [$block findInst clock_phy_pin$k]
-  set best [[$leaf getMaster] getName]
-  set best_gap [expr {$latest - [lindex $arrivals $k]}]
-  foreach master $clock_trim_buffers {
-    if {abs($best_gap) < 2.0} {
-      break
-    }
-    $leaf swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -global_routing
-    set gap [expr {$latest - [clock_pin_arrival u_phy$k/clk]}]
-    if {abs($gap) < abs($best_gap)} {
-      set best $master
-      set best_gap $gap
-    }
-  }
-  $leaf swapMaster [[ord::get_db] findMaster $best]
-}
-estimate_parasitics -global_routing
-report_arrivals "after matching"
 
 # ----------------------------------------------------------------------------
 # Partition port nets

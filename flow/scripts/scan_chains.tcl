@@ -392,6 +392,13 @@ foreach chain $chains {
   set tie_net [$load getNet]
   lappend ties [[scan_driver $tie_net] getInst]
   if {[string match *dbBTerm $load]} {
+    # remove_buffers can leave the port on the tie net itself, which then
+    # keeps its loads and the port's name. write_verilog would join that net
+    # to the port again by name, so it is renamed as the port leaves it.
+    $load disconnect
+    if {[$tie_net getName] eq [$load getName] && [llength [$tie_net getITerms]] > 1} {
+      $tie_net rename "[$load getName]_tie"
+    }
     $load connect $previous
   } else {
     $load disconnect

@@ -8,53 +8,61 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_top after placement](runs/img/fes_top_place.png)
+![fes_top routed](runs/img/fes_top_route.png)
 
-The picture shows the top after placement (run P1): the four `fes_phy` copies on the
-south edge, `fes_map` on the north edge and the top's own cells in the band between.
+The picture shows the routed top of run S2: the four `fes_phy` copies on the south
+edge, `fes_map` on the north edge and the top's own cells in the band between, under
+the M7 to M9 grid.
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed to GDS with no router
-violations and their views are written (run R2), and their first whole sign-off run
-passes placement, grid, routing, antenna, DRC, LVS and power and fails on timing,
-slew, IR drop and, in fes_phy, a netlist fault now fixed in the RTL (run S1); the top
-has its clock tree but is not routed. The figures below are the flow's own (runs P1 and R2 in `runs/`, on the
-flow of commit fa217c0) and the testbench figures of the commit that carries this
-README. Figures that involve the SRAM rest on its typical-only model and are
-estimates.
+The design is **not signed off**. Every level has been taken to GDS and signed off
+in full by one `make signoff` (run S2, on the RTL frozen at commit b73064e and the flow
+of commit 019d6fc). `fes_map` passes every check but slack, which it misses by 2.1 ps
+(setup) and 1.2 ps (hold). `fes_phy` passes all but slack, port register skew and
+slew. The top passes DRC, LVS, routing, grid, IR drop and power, but its final netlist
+failed gate-level simulation because scan stitching left a tie net with a port's name;
+the stitch is fixed and the top is being rebuilt, not yet signed off. Figures come from
+the sign-off runs and the project's own checks of run S2 unless marked otherwise.
+Figures that involve the SRAM rest on its typical-only model and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy -26.2 ps, fes_map +3.5 ps (routed); fes_top +20.6 ps (clock tree) | run R2 |
-| Hold at FF and SS | >= 0 | fes_phy -11.3 ps (FF), fes_map -18.9 ps (SS); fes_top -32.7 ps | run R2 |
-| Clock insertion, `clk` port to any flop | <= 590 ps | top registers 518.6 ps at SS; flat figure not measured | run R2 |
-| Clock skew through the hierarchy | <= 100 ps | not measured flat | |
-| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | top registers 518.6 ps; partitions not measured flat | run R2 |
-| Instance clock pins matched | within 10 ps | 1.0 ps | run R2 |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy -109.4 ps (reset to clock gate enables), fes_map -2.1 ps, fes_top -13.8 ps; flat -14.1 ps | run S2 |
+| Hold at FF | >= 0 | fes_phy -8.7 ps, fes_map -1.2 ps, fes_top -4.3 ps; flat -11.9 ps | run S2 |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 636.4 ps at SS, 456.1 ps at FF (flat) | run S2 |
+| Clock skew through the hierarchy | <= 100 ps | 133.7 ps at SS (flat) | run S2 |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 552.6 ps all registers, 528.9 ps top registers | run S2 |
+| Instance clock pins matched | within 10 ps | 31.4 ps | run S2 |
+| Common clock trunk | >= 150 ps | 168.8 ps | run S2 (flow extraction) |
+| Port register skew, partitions | 5% of the period | fes_phy 61.9 ps, fes_map 28.2 ps (limit 47.05 ps) | run S2 |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
-| Placed cells | about 106,000 | 107,997 logic cells | run P1 |
-| SLVT share | <= 25% of cells | 8.3%, 12.3%, 7.7% | run P1 |
-| Starting utilization | 52% fes_phy, 50% fes_map | 51.7%, 49.8% | run P1 |
-| Top channels | <= 12 um | 11.88 um | run P1 |
-| DRC and LVS | clean | pass in both partitions; top not routed | run S1 |
-| Static IR drop, partition share | <= 1.0% | fes_phy VSS 3.07% (estimate, SRAM power assumed), fes_map pass | run S1 |
+| Placed cells | about 106,000 | 94,762 logic cells by sign-off's count (107,997 placed logic cells in run P1) | runs S2, P1 |
+| SLVT share | <= 25% of cells | pass at every level | run S2 |
+| Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
+| Top channels | <= 12 um | 11.90 um | run S2 |
+| Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
+| DRC and LVS | clean | pass at every level | run S2 |
+| Static IR drop, partition share | <= 1.0% | fes_phy 0.73%, fes_map 0.44%, fes_top 0.56% (estimates) | run S2 |
 
 ## Closed and open
 
-Closed: the specification, interface and review documents; the Python reference
-model and the two Murphi models of the calendar switch (`make model`); full-size RTL of
-every level; the testbenches of every level, which pass with coverage and mutants;
-the constraints of both modes at every level, which pass `signoff --early`; scan
-insertion and the floorplan check; the flow through placement of every level and to
-GDS of both partitions.
+Closed: the specification, interface and review documents, with the top's outline
+derived from the frozen partitions; the Python reference model and the two Murphi
+models of the calendar switch (`make model`); full-size RTL of every level, frozen at
+commit b73064e; the testbenches of every level, which pass with coverage and mutants,
+now run in CI; the constraints of both modes at every level; scan insertion, the
+floorplan check and the scan shift test on every final netlist; the flow to GDS of
+every level, with its ECO stage; one whole `make signoff` of every level with flat
+timing at both corners and modes (run S2).
 
-Open: the items in `signoff/pending`, among them the partitions' setup and hold
-misses (an ECO stage on the routed databases is not written yet), the top's routing
-and GDS, the full sign-off run of every level, flat timing and skew on the final
-layout, and the review finding M4 (`doc/design_review.rst`).
+Open: the items in `signoff/pending`, among them the top's gate-level fault (fixed in
+the scan stitch, top not yet signed off again), the reset paths into the clock gate
+enables of `fes_phy`, the partitions' last setup and hold misses, the top's PHY clock
+pin matching and the flat insertion and skew, and the review finding M4
+(`doc/design_review.rst`).
 
 ## Layout of the repository
 
@@ -78,11 +86,16 @@ and the `signoff` command, which is the project's sign-off. `rumur` is installed
 `make model` when missing.
 
 The test command is `make ci` (called by `.ci/run`): the model tests, the
-lock/design/bench/mutants checks of every level, the flow of `fes_phy` through global
+lock/design/bench/coverage/mutants checks of every level, the flow of `fes_phy` through global
 placement with its floorplan check, `signoff --early` on every level, and the
 four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
 `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`, `cts-LEVEL`,
-`grt-LEVEL`, `route-LEVEL` and `final-LEVEL`, and `make flow-all` takes every level to
+`grt-LEVEL`, `route-LEVEL`, `eco-LEVEL` and `final-LEVEL`, and `make flow-all` takes every level to
 GDS in order; each stage redoes itself only when the content of its inputs changes.
 `make hierarchy` runs the project's own flat timing, clock tree, SLVT and channel
 checks on the final layout.
+`make signoff` takes every level to GDS, runs `signoff run` on the three levels side
+by side, the scan shift test on every final netlist (`make scan-shift`) and
+`make hierarchy`; it runs outside CI and takes about 90 minutes once the layouts are up
+to date. `make handoff` copies the GDS, netlists, parasitics, constraints and views
+into `build/handoff`.
