@@ -114,6 +114,16 @@ parasitics.
      - 0
      - 0
      - 2,845 own cells
+   * - R4
+     - fes_top
+     - 27ab122
+     - GDS, partial sign-off
+     - +6.9 (flow)
+     - not run
+     - SS -6.2, FF -8.9 (flow)
+     - 0
+     - 0
+     - not measured
 
 2. Records
 ==========
@@ -123,7 +133,7 @@ Each run that decided something has a short record: ``p1_first_placement.rst``
 ``r2_partition_route.rst`` (partitions routed to GDS, the top's clock tree),
 ``s1_partition_signoff.rst`` (the first whole sign-off run of both partitions),
 ``r3_partition_eco.rst`` (partitions rebuilt with the ECO stage, their run S2) and
-``s2_signoff.rst`` (the top routed, ``make signoff`` on every level, flat timing). The layout pictures of
+``s2_signoff.rst`` (the top routed, ``make signoff`` on every level, flat timing, and the rebuilt top of run R4). The layout pictures of
 the placed and routed levels are in ``img/``.
 
 3. RTL Freeze

@@ -21,8 +21,9 @@ in full by one `make signoff` (run S2, on the RTL frozen at commit b73064e and t
 of commit 019d6fc). `fes_map` passes every check but slack, which it misses by 2.1 ps
 (setup) and 1.2 ps (hold). `fes_phy` passes all but slack, port register skew and
 slew. The top passes DRC, LVS, routing, grid, IR drop and power, but its final netlist
-failed gate-level simulation because scan stitching left a tie net with a port's name;
-the stitch is fixed and the top is being rebuilt, not yet signed off. Figures come from
+failed gate-level simulation because scan stitching left a tie net with a port's name.
+With the stitch fixed, the rebuilt top (run R4) passes gate-level simulation,
+equivalence, structure and crossings; it has not had a whole sign-off run. Figures come from
 the sign-off runs and the project's own checks of run S2 unless marked otherwise.
 Figures that involve the SRAM rest on its typical-only model and are estimates.
 
@@ -58,8 +59,8 @@ floorplan check and the scan shift test on every final netlist; the flow to GDS 
 every level, with its ECO stage; one whole `make signoff` of every level with flat
 timing at both corners and modes (run S2).
 
-Open: the items in `signoff/pending`, among them the top's gate-level fault (fixed in
-the scan stitch, top not yet signed off again), the reset paths into the clock gate
+Open: the items in `signoff/pending`, among them a whole sign-off run of the rebuilt
+top, the reset paths into the clock gate
 enables of `fes_phy`, the partitions' last setup and hold misses, the top's PHY clock
 pin matching and the flat insertion and skew, and the review finding M4
 (`doc/design_review.rst`).
