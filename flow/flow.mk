@@ -76,7 +76,7 @@ fes_top_CLOCK_MATCH = $(FES_ROOT)/flow/scripts/clock_match.tcl
 # fes_phy's register tree is built by clock_ring.tcl
 fes_phy_CLOCK_INPUTS = $(FES_ROOT)/flow/scripts/clock_ring.tcl
 # The top's tree matches each partition pin to that partition's own tree
-fes_top_CLOCK_INPUTS = $(BUILD_DIR)/fes_phy/6_clock_insertion.tcl $(BUILD_DIR)/fes_map/6_clock_insertion.tcl
+fes_top_CLOCK_INPUTS = $(BUILD_DIR)/views/fes_phy_clock_slow.tcl $(BUILD_DIR)/views/fes_map_clock_slow.tcl
 
 # ----------------------------------------------------------------------------
 # GDS merge
@@ -170,7 +170,7 @@ route-$(1): grt-$(1)
 
 eco-$(1): route-$(1)
 	$$(call run_stage,$(1),6_eco,$(BUILD_DIR)/$(1)/6_route.hash $(FES_ROOT)/flow/scripts/eco.tcl \
-	  $(FES_ROOT)/flow/scripts/clock_hold.tcl \
+	  $(FES_ROOT)/flow/scripts/clock_hold.tcl $(FES_ROOT)/flow/scripts/extract.tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/6_final.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/eco.tcl))

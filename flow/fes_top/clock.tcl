@@ -5,8 +5,8 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 # Each partition's pin is reached at the mean register arrival of 520 ps at
-# the slow corner less that partition's own tree, as its final extraction
-# measured it (clock_top.tcl).
+# the slow corner less that partition's own tree, as its timing view
+# measured it (views.tcl, read by clock_top.tcl).
 set clock_wire_layer       M7
 set clock_root_buffer      BUFx12_ASAP7_75t_SL
 set clock_buffers          {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -16,8 +16,10 @@ set clock_delay_buffer     BUFx4_ASAP7_75t_SL
 set clock_delay_step       22.0
 set clock_trunk_stages     3
 set clock_band_offset      3.0
-set clock_cluster_size     20
-set clock_cluster_diameter 40
+# Run S2: one top register's clock pin at 61.8 ps of slew at TT (at most
+# 60 ps) on a leaf of 20 registers over 40 um; the top's leaves are smaller.
+set clock_cluster_size     16
+set clock_cluster_diameter 30
 set clock_register_target  520
 
 # ----------------------------------------------------------------------------

@@ -230,3 +230,25 @@ proc clock_hold::clock_nets {} {
   }
   return $nets
 }
+
+# Write the wires of the given nets again with every path of the given wire
+# type. The detailed router reads a net whose first path is FIXED as fixed
+# metal and never rips it up, in any of its modes; ROUTED gives it back.
+proc clock_hold::set_wire_type {nets type} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set typed {}
+    foreach op [lindex [record $wire] 0] {
+      switch [lindex $op 0] {
+        path - junction {lset op 2 $type}
+        short - vwire {lset op 3 $type}
+      }
+      lappend typed $op
+    }
+    odb::dbWire_destroy $wire
+    replay [odb::dbWire_create $net] $typed
+  }
+}

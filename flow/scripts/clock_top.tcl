@@ -143,12 +143,12 @@ puts [format "clock at SS on the global route: PHY pins %s ps, mapper pin %.1f p
   [join [lmap value $arrivals {format %.1f $value}] " "] $map_arrival $trunk $register_mean]
 
 # Each partition's pin is brought to the agreed register arrival less that
-# partition's own tree, as its final extraction measured it (eco.tcl), so the
+# partition's own tree, as its view measured it (views.tcl), so the
 # registers of every level meet at the same mean. Delay buffers bring the
 # common trunk to 150 ps, and then each branch (the PHY hub, the mapper and
 # the top's register root) to its own target.
 foreach partition {fes_phy fes_map} {
-  set insertion_file [file dirname $build]/$partition/6_clock_insertion.tcl
+  set insertion_file $views/${partition}_clock_slow.tcl
   if {![file exists $insertion_file]} {
     error "no clock insertion of $partition: $insertion_file is missing"
   }

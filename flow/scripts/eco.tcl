@@ -25,14 +25,17 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
+# Extraction runs in a session of its own (extract.tcl), on the database as
+# written here, so that this session's wires stay as the router wrote them.
 # Each corner reads the SPEF on its own, since a single read left the fast
 # corner's hold a few ps off the sign-off figure.
-define_process_corner -ext_model_index 0 X
-
 proc extract_corners {spef} {
-  global platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+  global build corners
+  set db $build/6_eco_extract.odb
+  write_db $db
+  exec env FES_EXTRACT_DB=$db FES_EXTRACT_SPEF=$spef [info nameofexecutable] -exit -no_init -threads 1 \
+    flow/scripts/extract.tcl >@ stdout 2>@ stderr
+  file delete $db
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
@@ -55,112 +58,158 @@ extract_corners $build/6_1_route.spef
 report_slack 6_eco_before
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
-# The cells as routed, to find what the repair adds, resizes or moves
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Each round repairs on the extracted parasitics, legalizes only new and
+# resized cells, removes the wires of the nets whose pins changed or moved
+# and routes those nets alone: global route in its incremental mode (started
+# ahead of the repair, so that it sees every net the repair touches), then
+# the detailed router on the routed database, which keeps every other wire.
+# The clock wiring is recorded before each round and compared after it.
+# Run R6 removed and routed every signal wire again instead, and its reroute
+# undid the repairs (fes_phy: bus_tx repaired to +15.1 ps came back at
+# -9.9 ps, 25 slew misses and a short at an SRAM pin).
+source flow/scripts/clock_hold.tcl
 
 # Flat timing read hold inside a block a few ps worse than the block alone,
 # so the hold margin stays in the block.
 set eco_hold_margin 8
-
-# The reroute below moves the repaired nets again: in fes_phy a repair to
-# +0.1 ps came back at -15.3 ps, and 18 slews passed on the routed wires and
-# failed on the new ones. The repairs keep margins for it. Buffer removal is
-# left out: on fes_map it stopped the repair with a segmentation fault in the
-# global router (GlobalRouter::getPinGridPositions), which has no routes here.
-set eco_setup_margin 15
+# Margins for what the repair cannot see: the repaired nets' new wires are
+# estimated until they are routed and extracted. Buffer removal is left out:
+# on fes_map it stopped the repair with a segmentation fault in the global
+# router (GlobalRouter::getPinGridPositions).
+set eco_setup_margin 10
 set eco_slew_margin  20
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
+set eco_rounds       3
 
-# Only new and resized cells may move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc eco_clean {} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      return 0
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The router read the kept wires of untouched nets as broken (1.4 million
-# markers on fes_map), so once any cell has changed, every signal wire is
-# removed and the design is routed again, global route first.
-# clock_hold.tcl can hold the clock nets whose cells all stayed as routed as
-# fixed metal through the reroute (eco_hold_clocks 1). It is off: with held
-# nets the detailed router stopped with a segmentation fault in writing its
-# pin access points back, and with those written first by pin_access it
-# routed the held nets itself and stopped on their connectivity (DRT-0206).
-set eco_hold_clocks 0
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set changed $name 1
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    return 0
   }
+  return 1
 }
-puts "eco: [dict size $changed] cells new, resized or moved"
 
-if {[dict size $changed]} {
-  set held {}
-  if {$eco_hold_clocks} {
-    source flow/scripts/clock_hold.tcl
-    set rerouted 0
-    foreach net [clock_hold::clock_nets] {
-      if {[$net getWire] eq "NULL"} {
+proc clock_wiring {} {
+  set wiring [dict create]
+  foreach net [clock_hold::clock_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wiring [$net getName] [clock_hold::shapes $wire]
+    }
+  }
+  return $wiring
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[eco_clean]} {
+    puts "eco: round $round not needed, timing and electrical limits met on the extraction"
+    break
+  }
+  # The cells as routed, to find what the repair adds, resizes or moves
+  set routed [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set clocks_before [clock_wiring]
+
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Only new and resized cells may move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires
+  set changed 0
+  set dirty [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
       }
-      set keep 1
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set keep 0
-          break
-        }
-      }
-      if {$keep} {
-        lappend held $net
-      } else {
-        incr rerouted
+      dict set dirty [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco: [llength $held] clock nets held as routed, $rerouted routed again"
-    pin_access
-    clock_hold::hold $held
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  puts "eco round $round: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_${round}_congestion.rpt
+  # The untouched clock nets are fixed metal for the router: in a trial of
+  # this round on fes_phy, its repair of markers rerouted a clock leaf net
+  # that the round had not touched.
+  set fixed_clocks {}
+  foreach net [clock_hold::clock_nets] {
+    if {![dict exists $dirty [$net getName]] && [$net getWire] ne "NULL"} {
+      lappend fixed_clocks $net
     }
   }
-  global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
-  if {$eco_hold_clocks} {
-    foreach net $held {
-      $net clearGuides
+  clock_hold::set_wire_type $fixed_clocks FIXED
+  detailed_route -output_drc $reports/6_eco_${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
+  clock_hold::set_wire_type $fixed_clocks ROUTED
+  set unrouted {}
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
     }
-    detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -no_pin_access
-    clock_hold::release
-    set differ [clock_hold::verify]
-    if {[llength $differ]} {
-      error "eco: [llength $differ] held clock nets came back with other wiring: [lrange $differ 0 4]"
-    }
-    puts "eco: the wiring of [llength $held] held clock nets is unchanged"
-  } else {
-    detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  }
+  if {[llength $unrouted]} {
+    error "eco round $round: [llength $unrouted] nets left without wires: [lrange $unrouted 0 4]"
   }
   if {[check_antennas -report_file $reports/6_eco_antennas.rpt]} {
     error "antenna violations after the ECO route, see $reports/6_eco_antennas.rpt"
   }
+
+  # The clock nets that the round did not touch keep their wiring
+  set clocks_after [clock_wiring]
+  set moved {}
+  set kept 0
+  dict for {name shapes} $clocks_before {
+    if {[dict exists $dirty $name]} {
+      continue
+    }
+    if {![dict exists $clocks_after $name] || [dict get $clocks_after $name] ne $shapes} {
+      lappend moved $name
+    } else {
+      incr kept
+    }
+  }
+  if {[llength $moved]} {
+    error "eco round $round: [llength $moved] clock nets that the round did not touch came back with other wiring: [lrange $moved 0 4]"
+  }
+  puts "eco round $round: wiring of $kept untouched clock nets unchanged, [expr {[dict size $clocks_before] - $kept}] clock nets routed again"
+
+  extract_corners $build/6_eco_${round}.spef
+  report_slack 6_eco_$round
+  file delete $build/6_eco_${round}.spef
 }
 
 # ----------------------------------------------------------------------------
@@ -201,15 +250,13 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 report_slack 6_final
 report_clock_skew -setup -digits 1 > $reports/6_final_skew.rpt
 # The mean register arrival from the clock pin, per corner, on the final
-# extraction. The top matches each partition's pin to its own tree with it.
-set insertion_file [open $build/6_clock_insertion.tcl w]
-puts $insertion_file "# Written by eco.tcl: mean register clock arrival from the clk pin, ps, final extraction"
+# extraction and the sign-off SDC (BUFx2 driving the clk port). The top
+# matches its pins to the views' own figure instead (views.tcl), which has no
+# driving cell: fes_map's clk port drives 19.5 fF, where the BUFx2 alone
+# takes 84 ps that the top's clock buffer does not.
 foreach corner $corners {
-  set insertion [mean_clock_arrival clk $corner]
-  puts [format "clock insertion at %s: %.1f ps" $corner $insertion]
-  puts $insertion_file [format "set partition_insertion(%s) %.1f" $corner $insertion]
+  puts [format "clock insertion at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
 }
-close $insertion_file
 report_design_area
 
 save_image -resolution 0.1 -display_option {Nets/Power false} $build/6_final_full.png

@@ -20,3 +20,12 @@ write_timing_model -library_name ${level}_$view -cell_name $level $views/${level
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
+
+# The partition's mean register clock arrival from its clk pin at this corner,
+# with the view SDC's input slew and no driving cell, as the top's timing
+# reads the view. The top's tree brings each partition pin to the agreed
+# register arrival less this figure.
+set insertion_file [open $views/${level}_clock_$view.tcl w]
+puts $insertion_file "# Written by views.tcl: mean register clock arrival from the clk pin, ps, final extraction"
+puts $insertion_file [format "set partition_insertion(%s) %.1f" $corner [mean_clock_arrival clk $corner]]
+close $insertion_file
