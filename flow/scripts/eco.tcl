@@ -96,6 +96,81 @@ proc eco_clean {} {
   return 1
 }
 
+# Repeaters on the long single-load wires of the paths that repair_timing
+# leaves within the setup margin. Its rebuffering estimates new wires by
+# placement RC and kept, in fes_map's run R6, a 167 um wire from a scan
+# chain's last register to its scan_out port whole (66 ps of wire delay).
+# A wire longer than eco_repeater_distance gets buffers at equal spacing
+# on the straight line from its driver to its load.
+set eco_repeater_distance 70.0
+set eco_repeater_cell     BUFx16f_ASAP7_75t_SL
+proc repeat_long_wires {margin} {
+  global eco_repeater_distance eco_repeater_cell
+  # The paths' pin names first: the path objects do not outlive a query
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$margin * 1e-12}]] {
+    lappend paths [lmap pin [[$end path] pins] {get_full_name $pin}]
+  }
+  set pairs {}
+  foreach names $paths {
+    for {set i 0} {$i + 1 < [llength $names]} {incr i} {
+      set load_name [lindex $names $i]
+      set driver_name [lindex $names [expr {$i + 1}]]
+      # Pins of cells only: the ports stand at the die edge beside their buffers
+      if {[string first / $driver_name] < 0 || [string first / $load_name] < 0} {
+        continue
+      }
+      set load [get_pins $load_name]
+      set driver [get_pins $driver_name]
+      if {[get_property $driver is_clock] || [get_property $load is_clock]} {
+        break
+      }
+      if {[get_property $load direction] eq "input" && [get_property $driver direction] eq "output"} {
+        lappend pairs [list $driver_name $load_name]
+      }
+    }
+  }
+  set done [dict create]
+  set count 0
+  foreach pair [lsort -unique $pairs] {
+    lassign $pair driver_name load_name
+    set driver [get_pins $driver_name]
+    set load [get_pins $load_name]
+    set net [get_nets -of_objects $load]
+    set net_name [get_full_name $net]
+    if {[dict exists $done $net_name] || [llength [get_pins -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net]] != 1} {
+      continue
+    }
+    lassign [sta::pin_location $driver] dx dy
+    lassign [sta::pin_location $load] lx ly
+    set dx [expr {$dx * 1e6}]
+    set dy [expr {$dy * 1e6}]
+    set lx [expr {$lx * 1e6}]
+    set ly [expr {$ly * 1e6}]
+    set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$length <= $eco_repeater_distance} {
+      continue
+    }
+    dict set done $net_name 1
+    set repeaters [expr {int(ceil($length / $eco_repeater_distance)) - 1}]
+    set target $load
+    for {set j $repeaters} {$j >= 1} {incr j -1} {
+      set f [expr {double($j) / ($repeaters + 1)}]
+      set name eco_repeater_[incr count]
+      insert_buffer -buffer_cell $eco_repeater_cell -load_pins $target \
+        -location [list [expr {$dx + ($lx - $dx) * $f}] [expr {$dy + ($ly - $dy) * $f}]] \
+        -buffer_name $name -net_name ${name}_net
+      # insert_buffer appends a number to the name given: the new buffer
+      # is found as the driver of the target's net
+      set buffer_output [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]
+      set target [get_pins [file dirname [get_full_name $buffer_output]]/A]
+    }
+    puts [format "eco: %d repeaters on %s, %.1f um from %s to %s" $repeaters $net_name $length \
+      $driver_name $load_name]
+  }
+}
+
 proc clock_wiring {} {
   set wiring [dict create]
   foreach net [clock_hold::clock_nets] {
@@ -122,6 +197,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+  repeat_long_wires $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # Only new and resized cells may move in legalization
