@@ -25,4 +25,9 @@ set clock_register_target  520
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# A repeater on a net between partition pins can land over a partition, up to
+# about 60 um from the nearest row. The legalizer's default reach of 500 sites
+# and 100 rows (27 um each way) left two such repeaters unplaced (DPL-0036 in
+# the global-route stage of the rebuild on the R6 partitions).
+set legalize_args {-max_displacement {90 90}}
 set hold_margin            10

@@ -5,6 +5,10 @@
 source flow/scripts/libraries.tcl
 source flow/$level/clock.tcl
 source flow/scripts/checks.tcl
+# Legalization arguments of the level (clock.tcl), none by default
+if {![info exists legalize_args]} {
+  set legalize_args {}
+}
 
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
@@ -55,14 +59,14 @@ if {[llength $partitions]} {
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_timing.rpt
 check_placement -verbose
 
