@@ -72,7 +72,7 @@ fes_phy_VIEWS =
 fes_map_VIEWS =
 fes_top_VIEWS = views-fes_phy views-fes_map
 fes_top_VIEW_STAMPS = $(BUILD_DIR)/fes_phy/7_views.hash $(BUILD_DIR)/fes_map/7_views.hash
-fes_top_CLOCK_MATCH = $(FES_ROOT)/flow/scripts/clock_match.tcl
+fes_top_CLOCK_MATCH = $(FES_ROOT)/flow/scripts/clock_match.tcl $(FES_ROOT)/flow/scripts/clock_balance.tcl
 # fes_phy's register tree is built by clock_ring.tcl
 fes_phy_CLOCK_INPUTS = $(FES_ROOT)/flow/scripts/clock_ring.tcl
 # The top's tree matches each partition pin to that partition's own tree
@@ -171,6 +171,7 @@ route-$(1): grt-$(1)
 eco-$(1): route-$(1)
 	$$(call run_stage,$(1),6_eco,$(BUILD_DIR)/$(1)/6_route.hash $(FES_ROOT)/flow/scripts/eco.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_hold.tcl $(FES_ROOT)/flow/scripts/extract.tcl \
+	  $(FES_ROOT)/flow/scripts/clock_balance.tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/6_final.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/eco.tcl))

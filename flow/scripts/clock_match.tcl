@@ -8,9 +8,18 @@ proc clock_pin_arrival {name {corner SS}} {
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner]]
 }
 
-# The branches were matched in the clock tree stage. The figures are judged
-# again on the final layout by the flat clock check, so a miss here is
-# reported and the run goes on.
+# The branches were matched in the clock tree stage on the global route there.
+# The rebuild on the R6 partitions then read its PHY pins 31 ps and its mapper
+# pin 27 ps early here against its registers, and its hold repair found 942
+# endpoints, so the branches are brought level here again; the trunk is left
+# to the ECO, which sets it on the extraction. The figures are judged again on
+# the final layout by the flat clock check, so a miss is reported.
+source flow/scripts/clock_balance.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+clock_rebalance "global route" 0
+detailed_placement {*}$legalize_args
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set arrivals [lmap name {u_phy0/clk u_phy1/clk u_phy2/clk u_phy3/clk} {clock_pin_arrival $name}]
 set trunk [clock_pin_arrival clock_phy_hub/A]
