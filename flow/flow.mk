@@ -71,7 +71,10 @@ level_settings = $(FES_ROOT)/flow/$(1)/settings.tcl $(FES_ROOT)/flow/sdc/$(1)_fu
 fes_phy_VIEWS =
 fes_map_VIEWS =
 fes_top_VIEWS = views-fes_phy views-fes_map
-fes_top_VIEW_STAMPS = $(BUILD_DIR)/fes_phy/7_views.hash $(BUILD_DIR)/fes_map/7_views.hash
+# The top's stages hash the views themselves, so that a partition stage run
+# again with the same result leaves the top as it is
+fes_top_VIEW_STAMPS = $(foreach partition,fes_phy fes_map,$(addprefix $(BUILD_DIR)/views/$(partition),\
+                        .lef _slow.lib _fast.lib _typical.lib _clock_slow.tcl _clock_fast.tcl _clock_typical.tcl))
 fes_top_CLOCK_MATCH = $(FES_ROOT)/flow/scripts/clock_match.tcl $(FES_ROOT)/flow/scripts/clock_balance.tcl
 # fes_phy's register tree is built by clock_ring.tcl
 fes_phy_CLOCK_INPUTS = $(FES_ROOT)/flow/scripts/clock_ring.tcl

@@ -39,7 +39,7 @@ proc clock_steps {need} {
 # tag names the buffers and the report lines; with use_trunk 0 the trunk is
 # left alone and only the branches are brought level with each other.
 proc clock_rebalance {tag use_trunk} {
-  global clock_delay_step clock_delay_buffer
+  global clock_delay_step clock_delay_buffer legalize_args
   lassign [clock_branch_needs] phy_need map_need register_need
   puts [format "%s: clock early by %.1f ps at the PHY pins, %.1f ps at the mapper pin, %.1f ps at the top registers" \
     $tag $phy_need $map_need $register_need]
@@ -54,6 +54,12 @@ proc clock_rebalance {tag use_trunk} {
   set added 0
   foreach {count pin_name} $plan {
     for {set i 0} {$i < $count} {incr i} {
+      if {!$added} {
+        # insert_buffer -location reads the legalizer's grid, and crashed in
+        # Opendp::pointOffMacro in a session that had not legalized yet. The
+        # cells are legal, so this moves none.
+        detailed_placement {*}$legalize_args
+      }
       set pin [get_pins $pin_name]
       lassign [sta::pin_location $pin] x y
       insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \

@@ -199,18 +199,27 @@ foreach {needed target location} $delays {
 # between, so hold buffers on them cannot be legalized (DPL-0036 on 98 of 572).
 # Those nets are left untouched by the repairs, and their hold belongs to the
 # partitions' own input budgets.
+# A net that a top cell drives as well (a reset station that also ends a
+# scan chain on a port) stands in the rows and is repaired: left untouched in
+# the rebuild on the R6 partitions, one such net reached 1.9 ns of slew.
 set untouched 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
+  set partition_pin 0
+  set cell_pin 0
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      $net setDoNotTouch 1
-      incr untouched
-      break
+      set partition_pin 1
+    } else {
+      set cell_pin 1
     }
+  }
+  if {$partition_pin && !$cell_pin} {
+    $net setDoNotTouch 1
+    incr untouched
   }
 }
 puts "$untouched port nets that reach a partition pin are left untouched"

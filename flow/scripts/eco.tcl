@@ -135,7 +135,7 @@ proc eco_clean {round} {
 set eco_repeater_distance 70.0
 set eco_repeater_cell     BUFx16f_ASAP7_75t_SL
 proc repeat_long_wires {margin} {
-  global eco_repeater_distance eco_repeater_cell
+  global eco_repeater_distance eco_repeater_cell legalize_args
   # The paths' pin names first: the path objects do not outlive a query
   set paths {}
   foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$margin * 1e-12}]] {
@@ -183,6 +183,12 @@ proc repeat_long_wires {margin} {
       continue
     }
     dict set done $net_name 1
+    if {!$count} {
+      # insert_buffer -location reads the legalizer's grid, and crashed in
+      # Opendp::pointOffMacro in a session that had not legalized yet. The
+      # cells are legal, so this moves none.
+      detailed_placement {*}$legalize_args
+    }
     set repeaters [expr {int(ceil($length / $eco_repeater_distance)) - 1}]
     set target $load
     for {set j $repeaters} {$j >= 1} {incr j -1} {
