@@ -55,9 +55,9 @@ proc clock_rebalance {tag use_trunk} {
   foreach {count pin_name} $plan {
     for {set i 0} {$i < $count} {incr i} {
       if {!$added} {
-        # insert_buffer -location reads the legalizer's grid, and crashed in
-        # Opendp::pointOffMacro in a session that had not legalized yet. The
-        # cells are legal, so this moves none.
+        # insert_buffer -location reads the legalizer's macro grid, and
+        # crashed in Opendp::pointOffMacro in a session that had not legalized
+        # yet. The cells are legal here, so this moves none.
         detailed_placement {*}$legalize_args
       }
       set pin [get_pins $pin_name]

@@ -126,14 +126,24 @@ proc eco_clean {round} {
   return 1
 }
 
-# Repeaters on the long single-load wires of the paths that repair_timing
+# Repeaters on the long wires of the paths that repair_timing
 # leaves within the setup margin. Its rebuffering estimates new wires by
 # placement RC and kept, in fes_map's run R6, a 167 um wire from a scan
 # chain's last register to its scan_out port whole (66 ps of wire delay).
-# A wire longer than eco_repeater_distance gets buffers at equal spacing
-# on the straight line from its driver to its load.
+# A wire longer than eco_repeater_distance from a driver to a load on such a
+# path gets buffers at equal spacing on the straight line between them, the
+# last driving that load alone.
 set eco_repeater_distance 70.0
 set eco_repeater_cell     BUFx16f_ASAP7_75t_SL
+proc has_macros {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc repeat_long_wires {margin} {
   global eco_repeater_distance eco_repeater_cell legalize_args
   # The paths' pin names first: the path objects do not outlive a query
@@ -146,16 +156,23 @@ proc repeat_long_wires {margin} {
     for {set i 0} {$i + 1 < [llength $names]} {incr i} {
       set load_name [lindex $names $i]
       set driver_name [lindex $names [expr {$i + 1}]]
-      # Pins of cells only: the ports stand at the die edge beside their buffers
-      if {[string first / $driver_name] < 0 || [string first / $load_name] < 0} {
+      # Drivers are cell pins; a load may be an output port, which at the
+      # top has no buffer of its own (a scan chain's end 350 um from its
+      # scan_out port took 633 ps of wire in the top's global route)
+      if {[string first / $driver_name] < 0} {
         continue
       }
-      set load [get_pins $load_name]
       set driver [get_pins $driver_name]
+      if {[string first / $load_name] < 0} {
+        set load [sta::get_port_pin [get_ports $load_name]]
+      } else {
+        set load [get_pins $load_name]
+      }
       if {[get_property $driver is_clock] || [get_property $load is_clock]} {
         break
       }
-      if {[get_property $load direction] eq "input" && [get_property $driver direction] eq "output"} {
+      if {([get_property $load direction] eq "input" || [string first / $load_name] < 0) &&
+          [get_property $driver direction] eq "output"} {
         lappend pairs [list $driver_name $load_name]
       }
     }
@@ -165,11 +182,14 @@ proc repeat_long_wires {margin} {
   foreach pair [lsort -unique $pairs] {
     lassign $pair driver_name load_name
     set driver [get_pins $driver_name]
-    set load [get_pins $load_name]
-    set net [get_nets -of_objects $load]
+    if {[string first / $load_name] < 0} {
+      set load [sta::get_port_pin [get_ports $load_name]]
+    } else {
+      set load [get_pins $load_name]
+    }
+    set net [get_nets -of_objects $driver]
     set net_name [get_full_name $net]
-    if {[dict exists $done $net_name] || [llength [get_pins -of_objects $net -filter "direction == input"]]
-        + [llength [get_ports -quiet -of_objects $net]] != 1} {
+    if {[dict exists $done $net_name,$load_name] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
       continue
     }
     lassign [sta::pin_location $driver] dx dy
@@ -182,11 +202,11 @@ proc repeat_long_wires {margin} {
     if {$length <= $eco_repeater_distance} {
       continue
     }
-    dict set done $net_name 1
-    if {!$count} {
-      # insert_buffer -location reads the legalizer's grid, and crashed in
-      # Opendp::pointOffMacro in a session that had not legalized yet. The
-      # cells are legal, so this moves none.
+    dict set done $net_name,$load_name 1
+    if {!$count && [has_macros]} {
+      # insert_buffer -location reads the legalizer's macro grid, and crashed
+      # in Opendp::pointOffMacro in a session with macros that had not
+      # legalized yet. Legalizing here also places the repairs' new cells.
       detailed_placement {*}$legalize_args
     }
     set repeaters [expr {int(ceil($length / $eco_repeater_distance)) - 1}]
