@@ -64,7 +64,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# The top's hold repair is left to the ECO, on the extraction: here, on
+# global-route parasitics, it had not finished its first pass over 520
+# endpoints (-20.0 ps) after 15 minutes, nor over 1,276 in an earlier rebuild.
+if {![llength $partitions]} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement {*}$legalize_args
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_timing.rpt

@@ -16,36 +16,36 @@ the M7 to M9 grid.
 
 ## Status
 
-The design is **not signed off**. Every level was taken to GDS and signed off in
-full by one `make signoff` (run S2, RTL of commit b73064e, flow of commit 019d6fc).
-Since then the RTL was changed after the freeze (commit 2998395): the synchronous
-reset is registered by region at every level and review finding M4 is closed in the
-switch; the benches of every level pass on it with coverage and mutants.
+The design is **not signed off as a whole**: both partitions are, the top is not.
+Every level was taken to GDS and signed off in full by one `make signoff` (run S2,
+RTL of commit b73064e, flow of commit 019d6fc). Since then the RTL was changed after
+the freeze (commit 2998395): the synchronous reset is registered by region at every
+level and review finding M4 is closed in the switch; the benches of every level pass
+on it with coverage and mutants.
 
-In run R6 both partitions were rebuilt on that RTL with the flow of commit 8aa498c and
-signed off in full (each with its own `signoff run`, not `make signoff`). `fes_phy`
-now has a register tree built round its SRAM array (`flow/scripts/clock_ring.tcl`):
-its port registers are inside their window, so its `clocks` check passes, and its
-setup miss fell from -109.4 ps to -7.8 ps. Open there: setup -7.8 ps on three
-`bus_tx` ports, slew on 25 pins and one short at an SRAM pin, all three left by the
-ECO's reroute of every net. `fes_map` misses only on two scan paths in `func` (-1.8 ps
-and -0.3 ps). The top's rebuild on these partitions was stopped in its global-route
-stage, with its mapper clock pin 47 to 75 ps after the target that the mapper's longer
-own tree sets (`runs/r6_ring_tree.rst`); the top, flat and clock figures below are
-still those of runs S2 and R4. Figures that involve the SRAM rest on its typical-only model and are
-estimates. The figures come from runs S2 (commit 019d6fc), R4 (commit 27ab122), R6
-(commit 8aa498c, benches of commit a466a4c), as the table says.
+Run R7 (`runs/r7_incremental_eco.rst`) took both partitions from their R6 routes
+through the new ECO stage, which reroutes only the nets whose pins changed and holds
+every other clock net as fixed metal, and signed each off in full with its own
+`signoff run --record` (not `make signoff`): **SIGNOFF PASS** for `fes_phy` (flow of
+commit 23bd6dd, setup +8.0 ps, hold +4.7 ps) and for `fes_map` (flow of commit
+9d896a4, setup +3.4 ps, hold +8.1 ps); their figures are in `runs/signoff.csv`. The
+flow has changed since (commits e057270 to the last), and `fes_map`'s ECO was run
+again on it; a release run must sign every level off again from a clean build.
+The top was being rebuilt on these partitions at landing; the top, flat and clock
+figures below are still those of runs S2 and R4. Figures that involve the SRAM rest
+on its typical-only model and are estimates. The figures come from runs S2 (commit
+019d6fc), R4 (commit 27ab122) and R7 (commits 23bd6dd and 9d896a4), as the table says.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy -7.8 ps (`bus_tx` ports), fes_map -1.8 ps (scan path in func); fes_top -13.8 ps and flat -14.1 ps in run S2 | runs R6, S2 |
-| Hold at FF | >= 0 | fes_phy and fes_map pass; fes_top -4.3 ps and flat -11.9 ps in run S2 | runs R6, S2 |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +8.0 ps, fes_map +3.4 ps; fes_top -13.8 ps and flat -14.1 ps in run S2 | runs R7, S2 |
+| Hold at FF | >= 0 | fes_phy +4.7 ps, fes_map +8.1 ps; fes_top -4.3 ps and flat -11.9 ps in run S2 | runs R7, S2 |
 | Clock insertion, `clk` port to any flop | <= 590 ps | 593.7 ps at SS, 429.9 ps at FF (flat; S2 636.4 ps) | R4 top on S2 partitions |
 | Clock skew through the hierarchy | <= 100 ps | 116.5 ps at SS, 112.8 ps at FF (flat; 104.4 ps inside each `fes_phy`) | R4 top on S2 partitions |
 | Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 530.2 ps all registers, 520.5 ps top registers | R4 top on S2 partitions |
 | Instance clock pins matched | within 10 ps | 12.0 ps at SS, 9.7 ps at FF | R4 top on S2 partitions |
 | Common clock trunk | >= 150 ps | 168.8 ps | run S2 (flow extraction) |
-| Port register skew, partitions | 5% of the period | within the window at both levels (`clocks` passes; run S2: fes_phy 61.9 ps, limit 47.05 ps) | run R6 |
+| Port register skew, partitions | 5% of the period (47.05 ps) | fes_phy 19.9 ps, fes_map 14.7 ps (`clocks` passes; run S2: fes_phy 61.9 ps) | run R7 |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
@@ -56,7 +56,7 @@ estimates. The figures come from runs S2 (commit 019d6fc), R4 (commit 27ab122), 
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
 | Top channels | <= 12 um | 11.90 um | run S2 |
 | Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
-| DRC and LVS | clean | DRC and LVS pass at both partitions; fes_phy has one router short at an SRAM pin (routing check) | run R6 |
+| DRC and LVS | clean | DRC, LVS and routing pass at both partitions (R6: one short at an SRAM pin in fes_phy) | run R7 |
 | Static IR drop, partition share | <= 1.0% | fes_phy 0.73%, fes_map 0.44%, fes_top 0.56% (estimates) | run S2 |
 
 ## Closed and open
@@ -73,15 +73,20 @@ level with flat timing at both corners and modes (run S2); the bus plan, the
 partition budgets against the layout, the clock report and the hand-off with its
 manifest, each from a committed script run on runs S2 and R4.
 
-Open: the items in `signoff/pending`. The partitions of run R6 are open on the
-classes above; the ECO stage still reroutes every signal net, clock nets included, and
-that reroute undoes its own repairs (a 15.1 ps margin on the `bus_tx` paths came back at
--9.9 ps). Holding the clock wiring through it (`flow/scripts/clock_hold.tcl`) worked on
-a reroute of its own but stopped the detailed router in the ECO, and is off. The top has
-not yet been signed off on the new RTL, so flat timing, the clock report and the split of
-specification sections 12.1 and 12.2 still rest on runs S2 and R4; the top now matches
-each partition's pin to that partition's own tree. The hand-off manifest of runs S2 and
-R4 fails, so no hand-off has been made from a signed-off run.
+Closed in run R7: both partitions signed off in full (each by its own `signoff run`),
+with the ECO stage rerouting only the nets whose pins changed, extracting in a session
+of its own (`flow/scripts/extract.tcl`), holding every untouched clock net as fixed
+metal and checking that each kept its wiring, and putting repeaters on long legs of
+paths within its setup margin; both partitions' scan shift tests pass on their final
+netlists.
+
+Open: the items in `signoff/pending`, all at the top and across the hierarchy. The
+top has not yet been signed off on the new RTL, so flat timing, the clock report and
+the split of specification sections 12.1 and 12.2 still rest on runs S2 and R4. The
+top now matches each partition pin to that partition's tree as its timing view gives
+it (fes_phy 175.3 ps, fes_map 223.3 ps at SS), levels its branches at global route and
+sets them again on the extraction in the ECO's first round. The hand-off manifest of
+runs S2 and R4 fails, so no hand-off has been made from a signed-off run.
 
 ## Layout of the repository
 
