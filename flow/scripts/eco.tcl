@@ -151,53 +151,64 @@ proc repeat_long_wires {margin} {
   foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max [expr {$margin * 1e-12}]] {
     lappend paths [lmap pin [[$end path] pins] {get_full_name $pin}]
   }
+  # Pins are read from the database: a Liberty property query on a path
+  # pin crashed the ECO (Properties::getProperty) after repair_timing
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   set pairs {}
   foreach names $paths {
     for {set i 0} {$i + 1 < [llength $names]} {incr i} {
       set load_name [lindex $names $i]
       set driver_name [lindex $names [expr {$i + 1}]]
-      # Drivers are cell pins; a load may be an output port, which at the
+      # Drivers are cell outputs; a load may be an output port, which at the
       # top has no buffer of its own (a scan chain's end 350 um from its
       # scan_out port took 633 ps of wire in the top's global route)
-      if {[string first / $driver_name] < 0} {
+      set driver [$block findITerm $driver_name]
+      if {$driver eq "NULL" || $driver eq ""} {
         continue
       }
-      set driver [get_pins $driver_name]
-      if {[string first / $load_name] < 0} {
-        set load [sta::get_port_pin [get_ports $load_name]]
-      } else {
-        set load [get_pins $load_name]
-      }
-      if {[get_property $driver is_clock] || [get_property $load is_clock]} {
+      set net [$driver getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] eq "CLOCK"} {
         break
       }
-      if {([get_property $load direction] eq "input" || [string first / $load_name] < 0) &&
-          [get_property $driver direction] eq "output"} {
-        lappend pairs [list $driver_name $load_name]
+      if {![$driver isOutputSignal]} {
+        continue
       }
+      set load [$block findITerm $load_name]
+      if {$load eq "NULL" || $load eq ""} {
+        set load [$block findBTerm $load_name]
+        if {$load eq "NULL" || $load eq ""} {
+          continue
+        }
+      } elseif {![$load isInputSignal]} {
+        continue
+      }
+      lappend pairs [list $driver_name $load_name]
     }
   }
   set done [dict create]
   set count 0
   foreach pair [lsort -unique $pairs] {
     lassign $pair driver_name load_name
-    set driver [get_pins $driver_name]
-    if {[string first / $load_name] < 0} {
+    set driver [$block findITerm $driver_name]
+    set net [$driver getNet]
+    set net_name [$net getName]
+    if {[dict exists $done $net_name,$load_name] || [$net isDoNotTouch]} {
+      continue
+    }
+    set load_term [$block findITerm $load_name]
+    if {$load_term eq "NULL" || $load_term eq ""} {
+      set load_term [$block findBTerm $load_name]
       set load [sta::get_port_pin [get_ports $load_name]]
     } else {
       set load [get_pins $load_name]
     }
-    set net [get_nets -of_objects $driver]
-    set net_name [get_full_name $net]
-    if {[dict exists $done $net_name,$load_name] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
-      continue
-    }
-    lassign [sta::pin_location $driver] dx dy
-    lassign [sta::pin_location $load] lx ly
-    set dx [expr {$dx * 1e6}]
-    set dy [expr {$dy * 1e6}]
-    set lx [expr {$lx * 1e6}]
-    set ly [expr {$ly * 1e6}]
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set box [$load_term getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
     if {$length <= $eco_repeater_distance} {
       continue
