@@ -164,6 +164,36 @@ parasitics.
      - not read
      - 0
      - not measured
+   * - R7
+     - fes_phy
+     - 23bd6dd
+     - ECO on the R6 route; sign-off PASS
+     - +8.0 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - not read
+     - 0
+     - 2,490.0 (sign-off)
+   * - R7
+     - fes_map
+     - 9d896a4
+     - ECO on the R6 route; sign-off PASS
+     - +3.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - not read
+     - 0
+     - 5,819.9 (sign-off)
+   * - R7
+     - fes_top
+     - 31750e0
+     - global route, stopped in setup repair at landing
+     - GR -1,286.8 (repair_timing's first pass)
+     - not read
+     - GR -20.0 (520 endpoints)
+     - 0
+     - not run
+     - not read
 
 2. Records
 ==========
@@ -177,7 +207,9 @@ Each run that decided something has a short record: ``p1_first_placement.rst``
 ``r5_registered_reset.rst`` (both partitions rebuilt on the registered reset, trials of the
 partition clock tree and of an ECO that keeps wires) and ``r6_ring_tree.rst`` (the
 ``fes_phy`` ring tree, the clock rule at the layers' own width, the ECO margins, both
-partitions signed off and the top rebuilt on them). ``clock_report.txt`` is the clock
+partitions signed off and the top rebuilt on them) and ``r7_incremental_eco.rst`` (the
+ECO that reroutes only changed nets, both partitions to SIGNOFF PASS, the top's rebuild
+to global route). ``clock_report.txt`` is the clock
 tree excerpt of runs S2 and R4. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze

@@ -155,3 +155,63 @@ view (``views.tcl``, one corner a session, 20 ps input slew, no driving cell):
      - 156.4 ps
 
 The 101 ps between the two trees that run R6 reported for the top was thus 48 ps.
+
+4. Top Rebuild (stopped at global route)
+========================================
+
+The top was rebuilt on these partitions with the flow of commits e057270 to 31750e0
+(eight threads a stage) and stopped in its global-route stage at landing, so it has no
+new layout, sign-off or flat timing; its figures stay those of runs S2 and R4.
+
+Clock at SS on global-route parasitics (``clock_top.tcl`` at the clock tree stage,
+``clock_match.tcl`` at global route), against the targets of 520 ps less each
+partition's view (PHY pins 344.7 ps, mapper pin 296.7 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - PHY pins (ps)
+     - Mapper pin (ps)
+     - Common trunk (ps)
+     - Top registers (ps)
+   * - Clock tree stage, before its delay buffers
+     - 353.7, 360.2, 297.8, 297.4
+     - 286.7
+     - 173.5
+     - 540.8
+   * - Global route, before levelling
+     - 313.6, 315.9, 312.5, 311.9
+     - 269.5
+     - 193.6
+     - 519.9
+   * - Global route, one delay buffer on each partition branch
+     - 330.7, 331.4, 341.5, 328.4
+     - 281.0
+     - 215.5
+     - 520.5
+
+The clock tree stage's own global route read the PHY pins 63 ps apart, where the
+stage after it read them within 4 ps; after the levelling buffers were routed
+incrementally the pins were 13.1 ps apart. Matching therefore waits for the
+extraction, as the ECO's first round now does.
+
+What stopped the stage, in order:
+
+- ``DPL-0036``: two repeaters of a net between partition pins placed over a
+  partition, beyond the legalizer's reach of 27 um (reach now 90 um at the top);
+- a crash in ``Opendp::pointOffMacro`` inside ``insert_buffer -location`` (the
+  legalizer is now set up first);
+- the hold repair on global-route parasitics, which had not finished its first pass
+  over 520 endpoints (-20.0 ps) after 15 minutes (now left to the ECO);
+- the setup repair, which reported -1,286.8 ps at ``u_regs.pace_num[16]`` (a register
+  behind the top's clock gate ``u_regs.u_config_gate``) on 250 endpoints at its first
+  pass and had not ended after 30 minutes, where a separate session with the same
+  placement, global route and ``repair_design`` read that path at -0.5 ps with
+  ``report_checks``. The cause was not found; it is the first thing to read in the
+  next run.
+
+Also read on the way: a scan chain of the top ends on ``u_reset.g_station[3]``, 350
+um from its ``scan_out[24]`` port on the west edge, whose net took 633 ps of wire
+delay and 1.9 ns of slew on global-route parasitics (-146.1 ps). The ECO's repeaters
+now serve such a leg to an output port.
