@@ -9,8 +9,8 @@ Run R6 left both partitions routed and signed off with a few misses, all of them
 the ECO stage, which removed every signal wire and routed the whole design again after
 its repairs. Run R7 starts from the same routed databases (``6_1_route.odb`` of run
 R6, flow of commit 8aa498c up to detailed route) and changes only the ECO stage
-(``flow/scripts/eco.tcl``, commits 23bd6dd, 9d896a4 and e057270), seven threads a
-stage.
+(``flow/scripts/eco.tcl``, commits 23bd6dd to 31750e0), seven threads a stage unless
+said otherwise.
 
 The cause was found in three trials on the routed ``fes_phy``, each a first pass of
 the detailed router on the database as routed:
@@ -83,8 +83,14 @@ after a BUFx16f (66 ps of wire delay), which ``repair_timing`` had left whole; t
 repeaters took it from -4.3 ps to met. ``fes_phy`` has no path for the repeaters, and its
 ECO with them gave the same DEF and netlist to the byte as without.
 
-Sign-off, one whole ``signoff run`` a level with ``--record`` (not ``make signoff``),
-flow of commit 9d896a4 (``fes_map``) and 23bd6dd (``fes_phy``)::
+Sign-off, one whole ``signoff run`` a level with ``--record`` (not ``make signoff``).
+Both levels first passed on the flow of commits 23bd6dd (``fes_phy``) and 9d896a4
+(``fes_map``). The ECO was changed after that for the top (commits e057270 to
+31750e0); on that flow ``fes_phy``'s ECO, run again at four threads, gave the same
+DEF and netlist to the byte, and ``fes_map``'s, at five threads, gave +3.4 ps where
+the first had +3.3 ps at its extraction. Both were signed off again on it, with the
+same verdicts and figures as the first runs (``fes_map``'s wire 260,387 um against
+260,389 um)::
 
    SIGNOFF PASS fes_phy: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS fes_map: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

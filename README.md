@@ -26,15 +26,17 @@ on it with coverage and mutants.
 Run R7 (`runs/r7_incremental_eco.rst`) took both partitions from their R6 routes
 through the new ECO stage, which reroutes only the nets whose pins changed and holds
 every other clock net as fixed metal, and signed each off in full with its own
-`signoff run --record` (not `make signoff`): **SIGNOFF PASS** for `fes_phy` (flow of
-commit 23bd6dd, setup +8.0 ps, hold +4.7 ps) and for `fes_map` (flow of commit
-9d896a4, setup +3.4 ps, hold +8.1 ps); their figures are in `runs/signoff.csv`. The
-flow has changed since (commits e057270 to the last), and `fes_map`'s ECO was run
-again on it; a release run must sign every level off again from a clean build.
-The top was being rebuilt on these partitions at landing; the top, flat and clock
-figures below are still those of runs S2 and R4. Figures that involve the SRAM rest
+`signoff run --record` (not `make signoff`): routes of run R6 (flow of commit
+8aa498c), ECO, views and GDS on the flow of commit 31750e0:
+**SIGNOFF PASS** for `fes_phy` (setup +8.0 ps, hold +4.7 ps) and for `fes_map` (setup
++3.4 ps, hold +8.1 ps); their figures are in `runs/signoff.csv`. The top's rebuild on
+these partitions stopped in its global-route stage at landing (its setup repair read
+-1,286.8 ps on a register behind the top's clock gate, not yet explained), so the top,
+flat and clock figures below are still those of runs S2 and R4. A release run must
+sign every level off again from a clean build with `make signoff`.
+Figures that involve the SRAM rest
 on its typical-only model and are estimates. The figures come from runs S2 (commit
-019d6fc), R4 (commit 27ab122) and R7 (commits 23bd6dd and 9d896a4), as the table says.
+019d6fc), R4 (commit 27ab122) and R7 (commit 31750e0), as the table says.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
