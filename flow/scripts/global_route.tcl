@@ -58,9 +58,21 @@ if {[llength $partitions]} {
 # Inside an incremental session the hold repair itself stopped with GRT-0232.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement {*}$legalize_args
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_design.rpt
+if {[llength $partitions]} {
+  # The top is routed again in full after its design repair. Routed
+  # incrementally, the new buffers' nets in the band between the partitions
+  # took detours of up to 360 um for 80 um (a net from the status station of
+  # u_phy3 to the top's register block read 1.4 ns of wire), and the setup
+  # repair then started from -1,286.8 ps on 250 endpoints. The same placement
+  # routed again in full read -146.6 ps (a scan chain's end at its port) and
+  # -32.6 ps at the register block.
+  detailed_placement {*}$legalize_args
+  global_route -allow_congestion -congestion_report_file $reports/6_congestion_design.rpt
+} else {
+  global_route -start_incremental
+  detailed_placement {*}$legalize_args
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_design.rpt
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -70,9 +82,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 if {![llength $partitions]} {
   repair_timing -hold -hold_margin $hold_margin
 }
-global_route -start_incremental
-detailed_placement {*}$legalize_args
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_timing.rpt
+if {[llength $partitions]} {
+  # The top is routed in full below, so its timing repair is only legalized.
+  detailed_placement {*}$legalize_args
+} else {
+  global_route -start_incremental
+  detailed_placement {*}$legalize_args
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_timing.rpt
+}
 check_placement -verbose
 
 # The hold buffers crowd a few edges, so the design is routed again in full.
