@@ -10,7 +10,18 @@ if {![info exists legalize_args]} {
   set legalize_args {}
 }
 
-read_db $build/6_1_route.odb
+# A round whose detailed route stopped on a pin without an access point goes
+# on in a session of its own (eco_detailed_route): FES_ECO_RESUME names the
+# round and FES_ECO_RESUME_DB its database, repaired, legalized and globally
+# routed, ready for the detailed router.
+set eco_script [info script]
+set resume_round 0
+if {[info exists ::env(FES_ECO_RESUME)]} {
+  set resume_round $::env(FES_ECO_RESUME)
+  read_db $::env(FES_ECO_RESUME_DB)
+} else {
+  read_db $build/6_1_route.odb
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -58,8 +69,10 @@ proc report_slack {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 }
 
-extract_corners $build/6_1_route.spef
-report_slack 6_eco_before
+if {!$resume_round} {
+  extract_corners $build/6_1_route.spef
+  report_slack 6_eco_before
+}
 
 # ----------------------------------------------------------------------------
 # Repair rounds
@@ -238,6 +251,54 @@ proc repeat_long_wires {margin} {
   }
 }
 
+# The detailed router of the ECO, on the nets that lost their wires. It stops
+# with DRT-1231 when a pin of a net that it has to rip up has no access point
+# inside the routing window that holds the pin. In the top's first ECO round
+# that was the scan enable pin of an untouched register whose net the router
+# ripped up beside a repaired net; the same database with that one net's wire
+# removed and its global route made again routed past the point of failure.
+# Such a net is therefore routed again from a new global route. The router
+# stopped this way leaves the session's database without the wires that it
+# had read, and run a second time in the same session it began from 13,367
+# violations instead of about 2,500, so the database is written before each
+# run, and the round goes on in a new session of this script from that copy,
+# with the net named in FES_ECO_REROUTE_NET, at most three times. A held clock
+# net is never released for this: the round stops.
+proc eco_detailed_route {round} {
+  global reports block build fixed_clocks eco_script
+  set log $reports/6_eco_${round}_route.log
+  set depth [expr {[info exists ::env(FES_ECO_RESUME_COUNT)] ? $::env(FES_ECO_RESUME_COUNT) : 0}]
+  set pre_route $build/6_eco_${round}_pre_route_$depth.odb
+  write_db $pre_route
+  set command [list detailed_route -output_drc $reports/6_eco_${round}_drc.rpt \
+                 -drc_report_iter_step 5 -verbose 1]
+  if {![catch {tee -file $log $command} message]} {
+    file delete $pre_route
+    return
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  if {$message ne "DRT-1231" || $depth >= 3 ||
+      ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco round $round: the detailed router stopped ($message), see $log"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+    error "eco round $round: the detailed router found no access point on $pin_name, which is on no net"
+  }
+  set net [$iterm getNet]
+  if {$net in $fixed_clocks} {
+    error "eco round $round: the detailed router found no access point on $pin_name of the held clock net [$net getName]"
+  }
+  puts "eco round $round: the detailed router found no access point on $pin_name (DRT-1231); the round goes on in a new session from $pre_route, with net [$net getName] routed again from a new global route"
+  exec env FES_ECO_RESUME=$round FES_ECO_RESUME_DB=$pre_route FES_ECO_RESUME_COUNT=[expr {$depth + 1}] \
+    FES_ECO_REROUTE_NET=[$net getName] \
+    [info nameofexecutable] -exit -no_init -threads [ord::thread_count] $eco_script >@ stdout 2>@ stderr
+  file delete $pre_route
+  exit 0
+}
+
 proc clock_wiring {} {
   set wiring [dict create]
   foreach net [clock_hold::clock_nets] {
@@ -249,7 +310,30 @@ proc clock_wiring {} {
   return $wiring
 }
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_rounds} {incr round} {
+  if {$round == $resume_round} {
+    # The round's repairs, legalization and global route were made in the
+    # session before, whose router found no access point on a pin of
+    # FES_ECO_REROUTE_NET: that net is routed again from a new global route.
+    # The nets without wires are the ones to route, and the clock nets with
+    # wires the untouched ones.
+    set net [$block findNet $::env(FES_ECO_REROUTE_NET)]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco round $round: net $::env(FES_ECO_REROUTE_NET) has no wire to route again"
+    }
+    global_route -start_incremental
+    odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_${round}_resume_congestion.rpt
+    set dirty [dict create]
+    foreach net [$block getNets] {
+      if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set dirty [$net getName] 1
+      }
+    }
+    set clocks_before [clock_wiring]
+    puts "eco round $round: resumed with [dict size $dirty] nets to route"
+  } else {
   if {[eco_clean $round]} {
     puts "eco: round $round not needed, timing and electrical limits met on the extraction"
     break
@@ -323,6 +407,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "eco round $round: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_${round}_congestion.rpt
+  }
   # The untouched clock nets are fixed metal for the router: in a trial of
   # this round on fes_phy, its repair of markers rerouted a clock leaf net
   # that the round had not touched.
@@ -333,7 +418,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   clock_hold::set_wire_type $fixed_clocks FIXED
-  detailed_route -output_drc $reports/6_eco_${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
+  eco_detailed_route $round
   clock_hold::set_wire_type $fixed_clocks ROUTED
   set unrouted {}
   foreach name [dict keys $dirty] {
