@@ -299,6 +299,91 @@ proc eco_detailed_route {round} {
   exit 0
 }
 
+# Tie nets of the top. Synthesis puts every constant of a level on one tie
+# cell for each value, so at the top one TIEHI drives the partitions' ft_enable
+# pins and the reset synchronizers' D and SETN pins across the band, and in
+# run R8 those pins read 549 ps of slew (limit 320 ps) on the extraction. A
+# tie net whose farthest load lies more than eco_repeater_distance from its
+# tie cell gives each group of standard-cell loads within 20 um of each other
+# a tie cell of its own beside them; partition pins and ports stay on the
+# original tie cell. The partitions have no tie cells. Returns the original
+# tie cells, whose nets are routed again.
+proc split_tie_nets {} {
+  global eco_repeater_distance
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set split_ties {}
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    lassign [$inst getLocation] tx ty
+    set farthest 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      set farthest [expr {max($farthest, abs($x - $tx / $micron) + abs($y - $ty / $micron))}]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$farthest <= $eco_repeater_distance || ![llength $loads]} {
+      continue
+    }
+    # Groups of loads within 20 um of the group's first load
+    while {[llength $loads]} {
+      lassign [lindex $loads 0] first fx fy
+      set group {}
+      set rest {}
+      foreach load $loads {
+        lassign $load iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= 20.0} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set name tie_split_[incr count]
+      set tie [odb::dbInst_create $block $master $name]
+      $tie setLocation [expr {int(($fx - 1.0) * $micron)}] [expr {int($fy * $micron)}]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+      puts [format "eco: tie cell %s for %d loads of %s, %.1f um from its tie cell" $name [llength $group] \
+        [$net getName] [expr {abs($fx - $tx / $micron) + abs($fy - $ty / $micron)}]]
+    }
+    lappend split_ties [$inst getName]
+  }
+  return $split_ties
+}
+
 proc clock_wiring {} {
   set wiring [dict create]
   foreach net [clock_hold::clock_nets] {
@@ -351,6 +436,9 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
   # session and writes no new wiring for it, so after the first round no cell
   # on a held clock net may change: they are kept from the repairs.
   if {$round == 1} {
+    foreach name [split_tie_nets] {
+      dict unset routed $name
+    }
     if {[llength $partitions]} {
       clock_rebalance "eco round $round" 1
     }
