@@ -384,6 +384,40 @@ proc split_tie_nets {} {
   return $split_ties
 }
 
+# At the top, new and resized cells are kept off the clock wiring on M1 and
+# M2 while they are legalized. In run R8 a hold buffer legalized under a clock
+# leaf net's M2 wire, which the round held as fixed metal, left a short on M2
+# between that net and the buffer's input net that the router's own count
+# did not show (0 violations) and sign-off's routing check found. Placement
+# blockages over those shapes (0.05 um wider on each side) stand while the
+# new cells are legalized and are removed after. The partitions are left as
+# their signed-off runs R7 built them: their routing checks pass.
+proc clock_keep_off {} {
+  global partitions
+  set blockages {}
+  if {![llength $partitions]} {
+    return $blockages
+  }
+  set block [ord::get_db_block]
+  set margin [expr {int(0.05 * [$block getDbUnitsPerMicron])}]
+  foreach net [clock_hold::clock_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [clock_hold::shapes $wire] {
+      if {[lindex $shape 0] ne "rect" || [[lindex $shape 1] getName] ni {M1 M2}} {
+        continue
+      }
+      lassign [lrange $shape 2 5] x0 y0 x1 y1
+      lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                           [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  puts "eco: [llength $blockages] placement blockages over the clock wiring on M1 and M2"
+  return $blockages
+}
+
 proc clock_wiring {} {
   set wiring [dict create]
   foreach net [clock_hold::clock_nets] {
@@ -467,7 +501,11 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
       lappend locked $inst
     }
   }
+  set keep_off [clock_keep_off]
   detailed_placement {*}$legalize_args
+  foreach blockage $keep_off {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
