@@ -1079,7 +1079,40 @@ The instance partition routes on M1 to M5 and the mapper on M1 to M6. The top ro
 signals on M1 to M7, over ``fes_phy`` on M6 and M7 and over ``fes_map`` on M7. M8 and M9
 carry the top's power grid.
 
-11.7 Power grid and IR drop
+11.7 Ports onto partition pins
+------------------------------
+
+Of the top's 2,390 signal ports, 2,268 run straight onto partition pins with no cell of
+the top on their nets (``checks/port_stubs.tcl`` on the final top database of run R8):
+
+=========================  ======  =============================================
+Ports                      Count   Port to partition pin (centre to centre)
+=========================  ======  =============================================
+PHY data and valid         1,072   1.1 um, onto the south pins of each ``fes_phy``
+Client data, valid, ready  1,176   1.4 um, onto the north pins of ``fes_map``
+Scan in and out            20      57.5 to 130.5 um, onto partition scan pins
+=========================  ======  =============================================
+
+The top drives the PHY and client ports with no buffer of its own. Each partition
+buffers every port at its pin and registers it at its first cell row, which the
+partitions' own sign-off checks (a buffer at every port, port register skew within
+5% of the period). A top buffer would stand within 1.4 um of the partition's own and
+add a stage, and the 1.08 um margin between the die edge and the partitions holds no
+rows for 2,248 cells. The 1.1 and 1.4 um stubs are part of the external load, and
+the port budgets of section 12.4 hold from the PCS and client registers to the
+partition's port register.
+
+In run R8 the flat timing with extracted parasitics of every level (mode ``func``)
+read the worst setup at SS from a port into a partition at 21.1 ps (a scan input;
+client transmit data 214.1 ps) and from a partition to a port at 97.4 ps (a scan
+output), and the hold at FF of these ports short by up to 16.1 ps (client transmit
+data into the mapper) and 9.1 ps (PHY receive data into ``fes_phy``). The top can repair neither on a 1.4 um stub, so this hold belongs to
+the partitions' port paths and their budgets, and it is open. The top's sign-off
+counts 2,320 ports that meet logic with no buffer at the top: these 2,268 and 52
+APB, reset and scan enable ports that enter top cells directly, which still need a
+buffer at the top.
+
+11.8 Power grid and IR drop
 ---------------------------
 
 The partitions have their own grids, with pins on their top layer (M5 in ``fes_phy``,
@@ -1108,46 +1141,58 @@ estimate for the same reason.
 -----------------
 
 The clock enters on the west edge. The insertion delay from the top clock port to any
-flop is capped at 590 ps, with skew within 100 ps through the hierarchy. The budget is
-split as in the table below.
+flop is capped at 590 ps, with skew within 100 ps through the hierarchy. The split
+below is the one that the extracted layout of run R8 gives (sign-off extraction of
+every level, flat, ``checks/clock_tree.py``, SS, without derates), against the budget
+that each level is built to. Each partition's tree is the latency that its timing
+view gives from its clock pin; the top brings each partition pin to the agreed
+arrival of section 12.3 less that tree.
 
-=============================================  ===============
-Segment                                        Budget at SS
-=============================================  ===============
-Top tree, clock port to partition clock pins   at most 280 ps
-Match of the four instances' clock pins        within 10 ps
-Partition tree, clock pin to flops             230 to 260 ps
-Common trunk                                   at least 150 ps
-Largest insertion delay                        540 ps
-Margin to the 590 ps cap                       50 ps
-=============================================  ===============
+=============================================  ====================  ==========================
+Segment                                        Budget at SS          Run R8 at SS
+=============================================  ====================  ==========================
+Top tree, clock port to ``fes_phy`` pins       520 - 175.3 = 344.7   332.4 to 337.5 ps
+Top tree, clock port to ``fes_map`` pin        520 - 223.3 = 296.7   311.2 ps
+Match of the four instances' clock pins        within 10 ps          5.1 ps (3.7 ps at FF)
+``fes_phy`` tree, pin to latest flop           view 175.3 mean       200.3 ps, spread 37.7 ps
+``fes_map`` tree, pin to latest flop           view 223.3 mean       232.6 ps, spread 34.5 ps
+Top registers                                  520 +/- 15 mean       528.1 mean, spread 43.5 ps
+Common trunk                                   at least 150 ps       about 190 ps (1)
+Largest insertion delay                        at most 590 ps        549.0 ps
+Skew through the hierarchy                     at most 100 ps        54.1 ps (47.0 ps at FF)
+=============================================  ====================  ==========================
 
-The top's own flops are balanced to the partitions' mean arrival.
+(1) From the clock port to ``clock_trunk_3``, where the partition and register
+branches part, in the flat timing path reports of run R8 (with the 5% late derate);
+``checks/clock_tree.py`` does not measure it.
+
+The partition trees are shorter than the 230 to 260 ps of the first split, so the top
+tree is longer: its pins are matched to the views' figures instead of to a window.
 
 12.2 Skew split
 ---------------
 
 The 5% derate works on the part of the two clock paths that they do not share, and the
-common trunk earns its credit back. The worst pair launches at 280 + 260 = 540 ps and
-captures at 270 + 230 = 500 ps, with the 10 ps pin match taken against it. Its skew at
-SS is derived below:
+common trunk earns its credit back. In run R8 the latest flop sees the clock at 549.0
+ps and the earliest at 494.9 ps at SS. The worst pair at SS is then:
 
-- arrival difference: 40 ps (30 ps of partition tree spread and 10 ps of pin match),
-- derate: 0.05 x (540 + 500) - 0.10 x 150 = 37 ps,
-- total: 1.05 x 540 - 0.95 x 500 - 0.10 x 150 = 77 ps.
+- arrival difference: 54.1 ps (43.5 ps of spread among the top's own registers,
+  37.7 ps inside each ``fes_phy`` and 5.1 ps of pin match, as they fall),
+- derate: 0.05 x (549.0 + 494.9) - 0.10 x 190 = 33.2 ps,
+- total: 1.05 x 549.0 - 0.95 x 494.9 - 0.10 x 190 = 87.3 ps.
 
-This leaves 23 ps against the 100 ps cap. Without the split, a launch at 540 ps and a
-capture at 480 ps with a 100 ps trunk reach 101 ps, over the cap with both flops
-inside their insertion bounds.
+This is within the 100 ps cap with 12.7 ps to spare. The cap of section 12.1 is judged
+on the arrivals without derates (54.1 ps); the derated figure shows what the timing
+of the worst pair carries.
 
 12.3 Port timing reference
 --------------------------
 
 One fixed clock arrival per corner is agreed with the PCS and the client fabric. The
 tree is built to it, and every port delay counts from it. The design's clock target is
-a mean register arrival of 520 ps at SS, within 15 ps. It follows from the budgets of
-section 12.1, with partition pins at up to 280 ps and partition trees of 230 to
-260 ps. ``make signoff`` compares the achieved mean register arrival at SS with this
+a mean register arrival of 520 ps at SS, within 15 ps. The top brings each partition pin to
+this arrival less the partition's own tree (section 12.1); run R8 gives 519.4 ps for
+all registers at SS. ``make signoff`` compares the achieved mean register arrival at SS with this
 target and fails on a difference beyond 15 ps. The PCS and client fabric registers on
 the other side of the ports must be clocked at the same arrival (Manaslu-FES
 Integration Notes, section 4).
@@ -1194,5 +1239,6 @@ Figure                                 Meaning                                  
 ``bus_spread_cycles``                  largest latency difference between instances   0
 =====================================  =============================================  ==========
 
-No run of any testbench, model or flow stands behind the figures in this document.
-Every figure here is a design value or an estimate.
+Apart from sections 11.7, 12.1 and 12.2, which give the figures of run R8 and name
+it, no run of any testbench, model or flow stands behind the figures in this
+document: they are design values or estimates.

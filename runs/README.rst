@@ -194,6 +194,16 @@ parasitics.
      - 0
      - not run
      - not read
+   * - R8
+     - fes_top
+     - 26108a8
+     - GDS; sign-off OPEN (ir, electrical)
+     - +30.7 (sign-off); flat -116.1 at SS
+     - 0 (sign-off); flat -541.7
+     - +1.3 (sign-off); flat -16.1 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,811.2 (sign-off)
 
 2. Records
 ==========
@@ -209,8 +219,9 @@ partition clock tree and of an ECO that keeps wires) and ``r6_ring_tree.rst`` (t
 ``fes_phy`` ring tree, the clock rule at the layers' own width, the ECO margins, both
 partitions signed off and the top rebuilt on them) and ``r7_incremental_eco.rst`` (the
 ECO that reroutes only changed nets, both partitions to SIGNOFF PASS, the top's rebuild
-to global route). ``clock_report.txt`` is the clock
-tree excerpt of runs S2 and R4. The layout pictures of the placed and routed levels are in ``img/``.
+to global route) and ``r8_top_signoff.rst`` (the top rebuilt, routed and signed off on
+the R7 partitions, flat timing and the clock tree on every level's sign-off extraction). ``clock_report.txt`` is the clock
+tree excerpt of runs R8 (top) and R7 (partitions). The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

@@ -8,45 +8,41 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_top routed](runs/img/fes_top_route.png)
+![fes_top routed](runs/img/fes_top_route_r8.png)
 
-The picture shows the routed top of run S2: the four `fes_phy` copies on the south
+The picture shows the routed top of run R8: the four `fes_phy` copies on the south
 edge, `fes_map` on the north edge and the top's own cells in the band between, under
 the M7 to M9 grid.
 
 ## Status
 
-The design is **not signed off as a whole**: both partitions are, the top is not.
-Every level was taken to GDS and signed off in full by one `make signoff` (run S2,
-RTL of commit b73064e, flow of commit 019d6fc). Since then the RTL was changed after
-the freeze (commit 2998395): the synchronous reset is registered by region at every
-level and review finding M4 is closed in the switch; the benches of every level pass
-on it with coverage and mutants.
-
-Run R7 (`runs/r7_incremental_eco.rst`) took both partitions from their R6 routes
-through the new ECO stage, which reroutes only the nets whose pins changed and holds
-every other clock net as fixed metal, and signed each off in full with its own
-`signoff run --record` (not `make signoff`): routes of run R6 (flow of commit
-8aa498c), ECO, views and GDS on the flow of commit 31750e0:
-**SIGNOFF PASS** for `fes_phy` (setup +8.0 ps, hold +4.7 ps) and for `fes_map` (setup
-+3.4 ps, hold +8.1 ps); their figures are in `runs/signoff.csv`. The top's rebuild on
-these partitions stopped in its global-route stage at landing (its setup repair read
--1,286.8 ps on a register behind the top's clock gate, not yet explained), so the top,
-flat and clock figures below are still those of runs S2 and R4. A release run must
-sign every level off again from a clean build with `make signoff`.
-Figures that involve the SRAM rest
-on its typical-only model and are estimates. The figures come from runs S2 (commit
-019d6fc), R4 (commit 27ab122) and R7 (commit 31750e0), as the table says.
+The design is **not signed off as a whole**: both partitions are, the top is open.
+Run R7 (`runs/r7_incremental_eco.rst`) signed both partitions off in full, each with
+its own `signoff run --record` (flow of commit 31750e0): **SIGNOFF PASS** for
+`fes_phy` (setup +8.0 ps, hold +4.7 ps) and `fes_map` (setup +3.4 ps, hold +8.1 ps).
+Run R8 (`runs/r8_top_signoff.rst`) rebuilt the top on those partitions (flow of
+commit 26108a8) and signed it off with `signoff run --record`: **SIGNOFF OPEN
+fes_top**, 27 checks passed (setup +30.7 ps, hold +1.3 ps, routing, DRC, LVS, RTL,
+gate-level, equivalence, clocks, levels), open: `ir` (static drop 5.95%, limit 2%,
+with the partitions' power fed through the top's grid) and `electrical` (2,320 ports
+with no buffer at the top, 2,268 of them onto partition pins). The flat clock tree
+passes at SS and FF in both modes (insertion 549.0 ps, skew 54.1 ps, mean arrival
+519.4 ps, PHY pins 5.1 ps apart). Flat timing misses setup at SS (-116.1 ps, a 200 um
+top net without repeater between `u_phy2`'s feedthrough and the mapper) and hold at
+FF (-16.1 ps, ports onto partition pins). No release run (`make signoff` from a clean
+build) has been made. Figures that involve the SRAM rest on its typical-only model
+and are estimates. The figures come from runs R8 (commit 26108a8), R7 (commit
+31750e0) and S2 (commit 019d6fc), as the table says.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +8.0 ps, fes_map +3.4 ps; fes_top -13.8 ps and flat -14.1 ps in run S2 | runs R7, S2 |
-| Hold at FF | >= 0 | fes_phy +4.7 ps, fes_map +8.1 ps; fes_top -4.3 ps and flat -11.9 ps in run S2 | runs R7, S2 |
-| Clock insertion, `clk` port to any flop | <= 590 ps | 593.7 ps at SS, 429.9 ps at FF (flat; S2 636.4 ps) | R4 top on S2 partitions |
-| Clock skew through the hierarchy | <= 100 ps | 116.5 ps at SS, 112.8 ps at FF (flat; 104.4 ps inside each `fes_phy`) | R4 top on S2 partitions |
-| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 530.2 ps all registers, 520.5 ps top registers | R4 top on S2 partitions |
-| Instance clock pins matched | within 10 ps | 12.0 ps at SS, 9.7 ps at FF | R4 top on S2 partitions |
-| Common clock trunk | >= 150 ps | 168.8 ps | run S2 (flow extraction) |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +8.0 ps, fes_map +3.4 ps, fes_top +30.7 ps; flat -116.1 ps | runs R7, R8 |
+| Hold at FF | >= 0 | fes_phy +4.7 ps, fes_map +8.1 ps, fes_top +1.3 ps; flat -16.1 ps | runs R7, R8 |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 549.0 ps at SS, 378.1 ps at FF (flat) | run R8 |
+| Clock skew through the hierarchy | <= 100 ps | 54.1 ps at SS, 47.0 ps at FF (flat; 37.7 ps inside each `fes_phy`) | run R8 |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 519.4 ps all registers, 528.1 ps top registers | run R8 |
+| Instance clock pins matched | within 10 ps | 5.1 ps at SS, 3.7 ps at FF | run R8 |
+| Common clock trunk | >= 150 ps | about 190 ps (flat path report, to `clock_trunk_3`) | run R8 |
 | Port register skew, partitions | 5% of the period (47.05 ps) | fes_phy 19.9 ps, fes_map 14.7 ps (`clocks` passes; run S2: fes_phy 61.9 ps) | run R7 |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
@@ -58,8 +54,8 @@ on its typical-only model and are estimates. The figures come from runs S2 (comm
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
 | Top channels | <= 12 um | 11.90 um | run S2 |
 | Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
-| DRC and LVS | clean | DRC, LVS and routing pass at both partitions (R6: one short at an SRAM pin in fes_phy) | run R7 |
-| Static IR drop, partition share | <= 1.0% | fes_phy 0.73%, fes_map 0.44%, fes_top 0.56% (estimates) | run S2 |
+| DRC and LVS | clean | DRC, LVS and routing pass at every level | runs R7, R8 |
+| Static IR drop, partition share | <= 1.0% (sign-off limit 2% at the top) | fes_phy 0.73%, fes_map 0.44% (run S2); fes_top 5.95% with the partitions' power (run R8) (estimates) | runs S2, R8 |
 
 ## Closed and open
 
@@ -82,13 +78,20 @@ metal and checking that each kept its wiring, and putting repeaters on long legs
 paths within its setup margin; both partitions' scan shift tests pass on their final
 netlists.
 
-Open: the items in `signoff/pending`, all at the top and across the hierarchy. The
-top has not yet been signed off on the new RTL, so flat timing, the clock report and
-the split of specification sections 12.1 and 12.2 still rest on runs S2 and R4. The
-top now matches each partition pin to that partition's tree as its timing view gives
-it (fes_phy 175.3 ps, fes_map 223.3 ps at SS), levels its branches at global route and
-sets them again on the extraction in the ECO's first round. The hand-off manifest of
-runs S2 and R4 fails, so no hand-off has been made from a signed-off run.
+Closed in run R8: the top rebuilt, routed and signed off on the R7 partitions with
+every check passing except `ir` and `electrical` (both open in `signoff/pending`);
+the clock tree through the hierarchy at SS and FF in `func` and `shift` (insertion,
+skew, mean arrival and PHY pin match within their limits; `checks/clock_tree.py`,
+excerpt in `runs/clock_report.txt`); no unclocked register in the flat timing;
+specification sections 12.1 and 12.2 rewritten to the figures of run R8, and section
+11.7 on how the top drives the ports that run onto partition pins; the top's scan
+shift test.
+
+Open: the items in `signoff/pending`: the top's IR drop with the partitions' current
+and its port buffers, and flat timing (setup at SS on a long partition-to-partition
+net, hold at FF on ports onto partition pins). The bus plan, the partition budgets and
+the hand-off still give runs S2 and R4, and the hand-off manifest of those runs fails,
+so no hand-off has been made from a signed-off run. No release run has been made.
 
 ## Layout of the repository
 
