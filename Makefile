@@ -69,6 +69,8 @@ hierarchy:
 	done; \
 	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=build/$(level)/6_final.odb) || status=1; \
 	$(PYTHON) checks/channels.py build/fes_top/6_final.odb || status=1; \
+	FES_LEVEL=fes_top FES_BUILD=build/fes_top PORT_STUBS_DB=build/fes_top/6_final.odb \
+	  $(OPENROAD) -exit -no_init -threads 1 checks/port_stubs.tcl || status=1; \
 	exit $$status
 
 hierarchy-placed:

@@ -179,8 +179,8 @@ eco-$(1): route-$(1)
 	  $(BUILD_DIR)/$(1)/6_final.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/eco.tcl))
 
-final-$(1): eco-$(1)
-	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/6_eco.hash $$($(1)_GDS_IN),\
+final-$(1): $$(if $$($(1)_VIEWS),eco-$(1),pins-$(1))
+	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/$$(if $$($(1)_VIEWS),6_eco,6_pins).hash $$($(1)_GDS_IN),\
 	  $(BUILD_DIR)/$(1)/6_final.gds,\
 	  $$(call gds_stage,$(1)))
 
@@ -193,6 +193,19 @@ endef
 $(foreach level,$(FES_LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Partition supply pins
+# ----------------------------------------------------------------------------
+# A partition's supply pins are cut to the crossings with the top's grid on
+# the routed database (power_pins.tcl), ahead of its GDS and views.
+.PHONY: pins-fes_phy pins-fes_map
+
+pins-fes_phy pins-fes_map: pins-%: eco-%
+	$(call run_stage,$*,6_pins,$(BUILD_DIR)/$*/6_eco.hash $(FES_ROOT)/flow/scripts/power_pins.tcl \
+	  $(call level_settings,$*),\
+	  $(BUILD_DIR)/$*/6_final.def,\
+	  $(call openroad_stage,$*,flow/scripts/power_pins.tcl))
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 # Abstract and timing views are written from the routed database and its
@@ -200,8 +213,8 @@ $(foreach level,$(FES_LEVELS),$(eval $(call level_rules,$(level))))
 # variant without driving cells.
 .PHONY: views-fes_phy views-fes_map
 
-views-fes_phy views-fes_map: views-%: eco-%
-	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_eco.hash $(FES_ROOT)/flow/scripts/views.tcl \
+views-fes_phy views-fes_map: views-%: pins-%
+	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_pins.hash $(FES_ROOT)/flow/scripts/views.tcl \
 	  $(call level_settings,$*),\
 	  $(BUILD_DIR)/views/$*.lef,\
 	  export FES_CORNER=SS && $(call openroad_stage,$*,flow/scripts/views.tcl) && \

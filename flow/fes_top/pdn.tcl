@@ -50,4 +50,81 @@ add_pdn_connect -grid map_pins -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Check: every supply pin of every partition has a via of the top's grid
+# ----------------------------------------------------------------------------
+# The partitions cut their supply pins to the crossings with this grid
+# (flow/scripts/power_pins.tcl); a pin with no via would feed nothing.
+proc partition_pins_connected {} {
+  set block [ord::get_db_block]
+  set bucket 1000
+  foreach net_name {VDD VSS} {
+    # Via centres of the net, bucketed by x and y
+    set vias [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend vias [expr {$cx / $bucket}],[expr {$cy / $bucket}] [list $cx $cy]
+      }
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        continue
+      }
+      set orient [$inst getOrient]
+      if {$orient ni {R0 MY}} {
+        error "partition pin check: [$inst getName] is placed $orient"
+      }
+      set bbox [$inst getBBox]
+      set bx [$bbox xMin]
+      set by [$bbox yMin]
+      set width [$master getWidth]
+      set pins 0
+      set open {}
+      foreach mpin [[$master findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {$orient eq "R0"} {
+            set x0 [expr {$bx + [$box xMin]}]
+            set x1 [expr {$bx + [$box xMax]}]
+          } else {
+            set x0 [expr {$bx + $width - [$box xMax]}]
+            set x1 [expr {$bx + $width - [$box xMin]}]
+          }
+          set y0 [expr {$by + [$box yMin]}]
+          set y1 [expr {$by + [$box yMax]}]
+          incr pins
+          set found 0
+          for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket && !$found} {incr i} {
+            for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket && !$found} {incr j} {
+              if {![dict exists $vias $i,$j]} {
+                continue
+              }
+              foreach via [dict get $vias $i,$j] {
+                lassign $via cx cy
+                if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+                  set found 1
+                  break
+                }
+              }
+            }
+          }
+          if {!$found} {
+            lappend open [format "(%.3f %.3f)" [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
+          }
+        }
+      }
+      if {[llength $open]} {
+        error "partition pin check: [llength $open] of $pins $net_name pins of [$inst getName] have no via of the top's grid, first at [lindex $open 0]"
+      }
+      puts "partition pin check: [$inst getName] $net_name $pins pins, each with a via"
+    }
+  }
+}
+partition_pins_connected
+
 write_db $build/3_pdn.odb

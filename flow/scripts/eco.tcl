@@ -38,6 +38,38 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Hold on ports from outside the chip, in a partition
+# ----------------------------------------------------------------------------
+# An input whose minimum delay is 0 in the SDC is timed from the mean clock
+# arrival at the registers. Alone, a partition counts that arrival from its
+# own clk pin; in the chip, the clock reaches that pin through the top's
+# tree (about 224 ps at FF in run R8), on which the early and late derates
+# of 5% put the port's reference and the capturing register 22 ps further
+# apart, with no common path to credit. Flat timing of run R8 read these
+# ports' hold at -16.1 ps (client transmit data into u_map) and -5.1 to
+# -9.1 ps (PHY receive data into each fes_phy), where the partitions met
+# them alone. In this stage the partitions repair those inputs as if their
+# data came eco_port_hold_extra ps earlier: their minimum input delay is
+# set again at 0 less that figure. The SDC, the views and sign-off keep 0.
+set eco_port_hold_extra 23
+if {![llength $partitions]} {
+  set sdc_file [open $sdc_func]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  set tightened 0
+  foreach line [split $sdc_text \n] {
+    if {[regexp {^\s*set_input_delay\s+\{\*\}\$outside\s+-min\s+0\s+(.+)$} $line -> targets]} {
+      uplevel #0 [list eval "set_input_delay {*}\$outside -min -$eco_port_hold_extra $targets"]
+      incr tightened
+    }
+  }
+  if {!$tightened} {
+    error "eco: no input of $sdc_func has a minimum delay of 0"
+  }
+  puts "eco: $tightened groups of inputs from outside repaired for hold $eco_port_hold_extra ps early"
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # Extraction runs in a session of its own (extract.tcl), on the database as
@@ -89,8 +121,14 @@ if {!$resume_round} {
 source flow/scripts/clock_hold.tcl
 
 # Flat timing read hold inside a block a few ps worse than the block alone,
-# so the hold margin stays in the block.
+# so the hold margin stays in the block. At the top, flat timing of run R8
+# read the captures of partition outputs (register read data and status into
+# the top's stations) up to 1.7 ps short where the top's views left them
+# within the margin of 8 ps, so the top repairs to 16 ps.
 set eco_hold_margin 8
+if {[llength $partitions]} {
+  set eco_hold_margin 16
+}
 # Margins for what the repair cannot see: the repaired nets' new wires are
 # estimated until they are routed and extracted. Buffer removal is left out:
 # on fes_map it stopped the repair with a segmentation fault in the global
@@ -199,10 +237,21 @@ proc repeat_long_wires {margin} {
       lappend pairs [list $driver_name $load_name]
     }
   }
+  insert_repeaters $pairs $eco_repeater_cell eco_repeater
+}
+
+# Buffers at equal spacing on the straight line from each driver pin to the
+# load pin of the pair (names), the last driving that load alone, where the
+# two are more than eco_repeater_distance apart. A length given as the
+# pair's third item (um) counts instead of the straight line where longer.
+proc insert_repeaters {pairs cell prefix} {
+  global eco_repeater_distance legalize_args
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   set done [dict create]
   set count 0
   foreach pair [lsort -unique $pairs] {
-    lassign $pair driver_name load_name
+    lassign $pair driver_name load_name routed
     set driver [$block findITerm $driver_name]
     set net [$driver getNet]
     set net_name [$net getName]
@@ -223,6 +272,9 @@ proc repeat_long_wires {margin} {
     set lx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set ly [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$routed ne "" && $routed > $length} {
+      set length $routed
+    }
     if {$length <= $eco_repeater_distance} {
       continue
     }
@@ -237,8 +289,8 @@ proc repeat_long_wires {margin} {
     set target $load
     for {set j $repeaters} {$j >= 1} {incr j -1} {
       set f [expr {double($j) / ($repeaters + 1)}]
-      set name eco_repeater_[incr count]
-      insert_buffer -buffer_cell $eco_repeater_cell -load_pins $target \
+      set name ${prefix}_[incr count]
+      insert_buffer -buffer_cell $cell -load_pins $target \
         -location [list [expr {$dx + ($lx - $dx) * $f}] [expr {$dy + ($ly - $dy) * $f}]] \
         -buffer_name $name -net_name ${name}_net
       # insert_buffer appends a number to the name given: the new buffer
@@ -249,6 +301,101 @@ proc repeat_long_wires {margin} {
     puts [format "eco: %d repeaters on %s, %.1f um from %s to %s" $repeaters $net_name $length \
       $driver_name $load_name]
   }
+  return $count
+}
+
+# At the top, repeaters on every long wire that a partition's output drives,
+# whatever its slack. The top times such a wire from the partition's view,
+# whose output arc is a delay table on a lumped load, and in run R8 it read
+# within margin a bus bit from u_phy2 into u_map that flat timing on the
+# extracted layouts read at -116.1 ps at SS: its partition's BUFx2 output
+# drove 78.5 fF of a 420 um route, 750 ps of wire. 210 such nets of the R8
+# top were routed longer than 140 um, some of them 2.7 times their straight
+# line. A wire of a net with at most eco_partition_wire_loads loads gets
+# repeaters (eco_partition_wire_cell) when its route is longer than
+# eco_partition_wire_length: at most eco_repeater_distance apart on the
+# straight line, and as many as half the routed length calls for, since the
+# new segments are routed again between points on that line.
+set eco_partition_wire_length 140.0
+set eco_partition_wire_loads  4
+set eco_partition_wire_cell   BUFx6f_ASAP7_75t_SL
+proc repeat_partition_wires {} {
+  global eco_partition_wire_length eco_partition_wire_loads eco_partition_wire_cell
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set pairs {}
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [$iterm getName]
+      }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads [$bterm getName]
+    }
+    if {![llength $loads] || [llength $loads] > $eco_partition_wire_loads} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set routed [expr {[wire_length $wire] / $micron}]
+    if {$routed <= $eco_partition_wire_length} {
+      continue
+    }
+    incr nets
+    foreach load $loads {
+      lappend pairs [list [$driver getName] $load [expr {$routed / 2.0}]]
+    }
+  }
+  set count [insert_repeaters $pairs $eco_partition_wire_cell eco_partition_repeater]
+  puts "eco: $count repeaters on $nets partition output nets routed longer than $eco_partition_wire_length um"
+}
+
+# Routed length of a wire in database units (the Tcl binding of
+# dbWire::getLength returns a pointer)
+proc wire_length {wire} {
+  set length 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set x ""
+  set y ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH} {
+      set x ""
+      set y ""
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT ||
+              $opcode == $odb::dbWireDecoder_VWIRE} {
+      # A branch starts at the junction point
+      lassign [$decoder getPoint] x y
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      lassign $point px py
+      if {$x ne ""} {
+        set length [expr {$length + abs($px - $x) + abs($py - $y)}]
+      }
+      set x $px
+      set y $py
+    }
+  }
+  return $length
 }
 
 # The detailed router of the ECO, on the nets that lost their wires. It stops
@@ -475,6 +622,7 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
     }
     if {[llength $partitions]} {
       clock_rebalance "eco round $round" 1
+      repeat_partition_wires
     }
   } else {
     set held_cells {}

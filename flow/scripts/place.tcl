@@ -23,8 +23,44 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ----------------------------------------------------------------------------
 # A top's PHY and client ports run straight onto partition pins, which hold
 # their own port buffers, and no rows lie between those pins and the die edge.
+# Its other ports but the clocks (APB, resets, scan) get a buffer each here,
+# on the row nearest their pin: in run R8 the APB, reset and scan enable
+# ports entered top cells directly and the scan ports ran 57 to 131 um onto
+# partition pins. (buffer_ports would buffer the partition ports too, and
+# global placement takes buffers out.)
 if {![llength $partitions]} {
   buffer_ports -inputs -outputs
+} else {
+  set port_buffer_cell BUFx4f_ASAP7_75t_R
+  set block  [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set core   [$block getCoreArea]
+  set count  0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match phy* $name] || [string match cli_* $name] || $name in {clk apb_clk} ||
+        [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    # The unread byte address bits have no load to buffer
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] == 0} {
+      puts "place: port $name has no load and no driver, left without a buffer"
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax]) / $micron}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax]) / $micron}]
+    set buffer_name port_buffer_[incr count]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    } else {
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins [sta::get_port_pin [get_ports $name]] \
+        -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    }
+  }
+  puts "place: $count port buffers"
 }
 estimate_parasitics -placement
 repair_design
