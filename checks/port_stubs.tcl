@@ -80,7 +80,7 @@ foreach master [dict keys $masters] {
   set file [open $report]
   set text [read $file]
   close $file
-  if {![regexp {"name": "port_buffers", "status": "([a-z]+)"} $text -> status]} {
+  if {![regexp {"name":\s*"port_buffers",\s*"status":\s*"([a-z]+)"} $text -> status]} {
     lappend failures "$report has no port_buffers item"
   } elseif {$status ne "pass"} {
     lappend failures "$master's port_buffers item is $status in $report"

@@ -51,6 +51,20 @@ if {![llength $partitions]} {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax]) / $micron}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax]) / $micron}]
+    # Beside a partition and its keep-out (the west pins along u_phy0, whose
+    # 0.65 um of core to the west holds no cell) the buffer goes to the first
+    # rows above it, within the legalizer's reach
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set keep [$inst getBBox]
+      set reach [expr {$partition_halo + 2.0}]
+      if {$x >= [$keep xMin] / $micron - $reach && $x <= [$keep xMax] / $micron + $reach &&
+          $y >= [$keep yMin] / $micron - $partition_halo && $y <= [$keep yMax] / $micron + $partition_halo} {
+        set y [expr {[$keep yMax] / $micron + $partition_halo + 0.54}]
+      }
+    }
     set buffer_name port_buffer_[incr count]
     if {[$bterm getIoType] eq "INPUT"} {
       insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
