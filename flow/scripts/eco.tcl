@@ -732,6 +732,21 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
   file delete $build/6_eco_${round}.spef
 }
 
+# The cells on held clock nets were kept from the repairs of the later
+# rounds as dont_touch, and global_connect passes over such cells: in
+# fes_phy's second round, 330 clock buffers added after the floorplan kept
+# their supply pins on no net. No stage before the ECO marks a cell
+# dont_touch (a resumed session reads them held from its database), so every
+# such cell is released before the fill and its global_connect.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "eco: $released held cells released before the fill"
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
