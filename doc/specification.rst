@@ -1134,6 +1134,21 @@ The SRAM power of 1.5 mW is an estimate, because the ``fakeram7_256x34`` model h
 typical view only. Every figure that depends on the SRAM's timing or power is an
 estimate for the same reason.
 
+A partition's supply pins are where the top's grid lands on it. ``pdngen`` makes each
+strap on the partition's pin layer one pin as long as the partition, but the top's next
+layer up reaches that strap only where it crosses it, every 10.8 um, and the static
+drop analysis feeds each pin's share of the partition's current into the middle of the
+pin. In run R8, with full-length pins, each ``fes_phy``'s 48.2 mW entered its M5 straps
+at half height and ran up to 3.4 um of 0.12 um M5 to the nearest M6 strap of the top:
+5.95% at the top against its 2.0%. The partitions therefore cut their supply pins to
+the crossings after routing (``flow/scripts/power_pins.tcl``, stage ``6_pins``): one
+pin 1.2 um long on each strap, centred on each crossing with the top's strap of the
+same net (``fes_phy``: M5 pins under the top's M6 straps; ``fes_map``: M6 pins under
+its M7 straps). The straps, cells and wires stay as they are. The crossing positions
+follow from the top's strap pitch and offsets and the partitions' places, and the top's
+grid stage stops if a partition pin gets no via. A study with ``psm`` on the R8 top
+layout, with the pins cut this way and the same powers, read 0.81% on VDD.
+
 12. Clocking
 ============
 
@@ -1216,6 +1231,25 @@ The figures are before the register's setup time and the 5% OCV. Every port is
 therefore registered at its first cell row, and no port reaches another port in the
 same cycle. The partition budgets are derived from the bus segment lengths in the
 Manaslu-FES Partition Port Budgets.
+
+The inputs that come from outside the chip have a minimum delay of 0 (PHY receive
+data, client transmit data, scan inputs). Alone, a partition counts that from the mean
+register arrival behind its own clock pin; in the chip, the clock reaches that pin
+through the top's tree (about 224 ps at FF), on whose cells and wires the early and
+late derates of 5% set the port's reference and the capturing register 22 ps further
+apart, with no common path to credit. Flat timing of run R8 read the hold of these
+ports at FF short by 16.1 ps (client transmit data into ``fes_map``) and 5.1 to
+9.1 ps (PHY receive data into each ``fes_phy``), where each partition met them alone.
+``fes_phy``'s ECO stage therefore repairs these inputs for hold as if their data came
+23 ps earlier (a minimum input delay of -23 ps in that stage only); its SDC, its
+timing views and sign-off keep the specification's 0. Where a scan input's setup,
+timed at the functional period in that stage, leaves no room, its hold buffers stop
+short of the 23 ps: in run R9 the last ECO round read -16.0 ps on ``scan_in[3]``
+against the -23 ps input delay, +7.0 ps against 0. ``fes_map`` keeps 0 in its ECO:
+with 23 ps, its first round in run R9 put 1,033 cells on its client and scan inputs,
+its ``scan_out[5]`` path went from -4.8 to -10.5 ps at SS, and its third round stopped
+in the repair (a global route that reached 1 of 5 pins). The client transmit data's
+flat hold into the mapper is open.
 
 13. Verification
 ================

@@ -51,8 +51,12 @@ set block [ord::get_db_block]
 # them alone. In this stage the partitions repair those inputs as if their
 # data came eco_port_hold_extra ps earlier: their minimum input delay is
 # set again at 0 less that figure. The SDC, the views and sign-off keep 0.
-set eco_port_hold_extra 23
-if {![llength $partitions]} {
+# fes_map keeps 0 here: in run R9 its first round put 1,033 cells on its
+# client and scan inputs, its scan_out[5] path went from -4.8 to -10.5 ps at
+# SS, and its third round stopped in repair_design (RSZ-0074, a global route
+# that reached 1 of 5 pins). Flat hold into the mapper stays open.
+set eco_port_hold_extra [dict get {fes_phy 23 fes_map 0 fes_top 0} $level]
+if {![llength $partitions] && $eco_port_hold_extra > 0} {
   set sdc_file [open $sdc_func]
   set sdc_text [read $sdc_file]
   close $sdc_file
