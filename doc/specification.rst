@@ -1082,35 +1082,41 @@ carry the top's power grid.
 11.7 Ports onto partition pins
 ------------------------------
 
-Of the top's 2,390 signal ports, 2,268 run straight onto partition pins with no cell of
-the top on their nets (``checks/port_stubs.tcl`` on the final top database of run R8):
+Of the top's 2,390 signal ports, the PHY and client ports run straight onto partition
+pins with no cell of the top on their nets (``checks/port_stubs.tcl`` on the final top
+database of run R8):
 
 =========================  ======  =============================================
 Ports                      Count   Port to partition pin (centre to centre)
 =========================  ======  =============================================
 PHY data and valid         1,072   1.1 um, onto the south pins of each ``fes_phy``
 Client data, valid, ready  1,176   1.4 um, onto the north pins of ``fes_map``
-Scan in and out            20      57.5 to 130.5 um, onto partition scan pins
 =========================  ======  =============================================
 
-The top drives the PHY and client ports with no buffer of its own. Each partition
-buffers every port at its pin and registers it at its first cell row, which the
-partitions' own sign-off checks (a buffer at every port, port register skew within
-5% of the period). A top buffer would stand within 1.4 um of the partition's own and
-add a stage, and the 1.08 um margin between the die edge and the partitions holds no
-rows for 2,248 cells. The 1.1 and 1.4 um stubs are part of the external load, and
-the port budgets of section 12.4 hold from the PCS and client registers to the
-partition's port register.
+The top drives these ports with no buffer of its own. Each partition buffers every
+port at its pin and registers it at its first cell row, which the partitions' own
+sign-off checks (a buffer at every port, port register skew within 5% of the period).
+A top buffer would stand within 1.4 um of the partition's own and add a stage, and the
+1.08 um margin between the die edge and the partitions holds no rows for 2,248 cells.
+The 1.1 and 1.4 um stubs are part of the external load, and the port budgets of
+section 12.4 hold from the PCS and client registers to the partition's port register.
 
-In run R8 the flat timing with extracted parasitics of every level (mode ``func``)
-read the worst setup at SS from a port into a partition at 21.1 ps (a scan input;
-client transmit data 214.1 ps) and from a partition to a port at 97.4 ps (a scan
-output), and the hold at FF of these ports short by up to 16.1 ps (client transmit
-data into the mapper) and 9.1 ps (PHY receive data into ``fes_phy``). The top can repair neither on a 1.4 um stub, so this hold belongs to
-the partitions' port paths and their budgets, and it is open. The top's sign-off
-counts 2,320 ports that meet logic with no buffer at the top: these 2,268 and 52
-APB, reset and scan enable ports that enter top cells directly, which still need a
-buffer at the top.
+Every other port but the two clocks (APB, the resets, scan enable, scan in and out;
+138 ports) gets a ``BUFx4f`` of its own in the top's placement stage, on the row
+nearest its pin or, beside ``u_phy0``, on the first rows above it. In run R8 these
+entered top cells directly, and 20 scan ports ran 57.5 to 130.5 um straight onto
+partition scan pins.
+
+Sign-off's electrical check reads a partition as its timing view at the top, so it
+counts each of the 2,268 ports as meeting logic with no buffer. ``checks/port_stubs.tcl``
+(``make hierarchy``) stands in for that item: it fails where such a port runs more
+than 2 um to its partition pin, or where a partition's own sign-off run has not passed
+its ``port_buffers`` item. On the R8 top it failed on the 20 scan ports.
+
+In run R8 the flat timing with extracted parasitics of every level read the hold at FF
+of the PHY and client ports short by up to 16.1 ps (client transmit data into the
+mapper) and 9.1 ps (PHY receive data into ``fes_phy``); section 12.4 gives the cause
+and the repair in ``fes_phy``.
 
 11.8 Power grid and IR drop
 ---------------------------
