@@ -204,6 +204,26 @@ parasitics.
      - 0
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,811.2 (sign-off)
+   * - R9
+     - fes_phy
+     - 4186335
+     - ECO with chip-input hold, supply pins at the crossings; sign-off PASS
+     - +9.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not read
+     - 0
+     - 2,503.4 (sign-off)
+   * - R9
+     - fes_map
+     - 67d2612
+     - ECO (as in R7), supply pins at the crossings; sign-off PASS
+     - +3.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - not read
+     - 0
+     - 5,819.9 (sign-off)
 
 2. Records
 ==========
@@ -220,7 +240,9 @@ partition clock tree and of an ECO that keeps wires) and ``r6_ring_tree.rst`` (t
 partitions signed off and the top rebuilt on them) and ``r7_incremental_eco.rst`` (the
 ECO that reroutes only changed nets, both partitions to SIGNOFF PASS, the top's rebuild
 to global route) and ``r8_top_signoff.rst`` (the top rebuilt, routed and signed off on
-the R7 partitions, flat timing and the clock tree on every level's sign-off extraction). ``clock_report.txt`` is the clock
+the R7 partitions, flat timing and the clock tree on every level's sign-off extraction) and
+``r9_supply_pins.rst`` (partition supply pins at the crossings with the top's grid, the
+partitions' repair of chip-input hold, both partitions signed off, the top rebuilt). ``clock_report.txt`` is the clock
 tree excerpt of runs R8 (top) and R7 (partitions). The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze

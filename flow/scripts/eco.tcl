@@ -246,8 +246,7 @@ proc repeat_long_wires {margin} {
 
 # Buffers at equal spacing on the straight line from each driver pin to the
 # load pin of the pair (names), the last driving that load alone, where the
-# two are more than eco_repeater_distance apart. A length given as the
-# pair's third item (um) counts instead of the straight line where longer.
+# two are more than eco_repeater_distance apart.
 proc insert_repeaters {pairs cell prefix} {
   global eco_repeater_distance legalize_args
   set block [ord::get_db_block]
@@ -255,7 +254,7 @@ proc insert_repeaters {pairs cell prefix} {
   set done [dict create]
   set count 0
   foreach pair [lsort -unique $pairs] {
-    lassign $pair driver_name load_name routed
+    lassign $pair driver_name load_name
     set driver [$block findITerm $driver_name]
     set net [$driver getNet]
     set net_name [$net getName]
@@ -276,9 +275,6 @@ proc insert_repeaters {pairs cell prefix} {
     set lx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set ly [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
-    if {$routed ne "" && $routed > $length} {
-      set length $routed
-    }
     if {$length <= $eco_repeater_distance} {
       continue
     }
@@ -308,99 +304,6 @@ proc insert_repeaters {pairs cell prefix} {
   return $count
 }
 
-# At the top, repeaters on every long wire that a partition's output drives,
-# whatever its slack. The top times such a wire from the partition's view,
-# whose output arc is a delay table on a lumped load, and in run R8 it read
-# within margin a bus bit from u_phy2 into u_map that flat timing on the
-# extracted layouts read at -116.1 ps at SS: its partition's BUFx2 output
-# drove 78.5 fF of a 420 um route, 750 ps of wire. 210 such nets of the R8
-# top were routed longer than 140 um, some of them 2.7 times their straight
-# line. A wire of a net with at most eco_partition_wire_loads loads gets
-# repeaters (eco_partition_wire_cell) when its route is longer than
-# eco_partition_wire_length: at most eco_repeater_distance apart on the
-# straight line, and as many as half the routed length calls for, since the
-# new segments are routed again between points on that line.
-set eco_partition_wire_length 140.0
-set eco_partition_wire_loads  4
-set eco_partition_wire_cell   BUFx6f_ASAP7_75t_SL
-proc repeat_partition_wires {} {
-  global eco_partition_wire_length eco_partition_wire_loads eco_partition_wire_cell
-  set block [ord::get_db_block]
-  set micron [expr {double([$block getDbUnitsPerMicron])}]
-  set pairs {}
-  set nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads [$iterm getName]
-      }
-    }
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
-      continue
-    }
-    foreach bterm [$net getBTerms] {
-      lappend loads [$bterm getName]
-    }
-    if {![llength $loads] || [llength $loads] > $eco_partition_wire_loads} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set routed [expr {[wire_length $wire] / $micron}]
-    if {$routed <= $eco_partition_wire_length} {
-      continue
-    }
-    incr nets
-    foreach load $loads {
-      lappend pairs [list [$driver getName] $load [expr {$routed / 2.0}]]
-    }
-  }
-  set count [insert_repeaters $pairs $eco_partition_wire_cell eco_partition_repeater]
-  puts "eco: $count repeaters on $nets partition output nets routed longer than $eco_partition_wire_length um"
-}
-
-# Routed length of a wire in database units (the Tcl binding of
-# dbWire::getLength returns a pointer)
-proc wire_length {wire} {
-  set length 0
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set x ""
-  set y ""
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode == $odb::dbWireDecoder_PATH} {
-      set x ""
-      set y ""
-    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT ||
-              $opcode == $odb::dbWireDecoder_VWIRE} {
-      # A branch starts at the junction point
-      lassign [$decoder getPoint] x y
-    }
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [$decoder getPoint]
-      lassign $point px py
-      if {$x ne ""} {
-        set length [expr {$length + abs($px - $x) + abs($py - $y)}]
-      }
-      set x $px
-      set y $py
-    }
-  }
-  return $length
-}
 
 # The detailed router of the ECO, on the nets that lost their wires. It stops
 # with DRT-1231 when a pin of a net that it has to rip up has no access point
@@ -626,7 +529,6 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
     }
     if {[llength $partitions]} {
       clock_rebalance "eco round $round" 1
-      repeat_partition_wires
     }
   } else {
     set held_cells {}
