@@ -1116,7 +1116,11 @@ its ``port_buffers`` item. On the R8 top it failed on the 20 scan ports.
 In run R8 the flat timing with extracted parasitics of every level read the hold at FF
 of the PHY and client ports short by up to 16.1 ps (client transmit data into the
 mapper) and 9.1 ps (PHY receive data into ``fes_phy``); section 12.4 gives the cause
-and the repair in ``fes_phy``.
+and the repair in ``fes_phy``. In run R9 they read -12.7 ps (client transmit data, not
+repaired in the mapper) and -0.04 ps (PHY receive data into ``u_phy1``; +5.2 to
++10.0 ps into the other copies), and the top's own sign-off read the client ports onto
+the mapper at -3.8 ps (65 ports); both are open. ``checks/port_stubs.tcl`` passed on the
+R9 top: 2,248 ports, each within 1.4 um of its partition pin.
 
 11.8 Power grid and IR drop
 ---------------------------
@@ -1189,6 +1193,11 @@ branches part, in the flat timing path reports of run R8 (with the 5% late derat
 
 The partition trees are shorter than the 230 to 260 ps of the first split, so the top
 tree is longer: its pins are matched to the views' figures instead of to a window.
+
+Run R9 rebuilt the top on partitions with new supply pins. Its flat clock at SS gives
+an insertion of 549.1 ps, skew 56.5 ps and a mean register arrival of 520.4 ps, but the
+``fes_phy`` pins came 11.0 ps apart (342.9, 348.7, 339.5, 337.7 ps; 9.5 ps at FF),
+over the 10 ps of the table; that item is open.
 
 12.2 Skew split
 ---------------
