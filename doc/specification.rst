@@ -1157,7 +1157,9 @@ same net (``fes_phy``: M5 pins under the top's M6 straps; ``fes_map``: M6 pins u
 its M7 straps). The straps, cells and wires stay as they are. The crossing positions
 follow from the top's strap pitch and offsets and the partitions' places, and the top's
 grid stage stops if a partition pin gets no via. A study with ``psm`` on the R8 top
-layout, with the pins cut this way and the same powers, read 0.81% on VDD.
+layout, with the pins cut this way and the same powers, read 0.81% on VDD, and the
+top's sign-off of run R9 reads 0.81% on VDD and 0.71% on VSS (0.58% and 0.54% inside
+``fes_phy``, 0.50% and 0.54% inside ``fes_map``; estimates, with the SRAM's power).
 
 12. Clocking
 ============

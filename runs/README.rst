@@ -224,6 +224,16 @@ parasitics.
      - not read
      - 0
      - 5,819.9 (sign-off)
+   * - R9
+     - fes_top
+     - 7e9f74f
+     - GDS; sign-off OPEN (slack: hold on client ports; electrical: tool item)
+     - +21.3 (sign-off); flat -123.3 at SS
+     - 0 (sign-off); flat -422.5
+     - -3.8 (sign-off, 65 client ports onto u_map); flat -12.7 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,866.0 (sign-off)
 
 2. Records
 ==========
@@ -243,7 +253,7 @@ to global route) and ``r8_top_signoff.rst`` (the top rebuilt, routed and signed 
 the R7 partitions, flat timing and the clock tree on every level's sign-off extraction) and
 ``r9_supply_pins.rst`` (partition supply pins at the crossings with the top's grid, the
 partitions' repair of chip-input hold, both partitions signed off, the top rebuilt). ``clock_report.txt`` is the clock
-tree excerpt of runs R8 (top) and R7 (partitions). The layout pictures of the placed and routed levels are in ``img/``.
+tree excerpt of run R9. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

@@ -105,3 +105,142 @@ One ``signoff run --record`` each, on the final databases::
    * - Power (TT)
      - 48.3 mW (SRAM share is an estimate)
      - 21.6 mW
+
+6. The Top Rebuilt
+==================
+
+The top ran from its floorplan, since the partitions' views changed. Its grid stage
+found a via on every partition supply pin. The placement stage put a ``BUFx4f`` on
+each of 138 ports (APB, resets, scan enable, scan in and out; the two unread byte
+address bits have none), those beside ``u_phy0`` on the first rows above it. Global
+route ended with no overflow and no setup violation on its parasitics (clock at SS:
+PHY pins 335.9, 335.7, 330.0, 329.3 ps, mapper pin 297.7 ps, common trunk 214.6 ps,
+top registers 519.2 ps), and the detailed route with 0 violations in 27 minutes.
+
+The first ECO carried a rule that put repeaters on every net that a partition output
+drives and whose route is longer than 140 um, whatever its slack (flat timing of run
+R8 had read -116.1 ps at SS on one such net, 420 um of route from a ``BUFx2`` inside
+``u_phy2``, which the top's views read within margin). It put 383 repeaters on 216
+nets; with the hold repair, tie cells and two clock delay buffers the round changed
+1,117 cells and rerouted 2,033 nets (one ``DRT-1231`` stop, resumed). On the round's
+extraction the top read -916.1 ps at SS (``u_phy2/ft_tx_in[3]``, TNS -56,678 ps),
+where its database before the router, on placement estimates, read that path at
++495.5 ps; the routes of that path were not read, so the cause is not traced. The
+stage was stopped in its second round and the rule taken out (commit 7e9f74f); the ECO ran
+again from the routed database without it.
+
+The second ECO (hold margin 16 ps at the top) needed one round: 753 cells changed
+(hold buffers, two clock delay buffers on the trunk, the clock early by 44.0 ps at
+the PHY pins, 37.9 ps at the mapper pin and 54.2 ps at the top's registers), 1,480 nets
+rerouted (one ``DRT-1231`` stop, resumed), 319 untouched clock nets kept their wiring.
+On its extraction: setup +21.3 ps at SS, hold +0.3 ps at FF.
+
+7. Top Sign-off
+===============
+
+One ``signoff run --record`` on the final top. A first run was stopped by hand once its
+``slack`` check had failed on the hold item below, which was then listed in
+``signoff/pending``; the second run gave::
+
+   SIGNOFF OPEN fes_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (``report.json``)
+     - Run R9
+     - Run R8
+   * - Setup at SS
+     - +21.3 ps, ``g_instance_station[3].u_status.q[9]`` to ``u_regs.pace_den[2]``
+     - +30.7 ps
+   * - Hold at FF (open)
+     - -3.8 ps, ``cli_tx_data[15]`` to ``u_map/cli_tx_data[15]``; 65 of 11,165
+       endpoints, 87.7 ps in all
+     - +1.3 ps
+   * - Static drop (limit 2%)
+     - 0.81% VDD, 0.71% VSS, at ``u_phy3``
+     - 5.95% VDD, 5.93% VSS (open)
+   * - Port buffers (open, ``tool:``)
+     - 2,248 ports onto partition pins counted as unbuffered
+     - 2,320 ports (52 into top cells, 20 scan ports onto partition pins)
+   * - Wire length, cell area, power (TT)
+     - 315,205 um; 2,866.0 um2; 221.95 mW (estimate: SRAM power)
+     - 2,811.2 um2 cell area
+
+The hold item is the top's view of the mapper's client transmit data inputs, whose
+nets carry no cell of the top; the mapper's ECO keeps its repair of them at 0 (section
+3). Routing, DRC, LVS, grid, IR, clocks, levels, RTL, gate-level simulation,
+equivalence, coverage and mutants pass.
+
+8. Flat Timing and Clock on Every Level's Sign-off Extraction
+=============================================================
+
+``checks/flat_timing.py`` and ``checks/clock_tree.py`` at SS and FF in both modes
+(two threads each, the top's sign-off extraction of its second run above, which is the
+first's again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Clock tree
+   * - SS func
+     - -123.31 / -422.54 (``u_map/u_rx.port_data[0][201]``)
+     - +16.28
+     - FAIL: PHY pins 11.0 ps apart; insertion 549.1, skew 56.5, mean 520.4
+   * - SS shift
+     - +52.32
+     - +14.58
+     - FAIL: as SS func
+   * - FF func
+     - +105.69
+     - -12.65 / -2,424.18 (``u_map/u_tx.answer_data[0][15]``)
+     - PASS: insertion 380.4, skew 56.8, mean 350.8, pins 9.5 ps apart
+   * - FF shift
+     - +234.22
+     - -11.34 / -1,891.54
+     - PASS: as FF func
+
+Worst paths between levels (against run R8): setup at SS from ``u_phy2``'s
+feedthrough into the mapper -123.31 ps (R8 -116.09 ps), from ``u_phy1`` -14.68 ps
+(R8 +18.18 ps); hold at FF from the client ports into the mapper -12.65 ps (R8
+-16.07 ps), from the PHY ports into ``u_phy1`` -0.04 ps, ``u_phy0`` +5.24 ps,
+``u_phy2`` +8.42 ps, ``u_phy3`` +9.98 ps (R8 -9.07 to -5.12 ps), partition to top
+captures +4.33 ps and better (R8 -1.71 ps). No unclocked register.
+
+9. Own Checks and Generated Documents
+=====================================
+
+- ``checks/port_stubs.tcl``: PASS, 2,248 ports straight onto partition pins, each
+  within 1.4 um; both partitions' ``port_buffers`` items passed. On the R8 top it
+  failed (20 scan ports 57.5 to 130.5 um).
+- ``checks/slvt_share.py`` and ``checks/channels.py``: PASS (widest channel 11.904 um).
+- ``make scan-shift``: PASS at every level (``fes_phy`` 4 chains, 3,508 flops;
+  ``fes_map`` 6 chains, 7,432 flops; ``fes_top`` 4 chains, 4,054 flops).
+- ``make bus-plan``, ``make budgets RUN=R9`` and ``make clock-report RUN=R9`` wrote
+  ``doc/bus_plan.rst``, ``doc/budgets.rst`` and ``runs/clock_report.txt`` from run R9.
+  The bus plan fails on RX3.2 (-123.31 ps) and RX0.2 (-14.68 ps); the budgets fail at
+  SS on ``fes_map`` ``bus_rx_in`` (748.4 ps against 713 ps) and ``fes_phy``
+  ``ft_rx_out`` (797.0 ps) and pass at FF; the clock report shows the pin match missed
+  at SS.
+- No hand-off was made from run R9, since the top is not signed off.
+
+10. Open After Run R9
+=====================
+
+- The top's hold on 65 client transmit data ports onto the mapper (-3.8 ps), and the
+  flat hold there (-12.7 ps): the mapper's ECO keeps its repair of chip inputs at 0.
+  A repair of the client data inputs alone, without the scan inputs (whose setup
+  in the ECO session left the repair no room and kept ``fes_phy``'s ECO to three
+  rounds), was not tried.
+- Flat setup at SS on the long nets from ``u_phy2`` and ``u_phy1`` into the mapper:
+  the top's views read them within margin. Repeaters on every long partition output
+  net made the top's timing far worse after routing (section 6); the routes of that
+  trial were not read.
+- The PHY clock pins 11.0 ps apart at SS; the second ECO's clock rebalance set two
+  trunk delay buffers, and why ``u_phy1``'s pin came 5.8 ps after the next latest (348.7 ps
+  against 342.9 ps at ``u_phy0``) was not traced.
+- The top's port buffer item of ``electrical`` stays open as a ``tool:`` item, with
+  ``checks/port_stubs.tcl`` in its place.

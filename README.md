@@ -8,54 +8,57 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_top routed](runs/img/fes_top_route_r8.png)
+![fes_top routed](runs/img/fes_top_route_r9.png)
 
-The picture shows the routed top of run R8: the four `fes_phy` copies on the south
+The picture shows the routed top of run R9: the four `fes_phy` copies on the south
 edge, `fes_map` on the north edge and the top's own cells in the band between, under
 the M7 to M9 grid.
 
 ## Status
 
 The design is **not signed off as a whole**: both partitions are, the top is open.
-Run R7 (`runs/r7_incremental_eco.rst`) signed both partitions off in full, each with
-its own `signoff run --record` (flow of commit 31750e0): **SIGNOFF PASS** for
-`fes_phy` (setup +8.0 ps, hold +4.7 ps) and `fes_map` (setup +3.4 ps, hold +8.1 ps).
-Run R8 (`runs/r8_top_signoff.rst`) rebuilt the top on those partitions (flow of
-commit 26108a8) and signed it off with `signoff run --record`: **SIGNOFF OPEN
-fes_top**, 27 checks passed (setup +30.7 ps, hold +1.3 ps, routing, DRC, LVS, RTL,
-gate-level, equivalence, clocks, levels), open: `ir` (static drop 5.95%, limit 2%,
-with the partitions' power fed through the top's grid) and `electrical` (2,320 ports
-with no buffer at the top, 2,268 of them onto partition pins). The flat clock tree
-passes at SS and FF in both modes (insertion 549.0 ps, skew 54.1 ps, mean arrival
-519.4 ps, PHY pins 5.1 ps apart). Flat timing misses setup at SS (-116.1 ps, a 200 um
-top net without repeater between `u_phy2`'s feedthrough and the mapper) and hold at
-FF (-16.1 ps, ports onto partition pins). No release run (`make signoff` from a clean
-build) has been made. Figures that involve the SRAM rest on its typical-only model
-and are estimates. The figures come from runs R8 (commit 26108a8), R7 (commit
-31750e0) and S2 (commit 019d6fc), as the table says.
+Run R9 (`runs/r9_supply_pins.rst`) signed both partitions off in full, each with its
+own `signoff run --record`: **SIGNOFF PASS** for `fes_phy` (flow of commit 4186335;
+setup +9.7 ps, hold +5.4 ps, static drop 0.58%) and `fes_map` (flow of commit
+67d2612; setup +3.4 ps, hold +8.1 ps, static drop 0.54%). It rebuilt the top on them
+(flow of commit 7e9f74f) and signed it off with `signoff run --record`: **SIGNOFF OPEN
+fes_top**, 27 checks passed (setup +21.3 ps, static drop 0.81% on VDD and 0.71% on VSS against 2%,
+routing, DRC, LVS, RTL, gate-level, equivalence, clocks, levels); open: `slack` (hold
+-3.8 ps at FF on 65 client transmit data ports that run straight onto the mapper's
+pins) and `electrical`, a `tool:` item: the check reads each partition as its timing
+view and counts the 2,248 PHY and client ports that run straight onto partition pins
+as having no buffer; `checks/port_stubs.tcl` (in `make hierarchy`) stands in for it and
+passes. Every other port has a buffer at the top. Flat timing misses setup at SS
+(-123.3 ps on a long top net from `u_phy2`'s feedthrough into the mapper) and hold at
+FF (-12.7 ps, client transmit data into the mapper; the PHY receive data, repaired in
+`fes_phy`, -0.04 ps). The flat clock tree meets insertion (549.1 ps), skew (56.5 ps)
+and mean arrival (520.4 ps) at SS and passes at FF, but the PHY pins are 11.0 ps apart
+at SS (limit 10). No release run (`make signoff` from a clean build) has been made.
+Figures that involve the SRAM rest on its typical-only model and are estimates. The
+figures come from run R9 (commits 4186335, 67d2612 and 7e9f74f) unless the table names
+another run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +8.0 ps, fes_map +3.4 ps, fes_top +30.7 ps; flat -116.1 ps | runs R7, R8 |
-| Hold at FF | >= 0 | fes_phy +4.7 ps, fes_map +8.1 ps, fes_top +1.3 ps; flat -16.1 ps | runs R7, R8 |
-| Clock insertion, `clk` port to any flop | <= 590 ps | 549.0 ps at SS, 378.1 ps at FF (flat) | run R8 |
-| Clock skew through the hierarchy | <= 100 ps | 54.1 ps at SS, 47.0 ps at FF (flat; 37.7 ps inside each `fes_phy`) | run R8 |
-| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 519.4 ps all registers, 528.1 ps top registers | run R8 |
-| Instance clock pins matched | within 10 ps | 5.1 ps at SS, 3.7 ps at FF | run R8 |
-| Common clock trunk | >= 150 ps | about 190 ps (flat path report, to `clock_trunk_3`) | run R8 |
-| Port register skew, partitions | 5% of the period (47.05 ps) | fes_phy 19.9 ps, fes_map 14.7 ps (`clocks` passes; run S2: fes_phy 61.9 ps) | run R7 |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +9.7 ps, fes_map +3.4 ps, fes_top +21.3 ps; flat -123.3 ps | run R9 |
+| Hold at FF | >= 0 | fes_phy +5.4 ps, fes_map +8.1 ps, fes_top -3.8 ps (client ports onto `u_map`); flat -12.7 ps | run R9 |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 549.1 ps at SS, 380.4 ps at FF (flat) | run R9 |
+| Clock skew through the hierarchy | <= 100 ps | 56.5 ps at SS, 56.8 ps at FF (flat) | run R9 |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 520.4 ps all registers, 511.7 ps top registers | run R9 |
+| Instance clock pins matched | within 10 ps | 11.0 ps at SS (missed) | run R9 |
+| Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level | run R9 |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
-| Bus segments, flat slack | >= 0 | worst setup +73.6 ps at SS, hold +11.4 ps at FF over 71 segments | `doc/bus_plan.rst` (S2, R4) |
-| Partition budgets against the layout | layout within budget | 64 port groups within budget at SS and FF | `doc/budgets.rst` (S2, R4) |
+| Bus segments, flat slack | >= 0 | setup -123.3 ps (RX3.2) and -14.7 ps (RX0.2) at SS; the rest met | `doc/bus_plan.rst` (R9) |
+| Partition budgets against the layout | layout within budget | FF: 64 port groups within budget; SS: 2 groups over (the buses into the mapper) | `doc/budgets.rst` (R9) |
 | Placed cells | about 106,000 | 94,762 logic cells by sign-off's count (107,997 placed logic cells in run P1) | runs S2, P1 |
-| SLVT share | <= 25% of cells | pass at every level | run S2 |
+| SLVT share | <= 25% of cells | pass at every level | run R9 |
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
-| Top channels | <= 12 um | 11.90 um | run S2 |
+| Top channels | <= 12 um | 11.90 um | run R9 |
 | Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
-| DRC and LVS | clean | DRC, LVS and routing pass at every level | runs R7, R8 |
-| Static IR drop, partition share | <= 1.0% (sign-off limit 2% at the top) | fes_phy 0.73%, fes_map 0.44% (run S2); fes_top 5.95% with the partitions' power (run R8) (estimates) | runs S2, R8 |
+| DRC and LVS | clean | DRC, LVS and routing pass at every level | run R9 |
+| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.58%, fes_map 0.54%, fes_top 0.81% (estimates) | run R9 |
 
 ## Closed and open
 
@@ -67,31 +70,30 @@ finding M4 (commit 2998395); the testbenches of every level, which pass with cov
 and mutants on that RTL and run in CI; the constraints of both modes at every level;
 scan insertion, the floorplan check and the scan shift test on every final netlist;
 the flow to GDS of every level, with its ECO stage; one whole `make signoff` of every
-level with flat timing at both corners and modes (run S2); the bus plan, the
-partition budgets against the layout, the clock report and the hand-off with its
-manifest, each from a committed script run on runs S2 and R4.
+level with flat timing at both corners and modes (run S2).
 
-Closed in run R7: both partitions signed off in full (each by its own `signoff run`),
-with the ECO stage rerouting only the nets whose pins changed, extracting in a session
-of its own (`flow/scripts/extract.tcl`), holding every untouched clock net as fixed
-metal and checking that each kept its wiring, and putting repeaters on long legs of
-paths within its setup margin; both partitions' scan shift tests pass on their final
-netlists.
+Closed in runs R7 and R8: the ECO stage that reroutes only the nets whose pins
+changed, extracts in a session of its own and holds every untouched clock net as fixed
+metal; the top's full global route after its design repair; the clock tree through
+the hierarchy redesigned and measured on the extracted layouts (specification,
+sections 12.1 and 12.2).
 
-Closed in run R8: the top rebuilt, routed and signed off on the R7 partitions with
-every check passing except `ir` and `electrical` (both open in `signoff/pending`);
-the clock tree through the hierarchy at SS and FF in `func` and `shift` (insertion,
-skew, mean arrival and PHY pin match within their limits; `checks/clock_tree.py`,
-excerpt in `runs/clock_report.txt`); no unclocked register in the flat timing;
-specification sections 12.1 and 12.2 rewritten to the figures of run R8, and section
-11.7 on how the top drives the ports that run onto partition pins; the top's scan
-shift test.
+Closed in run R9: both partitions signed off again with their supply pins cut to the
+crossings with the top's grid (`flow/scripts/power_pins.tcl`), which took the top's
+static drop from 5.95% to 0.81%; `fes_phy`'s repair of the hold of inputs from outside
+the chip against the derated top clock (specification, section 12.4), which took the
+flat hold of PHY receive data from -9.1 ps to -0.04 ps; a buffer at the top on every
+APB, reset and scan port; `checks/port_stubs.tcl` as the stand-in check for the ports
+that run straight onto partition pins; the ECO's release of the cells it holds before
+the fill; the scan shift test of every level, the SLVT and channel checks on the R9
+layouts; the bus plan, budgets and clock report generated from run R9.
 
-Open: the items in `signoff/pending`: the top's IR drop with the partitions' current
-and its port buffers, and flat timing (setup at SS on a long partition-to-partition
-net, hold at FF on ports onto partition pins). The bus plan, the partition budgets and
-the hand-off still give runs S2 and R4, and the hand-off manifest of those runs fails,
-so no hand-off has been made from a signed-off run. No release run has been made.
+Open: the items in `signoff/pending`: the top's hold on the client transmit data ports
+(the mapper's ECO keeps its repair of those inputs at 0, since the 23 ps repair stopped
+it in run R9), the `tool:` item on the top's port buffers, flat timing (setup at SS on
+long partition-to-mapper nets, hold at FF into the mapper), and the hand-off manifest.
+The flat PHY clock pin match at SS (11.0 ps, limit 10) is open. The hand-off was not
+made from run R9, since the top is not signed off. No release run has been made.
 
 ## Layout of the repository
 
@@ -121,7 +123,7 @@ four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
 `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`, `cts-LEVEL`,
 `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL` and `final-LEVEL`, and `make flow-all` takes every level to
 GDS in order; each stage redoes itself only when the content of its inputs changes.
-`make hierarchy` runs the project's own flat timing, clock tree, SLVT and channel
+`make hierarchy` runs the project's own flat timing, clock tree, SLVT, channel and port stub
 checks on the final layout.
 `make signoff` takes every level to GDS, runs `signoff run` on the three levels side
 by side, the scan shift test on every final netlist (`make scan-shift`) and
