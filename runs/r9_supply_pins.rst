@@ -232,9 +232,10 @@ captures +4.33 ps and better (R8 -1.71 ps). No unclocked register.
 
 - The top's hold on 65 client transmit data ports onto the mapper (-3.8 ps), and the
   flat hold there (-12.7 ps): the mapper's ECO keeps its repair of chip inputs at 0.
-  A repair of the client data inputs alone, without the scan inputs (whose setup
-  in the ECO session left the repair no room and kept ``fes_phy``'s ECO to three
-  rounds), was not tried.
+  A scratch ECO of ``fes_map`` (outside the build) with the repair on the client
+  inputs alone, the scan inputs left at 0, changed the same 1,033 cells in its first
+  round and stopped at the same router pin (``DRT-1231``, resumed); it was stopped
+  there, so the client inputs alone carry that repair.
 - Flat setup at SS on the long nets from ``u_phy2`` and ``u_phy1`` into the mapper:
   the top's views read them within margin. Repeaters on every long partition output
   net made the top's timing far worse after routing (section 6); the routes of that
