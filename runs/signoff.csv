@@ -18,19 +18,19 @@ fes_phy,bench_rx_latency_max_cycles,43
 fes_phy,bench_rx_latency_min_cycles,39
 fes_phy,bench_tx_frames,254
 fes_phy,bench_tx_latency_cycles,3
-fes_phy,cell_area_um2,2503.36
+fes_phy,cell_area_um2,2507.77
 fes_phy,core_area_um2,10138.3
 fes_phy,die_area_um2,10581.6
 fes_phy,excepted_endpoints,2
 fes_phy,exceptions,4
-fes_phy,hold_slack_ns,0.005386
+fes_phy,hold_slack_ns,0.005321
 fes_phy,max_delays_ns,1.882
 fes_phy,period_ns,0.941
-fes_phy,power_mw,48.2647
-fes_phy,setup_slack_ns,0.009701
+fes_phy,power_mw,48.2902
+fes_phy,setup_slack_ns,0.009581
 fes_phy,synth_cells,14183
 fes_phy,timed_endpoints,16088
-fes_phy,wire_length_um,173530
+fes_phy,wire_length_um,173757
 fes_top,bench_bus_rx_cycles,3
 fes_top,bench_bus_spread_cycles,0
 fes_top,bench_bus_tx_cycles,3

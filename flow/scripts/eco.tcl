@@ -14,18 +14,28 @@ if {![info exists legalize_args]} {
 # on in a session of its own (eco_detailed_route): FES_ECO_RESUME names the
 # round and FES_ECO_RESUME_DB its database, repaired, legalized and globally
 # routed, ready for the detailed router.
+#
+# Every repair round after the first of a session runs in a session of its
+# own (FES_ECO_START names the round, FES_ECO_START_DB its database and
+# FES_ECO_START_SPEF the extraction of the round before). In run R11 the
+# top's second round, in the session of the first, started its detailed route
+# with 121 violations and came back with other wiring on five clock nets that
+# it had been given as fixed metal; the router had routed those nets in the
+# first round and kept them as its own for the rest of the session.
 set eco_script [info script]
 set resume_round 0
+set start_round 0
 if {[info exists ::env(FES_ECO_RESUME)]} {
   set resume_round $::env(FES_ECO_RESUME)
   read_db $::env(FES_ECO_RESUME_DB)
+} elseif {[info exists ::env(FES_ECO_START)]} {
+  set start_round $::env(FES_ECO_START)
+  read_db $::env(FES_ECO_START_DB)
 } else {
   read_db $build/6_1_route.odb
 }
+set session_round [expr {$resume_round ? $resume_round : ($start_round ? $start_round : 1)}]
 set ::clock_tree_built 1
-read_constraints $sdc_func
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -41,7 +51,6 @@ set block [ord::get_db_block]
 # Hold on ports from outside the chip, in a partition (input_hold.tcl)
 # ----------------------------------------------------------------------------
 source flow/scripts/input_hold.tcl
-tighten_outside_input_hold eco
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -75,8 +84,30 @@ proc report_slack {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 }
 
-if {!$resume_round} {
+# The constraints are read on the extraction. Their port delays name the
+# register nearest the mean clock arrival (at_mean_arrival), which a session
+# chooses once, when it reads them: run R11's fes_map ECO read them before its
+# extraction, chose a register that lay 13 ps from the mean on the extraction,
+# and read setup +13.4 ps and hold +8.2 ps where sign-off found -0.35 ps and
+# -1.1 ps.
+set constraints_read 0
+proc read_eco_constraints {} {
+  global sdc_func constraints_read
+  read_constraints $sdc_func
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  tighten_outside_input_hold eco
+  set constraints_read 1
+}
+
+if {$start_round} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(FES_ECO_START_SPEF)
+  }
+  read_eco_constraints
+} elseif {!$resume_round} {
   extract_corners $build/6_1_route.spef
+  read_eco_constraints
   report_slack 6_eco_before
 }
 
@@ -459,7 +490,7 @@ proc clock_wiring {} {
   return $wiring
 }
 
-for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_rounds} {incr round} {
+for {set round $session_round} {$round <= $eco_rounds} {incr round} {
   if {$round == $resume_round} {
     # The round's repairs, legalization and global route were made in the
     # session before, whose router found no access point on a pin of
@@ -491,6 +522,15 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
     puts "eco: round $round not run, round [expr {$round - 1}] changed only $changed cells (fewer than $eco_min_changes)"
     break
   }
+  if {$round > $session_round} {
+    set start_db $build/6_eco_${round}_start.odb
+    write_db $start_db
+    puts "eco: round $round goes on in a session of its own from $start_db"
+    exec env FES_ECO_START=$round FES_ECO_START_DB=$start_db FES_ECO_START_SPEF=$round_spef \
+      [info nameofexecutable] -exit -no_init -threads [ord::thread_count] $eco_script >@ stdout 2>@ stderr
+    file delete $start_db $round_spef
+    exit 0
+  }
   # The cells as routed, to find what the repair adds, resizes or moves
   set routed [dict create]
   foreach inst [$block getInsts] {
@@ -511,6 +551,15 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
       clock_rebalance "eco round $round" 1
     }
   } else {
+    # A session of its own: the clock nets held are all that have wires
+    if {![info exists fixed_clocks]} {
+      set fixed_clocks {}
+      foreach net [clock_hold::clock_nets] {
+        if {[$net getWire] ne "NULL"} {
+          lappend fixed_clocks $net
+        }
+      }
+    }
     set held_cells {}
     foreach net $fixed_clocks {
       foreach iterm [$net getITerms] {
@@ -613,9 +662,15 @@ for {set round [expr {$resume_round ? $resume_round : 1}]} {$round <= $eco_round
   }
   puts "eco round $round: wiring of $kept untouched clock nets unchanged, [expr {[dict size $clocks_before] - $kept}] clock nets routed again"
 
-  extract_corners $build/6_eco_${round}.spef
+  set round_spef $build/6_eco_${round}.spef
+  extract_corners $round_spef
+  if {!$constraints_read} {
+    read_eco_constraints
+  }
   report_slack 6_eco_$round
-  file delete $build/6_eco_${round}.spef
+}
+if {[info exists round_spef]} {
+  file delete $round_spef
 }
 
 # The cells on held clock nets were kept from the repairs of the later
