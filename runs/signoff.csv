@@ -1,18 +1,18 @@
 name,figure,value
 fes_map,bench_rx_blocks_per_cycle,8
 fes_map,bench_tx_blocks_per_cycle,8
-fes_map,cell_area_um2,5953.48
+fes_map,cell_area_um2,5955.61
 fes_map,core_area_um2,10749.5
 fes_map,die_area_um2,11314.1
 fes_map,excepted_endpoints,0
 fes_map,exceptions,2
-fes_map,hold_slack_ns,-0.001116
+fes_map,hold_slack_ns,0.001935
 fes_map,period_ns,0.941
-fes_map,power_mw,24.1086
-fes_map,setup_slack_ns,-0.000347
+fes_map,power_mw,24.1214
+fes_map,setup_slack_ns,0.010875
 fes_map,synth_cells,32201
 fes_map,timed_endpoints,32386
-fes_map,wire_length_um,318736
+fes_map,wire_length_um,318818
 fes_phy,bench_rd_latency_cycles,3
 fes_phy,bench_rx_latency_max_cycles,43
 fes_phy,bench_rx_latency_min_cycles,39
