@@ -17,11 +17,12 @@ if {![info exists legalize_args]} {
 #
 # Every repair round after the first of a session runs in a session of its
 # own (FES_ECO_START names the round, FES_ECO_START_DB its database and
-# FES_ECO_START_SPEF the extraction of the round before). In run R11 the
-# top's second round, in the session of the first, started its detailed route
-# with 121 violations and came back with other wiring on five clock nets that
-# it had been given as fixed metal; the router had routed those nets in the
-# first round and kept them as its own for the rest of the session.
+# FES_ECO_START_SPEF the extraction of the round before). The detailed router
+# keeps what it read in one session: run a second time in a session, it began
+# from 13,367 violations instead of about 2,500 (eco_detailed_route), and in
+# run R11 the top's second round, in the session of its first, began its
+# detailed route with 121 violations and came back with other wiring on five
+# clock nets that both rounds had held as fixed metal.
 set eco_script [info script]
 set resume_round 0
 set start_round 0
