@@ -1096,7 +1096,10 @@ mirrored as that copy is), with the flags and calendar selects between the inner
 its client pins stay in bit order. A trial on the flow of commit a3f38c0 took the
 mapper with these pins through global route with no overflow (38.0% of the tracks in
 use, against 32.5% with the pins in bit order) and setup +1.6 ps at SS on global-route
-parasitics, where the same stage with the pins in bit order read -15.4 ps (run R10).
+parasitics, where the same stage with the pins in bit order read -15.4 ps (run R10). The
+top's global route on that mapper (run R11) took 8 seconds with 8.5% of its tracks in
+use, and the flat timing of run R12 reads the feedthrough bus of ``u_phy2`` into the
+mapper at +534.6 ps of setup at SS (-123.3 ps in run R9).
 
 11.6 Routing layers
 -------------------
@@ -1145,8 +1148,12 @@ mapper) and 9.1 ps (PHY receive data into ``fes_phy``); section 12.4 gives the c
 and the repair in ``fes_phy``. In run R9 they read -12.7 ps (client transmit data, not
 repaired in the mapper) and -0.04 ps (PHY receive data into ``u_phy1``; +5.2 to
 +10.0 ps into the other copies), and the top's own sign-off read the client ports onto
-the mapper at -3.8 ps (65 ports); both are open. ``checks/port_stubs.tcl`` passed on the
-R9 top: 2,248 ports, each within 1.4 um of its partition pin.
+the mapper at -3.8 ps (65 ports). ``checks/port_stubs.tcl`` passed on the R9 top: 2,248
+ports, each within 1.4 um of its partition pin. In run R12, with the mapper's client
+inputs repaired as section 12.4 says, the top's sign-off reads hold +15.5 ps at FF and
+the flat timing +3.51 ps (worst of every path, on a transmit bus segment); the PHY
+receive data into ``u_phy1`` reads +53.8 ps at SS. ``checks/port_stubs.tcl`` passed on
+the R12 top: 2,248 ports, each within 2.0 um of its partition pin.
 
 11.8 Power grid and IR drop
 ---------------------------
@@ -1225,7 +1232,12 @@ tree is longer: its pins are matched to the views' figures instead of to a windo
 Run R9 rebuilt the top on partitions with new supply pins. Its flat clock at SS gives
 an insertion of 549.1 ps, skew 56.5 ps and a mean register arrival of 520.4 ps, but the
 ``fes_phy`` pins came 11.0 ps apart (342.9, 348.7, 339.5, 337.7 ps; 9.5 ps at FF),
-over the 10 ps of the table; that item is open.
+over the 10 ps of the table. Run R12, on the mapper with its south pins in PHY order
+(section 11.5), gives an insertion of 551.3 ps, skew 48.9 ps and a mean register
+arrival of 523.7 ps at SS, and the ``fes_phy`` pins 4.5 ps apart (351.0, 348.3, 346.4,
+347.3 ps; 4.1 ps at FF). On the top's global-route parasitics those pins had read
+16.6 ps apart; the ECO's first round set the top's delay buffers again on the
+extraction (Manaslu-FES Implementation Runs, run R12).
 
 12.2 Skew split
 ---------------
@@ -1300,9 +1312,10 @@ mapper's sign-off missed setup at SS by 12.4 ps on ``scan_out[5]``, whose chain 
 order (section 11.5, run R11) its ECO ended in one round at +13.4 ps of setup at SS
 and +8.2 ps of hold at FF against the -23 ps, and its sign-off read one port path
 0.35 ps short of setup and one scan input 1.1 ps short of hold, which the ECO had
-timed against another reference register (run R11 record). The top has not been
-signed off on that mapper, so the flat hold of the client inputs is not yet measured
-with the repair.
+timed against another reference register (run R11 record). The ECO reads its
+constraints on its extraction from run R12 on, and the mapper's sign-off of run R12
+reads setup +10.9 ps and hold +1.9 ps; the flat timing of run R12 meets the hold of the
+client inputs at FF.
 
 13. Verification
 ================

@@ -265,6 +265,37 @@ parasitics.
      - 0
      - 0 (detailed route)
      - not read
+   * - R12
+     - fes_phy
+     - 62661a3
+     - ECO again on R9's route, GDS; sign-off PASS
+     - +9.6 (sign-off)
+     - 0 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,507.8 (sign-off)
+   * - R12
+     - fes_map
+     - 62661a3
+     - ECO again on R11's route, GDS; sign-off PASS
+     - +10.9 (sign-off)
+     - 0 (sign-off)
+     - +1.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 5,955.6 (sign-off)
+   * - R12
+     - fes_top
+     - e6d78cf
+     - floorplan to GDS; sign-off OPEN (electrical: tool item); flat, clock, bus plan,
+       budgets and hand-off pass
+     - +40.0 (sign-off); flat +29.8
+     - 0 (sign-off); flat 0
+     - +15.5 (sign-off); flat +3.5 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,825.0 (sign-off)
 
 2. Records
 ==========
@@ -287,8 +318,10 @@ partitions' repair of chip-input hold, both partitions signed off, the top rebui
 ``r10_band_and_hold.rst`` (the top band's tracks, global-route experiments, the mapper's
 client-input hold repair from its clock tree stage) and ``r11_mapper_pins.rst`` (the
 mapper with its south pins in PHY order, signed off open, and the top on it up to its
-ECO). ``clock_report.txt`` is the clock
-tree excerpt of run R9. The layout pictures of the placed and routed levels are in ``img/``.
+ECO) and ``r12_eco_constraints.rst`` (the ECO on sign-off's port references, every
+level signed off, flat timing, clock, bus plan, budgets and hand-off on the signed-off
+layouts). ``clock_report.txt`` is the clock tree excerpt of run R12, and
+``r12_handoff_manifest.txt`` the manifest of its hand-off. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============
