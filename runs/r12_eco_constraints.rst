@@ -35,6 +35,19 @@ first one's sign-off, and the stage ran again alone; it gave the same figures as
 first (the same router stop and resumed session, setup +10.5 ps, hold +1.8 ps), and
 its outputs are the ones signed off.
 
+The stage that ran again left a fault of the flow in this run's ``fes_map``. Its stamp
+was deleted by hand, and it wrote ``6_final.odb`` and ``6_final.def`` again with the
+same input hash. The supply-pin stage (``power_pins.tcl``) had cut the first run's
+supply pins in place in those two files, and its stamp hashes the ECO's stamp, not the
+files: it counted as up to date and did not run, nor did the GDS and view stages.
+``fes_map``'s database and DEF of run R12 therefore carry one full-length supply pin
+per net (the ECO's output), while its GDS and views come from the first run's supply-pin
+stage (190 pins per net). The sign-off of ``fes_map`` in this run read that database
+with that GDS. A clean build of the same commit (section 8) wrote the database with 190
+pins per net, the same netlist, and a DEF that differs from this run's only in its
+``PINS`` section; its views equal this run's. The stamp scheme is not changed in this
+run.
+
 2. The ECO Stages
 =================
 
@@ -208,9 +221,36 @@ The top of run R12 after its ECO and fill.
 
 ``fes_map`` and ``fes_phy`` of run R12 after their ECO and fill.
 
-7. Open
+8. Clean Build
+==============
+
+A clean build of commit 35b32d0 (``make signoff``, its build folder empty, in a
+second working copy) ran while this record was written. It built both partitions at
+five threads a stage (``NUM_CORES=5``, two levels side by side) and was stopped when
+the top's synthesis began; a second ``make signoff`` in the same folder found every
+partition stage up to date, built the top at ten threads (``NUM_CORES=10``) and signed
+off the three levels side by side (five jobs each, ``--record``)::
+
+   SIGNOFF PASS fes_phy: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS fes_map: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL fes_top (not signed off): 27 passed; failed: levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` failed with "fes_phy: no run of its own has judged this GDS" and the same for
+``fes_map``: the ``signoff`` target of the Makefile starts the three levels' runs
+together, and the top's run judged ``levels`` before the partitions' runs had their
+verdicts. The target has to sign off the partitions first, then the top; not changed in
+this run. The build was stopped after the sign-off, in its flat checks. Its ``fes_phy``
+and top databases, DEFs and netlists are byte for byte this run's R12 files; its
+``fes_map`` netlist is R12's, and its DEF differs only in the supply pins (section 1).
+No hand-off was made from it, and it is not a release run: that is one ``make signoff``
+at one pinned thread count.
+
+9. Open
 =======
 
 - The top's ``tool:`` item on ``port_buffers`` (``signoff/pending``).
-- No release run: ``make signoff`` from a clean build with a pinned thread count has
-  not finished on this flow.
+- No release run: ``make signoff`` once from a clean build with a pinned thread count.
+  The clean build of section 8 took two invocations, and its top failed ``levels``
+  because the Makefile signs the levels off side by side.
+- The stage stamps: a stage's stamp hashes the stamp before it, not its files, and the
+  supply-pin stage rewrites the ECO's files in place (section 1).

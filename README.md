@@ -42,8 +42,17 @@ partition budgets at both corners, the SLVT share, the channels, the port stubs,
 scan shift test of every level and the hand-off manifest (`make handoff RUN=R12`,
 `runs/r12_handoff_manifest.txt`). R12 is not a release run: the partitions' stages
 before their ECO come from runs R9 and R11, not from one clean build, and no
-`make signoff` from a clean build has finished on this flow. Figures that involve the
-SRAM rest on its typical-only model and are estimates.
+`make signoff` from a clean build has finished on this flow in one invocation. A clean
+build of commit 35b32d0 in two invocations (partitions at `NUM_CORES=5`, then the top
+at `NUM_CORES=10`) reproduced run R12's `fes_phy` and top databases and netlists byte
+for byte, and `fes_map`'s netlist, with the supply pins cut as they should be (in R12's
+own `fes_map` database they were not, from a fault of the stage stamps that the record
+describes); its sign-off gave **SIGNOFF PASS** for `fes_phy` and `fes_map` and
+**SIGNOFF FAIL** for `fes_top` on `levels` alone (besides the `tool:` item), because
+the `signoff` target starts the three levels' runs together and the top judged
+`levels` before the partitions had their verdicts (`runs/r12_eco_constraints.rst`,
+section 8). Figures that involve the SRAM rest on its typical-only model and are
+estimates.
 
 | Target (specification) | Limit | Measured (run R12) | Source |
 |---|---|---|---|
@@ -96,9 +105,12 @@ partitions signed off; the top signed off but for its `tool:` item; flat timing,
 clock tree and its pin match, the bus plan, the budgets and the hand-off manifest on
 the signed-off layouts.
 
-Open: the `tool:` item on the top's port buffers (`signoff/pending`), and the release
-run, `make signoff` once from a clean build with a pinned thread count, which has not
-finished. The hand-off of run R12 (`make handoff RUN=R12`) carries the top's open item
+Open: the `tool:` item on the top's port buffers (`signoff/pending`); the `signoff`
+target, which must sign the partitions off before the top; the release run, `make
+signoff` once from a clean build with a pinned thread count, with its hand-off; and
+the stage stamps: a stage's stamp hashes the stamp of the stage before it, not its
+files, so a stage run again with the same inputs does not redo the stages after it,
+and the supply-pin stage rewrites the ECO's database in place (run R12 record). The hand-off of run R12 (`make handoff RUN=R12`) carries the top's open item
 in its manifest. The common trunk of the top's clock is reported by the flow
 (221.6 ps on the top's global-route parasitics in run R12) but not measured by
 `checks/clock_tree.py`.
