@@ -102,18 +102,23 @@ bus-plan:
 # ----------------------------------------------------------------------------
 .PHONY: signoff scan-shift handoff
 
-# The three levels are signed off side by side, five cores each
+# The partitions are signed off first, side by side at five jobs each, and the
+# top after them at ten, since the top's levels item reads the partitions'
+# own verdicts from their sign-off folders.
+PARTITIONS         := fes_phy fes_map
 SIGNOFF_LEVEL_JOBS ?= 5
+SIGNOFF_TOP_JOBS   ?= 10
 
 signoff: flow-all
 	@mkdir -p build/signoff; \
-	pids=""; \
-	for level in $(LEVELS); do \
+	pids=""; status=0; \
+	for level in $(PARTITIONS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level \
 	    > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
+	signoff run signoff/fes_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fes_top \
+	  > build/signoff/fes_top.log 2>&1 || status=1; \
 	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
 	$(MAKE) scan-shift hierarchy || status=1; \
 	exit $$status

@@ -8,7 +8,12 @@ FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD_DIR  ?= $(FES_ROOT)/build
 RTL_DIR    ?= $(FES_ROOT)/rtl
-NUM_CORES  ?= 4
+# Threads of each level's OpenROAD and Yosys runs. They are pinned, since
+# placement and routing repeat exactly only at the same thread count: the two
+# partitions run side by side at five each, the top alone at ten (15 cores).
+FES_THREADS_fes_phy := 5
+FES_THREADS_fes_map := 5
+FES_THREADS_fes_top := 10
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
 
@@ -29,8 +34,11 @@ FES_LEVELS = fes_phy fes_map fes_top
 # ----------------------------------------------------------------------------
 # $(call run_stage,LEVEL,STAGE,INPUTS,OUTPUT,COMMAND)
 # A stage runs again only when the content of its inputs changes. Its stamp
-# holds the hash of those inputs (and of the upstream stamps among them) and is
-# written only after the command succeeds.
+# holds the hash of those inputs: its scripts, the upstream stamp and the
+# upstream files that it reads (databases, netlists, parasitics), so that an
+# upstream stage run again with another result is seen even where its own
+# inputs had not changed. No stage writes over a file that it reads. The stamp
+# is written only after the command succeeds.
 define run_stage
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@hash=$$( { sha256sum $(sort $(3)); echo "$(DONT_USE_CELLS)"; } | sha256sum | cut -c1-64 ); \
@@ -54,7 +62,7 @@ endef
 
 # $(call openroad_stage,LEVEL,SCRIPT)
 openroad_stage = cd $(FES_ROOT) && FES_LEVEL=$(1) FES_BUILD=$(BUILD_DIR)/$(1) \
-                 $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(2)
+                 $(OPENROAD) -exit -no_init -threads $(FES_THREADS_$(1)) $(2)
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -99,6 +107,11 @@ fes_map_GDS_IN = $(CELL_GDS)
 fes_top_GDS_IN = $(CELL_GDS) $(BUILD_DIR)/fes_phy/6_final.gds $(BUILD_DIR)/fes_map/6_final.gds
 fes_top_LEFS   = $(BUILD_DIR)/views/fes_phy.lef $(BUILD_DIR)/views/fes_map.lef
 
+# A partition's ECO hands its routed database and DEF to the supply-pin stage
+# as 6_eco.odb and 6_eco.def, which that stage reads to write 6_final.*
+eco_rename = && mv $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_eco.odb \
+             && mv $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_eco.def
+
 # $(call gds_stage,LEVEL)
 gds_stage = cd $(BUILD_DIR)/$(1) && \
   $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -121,38 +134,38 @@ synth-$(1):
 	  $(BUILD_DIR)/$(1)/1_synth.v,\
 	  rm -rf $(BUILD_DIR)/$(1)/orfs && \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FES_ROOT)/flow/$(1)/config.mk \
-	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/$(1)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/$(1)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(FES_THREADS_$(1)) \
 	    DONT_USE_CELLS="$(DONT_USE_CELLS)" $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v && \
 	  cp $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD_DIR)/$(1)/1_synth.v && \
 	  cp $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD_DIR)/$(1)/1_synth_stat.txt)
 
 floorplan-$(1): synth-$(1) $$($(1)_VIEWS)
-	$$(call run_stage,$(1),2_floorplan,$(BUILD_DIR)/$(1)/1_synth.hash $$($(1)_VIEW_STAMPS) \
+	$$(call run_stage,$(1),2_floorplan,$(BUILD_DIR)/$(1)/1_synth.hash $(BUILD_DIR)/$(1)/1_synth.v $$($(1)_VIEW_STAMPS) \
 	  $(FES_ROOT)/flow/$(1)/floorplan.tcl $(FES_ROOT)/flow/scripts/pins.tcl $(FES_ROOT)/flow/scripts/scan_insert.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/2_floorplan.odb,\
 	  $$(call openroad_stage,$(1),flow/$(1)/floorplan.tcl))
 
 pdn-$(1): floorplan-$(1)
-	$$(call run_stage,$(1),3_pdn,$(BUILD_DIR)/$(1)/2_floorplan.hash $(FES_ROOT)/flow/$(1)/pdn.tcl $$(call level_settings,$(1)),\
+	$$(call run_stage,$(1),3_pdn,$(BUILD_DIR)/$(1)/2_floorplan.hash $(BUILD_DIR)/$(1)/2_floorplan.odb $(FES_ROOT)/flow/$(1)/pdn.tcl $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/3_pdn.odb,\
 	  $$(call openroad_stage,$(1),flow/$(1)/pdn.tcl))
 
 global-$(1): pdn-$(1)
-	$$(call run_stage,$(1),3_global_place,$(BUILD_DIR)/$(1)/3_pdn.hash $(FES_ROOT)/flow/scripts/global_place.tcl \
+	$$(call run_stage,$(1),3_global_place,$(BUILD_DIR)/$(1)/3_pdn.hash $(BUILD_DIR)/$(1)/3_pdn.odb $(FES_ROOT)/flow/scripts/global_place.tcl \
 	  $(FES_ROOT)/flow/scripts/scan_chains.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/3_global_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/global_place.tcl))
 
 place-$(1): global-$(1)
-	$$(call run_stage,$(1),4_place,$(BUILD_DIR)/$(1)/3_global_place.hash $(FES_ROOT)/flow/scripts/place.tcl \
+	$$(call run_stage,$(1),4_place,$(BUILD_DIR)/$(1)/3_global_place.hash $(BUILD_DIR)/$(1)/3_global_place.odb $(FES_ROOT)/flow/scripts/place.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/4_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/place.tcl))
 
 cts-$(1): place-$(1)
-	$$(call run_stage,$(1),5_cts,$(BUILD_DIR)/$(1)/4_place.hash $(FES_ROOT)/flow/scripts/cts.tcl \
+	$$(call run_stage,$(1),5_cts,$(BUILD_DIR)/$(1)/4_place.hash $(BUILD_DIR)/$(1)/4_place.odb $(FES_ROOT)/flow/scripts/cts.tcl \
 	  $(FES_ROOT)/flow/scripts/input_hold.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_$$(if $$($(1)_VIEWS),top,partition).tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$($(1)_CLOCK_INPUTS) \
@@ -161,29 +174,30 @@ cts-$(1): place-$(1)
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/cts.tcl))
 
 grt-$(1): cts-$(1)
-	$$(call run_stage,$(1),6_global_route,$(BUILD_DIR)/$(1)/5_cts.hash $(FES_ROOT)/flow/scripts/global_route.tcl \
+	$$(call run_stage,$(1),6_global_route,$(BUILD_DIR)/$(1)/5_cts.hash $(BUILD_DIR)/$(1)/5_cts.odb $(FES_ROOT)/flow/scripts/global_route.tcl \
 	  $(FES_ROOT)/flow/scripts/input_hold.tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$($(1)_CLOCK_MATCH) $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/6_global_route.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/global_route.tcl))
 
 route-$(1): grt-$(1)
-	$$(call run_stage,$(1),6_route,$(BUILD_DIR)/$(1)/6_global_route.hash $(FES_ROOT)/flow/scripts/route.tcl \
+	$$(call run_stage,$(1),6_route,$(BUILD_DIR)/$(1)/6_global_route.hash $(BUILD_DIR)/$(1)/6_global_route.odb $(FES_ROOT)/flow/scripts/route.tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/6_1_route.odb,\
 	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/route.tcl))
 
 eco-$(1): route-$(1)
-	$$(call run_stage,$(1),6_eco,$(BUILD_DIR)/$(1)/6_route.hash $(FES_ROOT)/flow/scripts/eco.tcl \
+	$$(call run_stage,$(1),6_eco,$(BUILD_DIR)/$(1)/6_route.hash $(BUILD_DIR)/$(1)/6_1_route.odb $(FES_ROOT)/flow/scripts/eco.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_hold.tcl $(FES_ROOT)/flow/scripts/extract.tcl \
 	  $(FES_ROOT)/flow/scripts/input_hold.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_balance.tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$(call level_settings,$(1)),\
-	  $(BUILD_DIR)/$(1)/6_final.odb,\
-	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/eco.tcl))
+	  $(BUILD_DIR)/$(1)/$$(if $$($(1)_VIEWS),6_final,6_eco).odb,\
+	  export FES_CORNERS="SS FF" && $$(call openroad_stage,$(1),flow/scripts/eco.tcl)$$(if $$($(1)_VIEWS),,$$(call eco_rename,$(1))))
 
 final-$(1): $$(if $$($(1)_VIEWS),eco-$(1),pins-$(1))
-	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/$$(if $$($(1)_VIEWS),6_eco,6_pins).hash $$($(1)_GDS_IN),\
+	$$(call run_stage,$(1),7_gds,$(BUILD_DIR)/$(1)/$$(if $$($(1)_VIEWS),6_eco,6_pins).hash $(BUILD_DIR)/$(1)/6_final.def \
+	  $$($(1)_GDS_IN),\
 	  $(BUILD_DIR)/$(1)/6_final.gds,\
 	  $$(call gds_stage,$(1)))
 
@@ -203,7 +217,7 @@ $(foreach level,$(FES_LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: pins-fes_phy pins-fes_map
 
 pins-fes_phy pins-fes_map: pins-%: eco-%
-	$(call run_stage,$*,6_pins,$(BUILD_DIR)/$*/6_eco.hash $(FES_ROOT)/flow/scripts/power_pins.tcl \
+	$(call run_stage,$*,6_pins,$(BUILD_DIR)/$*/6_eco.hash $(BUILD_DIR)/$*/6_eco.odb $(FES_ROOT)/flow/scripts/power_pins.tcl \
 	  $(call level_settings,$*),\
 	  $(BUILD_DIR)/$*/6_final.def,\
 	  $(call openroad_stage,$*,flow/scripts/power_pins.tcl))
@@ -217,7 +231,8 @@ pins-fes_phy pins-fes_map: pins-%: eco-%
 .PHONY: views-fes_phy views-fes_map
 
 views-fes_phy views-fes_map: views-%: pins-%
-	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_pins.hash $(FES_ROOT)/flow/scripts/views.tcl \
+	$(call run_stage,$*,7_views,$(BUILD_DIR)/$*/6_pins.hash $(BUILD_DIR)/$*/6_final.odb $(BUILD_DIR)/$*/6_final.spef \
+	  $(FES_ROOT)/flow/scripts/views.tcl \
 	  $(call level_settings,$*),\
 	  $(BUILD_DIR)/views/$*.lef,\
 	  export FES_CORNER=SS && $(call openroad_stage,$*,flow/scripts/views.tcl) && \
@@ -227,11 +242,12 @@ views-fes_phy views-fes_map: views-%: pins-%
 # ----------------------------------------------------------------------------
 # Every level to GDS
 # ----------------------------------------------------------------------------
-# The partitions go first, then their views, then the top, which reads them.
+# The partitions go first, side by side, then their views, then the top,
+# which reads them.
 .PHONY: flow-all
 
 flow-all:
-	$(MAKE) -f $(FES_ROOT)/flow/flow.mk final-fes_phy final-fes_map
+	$(MAKE) -j2 -f $(FES_ROOT)/flow/flow.mk final-fes_phy final-fes_map
 	$(MAKE) -f $(FES_ROOT)/flow/flow.mk views-fes_phy views-fes_map
 	$(MAKE) -f $(FES_ROOT)/flow/flow.mk final-fes_top
 

@@ -11,10 +11,12 @@
 # the pins cut to the crossings, psm read 0.81% (same powers).
 #
 # This stage gives each strap on the pin layer one short pin at every
-# crossing with the top's strap of the same net, centred on it, and writes
-# the routed database and DEF again; the straps, cells and wires stay as
-# they are. It reads the straps from the database, so it can run again on
-# its own output. The top's pdn.tcl stops if a partition pin gets no via.
+# crossing with the top's strap of the same net, centred on it. It reads the
+# ECO's routed database (6_eco.odb) and writes the final database and DEF
+# (6_final.odb, 6_final.def) beside it, never over its input, so that the
+# stage stamps, which hash the files each stage reads, see a new ECO result;
+# the straps, cells and wires stay as they are. The top's pdn.tcl stops if a
+# partition pin gets no via.
 #
 # Crossing centres in partition coordinates, at the partition's place in the
 # top (all instances of a master share their y, and MY leaves y as it is):
@@ -38,7 +40,7 @@ if {![dict exists $power_pin_rules $level]} {
 }
 set rule [dict get $power_pin_rules $level]
 
-read_db $build/6_final.odb
+read_db $build/6_eco.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set micron [$block getDbUnitsPerMicron]
