@@ -65,7 +65,7 @@ def parse(lines, corner):
             figures[label] = (float(line[23:32]), line[34:48].strip(), line[49:55].strip(), line[56:].strip())
         except ValueError:
             raise ReportFault(f"unreadable figure line at {corner}: {line.strip()}")
-    for label in ("insertion delay", "skew", "mean arrival"):
+    for label in ("insertion delay", "skew", "mean arrival", "common trunk"):
         if label not in figures:
             raise ReportFault(f"clock_tree.py report at {corner} lacks the {label}")
     return levels, figures
@@ -108,7 +108,6 @@ def corner_lines(corner, levels, figures, verdict):
         if label in ("insertion delay", "skew"):
             where = ""
         out.append(f"  {label:<20} {value:9.1f}  {limit:<14} {result:<6} {where}".rstrip())
-    out.append(f"  {'common trunk':<20} {'-':>9}  {'at least 150':<14} {'-':<6} not measured by clock_tree.py")
     out.append("")
     out.append(f"  {verdict}")
     out.append("")
@@ -152,8 +151,9 @@ def main():
 
     excerpt += [
         "Spread is the latest less the earliest flop of one level, and tree is the latest flop",
-        "less the partition's clock pin. The mean arrival is judged at SS only. clock_tree.py",
-        "does not measure the common trunk, so it is not listed.",
+        "less the partition's clock pin. The common trunk runs from the clk port to the last pin",
+        "that the clock of every register passes. The mean arrival and the common trunk are",
+        "judged at SS only.",
     ]
     output = pathlib.Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)

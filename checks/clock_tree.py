@@ -19,6 +19,8 @@ MEAN_TARGET_PS     = 520.0
 MEAN_WINDOW_PS     = 15.0
 MEAN_TARGET_CORNER = "SS"
 COPIES_MATCH_PS    = 10.0
+TRUNK_PS           = 150.0
+TRUNK_CORNER       = "SS"
 
 
 def read_table(path, lines, tag):
@@ -121,6 +123,33 @@ def check(args):
         else:
             instance, arrival = pins[0]
             figures.append((f"{level} pin arrival", arrival, "reported", True, instance))
+
+    # Common trunk, from the clock port to the last pin shared by every register
+    trunk = hierarchy.session_records(lines, "TRUNK")
+    steps = hierarchy.session_records(lines, "TRUNK_STEP")
+    if len(trunk) != 1 or len(trunk[0]) != 4 or not steps:
+        raise hierarchy.CheckFailed(f"session report lacks the common trunk, log in {folder}/sta.log")
+    trunk_pin, trunk_arrival, trunk_depth, trunk_sinks = trunk[0]
+    trunk_arrival = hierarchy.number(trunk_arrival, "common trunk arrival")
+    if hierarchy.number(trunk_sinks, "common trunk sinks") != len(flops) + len(macros) + len(unclocked):
+        raise hierarchy.CheckFailed(f"the common trunk was traced from {trunk_sinks} clock pins, "
+                                    f"not from every register")
+    if len(steps) != int(hierarchy.number(trunk_depth, "common trunk depth")) + 1 or steps[-1][0] != trunk_pin:
+        raise hierarchy.CheckFailed("the common trunk's steps do not end at its last pin")
+    if args.corner == TRUNK_CORNER:
+        figures.append(("common trunk", trunk_arrival, f"at least {TRUNK_PS:.0f}", trunk_arrival >= TRUNK_PS,
+                        trunk_pin))
+    else:
+        figures.append(("common trunk", trunk_arrival, "reported", True, trunk_pin))
+
+    report.append("The common trunk, from the clock port to the last pin that every register's clock passes (ps).")
+    report.append("")
+    report.append(f"  {'pin':<44} {'cell':<22} {'arrival':>9}")
+    for record in steps:
+        if len(record) != 3:
+            raise hierarchy.CheckFailed(f"unreadable line: TRUNK_STEP {' '.join(record)}")
+        report.append(f"  {record[0]:<44} {record[1]:<22} {hierarchy.number(record[2], 'trunk arrival'):9.1f}")
+    report.append("")
 
     report.append("The figures and their limits are listed below (ps).")
     report.append("")
