@@ -126,8 +126,10 @@ The top's timing models and abstract are written from the flow's own extraction,
 because the sign-off command extracts the top but writes no views. Its SS and FF
 models rest on one set of parasitics, as the partitions' models do.
 
-The block is not signed off. The checks that are still open, with their best figures
-and causes, stand in ``signoff/pending`` and in the status of the README. They are
-not repeated here because they change with every run. The verdict line of each
-level's sign-off run is recorded in the manifest, and a hand-off made before every
-level passes carries those open items with it.
+Both partitions are signed off (SIGNOFF PASS). The top is at SIGNOFF OPEN on one item
+of the sign-off command's ``port_buffers`` check, listed in ``signoff/pending`` as a
+fault of the command (``tool:``): it reads each partition as its timing view and counts
+the 2,248 PHY and client ports that run straight onto partition pins as having no
+buffer. The project's own ``checks/port_stubs.tcl`` stands in for it and passes
+(Manaslu-FES Specification, section 11.7). The verdict line of each level's sign-off run
+is recorded in the manifest, so the hand-off carries that open item with it.

@@ -1223,8 +1223,10 @@ Skew through the hierarchy                     at most 100 ps        54.1 ps (47
 =============================================  ====================  ==========================
 
 (1) From the clock port to ``clock_trunk_3``, where the partition and register
-branches part, in the flat timing path reports of run R8 (with the 5% late derate);
-``checks/clock_tree.py`` does not measure it.
+branches part, in the flat timing path reports of run R8 (with the 5% late derate).
+``checks/clock_tree.py`` measures it without derates, as the path from the clock port
+to the last pin that the clock of every register passes, and judges it at SS: on run
+R12's sign-off views it ends at ``clock_trunk_3/Y``, 177.1 ps at SS (112.7 ps at FF).
 
 The partition trees are shorter than the 230 to 260 ps of the first split, so the top
 tree is longer: its pins are matched to the views' figures instead of to a window.
@@ -1237,7 +1239,8 @@ over the 10 ps of the table. Run R12, on the mapper with its south pins in PHY o
 arrival of 523.7 ps at SS, and the ``fes_phy`` pins 4.5 ps apart (351.0, 348.3, 346.4,
 347.3 ps; 4.1 ps at FF). On the top's global-route parasitics those pins had read
 16.6 ps apart; the ECO's first round set the top's delay buffers again on the
-extraction (Manaslu-FES Implementation Runs, run R12).
+extraction (Manaslu-FES Implementation Runs, run R12). Run R13, the release run, gives
+the same figures, and a common trunk of 177.1 ps at SS.
 
 12.2 Skew split
 ---------------
