@@ -296,6 +296,37 @@ parasitics.
      - 0
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,825.0 (sign-off)
+   * - R13
+     - fes_phy
+     - b8725f4
+     - release 1.0: one ``make signoff`` from an empty build; sign-off PASS
+     - +9.6 (sign-off)
+     - 0 (sign-off)
+     - +5.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,507.8 (sign-off)
+   * - R13
+     - fes_map
+     - b8725f4
+     - release 1.0, same run; sign-off PASS
+     - +10.9 (sign-off)
+     - 0 (sign-off)
+     - +1.9 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 5,955.6 (sign-off)
+   * - R13
+     - fes_top
+     - b8725f4
+     - release 1.0, same run; sign-off OPEN (electrical: tool item); flat, clock, bus
+       plan, budgets and hand-off pass
+     - +40.0 (sign-off); flat +29.8
+     - 0 (sign-off); flat 0
+     - +15.5 (sign-off); flat +3.5 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,825.0 (sign-off)
 
 2. Records
 ==========
@@ -320,8 +351,10 @@ client-input hold repair from its clock tree stage) and ``r11_mapper_pins.rst`` 
 mapper with its south pins in PHY order, signed off open, and the top on it up to its
 ECO) and ``r12_eco_constraints.rst`` (the ECO on sign-off's port references, every
 level signed off, flat timing, clock, bus plan, budgets and hand-off on the signed-off
-layouts). ``clock_report.txt`` is the clock tree excerpt of run R12, and
-``r12_handoff_manifest.txt`` the manifest of its hand-off. The layout pictures of the placed and routed levels are in ``img/``.
+layouts) and ``r13_release.rst`` (release 1.0: one ``make signoff`` from an empty
+build, every level signed off, its flat checks and hand-off). ``clock_report.txt`` is
+the clock tree excerpt of run R13, and ``r12_handoff_manifest.txt`` and
+``r13_handoff_manifest.txt`` the manifests of the hand-offs of runs R12 and R13. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

@@ -10,51 +10,43 @@ an APB register interface on its own 100 MHz clock.
 
 ![fes_top routed](runs/img/fes_top_route_r12.png)
 
-The picture shows the routed top of run R12: the four `fes_phy` copies on the south
-edge, `fes_map` on the north edge and the top's own cells in the band between, under
-the M7 to M9 grid.
+The picture shows the routed top of run R12, which the release run R13 repeats pixel for
+pixel: the four `fes_phy` copies on the south edge, `fes_map` on the north edge and the
+top's own cells in the band between, under the M7 to M9 grid.
 
-## Status
+## Status: release 1.0
 
-Both partitions are signed off; the top is open on one `tool:` item alone. Run R12
-(`runs/r12_eco_constraints.rst`) built every level with the ECO of commit 62661a3,
-which reads its constraints on its extraction and runs each later repair round in a
-session of its own, and signed them off with `signoff run --record` (figures of
-`runs/signoff.csv`; the layouts' flow is that of commit e6d78cf, whose later commits
-change comments and documents only):
+Release 1.0 is run R13 (`runs/r13_release.rst`): one `make signoff` of commit b8725f4
+from a clean clone with an empty build folder, at the thread counts pinned in the flow
+(five for each partition, side by side, and ten for the top). Its verdicts:
 
-- `fes_phy`: **SIGNOFF PASS**, 27 checks passed (setup +9.6 ps at SS, hold +5.3 ps at
-  FF, static drop 0.59%), its ECO run again on run R9's routed database;
-- `fes_map`: **SIGNOFF PASS**, 26 checks passed (setup +10.9 ps, hold +1.9 ps), its ECO
-  run again on run R11's routed database (south pins in PHY order);
-- `fes_top`: **SIGNOFF OPEN**, 28 checks passed (setup +40.0 ps, hold +15.5 ps, levels,
-  clocks, routing, DRC, LVS, IR), open: `electrical`, a `tool:` item: the check reads
-  each partition as its timing view and counts the 2,248 PHY and client ports that run
-  straight onto partition pins as having no buffer. `checks/port_stubs.tcl` (in
-  `make hierarchy`) stands in for it and passes; every other port has a buffer at the
-  top.
+- `fes_phy`: **SIGNOFF PASS**, 28 checks passed (setup +9.6 ps at SS, hold +5.3 ps at
+  FF, static drop 0.59%);
+- `fes_map`: **SIGNOFF PASS**, 27 checks passed (setup +10.9 ps, hold +1.9 ps, static
+  drop 0.55%);
+- `fes_top`: **SIGNOFF OPEN**, 29 checks passed (setup +40.0 ps, hold +15.5 ps, levels,
+  clocks, routing, DRC, LVS, IR, record), open: `electrical`, a `tool:` item: the check
+  reads each partition as its timing view and counts the 2,248 PHY and client ports
+  that run straight onto partition pins as having no buffer. `checks/port_stubs.tcl`
+  (in `make hierarchy`) stands in for it and passes; every other port has a buffer at
+  the top. Tried again with signoff 1.6d in this run.
 
-The project's own checks pass on run R12's sign-off outputs: flat timing with every
-level's extraction at SS and FF in `func` and `shift` (worst setup +29.8 ps at SS,
-worst hold +3.5 ps at FF, no unclocked register), the clock tree (insertion 551.3 ps,
-skew 48.9 ps, mean arrival 523.7 ps at SS, PHY pins 4.5 ps apart), the bus plan, the
-partition budgets at both corners, the SLVT share, the channels, the port stubs, the
-scan shift test of every level and the hand-off manifest (`make handoff RUN=R12`,
-`runs/r12_handoff_manifest.txt`). R12 is not a release run: the partitions' stages
-before their ECO come from runs R9 and R11, not from one clean build, and no
-`make signoff` from a clean build has finished on this flow in one invocation. A clean
-build of commit 35b32d0 in two invocations (partitions at `NUM_CORES=5`, then the top
-at `NUM_CORES=10`) reproduced run R12's `fes_phy` and top databases and netlists byte
-for byte, and `fes_map`'s netlist, with the supply pins cut as they should be (in R12's
-own `fes_map` database they were not, from a fault of the stage stamps that the record
-describes); its sign-off gave **SIGNOFF PASS** for `fes_phy` and `fes_map` and
-**SIGNOFF FAIL** for `fes_top` on `levels` alone (besides the `tool:` item), because
-the `signoff` target starts the three levels' runs together and the top judged
-`levels` before the partitions had their verdicts (`runs/r12_eco_constraints.rst`,
-section 8). Figures that involve the SRAM rest on its typical-only model and are
-estimates.
+The `record` item of every level passed: the run's main figures lie within the
+tolerance of `runs/signoff.csv` (run R12's rows). Both partitions repeat run R12 byte
+for byte; the top's detailed placement mirrored one cell more than R12's, and its
+netlist and sign-off figures equal R12's. The project's own checks pass on R13's
+sign-off outputs: flat timing with every level's extraction at SS and FF in `func` and
+`shift` (worst setup +29.8 ps at SS, worst hold +3.5 ps at FF, no unclocked register),
+the clock tree (insertion 551.3 ps, skew 48.9 ps, mean arrival 523.7 ps at SS, PHY pins
+4.5 ps apart, common trunk 177.1 ps), the bus plan, the partition budgets at both
+corners, the SLVT share, the channels, the port stubs, the scan shift test of every
+level and the hand-off manifest (`make handoff RUN=R13`, `runs/r13_handoff_manifest.txt`).
+Figures that involve the SRAM rest on its typical-only model and are estimates. The
+flow of commit b8725f4 built the layouts; the clock report, bus plan, budgets and
+hand-off were written on them at commits 618e7af and 1568d27, whose flow files are those of
+b8725f4.
 
-| Target (specification) | Limit | Measured (run R12) | Source |
+| Target (specification) | Limit | Measured (run R13) | Source |
 |---|---|---|---|
 | Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +9.6 ps, fes_map +10.9 ps, fes_top +40.0 ps, flat +29.8 ps | sign-off, `make hierarchy` |
 | Hold at FF | >= 0 | fes_phy +5.3 ps, fes_map +1.9 ps, fes_top +15.5 ps, flat +3.5 ps | sign-off, `make hierarchy` |
@@ -62,19 +54,20 @@ estimates.
 | Clock skew through the hierarchy | <= 100 ps | 48.9 ps at SS, 46.0 ps at FF (flat) | `runs/clock_report.txt` |
 | Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 523.7 ps | `runs/clock_report.txt` |
 | Instance clock pins matched | within 10 ps | 4.5 ps at SS, 4.1 ps at FF | `runs/clock_report.txt` |
+| Common trunk of the top's clock | at least 150 ps | 177.1 ps at SS (to `clock_trunk_3/Y`), 112.7 ps at FF | `runs/clock_report.txt` |
 | Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy 19.9 ps, fes_map 14.6 ps) | sign-off |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
 | Bus segments, flat slack | >= 0 | 71 segments met; worst setup +63.1 ps at SS, hold +3.5 ps at FF | `doc/bus_plan.rst` |
 | Partition budgets against the layout | layout within budget | 64 port groups within budget at SS and FF | `doc/budgets.rst` |
-| Placed cells | about 106,000 | 123,031 cells in the flat netlist of R12 (fill and taps included); 94,762 logic cells by sign-off's count (run S2) | `make hierarchy`, run S2 |
+| Placed cells | about 106,000 | 123,031 cells in the flat netlist of R13 (fill and taps included); 94,762 logic cells by sign-off's count (run S2) | `make hierarchy`, run S2 |
 | SLVT share | <= 25% of cells | pass at every level | `make hierarchy` |
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
 | Top channels | <= 12 um | 11.90 um | `make hierarchy` |
 | Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
 | DRC and LVS | clean | DRC, LVS and routing pass at every level | sign-off |
-| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.59%, fes_map 0.49%, fes_top 0.81% (estimates) | sign-off `report.json` |
+| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.59%, fes_map 0.55%, fes_top 0.81% (estimates) | sign-off `report.json` |
 
 ## Closed and open
 
@@ -105,15 +98,32 @@ partitions signed off; the top signed off but for its `tool:` item; flat timing,
 clock tree and its pin match, the bus plan, the budgets and the hand-off manifest on
 the signed-off layouts.
 
-Open: the `tool:` item on the top's port buffers (`signoff/pending`); the `signoff`
-target, which must sign the partitions off before the top; the release run, `make
-signoff` once from a clean build with a pinned thread count, with its hand-off; and
-the stage stamps: a stage's stamp hashes the stamp of the stage before it, not its
-files, so a stage run again with the same inputs does not redo the stages after it,
-and the supply-pin stage rewrites the ECO's database in place (run R12 record). The hand-off of run R12 (`make handoff RUN=R12`) carries the top's open item
-in its manifest. The common trunk of the top's clock is reported by the flow
-(221.6 ps on the top's global-route parasitics in run R12) but not measured by
-`checks/clock_tree.py`.
+Closed in run R13 (release 1.0): the stage stamps hash the files that each stage reads,
+and no stage writes over its input (the partition ECO's database goes to the supply-pin
+stage as `6_eco.odb`); the thread counts pinned in the flow; `make signoff` signs the
+partitions off before the top; the common trunk measured by `checks/clock_tree.py`;
+one `make signoff` from a clean build with SIGNOFF PASS for both partitions and the top
+open on its `tool:` item alone, and its hand-off.
+
+Open: the `tool:` item on the top's port buffers (`signoff/pending`), which keeps the
+top at SIGNOFF OPEN; `checks/port_stubs.tcl` stands in for it. The top's detailed
+placement is not exactly repeatable at its pinned thread count (run R13 mirrored one
+cell more than run R12 from the same inputs); its netlist and figures came out the
+same. The hand-off of run R13 carries the top's open item in its manifest.
+
+## Rebuilding and handing off
+
+From a clean checkout, with `build` an empty folder or a link to one:
+
+    make signoff                                      # every level to GDS, sign-off, scan shift, flat checks
+    make bus-plan BUS_PLAN_RUN="run NAME (commit ID)" # doc/bus_plan.rst
+    make budgets RUN=NAME                             # the result tables of doc/budgets.rst
+    make clock-report RUN=NAME                        # runs/clock_report.txt
+    make handoff RUN=NAME                             # build/handoff, with its manifest check
+
+The hand-off's manifest names the commit of the checkout, and its check fails when the
+checkout differs, so the generated documents are committed before `make handoff`
+(Manaslu-FES Hand-off describes each file).
 
 ## Layout of the repository
 
@@ -145,10 +155,13 @@ four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
 GDS in order; each stage redoes itself only when the content of its inputs changes.
 `make hierarchy` runs the project's own flat timing, clock tree, SLVT, channel and port stub
 checks on the final layout.
-`make signoff` takes every level to GDS, runs `signoff run` on the three levels side
-by side, the scan shift test on every final netlist (`make scan-shift`) and
-`make hierarchy`; it runs outside CI and takes about 90 minutes once the layouts are up
-to date. On a finished build, `make bus-plan` writes `doc/bus_plan.rst`, and
+`make signoff` takes every level to GDS (the two partitions side by side, then the
+top), runs `signoff run` on the two partitions side by side and then on the top, whose
+`levels` item reads their verdicts, then the scan shift test on every final netlist
+(`make scan-shift`) and `make hierarchy`. It runs outside CI; from an empty build it
+took 3 h 27 min on 15 cores (run R13). The thread count of each level's tools is fixed
+in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
+placement and routing repeat only at the same count. On a finished build, `make bus-plan` writes `doc/bus_plan.rst`, and
 `make budgets RUN=NAME` and `make clock-report RUN=NAME` compare the partition budgets
 and the clock tree with flat timing of the final views (`doc/budgets.rst`,
 `runs/clock_report.txt`). `make handoff RUN=NAME` writes the GDS, netlist, SPEF per
