@@ -153,19 +153,19 @@ pdn-$(1): floorplan-$(1)
 
 global-$(1): pdn-$(1)
 	$$(call run_stage,$(1),3_global_place,$(BUILD_DIR)/$(1)/3_pdn.hash $(BUILD_DIR)/$(1)/3_pdn.odb $(FES_ROOT)/flow/scripts/global_place.tcl \
-	  $(FES_ROOT)/flow/scripts/scan_chains.tcl \
+	  $(FES_ROOT)/flow/scripts/scan_chains.tcl $(FES_ROOT)/flow/scripts/spares.tcl $(FES_ROOT)/flow/$(1)/clock.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/3_global_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/global_place.tcl))
 
 place-$(1): global-$(1)
-	$$(call run_stage,$(1),4_place,$(BUILD_DIR)/$(1)/3_global_place.hash $(BUILD_DIR)/$(1)/3_global_place.odb $(FES_ROOT)/flow/scripts/place.tcl \
+	$$(call run_stage,$(1),4_place,$(BUILD_DIR)/$(1)/3_global_place.hash $(BUILD_DIR)/$(1)/3_global_place.odb $(FES_ROOT)/flow/scripts/place.tcl $(FES_ROOT)/flow/scripts/mirror_cells.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/4_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/place.tcl))
 
 cts-$(1): place-$(1)
-	$$(call run_stage,$(1),5_cts,$(BUILD_DIR)/$(1)/4_place.hash $(BUILD_DIR)/$(1)/4_place.odb $(FES_ROOT)/flow/scripts/cts.tcl \
+	$$(call run_stage,$(1),5_cts,$(BUILD_DIR)/$(1)/4_place.hash $(BUILD_DIR)/$(1)/4_place.odb $(FES_ROOT)/flow/scripts/cts.tcl $(FES_ROOT)/flow/scripts/mirror_cells.tcl \
 	  $(FES_ROOT)/flow/scripts/input_hold.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_$$(if $$($(1)_VIEWS),top,partition).tcl \
 	  $(FES_ROOT)/flow/$(1)/clock.tcl $$($(1)_CLOCK_INPUTS) \

@@ -29,3 +29,12 @@ set clock_layers     M4-M6
 set top_layer        M6
 set place_density    0.60
 
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+set spare_pitch        {15.95 17.28}
+set spare_offset       {7.97 8.64}
+set spare_reach        20.0
+set spare_reach_margin 2.5
+set spare_edge_clear   3.0
+set spare_lane_clear   1.0

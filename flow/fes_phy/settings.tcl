@@ -35,3 +35,12 @@ set clock_layers     M4-M5
 set top_layer        M5
 set place_density    0.62
 
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+set spare_pitch        {22.14 19.08}
+set spare_offset       {11.07 9.54}
+set spare_reach        20.0
+set spare_reach_margin 2.5
+set spare_edge_clear   3.0
+set spare_lane_clear   1.0

@@ -37,3 +37,12 @@ set clock_layers     M4-M7
 set top_layer        M7
 set place_density    0.60
 
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+set spare_pitch        {44.4 27.0}
+set spare_offset       {22.2 22.56}
+set spare_reach        30.0
+set spare_reach_margin 2.5
+set spare_edge_clear   3.0
+set spare_lane_clear   1.0

@@ -5,6 +5,7 @@
 source flow/scripts/libraries.tcl
 source flow/$level/clock.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/mirror_cells.tcl
 
 read_db $build/4_place.odb
 read_constraints $sdc_func
@@ -67,7 +68,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 write_db $build/5_cts.odb

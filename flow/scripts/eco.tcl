@@ -677,12 +677,14 @@ if {[info exists round_spef]} {
 # The cells on held clock nets were kept from the repairs of the later
 # rounds as dont_touch, and global_connect passes over such cells: in
 # fes_phy's second round, 330 clock buffers added after the floorplan kept
-# their supply pins on no net. No stage before the ECO marks a cell
-# dont_touch (a resumed session reads them held from its database), so every
-# such cell is released before the fill and its global_connect.
+# their supply pins on no net. Apart from the spares, no stage before the ECO
+# marks a cell dont_touch (a resumed session reads them held from its
+# database), so every such cell is released before the fill and its
+# global_connect. The spare logic and tie cells stay held, since their
+# supplies were connected as they were made, at global placement.
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] && !([string match spare_c* [$inst getName]] && ![string match spare_c*_sdfh_* [$inst getName]])} {
     $inst setDoNotTouch 0
     incr released
   }

@@ -31,6 +31,11 @@ remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+source flow/scripts/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/scripts/scan_chains.tcl

@@ -4,6 +4,7 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/mirror_cells.tcl
 
 read_db $build/3_global_place.odb
 read_constraints $sdc_func
@@ -75,6 +76,103 @@ if {![llength $partitions]} {
     }
   }
   puts "place: $count port buffers"
+
+  # Tie cells of the partition pins. Synthesis ties every constant to one
+  # cell, which left the unused feedthrough inputs of u_phy0 and u_phy3 on
+  # one net across the band (550 pins, release 1.0). Each run of pins along
+  # one partition edge, at most 24 and no more than 10 um apart, gets a tie
+  # cell of its own on the first row beside that edge.
+  set tie_groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set pins [dict create]
+    foreach iterm [$net getITerms] {
+      set partition [$iterm getInst]
+      if {![[$partition getMaster] isBlock]} {
+        continue
+      }
+      set keep [$partition getBBox]
+      set box  [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      set sides [list \
+        west  [expr {$x - [$keep xMin] / $micron}] east  [expr {[$keep xMax] / $micron - $x}] \
+        south [expr {$y - [$keep yMin] / $micron}] north [expr {[$keep yMax] / $micron - $y}]]
+      set edge [lindex [lsort -real -stride 2 -index 1 $sides] 0]
+      set along [expr {$edge in {north south} ? $x : $y}]
+      dict lappend pins [$partition getName],$edge [list $along $iterm $x $y]
+    }
+    dict for {key members} $pins {
+      lassign [split $key ,] partition edge
+      set group {}
+      set last ""
+      foreach member [lsort -real -index 0 $members] {
+        if {[llength $group] == 24 || ($last ne "" && [lindex $member 0] - $last > 10.0)} {
+          lappend tie_groups [list $master $partition $edge $group]
+          set group {}
+        }
+        lappend group $member
+        set last [lindex $member 0]
+      }
+      lappend tie_groups [list $master $partition $edge $group]
+    }
+  }
+
+  set tie_counts [dict create]
+  foreach entry $tie_groups {
+    lassign $entry master partition edge group
+    set keep [[$block findInst $partition] getBBox]
+    set xs [lmap member $group {lindex $member 2}]
+    set ys [lmap member $group {lindex $member 3}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # North pins take the row above the keep-out; the west and east edges of
+    # the outer PHY copies face the die edge, so their ties go to the rows
+    # above the partition, at the edge
+    set top_row [expr {[$keep yMax] / $micron + $partition_halo + 0.27}]
+    switch $edge {
+      north { set y $top_row }
+      south { set y [expr {[$keep yMin] / $micron - $partition_halo - 0.54}] }
+      default {
+        set x [expr {min(max($x, [$core xMin] / $micron + 0.5), [$core xMax] / $micron - 0.5)}]
+        set y $top_row
+      }
+    }
+    dict incr tie_counts $partition
+    set name tie_ft_${partition}_[expr {[dict get $tie_counts $partition] - 1}]
+    set tie [odb::dbInst_create $block $master $name]
+    $tie setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    [$tie getFirstOutput] connect $tie_net
+    foreach member $group {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+  }
+  global_connect
+
+  # Tie cells left without loads
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        puts "place: tie cell [$inst getName] left without loads, removed"
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  puts "place: [llength $tie_groups] tie cells for partition pins"
 }
 estimate_parasitics -placement
 repair_design
@@ -84,7 +182,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 write_db $build/4_place.odb
