@@ -37,6 +37,14 @@ RX_MAPPED = 132 + 2
 
 TOP_REGISTERS = r"^[^/]+$"
 
+# Tie cells of the unused feedthrough inputs, each named for its instance
+TIE_NAME = r"tie_ft_(?P<instance>u_phy\d)_(?P<index>\d+)"
+FEEDTHROUGH_INPUTS = ("ft_enable", "ft_rx_in", "ft_tx_in")
+
+# u_phy0's west pins have no rows beside them, so their tie cells stand on the
+# first rows above the partition, up to about 35 um from the pins.
+TIE_REACH_UM = 40.0
+
 
 # ----------------------------------------------------------------------------
 # Routes and segments
@@ -384,6 +392,72 @@ def measure_wires(request_file, result_file):
     pathlib.Path(result_file).write_text(json.dumps(result))
 
 
+def measure_ties(request_file, result_file):
+    """Inside OpenROAD: drivers, loads and places of the requested tie nets."""
+    import odb
+
+    request = json.loads(pathlib.Path(request_file).read_text())
+    db = odb.dbDatabase.create()
+    odb.read_db(db, request["database"])
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise ValueError(f"no block in {request['database']}")
+    block = chip.getBlock()
+    micron = block.getDbUnitsPerMicron()
+    nets = net_wires(block)
+
+    def centre(box):
+        return [(box.xMin() + box.xMax()) / 2 / micron, (box.yMin() + box.yMax()) / 2 / micron]
+
+    result = {"nets": {}, "instances": {}}
+    for name in request["nets"]:
+        net = nets.get(name.replace("\\", ""))
+        if net is None:
+            result["nets"][name] = None
+            continue
+        entry = {"drivers": [], "loads": [], "ports": []}
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isOutputSignal():
+                entry["drivers"].append({"cell": inst.getName(), "master": inst.getMaster().getName(),
+                                         "at": centre(inst.getBBox())})
+                continue
+            entry["loads"].append({"instance": inst.getName(), "pin": iterm.getMTerm().getName(),
+                                   "at": centre(iterm.getBBox())})
+            if inst.getMaster().isBlock():
+                box = inst.getBBox()
+                result["instances"][inst.getName()] = [value / micron for value in
+                                                       (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        for bterm in net.getBTerms():
+            entry["ports"].append({"port": bterm.getName(), "at": centre(bterm.getBBox())})
+        result["nets"][name] = entry
+    pathlib.Path(result_file).write_text(json.dumps(result))
+
+
+def tie_places(database, nets, folder, timeout):
+    request_file = folder / "ties_request.json"
+    result_file = folder / "ties.json"
+    request_file.write_text(json.dumps({"database": str(database), "nets": sorted(nets)}))
+    if result_file.exists():
+        result_file.unlink()
+    hierarchy.run_tool(["openroad", "-python", "-no_splash", "-no_init", str(pathlib.Path(__file__).resolve()),
+                        "--ties", str(request_file), str(result_file)], folder / "ties.log", timeout)
+    hierarchy.require_file(result_file, "tie net places")
+    result = json.loads(result_file.read_text())
+    for name in nets:
+        if result["nets"].get(name) is None:
+            raise hierarchy.CheckFailed(f"tie net {name} is not in the top database {database}")
+    return result
+
+
+def fanout_limit(sdc):
+    hierarchy.require_file(sdc, "top SDC of mode func")
+    found = re.findall(r"^\s*set_max_fanout\s+(\d+)\s", sdc.read_text(), re.MULTILINE)
+    if len(found) != 1:
+        raise hierarchy.CheckFailed(f"{sdc} sets set_max_fanout {len(found)} times, expected once")
+    return int(found[0])
+
+
 def routed_lengths(databases, wanted, folder, timeout):
     request = {str(databases[level]): sorted(names) for level, names in wanted.items()}
     request_file = folder / "wires_request.json"
@@ -651,6 +725,16 @@ def document(plan):
     lines += table(["Instance", "Master", "ft_enable", "ft_rx_in", "ft_tx_in", "ft_rx_out, ft_tx_out"],
                    plan["feedthrough_rows"])
     lines += paragraph(plan["feedthrough_text"])
+    lines += paragraph(
+        "The tie cells on the feedthrough inputs and ``ft_enable`` of "
+        f"{' and '.join(f'``{phy}``' for phy in NEIGHBOUR)} are listed below, one row for each partition edge "
+        "that a tie net reaches. The first and last pins are those nearest the south or west end of the edge. "
+        "The tie cell location is the centre of the cell in um, and the farthest pin is the Manhattan distance "
+        "in um from that centre to the centre of the pin.")
+    lines += table(["Tie cell", "Instance", "Edge", "First pin", "Last pin", "Pins", "Location", "Farthest"],
+                   plan["tie_rows"])
+    if plan["tie_text"]:
+        lines += paragraph(plan["tie_text"])
 
     lines += heading("5. Registers", "=")
     lines += paragraph(
@@ -786,7 +870,81 @@ def command_lines(argv):
 # ----------------------------------------------------------------------------
 # Feedthroughs
 # ----------------------------------------------------------------------------
-def feedthrough_check(ports, levels, failures):
+def unused_tie_nets(ports):
+    """Nets on the feedthrough inputs of the unused stations."""
+    return sorted({port["net"] for (instance, _), port in ports.items()
+                   if instance in NEIGHBOUR and port["net"] != "-"
+                   and re.fullmatch(rf"({'|'.join(FEEDTHROUGH_INPUTS)})(\[\d+\])?", port["port"])})
+
+
+def pin_edge(at, box):
+    """Edge of a partition that a pin lies on, and its place along that edge."""
+    x, y = at
+    gaps = {"west": abs(x - box[0]), "east": abs(box[2] - x), "south": abs(y - box[1]), "north": abs(box[3] - y)}
+    edge = min(gaps, key=gaps.get)
+    return edge, (y if edge in ("west", "east") else x)
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def tie_check(nets, places, fanout, failures):
+    """One row per tie cell and partition edge that it reaches, with the tie net limits judged."""
+    rows = []
+    reaches = []
+    load_counts = []
+    for net in sorted(nets, key=lambda name: [int(part) if part.isdigit() else part
+                                              for part in re.split(r"(\d+)", name)]):
+        entry = places["nets"][net]
+        drivers = entry["drivers"]
+        if len(drivers) != 1:
+            failures.append(f"tie net {net} has {len(drivers)} drivers")
+            continue
+        tie = drivers[0]
+        match = re.fullmatch(TIE_NAME, tie["cell"])
+        if not match or net != f"{tie['cell']}_net" or not tie["master"].startswith("TIELO"):
+            failures.append(f"tie net {net} is driven by {tie['cell']} ({tie['master']}), where a TIELO cell"
+                            f" tie_ft_<instance>_<n> on its net tie_ft_<instance>_<n>_net is expected")
+        loads = [(load["instance"], load["pin"], load["at"]) for load in entry["loads"]]
+        loads += [("top", load["port"], load["at"]) for load in entry["ports"]]
+        if not loads:
+            failures.append(f"tie net {net} has no load in the top database")
+            continue
+        load_counts.append(len(loads))
+        if len(loads) > fanout:
+            failures.append(f"tie net {net} has {len(loads)} loads (set_max_fanout {fanout})")
+        farthest = max(loads, key=lambda load: manhattan(load[2], tie["at"]))
+        reach = manhattan(farthest[2], tie["at"])
+        reaches.append(reach)
+        if reach > TIE_REACH_UM:
+            failures.append(f"tie net {net} reaches {farthest[0]}/{farthest[1]} {reach:.1f} um from its tie cell"
+                            f" {tie['cell']} (limit {TIE_REACH_UM:.0f} um)")
+
+        groups = {}
+        for instance, pin, at in loads:
+            if instance in places["instances"]:
+                edge, position = pin_edge(at, places["instances"][instance])
+            else:
+                edge, position = "none", 0.0
+            groups.setdefault((instance, edge), []).append((position, pin, at))
+        for (instance, edge), pins in sorted(groups.items()):
+            pins.sort()
+            rows.append([tie["cell"], instance, edge, pins[0][1], pins[-1][1], str(len(pins)),
+                         f"{tie['at'][0]:.2f}, {tie['at'][1]:.2f}",
+                         f"{max(manhattan(at, tie['at']) for _, _, at in pins):.1f}"])
+    if not rows:
+        failures.append("no tie cell drives the feedthrough inputs of the unused stations")
+        return rows, ""
+    count = f"{len(nets)} tie nets" if len(nets) > 1 else "one tie net"
+    text = (f"These pins are on {count}. The largest carries {max(load_counts)} loads, and the farthest pin lies "
+            f"{max(reaches):.1f} um from its tie cell. Each tie net may carry at most {fanout} loads, the "
+            f"set_max_fanout of the top's constraints, and its farthest pin must lie within "
+            f"{TIE_REACH_UM:.0f} um of its tie cell.")
+    return rows, text
+
+
+def feedthrough_check(ports, levels, failures, places, fanout):
     """The four PHY copies, their feedthrough inputs and the tie cells of the unused pair."""
     masters = {instance: levels.get(instance) for instance in PHYS}
     if None in masters.values() or len(set(masters.values())) != 1:
@@ -800,10 +958,11 @@ def feedthrough_check(ports, levels, failures):
 
     rows = []
     ties = {}
+    untied = []
     for instance in PHYS:
         unused = instance in NEIGHBOUR
         cells = []
-        for base in ("ft_enable", "ft_rx_in", "ft_tx_in"):
+        for base in FEEDTHROUGH_INPUTS:
             found = pins_of(instance, base)
             if not found:
                 failures.append(f"{instance} has no pin {base}")
@@ -820,30 +979,45 @@ def feedthrough_check(ports, levels, failures):
                                         f" not by a {expected} cell")
                 elif tied:
                     failures.append(f"{instance}/{port['port']} of a used station is tied by {port['driver']}")
+                own_tie = re.fullmatch(TIE_NAME + "_net", port["net"])
+                if unused and not (own_tie and own_tie.group("instance") == instance):
+                    untied.append(f"{instance}/{port['port']} on {port['net']}")
                 if tied:
                     ties.setdefault((port["net"], port["driver"].rsplit("/", 1)[0], cell), []).append(
                         f"{instance}/{port['port']}")
+                if tied and own_tie:
+                    source = f"``tie_ft_{instance}_<n>_net``"
+                elif tied:
                     source = f"``{port['net']}``"
                 else:
                     source = re.sub(r"\[\d+\]$", "", port["driver"])
-                sources[source] = sources.get(source, 0) + 1
-            cells.append(", ".join(f"{source} ({count})" for source, count in sources.items()))
+                sources.setdefault(source, []).append(port["net"])
+            cells.append(", ".join(f"{source} ({len(nets)})" if "<n>" not in source
+                                   else f"{source}, {len(set(nets))} net{'s' * (len(set(nets)) > 1)} ({len(nets)})"
+                                   for source, nets in sources.items()))
         outputs = pins_of(instance, "ft_rx_out") + pins_of(instance, "ft_tx_out")
         loaded = sum(1 for port in outputs if port["pins"] > 1)
         if unused and loaded:
             failures.append(f"{instance} drives {loaded} nets from the feedthrough outputs of an unused station")
         cells.append("open" if not loaded else f"{loaded} of {len(outputs)} connected")
         rows.append([instance, masters[instance] or "missing"] + cells)
+    if untied:
+        failures.append(f"{len(untied)} unused feedthrough inputs are on no tie net tie_ft_<instance>_<n>_net"
+                        f" of their own instance (first {untied[0]})")
 
+    nets = unused_tie_nets(ports)
     sentences = [f"All four instances are of the master ``{masters['u_phy0']}``, so the feedthrough "
                  f"stations are the same in every copy."]
     for (net, driver, cell), pins in sorted(ties.items()):
+        if net in nets:
+            continue
         users = sorted({pin.split("/")[0] for pin in pins})
         sentences.append(f"The tie net ``{net}`` is driven by ``{driver}`` ({cell}) and reaches {len(pins)} "
                          f"feedthrough pins of {' and '.join(f'``{user}``' for user in users)}.")
     sentences.append(f"With ``ft_enable`` at 0, the station clock gates of "
                      f"{' and '.join(f'``{phy}``' for phy in NEIGHBOUR)} open only while their reset is asserted.")
-    return rows, " ".join(sentences)
+    tie_rows, tie_text = tie_check(nets, places, fanout, failures)
+    return rows, " ".join(sentences), tie_rows, tie_text
 
 
 # ----------------------------------------------------------------------------
@@ -953,7 +1127,12 @@ def check(args, argv):
     if bench["spread"] != 0:
         failures.append(f"fes_tb measures a bus spread of {bench['spread']} cycles")
 
-    feedthrough_rows, feedthrough_text = feedthrough_check(ports, levels, failures)
+    if args.top not in databases:
+        raise hierarchy.CheckFailed(f"no --odb for the top {args.top}")
+    sdc = pathlib.Path(args.sdc).resolve() if args.sdc else hierarchy.ROOT / "flow" / "sdc" / f"{args.top}_func.sdc"
+    places = tie_places(databases[args.top], unused_tie_nets(ports), folder, args.timeout)
+    feedthrough_rows, feedthrough_text, tie_rows, tie_text = feedthrough_check(ports, levels, failures, places,
+                                                                               fanout_limit(sdc))
 
     negative = [(summary["segment"].name, kind, summary[kind][0]) for summary in summaries
                 for kind in ("setup", "hold") if summary[kind][0] < 0]
@@ -990,6 +1169,8 @@ def check(args, argv):
         "bench": bench,
         "feedthrough_rows": feedthrough_rows,
         "feedthrough_text": feedthrough_text,
+        "tie_rows": tie_rows,
+        "tie_text": tie_text,
         "stage_spread": stage_spread,
         "positions": select_positions(summaries, (SELECT_WIDTH - POSITIONS) // POSITIONS),
         "input_rows": input_rows,
@@ -1042,6 +1223,9 @@ def display_path(path):
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "--wires":
         measure_wires(sys.argv[2], sys.argv[3])
+        return 0
+    if len(sys.argv) == 4 and sys.argv[1] == "--ties":
+        measure_ties(sys.argv[2], sys.argv[3])
         return 0
 
     parser = argparse.ArgumentParser(description="Bus plan of the final layout, written as a datasheet.")

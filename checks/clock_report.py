@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -114,6 +115,40 @@ def corner_lines(corner, levels, figures, verdict):
     return out
 
 
+def agreed_arrivals(levels, figures):
+    """Clock arrival agreed with the PCS and the client fabric, per corner."""
+    ss_mean, ss_limit = figures["SS"]["mean arrival"][:2]
+    ff_mean = figures["FF"]["mean arrival"][0]
+    match = re.fullmatch(r"(\d+(?:\.\d+)?) \+/- (\d+(?:\.\d+)?)", ss_limit)
+    if not match:
+        raise ReportFault(f"unreadable limit of the mean arrival at SS: '{ss_limit}'")
+    target, window = float(match.group(1)), float(match.group(2))
+    if ss_mean <= 0 or ff_mean <= 0:
+        raise ReportFault(f"no clock tree to derive the FF arrival from (mean {ss_mean:.1f} ps at SS, "
+                          f"{ff_mean:.1f} ps at FF)")
+    ratio = ff_mean / ss_mean
+
+    # Ratio of each level, to show that the tree scales as one
+    means = {corner: {level: mean for level, flops, earliest, mean, latest, estimate in levels[corner]
+                      if not estimate and level != "all"} for corner in ("SS", "FF")}
+    if set(means["SS"]) != set(means["FF"]) or not means["SS"]:
+        raise ReportFault("the levels listed at SS and FF differ")
+    ratios = [means["FF"][level] / means["SS"][level] for level in means["SS"]]
+
+    lines = [
+        "Clock arrival agreed with the PCS and the client fabric (ps)",
+        "",
+        f"  {'corner':<7} {'arrival':>8} {'tolerance':>10}  basis",
+        f"  {'SS':<7} {target:8.1f} {window:10.1f}  design target, mean register arrival {ss_mean:.1f}",
+        f"  {'FF':<7} {ff_mean:8.1f} {window * ratio:10.1f}  mean register arrival at FF, tolerance"
+        f" {window:.1f} x {ff_mean:.1f} / {ss_mean:.1f}",
+        "",
+        f"  FF/SS ratio of the mean arrival: {ratio:.3f} flat, {min(ratios):.3f} to {max(ratios):.3f} by level",
+        "",
+    ]
+    return lines, ff_mean, window * ratio
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock tree excerpt from clock_tree.py at SS and FF.")
     parser.add_argument("--mode", default="func")
@@ -138,26 +173,33 @@ def main():
         "",
     ]
     status = 0
+    levels = {}
+    figures = {}
     try:
         for corner in ("SS", "FF"):
             folder = pathlib.Path(args.work).resolve() / f"{corner}_{args.mode}"
             lines, returncode = run_clock_tree(corner, args, folder)
-            levels, figures = parse(lines, corner)
-            excerpt += corner_lines(corner, levels, figures, lines[-1])
+            levels[corner], figures[corner] = parse(lines, corner)
+            excerpt += corner_lines(corner, levels[corner], figures[corner], lines[-1])
             status = max(status, 1 if returncode else 0)
+        agreed, ff_arrival, ff_tolerance = agreed_arrivals(levels, figures)
     except ReportFault as fault:
         print(f"clock_report: FAIL {fault}")
         return 2
 
+    excerpt += agreed
     excerpt += [
         "Spread is the latest less the earliest flop of one level, and tree is the latest flop",
         "less the partition's clock pin. The common trunk runs from the clk port to the last pin",
         "that the clock of every register passes. The mean arrival and the common trunk are",
-        "judged at SS only.",
+        "judged at SS only. The agreed FF arrival is the mean register arrival at FF, from which",
+        "the port budgets count at that corner. Its tolerance is the SS tolerance scaled by the",
+        "ratio of the FF and SS means.",
     ]
     output = pathlib.Path(args.output)
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text("\n".join(excerpt) + "\n")
+    print(f"clock_report: agreed arrival at FF {ff_arrival:.1f} ps within {ff_tolerance:.1f} ps (run {args.run})")
     print(f"clock_report: wrote {output} ({'every figure met' if status == 0 else 'figures missed'})")
     return status
 

@@ -62,19 +62,25 @@ because a difference between the two sides moves straight into one side's budget
 (Manaslu-FES Integration Notes, section 4). The agreed figures are listed in the
 following table.
 
-======  ===============================================================  ===========
-Corner  Arrival at the registers that face the ports                     Tolerance
-======  ===============================================================  ===========
-SS      520 ps after the ``clk`` port                                    15 ps
-FF      the mean register arrival that the signed-off tree gives, in     none set
-        ``clock_report.txt``
-======  ===============================================================  ===========
+======  =======================================================  ===========
+Corner  Arrival at the registers that face the ports             Tolerance
+======  =======================================================  ===========
+SS      520 ps after the ``clk`` port                            15 ps
+FF      354.3 ps after the ``clk`` port (run R13)                10.1 ps
+======  =======================================================  ===========
+
+The SS figure is the design's target, to which the tree is built. The FF figure is the
+mean register arrival of the signed-off tree at FF, and its tolerance is the SS
+tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 354.3 / 523.7 in
+run R13). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
+layouts handed off, and its figures are the ones that apply to them.
 
 ``clock_report.txt`` gives the insertion delay from ``clk`` to every flop against its
 cap of 590 ps, the skew through the hierarchy against 100 ps, the mean register
 arrival and the match of the four ``fes_phy`` clock pins, at SS and FF, for each level
-and flat. It is written by ``checks/clock_report.py`` from the reports of
-``checks/clock_tree.py`` on the handed-off netlists and parasitics.
+and flat, and the agreed arrival at both corners. It is written by
+``checks/clock_report.py`` from the reports of ``checks/clock_tree.py`` on the
+handed-off netlists and parasitics.
 
 4. Integration Requirements
 ===========================

@@ -74,10 +74,24 @@ is measured from it. The design's clock target is a mean register arrival of 520
 at SS, within 15 ps. ``make signoff`` compares the achieved mean register arrival with
 this target and fails when they differ by more than that.
 
-The PCS and client fabric registers that face the ports must be clocked at the same
-arrival. A difference between the two sides moves straight into one side's budget,
-because the budgets below leave no slack for it. The arrival at the fast corner is
-the one that the signed-off tree gives, and it is handed over with the timing views.
+The PCS and client fabric registers that face the ports must be clocked at the agreed
+arrival, within its tolerance. A difference between the two sides moves straight into
+one side's budget, because the budgets below leave no slack for it. The agreed
+arrivals are listed below, as delays after the ``clk`` port.
+
+======  ========  =========  ==================================================
+Corner  Arrival   Tolerance  Source
+======  ========  =========  ==================================================
+SS      520 ps    15 ps      design target, to which the tree is built
+FF      354.3 ps  10.1 ps    mean register arrival of the signed-off tree at FF
+                             (run R13)
+======  ========  =========  ==================================================
+
+The FF tolerance is the SS tolerance scaled by the ratio of the FF and SS mean
+arrivals, because the tree's delays scale together between the corners (Manaslu-FES
+Specification, section 12.3). The clock report of each hand-off derives the FF figures
+again from the layouts that it hands over.
+
 The port budgets that the block meets from this reference are listed below.
 
 =========  ======================  ================================================

@@ -1113,7 +1113,7 @@ carry the top's power grid.
 
 Of the top's 2,390 signal ports, the PHY and client ports run straight onto partition
 pins with no cell of the top on their nets (``checks/port_stubs.tcl`` on the final top
-database of run R8):
+database of run R13):
 
 =========================  ======  =============================================
 Ports                      Count   Port to partition pin (centre to centre)
@@ -1131,13 +1131,14 @@ The 1.1 and 1.4 um stubs are part of the external load, and the port budgets of
 section 12.4 hold from the PCS and client registers to the partition's port register.
 
 Every other port but the two clocks (APB, the resets, scan enable, scan in and out;
-138 ports) gets a ``BUFx4f`` of its own in the top's placement stage, on the row
-nearest its pin or, beside ``u_phy0``, on the first rows above it. In run R8 these
-entered top cells directly, and 20 scan ports ran 57.5 to 130.5 um straight onto
-partition scan pins.
+140 ports) gets a ``BUFx4f`` of its own in the top's placement stage, on the row
+nearest its pin or, beside ``u_phy0``, on the first rows above it. The two unread byte
+address bits (``apb_paddr[1:0]``) have no load and get no buffer, so the top of run R13
+holds 138 port buffers. In run R8 these ports entered top cells directly, and 20 scan
+ports ran 57.5 to 130.5 um straight onto partition scan pins.
 
 Sign-off's electrical check reads a partition as its timing view at the top, so it
-counts each of the 2,268 ports as meeting logic with no buffer. ``checks/port_stubs.tcl``
+counts each of the 2,248 ports as meeting logic with no buffer. ``checks/port_stubs.tcl``
 (``make hierarchy``) stands in for that item: it fails where such a port runs more
 than 2 um to its partition pin, or where a partition's own sign-off run has not passed
 its ``port_buffers`` item. On the R8 top it failed on the 20 scan ports.
@@ -1153,7 +1154,8 @@ ports, each within 1.4 um of its partition pin. In run R12, with the mapper's cl
 inputs repaired as section 12.4 says, the top's sign-off reads hold +15.5 ps at FF and
 the flat timing +3.51 ps (worst of every path, on a transmit bus segment); the PHY
 receive data into ``u_phy1`` reads +53.8 ps at SS. ``checks/port_stubs.tcl`` passed on
-the R12 top: 2,248 ports, each within 2.0 um of its partition pin.
+the R12 top and again on the R13 top: 2,248 ports, each within 2.0 um of its partition
+pin.
 
 11.8 Power grid and IR drop
 ---------------------------
@@ -1261,14 +1263,33 @@ of the worst pair carries.
 12.3 Port timing reference
 --------------------------
 
-One fixed clock arrival per corner is agreed with the PCS and the client fabric. The
-tree is built to it, and every port delay counts from it. The design's clock target is
-a mean register arrival of 520 ps at SS, within 15 ps. The top brings each partition pin to
-this arrival less the partition's own tree (section 12.1); run R8 gives 519.4 ps for
-all registers at SS. ``make signoff`` compares the achieved mean register arrival at SS with this
-target and fails on a difference beyond 15 ps. The PCS and client fabric registers on
-the other side of the ports must be clocked at the same arrival (Manaslu-FES
-Integration Notes, section 4).
+One clock arrival per corner is agreed with the PCS and the client fabric, and every
+port delay counts from it. Inside the block the port budgets count from the mean clock
+arrival of its registers at each corner, and the agreed arrival is the figure that this
+mean is held to. The PCS and client fabric registers on the other side of the ports
+must be clocked at the agreed arrival within its tolerance (Manaslu-FES Integration
+Notes, section 4).
+
+At SS the agreed arrival is the design's clock target, to which the tree is built. It
+is a mean register arrival of 520 ps after the ``clk`` port, within 15 ps. The top brings
+each partition pin to this arrival less the partition's own tree (section 12.1).
+``make signoff`` compares the achieved mean register arrival at SS with this target and
+fails on a difference beyond 15 ps.
+
+At FF the agreed arrival is the mean register arrival that the signed-off tree gives at
+FF. Its tolerance is the SS tolerance scaled by the ratio of the FF and SS means. The
+cells and wires of the tree change speed together between the corners (the ratio of
+each level's means lies between 0.672 and 0.681 in run R13), so the 15 ps window at SS
+corresponds to the scaled window at FF. ``checks/clock_report.py`` derives the FF
+arrival and its tolerance from each run that it reports. The figures of run R13
+(release 1.0) are listed below. They are means over its 25,431 flops, without derates.
+
+======  ==============  =========  ===================================================
+Corner  Agreed arrival  Tolerance  Derivation (run R13)
+======  ==============  =========  ===================================================
+SS      520 ps          15 ps      design target, achieved mean 523.7 ps
+FF      354.3 ps        10.1 ps    achieved mean 354.3 ps, tolerance 15 x 354.3 / 523.7
+======  ==============  =========  ===================================================
 
 12.4 Port budgets
 -----------------
