@@ -169,6 +169,17 @@ clock-report:
 	$(PYTHON) checks/clock_report.py --run "$(RUN)" --mode func --threads $(HANDOFF_JOBS) \
 	  --parasitics "$(PARASITICS)" $(clock_options) --work $(HANDOFF_WORK)/clock_tree --output $(CLOCK_REPORT)
 
+# Spare cells of every level against their insertion records, with pictures
+SPARE_REPORT   ?= runs/spare_report.txt
+SPARE_PICTURES ?= runs/img
+
+.PHONY: spares
+
+spares:
+	$(need_run)
+	$(PYTHON) checks/spares.py --run "$(RUN)" --report $(SPARE_REPORT) --pictures $(SPARE_PICTURES) \
+	  $(foreach level,$(LEVELS),$(level)=$(BUILD_DIR)/$(level))
+
 # The top's abstract and timing views, written by the partitions' own view
 # script in a work folder that holds links to the top's database and the
 # partitions' views, because that script writes beside its build folder.

@@ -111,7 +111,7 @@ figure.
 ============
 
 The outline is a 2:1 rectangle of 401.76 x 200.88 um, fixed at RTL freeze and derived in
-The pins are placed as in the table below.
+the Manaslu-FES Specification, section 11.1. The pins are placed as in the table below.
 
 ======  ==================================================================
 Edge    Pins
@@ -157,7 +157,9 @@ top, ``apb_clk``              ``[25]``
 
 The scan flops are swapped in and stitched after placement. The RTL therefore ties
 ``scan_out`` to 0, and only the layout netlist carries the chains. The clock gates take
-their test enable from ``scan_en``, so every gated flop shifts.
+their test enable from ``scan_en``, so every gated flop shifts. The spare registers
+(``spare_*_sdfh_*``) are in the chains like any other flop, with their data input tied
+low (Manaslu-FES Specification, section 11.9).
 
 8. Hand-off views
 =================
@@ -177,5 +179,7 @@ SDC          constraints of modes ``func`` and ``shift``
 ===========  ============================================================================
 
 The partitions' Liberty views rest on the SRAM's typical-only model, so their timing
-through the SRAMs is an estimate. None of these views has been built yet, and the
-block is not signed off.
+through the SRAMs is an estimate. ``make handoff`` copies the views from a finished
+build, with a manifest that ties every file to its source and to the sign-off run of
+its level (Manaslu-FES Hand-off, section 5). The README gives the release and its
+verdicts.
