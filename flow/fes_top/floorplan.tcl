@@ -123,13 +123,18 @@ foreach bterm [$block getBTerms] {
 place_over_partition_pins $south_ports south $pin_layer_v
 place_over_partition_pins $north_ports north $pin_layer_v
 
-# APB, clocks, resets and scan on the west edge, clocks in the middle
+# APB, clocks, resets and scan on the west edge, clocks in the middle. They
+# stay above u_phy0's keep-out: beside it the core is 0.65 um wide and holds no
+# rows, so those ports ran up to 117 um through that strip to their buffers
+# (release 1.0), and with u_phy0's own tie nets there the router left an M2
+# spacing fault against the partition (run R14, apb_psel).
 set west_pins {}
 foreach port {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr
               apb_rst_n apb_clk clk rst_n scan_en scan_in scan_out} {
   lappend west_pins {*}[port_bits $port]
 }
-place_edge_pins west $pin_layer_h $west_pins $core_margin [expr {$die_height - $core_margin}]
+set west_bottom [expr {[[[$block findInst [lindex $phys 0]] getBBox] yMax] / double($micron) + $partition_halo + 1.0}]
+place_edge_pins west $pin_layer_h $west_pins $west_bottom [expr {$die_height - $core_margin}]
 
 # ----------------------------------------------------------------------------
 # Taps
