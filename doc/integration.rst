@@ -83,8 +83,8 @@ arrivals are listed below, as delays after the ``clk`` port.
 Corner  Arrival   Tolerance  Source
 ======  ========  =========  ==================================================
 SS      520 ps    15 ps      design target, to which the tree is built
-FF      354.3 ps  10.1 ps    mean register arrival of the signed-off tree at FF
-                             (run R13)
+FF      346.2 ps  10.1 ps    mean register arrival of the signed-off tree at FF
+                             (run R15)
 ======  ========  =========  ==================================================
 
 The FF tolerance is the SS tolerance scaled by the ratio of the FF and SS mean

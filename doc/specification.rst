@@ -1196,6 +1196,96 @@ layout, with the pins cut this way and the same powers, read 0.81% on VDD, and t
 top's sign-off of run R9 reads 0.81% on VDD and 0.71% on VSS (0.58% and 0.54% inside
 ``fes_phy``, 0.50% and 0.54% inside ``fes_map``; estimates, with the SRAM's power).
 
+11.9 Spare cells
+----------------
+
+Every level holds clusters of spare cells, so that a later change of function can be
+made in the metal and via layers alone, with every cell and fill cell where it is.
+Each cluster holds the cells below, all of drives that the flow itself may use, in
+the threshold flavour of most logic cells placed within 10 um of it.
+
+=========  ===========  ==================================================
+Cell       Per cluster  Use
+=========  ===========  ==================================================
+SDFHx1     2            register, the design's own scan flop
+NAND2x1    3            general logic
+NOR2x1     3            general logic
+AOI22x1    2            multiplexing, hold multiplexers and enables
+OAI22x1    2            multiplexing
+AO22x1     2            hold multiplexers and enables
+XOR2x1     2            CRC and parity terms
+XNOR2x1    2            CRC and parity terms
+INVx2      2            polarity
+BUFx2      2            drive
+TIEHIx1    1            tie-off
+TIELOx1    2            tie-offs
+=========  ===========  ==================================================
+
+A cluster of 25 cells takes 3.19 um2 in three rows, 3.94 um wide. The second TIELO
+keeps every tie net within the constraints' fanout limit of 24, because a cluster has
+50 tied inputs. The tie nets are listed below.
+
+==================  ============  ==========================================  =====
+Net                 Driver        Inputs                                      Pins
+==================  ============  ==========================================  =====
+``spare_cNN_hi``    TIEHI         NAND2, AOI22 and XNOR2 inputs, BUFx2 input  20
+``spare_cNN_lo0``   first TIELO   NOR2 and OAI22 inputs, INVx2 input, SDFH D  18
+``spare_cNN_lo1``   second TIELO  AO22 and XOR2 inputs                        12
+==================  ============  ==========================================  =====
+
+Each cell is named ``spare_cNN_KIND_I`` (for example ``spare_c07_nand2_2``), so that a
+fix can name a cluster or a kind as a group. Every logic output is left open.
+
+Clusters stand on a regular grid over the rows of each level, placed after global
+placement and fixed from then on (``flow/scripts/spares.tcl``, in the global placement
+stage). A grid point inside a keep-out (the SRAM array of ``fes_phy`` and the
+partitions at the top) gets no cluster. The others are moved to the nearest site that
+holds the cluster in three rows, at least 3 um from the core edge, where the port
+registers stand, and 1 um from the clock lanes (the ring of ``fes_phy`` and the band
+of the top). A cluster is then added at the farthest row point until every row point
+is within the reach less 2.5 um of a cluster centre, the margin for the spread of the
+cells inside a cluster. The grids are listed below.
+
+=========  ===============  ===============  =====  ========
+Level      Pitch (um)       First point      Reach  Clusters
+=========  ===============  ===============  =====  ========
+fes_phy    22.14 x 19.08    11.07, 9.54      20 um  17
+fes_map    15.95 x 17.28    7.97, 8.64       20 um  39
+fes_top    44.4 x 27.0      22.2, 22.56      30 um  21
+=========  ===============  ===============  =====  ========
+
+The top's grid has a line through the middle of the band and two through the
+shoulders beside the mapper. The first point is counted from the core's lower left
+corner.
+
+The spare registers have their data input on ``spare_cNN_lo0``, their scan enable on
+``scan_en`` and their clock on the clock port's net when they are made. The tree
+builder then clocks them from the leaf nearest their cluster (in ``fes_phy``, the
+nearest trunk end of the ring), and the scan stitcher puts them into the chains by
+location, like any other flop. In function they load 0 on every cycle, and in shift
+they shift. The logic spares and tie cells are made dont_touch once their supplies
+are connected, and stay so through every repair, buffer removal, ECO and fill. The
+registers are not dont_touch, since the tree builder and the scan stitcher edit their
+pins, and their fixed placement holds them. No clock gate is held spare: one hung on a
+leaf in metal would lack the delay buffers that balance the gated branches, so an
+enable is built as a hold multiplexer in front of a spare register.
+
+A fix takes a spare into use in metal as follows:
+
+1. Pick the nearest cluster with the cells needed (``spare_report.txt`` gives the
+   farthest row point from each kind).
+2. Cut each input to be used from its tie net, and connect it and the spare's output
+   to the new nets.
+3. For a register, cut D from ``spare_cNN_lo0`` and connect the new data. Its clock is
+   already balanced on the tree and it is already in a chain, so the scan patterns
+   only change in content.
+4. For a register with an enable, drive D from an AO22 spare as a hold multiplexer:
+   the enable and the new data on one input pair, the inverted enable and the
+   register's own state on the other, the state taken from QN through an INVx2 spare
+   and the inverted enable from the other INVx2.
+5. Reroute only the changed nets, and sign the fix off against the released layout
+   with a [frozen] table that allows the spares alone to change.
+
 12. Clocking
 ============
 
@@ -1279,16 +1369,17 @@ fails on a difference beyond 15 ps.
 At FF the agreed arrival is the mean register arrival that the signed-off tree gives at
 FF. Its tolerance is the SS tolerance scaled by the ratio of the FF and SS means. The
 cells and wires of the tree change speed together between the corners (the ratio of
-each level's means lies between 0.672 and 0.681 in run R13), so the 15 ps window at SS
+each level's means lies between 0.669 and 0.673 in run R15), so the 15 ps window at SS
 corresponds to the scaled window at FF. ``checks/clock_report.py`` derives the FF
-arrival and its tolerance from each run that it reports. The figures of run R13
-(release 1.0) are listed below. They are means over its 25,431 flops, without derates.
+arrival and its tolerance from each run that it reports. The figures of run R15
+(release 1.1) are listed below. They are means over its 25,687 flops, spare registers
+included, without derates. Release 1.0 (run R13) gave 354.3 ps within 10.1 ps.
 
 ======  ==============  =========  ===================================================
-Corner  Agreed arrival  Tolerance  Derivation (run R13)
+Corner  Agreed arrival  Tolerance  Derivation (run R15)
 ======  ==============  =========  ===================================================
-SS      520 ps          15 ps      design target, achieved mean 523.7 ps
-FF      354.3 ps        10.1 ps    achieved mean 354.3 ps, tolerance 15 x 354.3 / 523.7
+SS      520 ps          15 ps      design target, achieved mean 515.8 ps
+FF      346.2 ps        10.1 ps    achieved mean 346.2 ps, tolerance 15 x 346.2 / 515.8
 ======  ==============  =========  ===================================================
 
 12.4 Port budgets
