@@ -327,6 +327,49 @@ parasitics.
      - 0
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,825.0 (sign-off)
+   * - R14
+     - fes_phy
+     - d733dc9
+     - release 1.1, first run: spares, from an empty build; sign-off PASS
+     - +7.6 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,561.6 (sign-off, 54.3 of spares)
+   * - R14
+     - fes_map
+     - d733dc9
+     - release 1.1, same run; sign-off PASS
+     - +8.9 (sign-off)
+     - 0 (sign-off)
+     - +1.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 6,104.2 (sign-off, 124.5 of spares)
+   * - R14
+     - fes_top
+     - d733dc9
+     - release 1.1, same run; sign-off FAIL on routing (one M2 spacing fault beside
+       ``u_phy0``), stopped during its last checks
+     - +36.0 (ECO)
+     - not read
+     - +14.9 at FF (ECO)
+     - 0
+     - 1 (sign-off routing)
+     - not read
+   * - R15
+     - fes_top
+     - 9db8710
+     - release 1.1: ``make signoff`` again in R14's build, the top rebuilt from its
+       floorplan with its west ports moved, the partitions up to date and signed off
+       again; sign-off OPEN (electrical: tool item); flat, clock, bus plan, spares and hand-off pass, budgets miss 0.3 ps at SS
+     - +24.2 (sign-off); flat +24.2
+     - 0 (sign-off); flat 0
+     - +15.5 (sign-off); flat +5.9 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,912.0 (sign-off, 67.1 of spares)
 
 2. Records
 ==========
@@ -352,9 +395,12 @@ mapper with its south pins in PHY order, signed off open, and the top on it up t
 ECO) and ``r12_eco_constraints.rst`` (the ECO on sign-off's port references, every
 level signed off, flat timing, clock, bus plan, budgets and hand-off on the signed-off
 layouts) and ``r13_release.rst`` (release 1.0: one ``make signoff`` from an empty
-build, every level signed off, its flat checks and hand-off). ``clock_report.txt`` is
-the clock tree excerpt of run R13, and ``r12_handoff_manifest.txt`` and
-``r13_handoff_manifest.txt`` the manifests of the hand-offs of runs R12 and R13. The layout pictures of the placed and routed levels are in ``img/``.
+build, every level signed off, its flat checks and hand-off) and ``r15_release.rst``
+(release 1.1 in runs R14 and R15: spare cells in every level, repeatable placement, tie
+cells of the partition pins, the top's west ports, every level signed off again).
+``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
+of run R15, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt`` and
+``r15_handoff_manifest.txt`` the manifests of the hand-offs of runs R12, R13 and R15. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

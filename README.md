@@ -8,66 +8,92 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_top routed](runs/img/fes_top_route_r12.png)
+![fes_top routed](runs/img/fes_top_route_r15.png)
 
-The picture shows the routed top of run R12, which the release run R13 repeats pixel for
-pixel: the four `fes_phy` copies on the south edge, `fes_map` on the north edge and the
-top's own cells in the band between, under the M7 to M9 grid.
+The picture shows the routed top of run R15 (release 1.1): the four `fes_phy` copies on
+the south edge, `fes_map` on the north edge and the top's own cells in the band
+between, under the M7 to M9 grid.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is run R13 (`runs/r13_release.rst`): one `make signoff` of commit b8725f4
-from a clean clone with an empty build folder, at the thread counts pinned in the flow
-(five for each partition, side by side, and ten for the top). Its verdicts:
+Release 1.1 is run R15 at commit 9db8710 (`runs/r15_release.rst`). It adds spare cells
+to every level for metal-only fixes and closes the findings of the release 1.0 review.
+Its layouts come from two `make signoff SIGNOFF_ARGS=--record` runs in one build folder:
 
-- `fes_phy`: **SIGNOFF PASS**, 28 checks passed (setup +9.6 ps at SS, hold +5.3 ps at
-  FF, static drop 0.59%);
-- `fes_map`: **SIGNOFF PASS**, 27 checks passed (setup +10.9 ps, hold +1.9 ps, static
+- run R14, a clean clone of commit d733dc9 with an empty build folder, built every
+  level; both partitions gave SIGNOFF PASS, and the top failed its `routing` item on
+  one M2 spacing fault (`apb_psel` against `u_phy0`, in the 0.65 um strip of core
+  beside it);
+- run R15, at commit 9db8710, which moves the top's west ports above `u_phy0`, ran
+  `make signoff` again in the same folder. The partitions' stages were up to date by
+  the hashes of their inputs, since no partition file changed, the top was rebuilt from
+  its floorplan, and every level was signed off again.
+
+So release 1.1 was not built by one `make signoff` from an empty folder at its own
+commit: that run (about 3 h 10 min) was not made. Its verdicts, at the thread counts
+pinned in the flow:
+
+- `fes_phy`: **SIGNOFF PASS**, 27 checks passed (setup +7.6 ps at SS, hold +2.3 ps at
+  FF, static drop 0.60%);
+- `fes_map`: **SIGNOFF PASS**, 26 checks passed (setup +8.9 ps, hold +1.4 ps, static
   drop 0.55%);
-- `fes_top`: **SIGNOFF OPEN**, 29 checks passed (setup +40.0 ps, hold +15.5 ps, levels,
-  clocks, routing, DRC, LVS, IR, record), open: `electrical`, a `tool:` item: the check
-  reads each partition as its timing view and counts the 2,248 PHY and client ports
-  that run straight onto partition pins as having no buffer. `checks/port_stubs.tcl`
-  (in `make hierarchy`) stands in for it and passes; every other port has a buffer at
-  the top. Tried again with signoff 1.6d in this run.
+- `fes_top`: **SIGNOFF OPEN**, 28 checks passed (setup +24.2 ps, hold +15.5 ps, levels,
+  clocks, routing, DRC, LVS, IR), open: `electrical`, a `tool:` item: the check reads
+  each partition as its timing view and counts the 2,248 PHY and client ports that run
+  straight onto partition pins as having no buffer. `checks/port_stubs.tcl` (in
+  `make hierarchy`) stands in for it; every other port has a buffer at the top. Tried
+  again with signoff 1.6d in this run.
 
-The `record` item of every level passed: the run's main figures lie within the
-tolerance of `runs/signoff.csv` (run R12's rows). Both partitions repeat run R12 byte
-for byte; the top's detailed placement mirrored one cell more than R12's, and its
-netlist and sign-off figures equal R12's. The project's own checks pass on R13's
-sign-off outputs: flat timing with every level's extraction at SS and FF in `func` and
-`shift` (worst setup +29.8 ps at SS, worst hold +3.5 ps at FF, no unclocked register),
-the clock tree (insertion 551.3 ps, skew 48.9 ps, mean arrival 523.7 ps at SS, PHY pins
-4.5 ps apart, common trunk 177.1 ps), the bus plan, the partition budgets at both
-corners, the SLVT share, the channels, the port stubs, the scan shift test of every
-level and the hand-off manifest (`make handoff RUN=R13`, `runs/r13_handoff_manifest.txt`).
-Figures that involve the SRAM rest on its typical-only model and are estimates. The
-flow of commit b8725f4 built the layouts; the clock report, bus plan, budgets and
-hand-off were written on them at commits 618e7af and 1568d27, whose flow files are those of
-b8725f4.
+`runs/signoff.csv` holds run R15's figures (`--record`), since the spares move cell count
+and area by about 2%, more than the record's tolerance. The project's own checks pass on R15's sign-off outputs: flat
+timing with every level's extraction at SS and FF in `func` and `shift` (worst setup
++24.2 ps at SS, worst hold +5.9 ps at FF, no unclocked register), the clock tree
+(insertion 550.6 ps, skew 61.4 ps, mean arrival 515.8 ps at SS, PHY pins 9.7 ps apart,
+common trunk 184.8 ps), the bus plan, the SLVT share, the channels, the port stubs,
+the scan shift test of every level, the spare report and the hand-off manifest
+(`make handoff RUN=R15` at commit ac833de, `runs/r15_handoff_manifest.txt`). The
+partition budgets pass at FF and miss at SS by 0.3 ps on the reset into `fes_phy`
+(200.3 ps against 200 ps), which stands in `signoff/pending`: the top's clock reaches
+the registers 7.9 ps earlier than in release 1.0 (mean 515.8 ps against 523.7 ps),
+and the budget counts from that arrival.
+Figures that involve the SRAM rest on its typical-only model and are estimates.
 
-| Target (specification) | Limit | Measured (run R13) | Source |
+Release 1.0 stays as it was built: run R13, `make signoff` of commit b8725f4 (documents
+at commit 69cbc36). To rebuild it, check out b8725f4 and run `make signoff` from an
+empty build folder. Release 1.1 changes the following against it:
+
+| Change | Where |
+|---|---|
+| Spare clusters in every level (17, 39 and 21 clusters of 25 cells, about 2% of each level's cell area), fixed from global placement, registers on the tree and in the chains | `flow/scripts/spares.tcl`, specification section 11.9, `runs/spare_report.txt` |
+| Each run of up to 24 tied partition pins gets a tie cell of its own beside its edge (26 at the top, where one TIELO drove 550 pins) | `flow/scripts/place.tcl`, bus plan section 4 |
+| Cell mirroring in name order instead of `optimize_mirroring`, whose result followed the session's memory layout, so the top repeats | `flow/scripts/mirror_cells.tcl`, `runs/r14_release.rst` section 3 |
+| The top's west ports above `u_phy0`'s keep-out | `flow/fes_top/floorplan.tcl` |
+| An agreed clock arrival and tolerance at FF as well as SS | `checks/clock_report.py`, hand-off section 3 |
+| The spare report and its damaged-database test | `checks/spares.py`, `tests/spares/` |
+
+| Target (specification) | Limit | Measured (run R15) | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +9.6 ps, fes_map +10.9 ps, fes_top +40.0 ps, flat +29.8 ps | sign-off, `make hierarchy` |
-| Hold at FF | >= 0 | fes_phy +5.3 ps, fes_map +1.9 ps, fes_top +15.5 ps, flat +3.5 ps | sign-off, `make hierarchy` |
-| Clock insertion, `clk` port to any flop | <= 590 ps | 551.3 ps at SS, 378.8 ps at FF (flat) | `runs/clock_report.txt` |
-| Clock skew through the hierarchy | <= 100 ps | 48.9 ps at SS, 46.0 ps at FF (flat) | `runs/clock_report.txt` |
-| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 523.7 ps | `runs/clock_report.txt` |
-| Instance clock pins matched | within 10 ps | 4.5 ps at SS, 4.1 ps at FF | `runs/clock_report.txt` |
-| Common trunk of the top's clock | at least 150 ps | 177.1 ps at SS (to `clock_trunk_3/Y`), 112.7 ps at FF | `runs/clock_report.txt` |
-| Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy 19.9 ps, fes_map 14.6 ps) | sign-off |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +7.6 ps, fes_map +8.9 ps, fes_top +24.2 ps, flat +24.2 ps | sign-off, `make hierarchy` |
+| Hold at FF | >= 0 | fes_phy +2.3 ps, fes_map +1.4 ps, fes_top +15.5 ps, flat +5.9 ps | sign-off, `make hierarchy` |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 550.6 ps at SS, 368.4 ps at FF (flat) | `runs/clock_report.txt` |
+| Clock skew through the hierarchy | <= 100 ps | 61.4 ps at SS, 49.1 ps at FF (flat) | `runs/clock_report.txt` |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 515.8 ps at SS; 346.2 ps at FF, the agreed FF arrival (within 10.1 ps) | `runs/clock_report.txt` |
+| Instance clock pins matched | within 10 ps | 9.7 ps at SS, 8.7 ps at FF | `runs/clock_report.txt` |
+| Common trunk of the top's clock | at least 150 ps | 184.8 ps at SS (to `clock_trunk_3/Y`), 115.0 ps at FF | `runs/clock_report.txt` |
+| Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy 17.8 ps, fes_map 13.5 ps) | sign-off |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
-| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +63.1 ps at SS, hold +3.5 ps at FF | `doc/bus_plan.rst` |
-| Partition budgets against the layout | layout within budget | 64 port groups within budget at SS and FF | `doc/budgets.rst` |
-| Placed cells | about 106,000 | 123,031 cells in the flat netlist of R13 (fill and taps included); 94,762 logic cells by sign-off's count (run S2) | `make hierarchy`, run S2 |
-| SLVT share | <= 25% of cells | pass at every level | `make hierarchy` |
+| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +59.1 ps at SS, hold +6.3 ps at FF | `doc/bus_plan.rst` |
+| Partition budgets against the layout | layout within budget | FF: 64 port groups within budget; SS: 63 within, `fes_phy` `rst_n` 200.3 ps against 200 ps (missed, `signoff/pending`) | `doc/budgets.rst` |
+| Placed cells | about 106,000 (107,997 in the size table, specification section 1.2) | 123,548 logic cells placed without tap, end, fill, decap and spare cells (fes_phy 16,682 x 4, fes_map 39,905, fes_top 16,915), 14.4% over the size table; 3,200 spare cells apart | `runs/spare_report.txt` |
+| Spare cells | about 2% of each level's cell area, every row point within 20 um (partitions) or 30 um (top) of each kind | fes_phy 17 clusters (2.12%, farthest 18.0 um), fes_map 39 (2.04%, 14.2 um), fes_top 21 (2.30%, 28.0 um); every spare in place and wired as inserted | `runs/spare_report.txt` |
+| SLVT share | <= 25% of cells | 9.4%, 13.9%, 7.8% | `make hierarchy` |
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
 | Top channels | <= 12 um | 11.90 um | `make hierarchy` |
 | Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
 | DRC and LVS | clean | DRC, LVS and routing pass at every level | sign-off |
-| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.59%, fes_map 0.55%, fes_top 0.81% (estimates) | sign-off `report.json` |
+| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.60%, fes_map 0.55%, fes_top 0.81% (estimates) | sign-off `report.json` |
 
 ## Closed and open
 
@@ -92,24 +118,27 @@ track count (run R10: 834 nets across its centre line against about 767 tracks) 
 the mapper's south pins in PHY order, which moved the permutation into the mapper
 (run R11).
 
-Closed in run R12: the ECO reads its constraints on its extraction, so that its port
-references are sign-off's, and each later round runs in a session of its own; both
-partitions signed off; the top signed off but for its `tool:` item; flat timing, the
-clock tree and its pin match, the bus plan, the budgets and the hand-off manifest on
-the signed-off layouts.
-
-Closed in run R13 (release 1.0): the stage stamps hash the files that each stage reads,
-and no stage writes over its input (the partition ECO's database goes to the supply-pin
-stage as `6_eco.odb`); the thread counts pinned in the flow; `make signoff` signs the
+Closed in runs R12 and R13 (release 1.0): the ECO reads its constraints on its
+extraction; the stage stamps hash the files that each stage reads, and no stage writes
+over its input; the thread counts pinned in the flow; `make signoff` signs the
 partitions off before the top; the common trunk measured by `checks/clock_tree.py`;
-one `make signoff` from a clean build with SIGNOFF PASS for both partitions and the top
-open on its `tool:` item alone, and its hand-off.
+one `make signoff` from a clean build with SIGNOFF PASS for both partitions and the
+top open on its `tool:` item alone, and its hand-off.
+
+Closed in runs R14 and R15 (release 1.1): spare cells in every level with their report
+(`make spares`); the findings of the release 1.0 review: the placed-cell count without
+tap, fill and spare cells (the table above), repeatable placement of the top (the
+place, clock-tree, global-route and detailed-route stages of the top gave the same
+databases from another folder, and both partitions repeated at every stage), tie cells
+of their own for the partition pins, the agreed arrival at FF, and one port count in
+specification section 11.7 (2,248).
 
 Open: the `tool:` item on the top's port buffers (`signoff/pending`), which keeps the
-top at SIGNOFF OPEN; `checks/port_stubs.tcl` stands in for it. The top's detailed
-placement is not exactly repeatable at its pinned thread count (run R13 mirrored one
-cell more than run R12 from the same inputs); its netlist and figures came out the
-same. The hand-off of run R13 carries the top's open item in its manifest.
+top at SIGNOFF OPEN; `checks/port_stubs.tcl` stands in for it. Release 1.1 was not
+built by a single `make signoff` from an empty folder at commit 9db8710 (see above).
+The partition budget of the reset into `fes_phy` at SS is missed by 0.3 ps
+(`signoff/pending`, above). The top's ECO of run R15 was not repeated in a second
+folder.
 
 ## Rebuilding and handing off
 
@@ -119,6 +148,7 @@ From a clean checkout, with `build` an empty folder or a link to one:
     make bus-plan BUS_PLAN_RUN="run NAME (commit ID)" # doc/bus_plan.rst
     make budgets RUN=NAME                             # the result tables of doc/budgets.rst
     make clock-report RUN=NAME                        # runs/clock_report.txt
+    make spares RUN=NAME                              # runs/spare_report.txt and runs/img/spares_*.png
     make handoff RUN=NAME                             # build/handoff, with its manifest check
 
 The hand-off's manifest names the commit of the checkout, and its check fails when the
@@ -132,7 +162,7 @@ checkout differs, so the generated documents are committed before `make handoff`
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `phy/`, `map/`, `top/` |
 | `tb/` | testbenches `fes_phy_tb`, `fes_map_tb`, `fes_tb` |
 | `model/` | Python reference model, vector generator, Murphi models |
-| `tests/` | model tests, vectors (`cases/`), scan shift and four-state reset simulations, the clock-hold check on a routed database (`flow/`) |
+| `tests/` | model tests, vectors (`cases/`), scan shift and four-state reset simulations, the clock-hold check on a routed database (`flow/`), damaged spare databases (`spares/`) |
 | `flow/` | SDC by mode, ORFS synthesis settings, the project's own floorplan, grid, placement, scan, clock and routing scripts |
 | `signoff/` | sign-off configurations, the locked limits, the pending list |
 | `designs/` | design descriptions of each level |
@@ -161,10 +191,14 @@ top), runs `signoff run` on the two partitions side by side and then on the top,
 (`make scan-shift`) and `make hierarchy`. It runs outside CI; from an empty build it
 took 3 h 27 min on 15 cores (run R13). The thread count of each level's tools is fixed
 in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
-placement and routing repeat only at the same count. On a finished build, `make bus-plan` writes `doc/bus_plan.rst`, and
+placement and routing repeat only at the same count. `optimize_mirroring` is not used,
+because its flips followed the memory layout of the session (a longer build folder name
+changed the top's placement); `flow/scripts/mirror_cells.tcl` applies its rule in name
+order. On a finished build, `make bus-plan` writes `doc/bus_plan.rst`, and
 `make budgets RUN=NAME` and `make clock-report RUN=NAME` compare the partition budgets
 and the clock tree with flat timing of the final views (`doc/budgets.rst`,
-`runs/clock_report.txt`). `make handoff RUN=NAME` writes the GDS, netlist, SPEF per
+`runs/clock_report.txt`), and `make spares RUN=NAME` judges every level's spare cells
+against the record of their insertion (`runs/spare_report.txt`). `make handoff RUN=NAME` writes the GDS, netlist, SPEF per
 corner, LEF, Liberty per corner and SDC per mode of every level into
 `build/handoff/LEVEL/`, with the budgets, the bus plan, the clock report and a
 checksum manifest, which `checks/handoff_manifest.py` compares with the sign-off run
