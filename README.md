@@ -66,7 +66,7 @@ empty build folder. Release 1.1 changes the following against it:
 |---|---|
 | Spare clusters in every level (17, 39 and 21 clusters of 25 cells, about 2% of each level's cell area), fixed from global placement, registers on the tree and in the chains | `flow/scripts/spares.tcl`, specification section 11.9, `runs/spare_report.txt` |
 | Each run of up to 24 tied partition pins gets a tie cell of its own beside its edge (26 at the top, where one TIELO drove 550 pins) | `flow/scripts/place.tcl`, bus plan section 4 |
-| Cell mirroring in name order instead of `optimize_mirroring`, whose result followed the session's memory layout, so the top repeats | `flow/scripts/mirror_cells.tcl`, `runs/r14_release.rst` section 3 |
+| Cell mirroring in name order instead of `optimize_mirroring`, whose result followed the session's memory layout, so the top repeats | `flow/scripts/mirror_cells.tcl`, `runs/r15_release.rst` section 3 |
 | The top's west ports above `u_phy0`'s keep-out | `flow/fes_top/floorplan.tcl` |
 | An agreed clock arrival and tolerance at FF as well as SS | `checks/clock_report.py`, hand-off section 3 |
 | The spare report and its damaged-database test | `checks/spares.py`, `tests/spares/` |
@@ -128,8 +128,8 @@ top open on its `tool:` item alone, and its hand-off.
 Closed in runs R14 and R15 (release 1.1): spare cells in every level with their report
 (`make spares`); the findings of the release 1.0 review: the placed-cell count without
 tap, fill and spare cells (the table above), repeatable placement of the top (the
-place, clock-tree, global-route and detailed-route stages of the top gave the same
-databases from another folder, and both partitions repeated at every stage), tie cells
+place, clock-tree, global-route and detailed-route stages of run R14's top gave the
+same databases from another folder, and both partitions repeated at every stage), tie cells
 of their own for the partition pins, the agreed arrival at FF, and one port count in
 specification section 11.7 (2,248).
 
