@@ -12,6 +12,13 @@ set scan_outputs {scan_out*}
 # The top's own chains, in scan port order after the partitions' bits
 set scan_chains_by_clock {clk 3 apb_clk 1}
 
+# A scan link longer than this from a stage that also drives logic gets a
+# buffer beside the stage (scan_chains.tcl), so that the link's wire does not
+# load the functional output. The top's reset stations drive the partitions'
+# rst_n pins, whose 200 ps budget counts their clock to output.
+set scan_link_buffer_um   20.0
+set scan_link_buffer_cell BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -458,6 +458,55 @@ if {[dict size $visited] != $total} {
 }
 
 # ----------------------------------------------------------------------------
+# Long links
+# ----------------------------------------------------------------------------
+# A chain walks bands, so one link can run tens of microns. Where the stage
+# also drives logic, that wire loads its functional output: in run R15 the
+# top's reset station for u_phy2 drove a scan input 48 um away (10.9 fF), its
+# clock to output rose from about 95 ps to 153 ps, and the reset reached the
+# partition 0.3 ps past its budget. A level that sets scan_link_buffer_um
+# gives each such link longer than that a buffer beside the stage, so the
+# functional net keeps only its own loads. The distance is Manhattan between
+# the two flops' centres. Links without other loads are left as they are.
+set link_buffers {}
+if {[info exists scan_link_buffer_um]} {
+  set buffer_master [[ord::get_db] findMaster $scan_link_buffer_cell]
+  if {$buffer_master eq "NULL"} {
+    error "scan chains: no master $scan_link_buffer_cell for long links"
+  }
+  foreach chain $chains {
+    lassign $chain index clock flops
+    foreach inst [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+      set net [[$inst findITerm QN] getNet]
+      set others [lmap iterm [$net getITerms] {
+        expr {[$iterm getInst] eq $inst || [$iterm getInst] eq $next ? [continue] : $iterm}
+      }]
+      if {![llength $others] && ![llength [$net getBTerms]]} {
+        continue
+      }
+      lassign [scan_center $inst] x0 y0
+      lassign [scan_center $next] x1 y1
+      set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units_per_micron)}]
+      if {$distance <= $scan_link_buffer_um} {
+        continue
+      }
+      set name "scan_link_[llength $link_buffers]"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set link [odb::dbNet_create $block "${name}_net"]
+      set input [$next findITerm SI]
+      $input disconnect
+      $input connect $link
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $link
+      $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      lappend link_buffers [list $name [$inst getName] $distance]
+    }
+  }
+  puts "scan chains: [llength $link_buffers] links over $scan_link_buffer_um um from a stage with other loads buffered"
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 # The wire column is the Manhattan length of the links, pins included.
@@ -481,6 +530,10 @@ foreach chain $chains {
   puts $file [format "%-6d %-13s %-13s %-8s %-7d %-7s %-8.0f %s %s" $index "scan_in\[$index\]" "scan_out\[$index\]" \
     $clock [llength $flops] [expr {[llength $flops] % 2 ? "yes" : "no"}] [expr {$wire / $units_per_micron}] \
     [string map {\\ ""} [[lindex $flops 0] getName]] [string map {\\ ""} [[lindex $flops end] getName]]]
+}
+foreach entry $link_buffers {
+  lassign $entry name from distance
+  puts $file [format "# link buffer %s after %s, link %.1f um" $name [string map {\\ ""} $from] $distance]
 }
 close $file
 puts "scan chains: [llength $chains] chains, $total flops, report in $report"
