@@ -343,6 +343,8 @@ def integrity(block, record, micron):
             if net is None:
                 failures.append(f"tie net {prefix}_{tie} is missing")
                 continue
+            if not net.isDoNotTouch():
+                failures.append(f"tie net {net.getName()} is not dont_touch")
             for port in net.getBTerms():
                 failures.append(f"tie net {net.getName()} reaches port {port.getName()}")
             for iterm in net.getITerms():

@@ -261,7 +261,11 @@ the period. The tree is built by the placement flow from the placed loads,
 with a fanout limit of 24 in the constraints. The top's last reset station for a partition is placed beside
 its ``rst_n`` pin, and the outside delay is set to 200 ps (84 ps clock to
 output, about 20 um of wire and margin). The partition keeps
-913 - 200 = 713 ps for its tree.
+913 - 200 = 713 ps for its tree. The 84 ps holds only while the station drives
+nothing else far away: in run R15 the scan stitcher made the station for
+``u_phy2`` drive a scan input 48 um away, its clock to output was 153 ps, and
+the reset arrived 200.3 ps after the partition's mean register arrival. The top
+now buffers such scan links beside the station (specification, section 8.3).
 
 8. Clock Tree
 =============

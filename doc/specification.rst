@@ -862,7 +862,11 @@ top, ``apb_clk``             1       ``[25]``
 ===========================  ======  ==================================
 
 The scan flops are swapped in and stitched after placement, so the RTL ties every
-``scan_out`` to 0.
+``scan_out`` to 0. The stitcher walks each chain in bands, so a link can be long. At the
+top, a link longer than 20 um from a flop that also drives logic gets a ``BUFx2`` beside
+that flop, which keeps the link's wire off the functional output: the top's reset
+stations drive the partitions' ``rst_n`` pins, whose 200 ps budget counts their clock to
+output (section 7 of the port budgets). The partitions buffer no link.
 
 Clock gates (ICGx1 behind ``fes_clkgate``, with its test enable on ``scan_en``) gate the
 calendars, the configuration registers, the counters, the overhead registers and the

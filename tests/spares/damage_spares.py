@@ -90,6 +90,7 @@ else:
     pin = find("spare_c13_sdfh_0").findITerm("D")
     cut(pin)
     find("spare_c14_nand2_0").findITerm("VDD").disconnect()
+    block.findNet("spare_c15_lo1").setDoNotTouch(False)
 
 keep = {"spare_c01_inv_0", "spare_c02_sdfh_0", "spare_c09_xor2_1"}
 for inst in touched:
