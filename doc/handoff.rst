@@ -66,13 +66,13 @@ following table.
 Corner  Arrival at the registers that face the ports             Tolerance
 ======  =======================================================  ===========
 SS      520 ps after the ``clk`` port                            15 ps
-FF      346.2 ps after the ``clk`` port (run R15)                10.1 ps
+FF      349.5 ps after the ``clk`` port (run R16)                10.1 ps
 ======  =======================================================  ===========
 
 The SS figure is the design's target, to which the tree is built. The FF figure is the
 mean register arrival of the signed-off tree at FF, and its tolerance is the SS
-tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 346.2 / 515.8 in
-run R15). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
+tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 349.5 / 519.6 in
+run R16). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
 layouts handed off, and its figures are the ones that apply to them.
 
 ``clock_report.txt`` gives the insertion delay from ``clk`` to every flop against its
@@ -140,9 +140,8 @@ buffer. The project's own ``checks/port_stubs.tcl`` stands in for it and passes
 (Manaslu-FES Specification, section 11.7). The verdict line of each level's sign-off run
 is recorded in the manifest, so the hand-off carries that open item with it.
 
-The partition budget of the ``fes_phy`` reset input is missed at SS by 0.3 ps: the top
-delivers ``rst_n`` 200.3 ps after the partitions' mean register arrival, against
-200 ps (``make budgets`` on run R15, listed in ``signoff/pending``). Every level's own
-sign-off meets its timing, and the budget is met at FF. Every level holds spare cells
+Every partition port is within its budget at SS and FF (``make budgets`` on run R16);
+the reset into ``fes_phy``, whose 200 ps budget is the smallest, arrives 138.8 ps after the partitions' mean
+register arrival at SS against 200 ps. Every level holds spare cells
 for metal-only fixes (Manaslu-FES Specification, section 11.9), listed with their
 places in ``spare_report.txt`` of the release.

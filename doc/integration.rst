@@ -83,8 +83,8 @@ arrivals are listed below, as delays after the ``clk`` port.
 Corner  Arrival   Tolerance  Source
 ======  ========  =========  ==================================================
 SS      520 ps    15 ps      design target, to which the tree is built
-FF      346.2 ps  10.1 ps    mean register arrival of the signed-off tree at FF
-                             (run R15)
+FF      349.5 ps  10.1 ps    mean register arrival of the signed-off tree at FF
+                             (run R16)
 ======  ========  =========  ==================================================
 
 The FF tolerance is the SS tolerance scaled by the ratio of the FF and SS mean
@@ -135,8 +135,14 @@ chip's own drop up to the block's grid comes on top of this and belongs to the c
 budget.
 
 Each of the 32 SRAMs is taken at 1.5 mW. This figure is an estimate, because the SRAM
-model has a typical view only. The power of the sustained workload has not yet been
-measured.
+model has a typical view only. Sign-off computes each level's power at TT from the
+switching activity of the testbench's sustained workload (``+test=workload``) on the
+level's netlist, simulated without cell delays, so glitch power is left out. In run R16
+it gave 48.3 mW for each ``fes_phy``, 24.4 mW for ``fes_map`` and 225.0 mW for the
+block. The top's own cells account for 7.2 mW of the block's figure in its instance
+table, and the rest equals four ``fes_phy`` figures and one ``fes_map``. These figures
+rest on the SRAM's typical-only model and are estimates. Power at SS, where leakage is
+higher, was not computed.
 
 7. Scan
 =======

@@ -370,6 +370,39 @@ parasitics.
      - 0
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,912.0 (sign-off, 67.1 of spares)
+   * - R16
+     - fes_phy
+     - 8467e53
+     - release 1.1: one ``make signoff`` from an empty build; the same files as R14 at
+       every stage; sign-off PASS
+     - +7.6 (sign-off)
+     - 0 (sign-off)
+     - +2.3 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,561.6 (sign-off, 54.3 of spares)
+   * - R16
+     - fes_map
+     - 8467e53
+     - release 1.1, same run; the same files as R14 at every stage; sign-off PASS
+     - +8.9 (sign-off)
+     - 0 (sign-off)
+     - +1.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 6,104.2 (sign-off, 124.5 of spares)
+   * - R16
+     - fes_top
+     - 8467e53
+     - release 1.1, same run, with buffered long scan links; sign-off OPEN (electrical:
+       tool item); flat, clock, bus plan, budgets, spares and hand-off pass; repeated
+       byte for byte from its global placement in a second folder
+     - +30.4 (sign-off); flat +30.4
+     - 0 (sign-off); flat 0
+     - +15.5 (sign-off); flat +5.3 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,919.4 (sign-off, 67.1 of spares)
 
 2. Records
 ==========
@@ -397,10 +430,13 @@ level signed off, flat timing, clock, bus plan, budgets and hand-off on the sign
 layouts) and ``r13_release.rst`` (release 1.0: one ``make signoff`` from an empty
 build, every level signed off, its flat checks and hand-off) and ``r15_release.rst``
 (release 1.1 in runs R14 and R15: spare cells in every level, repeatable placement, tie
-cells of the partition pins, the top's west ports, every level signed off again).
+cells of the partition pins, the top's west ports, every level signed off again) and
+``r16_release.rst`` (release 1.1 from one ``make signoff`` of an empty build, the
+reset station's scan link, the repeat of the top).
 ``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
-of run R15, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt`` and
-``r15_handoff_manifest.txt`` the manifests of the hand-offs of runs R12, R13 and R15. The layout pictures of the placed and routed levels are in ``img/``.
+of run R16, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
+``r15_handoff_manifest.txt`` and ``r16_handoff_manifest.txt`` the manifests of the
+hand-offs of runs R12, R13, R15 and R16. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

@@ -279,6 +279,11 @@ their mean register arrival against 200 ps. The copies' mean arrival with derate
 budget. It stands in ``signoff/pending``. The partitions' own sign-off times this input
 against the same 200 ps and passes, since it reads the budget as given.
 
+Later reading (run R16's record, section 2): the earlier clock is not the cause. The
+top's reset station for ``u_phy2`` also drove a scan input 48 um away, and its clock to
+output was 153.4 ps against the plan's 84 ps. Run R16 buffers such scan links and meets
+the budget.
+
 8. Not Run or Open
 ==================
 

@@ -36,17 +36,17 @@ fes_top,bench_bus_spread_cycles,0
 fes_top,bench_bus_tx_cycles,3
 fes_top,bench_rx_blocks_per_cycle,7.9944
 fes_top,bench_tx_blocks_per_cycle,7.9938
-fes_top,cell_area_um2,2912.05
+fes_top,cell_area_um2,2919.43
 fes_top,core_area_um2,79408.5
 fes_top,die_area_um2,80705.5
 fes_top,die_aspect,2
 fes_top,excepted_endpoints,356
 fes_top,exceptions,14
-fes_top,hold_slack_ns,0.015504
+fes_top,hold_slack_ns,0.015474
 fes_top,max_delays_ns,0.941
 fes_top,period_ns,0.941
-fes_top,power_mw,225.016
-fes_top,setup_slack_ns,0.024219
+fes_top,power_mw,225.013
+fes_top,setup_slack_ns,0.030436
 fes_top,synth_cells,17583
 fes_top,timed_endpoints,24830
-fes_top,wire_length_um,247636
+fes_top,wire_length_um,247768

@@ -8,55 +8,47 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_top routed](runs/img/fes_top_route_r15.png)
+![fes_top routed](runs/img/fes_top_route_r16.png)
 
-The picture shows the routed top of run R15 (release 1.1): the four `fes_phy` copies on
+The picture shows the routed top of run R16 (release 1.1): the four `fes_phy` copies on
 the south edge, `fes_map` on the north edge and the top's own cells in the band
 between, under the M7 to M9 grid.
 
 ## Status: release 1.1
 
-Release 1.1 is run R15 at commit 9db8710 (`runs/r15_release.rst`). It adds spare cells
-to every level for metal-only fixes and closes the findings of the release 1.0 review.
-Its layouts come from two `make signoff SIGNOFF_ARGS=--record` runs in one build folder:
-
-- run R14, a clean clone of commit d733dc9 with an empty build folder, built every
-  level; both partitions gave SIGNOFF PASS, and the top failed its `routing` item on
-  one M2 spacing fault (`apb_psel` against `u_phy0`, in the 0.65 um strip of core
-  beside it);
-- run R15, at commit 9db8710, which moves the top's west ports above `u_phy0`, ran
-  `make signoff` again in the same folder. The partitions' stages were up to date by
-  the hashes of their inputs, since no partition file changed, the top was rebuilt from
-  its floorplan, and every level was signed off again.
-
-So release 1.1 was not built by one `make signoff` from an empty folder at its own
-commit: that run (about 3 h 10 min) was not made. Its verdicts, at the thread counts
-pinned in the flow:
+Release 1.1 is run R16: one `make signoff SIGNOFF_ARGS=--record` of a clean clone of
+commit 8467e53 with an empty build folder, at the thread counts pinned in the flow,
+from 17:04:47 to 20:10:38 (3 h 06 min, exit status 0; `runs/r16_release.rst`). It adds
+spare cells to every level for metal-only fixes and closes the findings of the release
+1.0 review. Its verdicts:
 
 - `fes_phy`: **SIGNOFF PASS**, 27 checks passed (setup +7.6 ps at SS, hold +2.3 ps at
   FF, static drop 0.60%);
 - `fes_map`: **SIGNOFF PASS**, 26 checks passed (setup +8.9 ps, hold +1.4 ps, static
   drop 0.55%);
-- `fes_top`: **SIGNOFF OPEN**, 28 checks passed (setup +24.2 ps, hold +15.5 ps, levels,
+- `fes_top`: **SIGNOFF OPEN**, 28 checks passed (setup +30.4 ps, hold +15.5 ps, levels,
   clocks, routing, DRC, LVS, IR), open: `electrical`, a `tool:` item: the check reads
   each partition as its timing view and counts the 2,248 PHY and client ports that run
   straight onto partition pins as having no buffer. `checks/port_stubs.tcl` (in
   `make hierarchy`) stands in for it; every other port has a buffer at the top. Tried
   again with signoff 1.6d in this run.
 
-`runs/signoff.csv` holds run R15's figures (`--record`), since the spares move cell count
-and area by about 2%, more than the record's tolerance. The project's own checks pass on R15's sign-off outputs: flat
-timing with every level's extraction at SS and FF in `func` and `shift` (worst setup
-+24.2 ps at SS, worst hold +5.9 ps at FF, no unclocked register), the clock tree
-(insertion 550.6 ps, skew 61.4 ps, mean arrival 515.8 ps at SS, PHY pins 9.7 ps apart,
-common trunk 184.8 ps), the bus plan, the SLVT share, the channels, the port stubs,
-the scan shift test of every level, the spare report and the hand-off manifest
-(`make handoff RUN=R15` at commit ac833de, `runs/r15_handoff_manifest.txt`). The
-partition budgets pass at FF and miss at SS by 0.3 ps on the reset into `fes_phy`
-(200.3 ps against 200 ps), which stands in `signoff/pending`: the top's clock reaches
-the registers 7.9 ps earlier than in release 1.0 (mean 515.8 ps against 523.7 ps),
-and the budget counts from that arrival.
+`runs/signoff.csv` holds run R16's figures (`--record`), since the spares move cell
+count and area by about 2%, more than the record's tolerance. The project's own checks
+pass on R16's sign-off outputs: flat timing with every level's extraction at SS and FF
+in `func` and `shift` (worst setup +30.4 ps at SS, worst hold +5.3 ps at FF, no
+unclocked register), the clock tree (insertion 556.7 ps, skew 68.2 ps, mean arrival
+519.6 ps at SS, PHY pins 4.9 ps apart, common trunk 189.9 ps), the bus plan, the
+partition budgets at SS and FF, the SLVT share, the channels, the port stubs, the scan
+shift test of every level, the spare report and the hand-off manifest
+(`make handoff RUN=R16`, `runs/r16_handoff_manifest.txt`). The reports were written
+from R16's build at commit 8e28135 and later, whose flow files are those of 8467e53.
 Figures that involve the SRAM rest on its typical-only model and are estimates.
+
+Both partitions of R16 are byte for byte those of runs R14 and R15 at every stage up to
+`6_final.odb` (SPEF and GDS differ only in their date fields), and R16's top, built
+again from its global placement in a second folder with a longer path, gave the same
+databases up to `6_final.odb`, DEF and netlist.
 
 Release 1.0 stays as it was built: run R13, `make signoff` of commit b8725f4 (documents
 at commit 69cbc36). To rebuild it, check out b8725f4 and run `make signoff` from an
@@ -68,27 +60,28 @@ empty build folder. Release 1.1 changes the following against it:
 | Each run of up to 24 tied partition pins gets a tie cell of its own beside its edge (26 at the top, where one TIELO drove 550 pins) | `flow/scripts/place.tcl`, bus plan section 4 |
 | Cell mirroring in name order instead of `optimize_mirroring`, whose result followed the session's memory layout, so the top repeats | `flow/scripts/mirror_cells.tcl`, `runs/r15_release.rst` section 3 |
 | The top's west ports above `u_phy0`'s keep-out | `flow/fes_top/floorplan.tcl` |
+| At the top, a scan link over 20 um from a flop that also drives logic gets a buffer beside the flop (17 links), so the reset stations keep their clock to output | `flow/scripts/scan_chains.tcl`, specification section 8.3 |
 | An agreed clock arrival and tolerance at FF as well as SS | `checks/clock_report.py`, hand-off section 3 |
 | The spare report and its damaged-database test | `checks/spares.py`, `tests/spares/` |
 
-| Target (specification) | Limit | Measured (run R15) | Source |
+| Target (specification) | Limit | Measured (run R16) | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +7.6 ps, fes_map +8.9 ps, fes_top +24.2 ps, flat +24.2 ps | sign-off, `make hierarchy` |
-| Hold at FF | >= 0 | fes_phy +2.3 ps, fes_map +1.4 ps, fes_top +15.5 ps, flat +5.9 ps | sign-off, `make hierarchy` |
-| Clock insertion, `clk` port to any flop | <= 590 ps | 550.6 ps at SS, 368.4 ps at FF (flat) | `runs/clock_report.txt` |
-| Clock skew through the hierarchy | <= 100 ps | 61.4 ps at SS, 49.1 ps at FF (flat) | `runs/clock_report.txt` |
-| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 515.8 ps at SS; 346.2 ps at FF, the agreed FF arrival (within 10.1 ps) | `runs/clock_report.txt` |
-| Instance clock pins matched | within 10 ps | 9.7 ps at SS, 8.7 ps at FF | `runs/clock_report.txt` |
-| Common trunk of the top's clock | at least 150 ps | 184.8 ps at SS (to `clock_trunk_3/Y`), 115.0 ps at FF | `runs/clock_report.txt` |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +7.6 ps, fes_map +8.9 ps, fes_top +30.4 ps, flat +30.4 ps | sign-off, `make hierarchy` |
+| Hold at FF | >= 0 | fes_phy +2.3 ps, fes_map +1.4 ps, fes_top +15.5 ps, flat +5.3 ps | sign-off, `make hierarchy` |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 556.7 ps at SS, 369.8 ps at FF (flat) | `runs/clock_report.txt` |
+| Clock skew through the hierarchy | <= 100 ps | 68.2 ps at SS, 51.5 ps at FF (flat) | `runs/clock_report.txt` |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 519.6 ps at SS; 349.5 ps at FF, the agreed FF arrival (within 10.1 ps) | `runs/clock_report.txt` |
+| Instance clock pins matched | within 10 ps | 4.9 ps at SS, 4.9 ps at FF | `runs/clock_report.txt` |
+| Common trunk of the top's clock | at least 150 ps | 189.9 ps at SS (to `clock_trunk_3/Y`), 119.4 ps at FF | `runs/clock_report.txt` |
 | Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy 17.8 ps, fes_map 13.5 ps) | sign-off |
 | Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
 | Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
 | Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
-| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +59.1 ps at SS, hold +6.3 ps at FF | `doc/bus_plan.rst` |
-| Partition budgets against the layout | layout within budget | FF: 64 port groups within budget; SS: 63 within, `fes_phy` `rst_n` 200.3 ps against 200 ps (missed, `signoff/pending`) | `doc/budgets.rst` |
-| Placed cells | about 106,000 (107,997 in the size table, specification section 1.2) | 123,548 logic cells placed without tap, end, fill, decap and spare cells (fes_phy 16,682 x 4, fes_map 39,905, fes_top 16,915), 14.4% over the size table; 3,200 spare cells apart | `runs/spare_report.txt` |
+| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +66.4 ps at SS, hold +5.3 ps at FF | `doc/bus_plan.rst` |
+| Partition budgets against the layout | layout within budget | 64 port groups within budget at SS and at FF; `fes_phy` `rst_n` 138.8 ps against 200 ps at SS | `doc/budgets.rst` |
+| Placed cells | about 106,000 (107,997 in the size table, specification section 1.2) | 123,651 logic cells placed without tap, end, fill, decap and spare cells (fes_phy 16,682 x 4, fes_map 39,905, fes_top 17,018), 14.5% over the size table; 3,200 spare cells apart | `runs/spare_report.txt` |
 | Spare cells | about 2% of each level's cell area, every row point within 20 um (partitions) or 30 um (top) of each kind | fes_phy 17 clusters (2.12%, farthest 18.0 um), fes_map 39 (2.04%, 14.2 um), fes_top 21 (2.30%, 28.0 um); every spare in place and wired as inserted | `runs/spare_report.txt` |
-| SLVT share | <= 25% of cells | 9.4%, 13.9%, 7.8% | `make hierarchy` |
+| SLVT share | <= 25% of cells | 9.4%, 13.9%, 7.7% | `make hierarchy` |
 | Starting utilization | 52% fes_phy, 50% fes_map | 51.8%, 48.8% | specification, section 11.1 |
 | Top channels | <= 12 um | 11.90 um | `make hierarchy` |
 | Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.6% | run S2 |
@@ -125,20 +118,19 @@ partitions off before the top; the common trunk measured by `checks/clock_tree.p
 one `make signoff` from a clean build with SIGNOFF PASS for both partitions and the
 top open on its `tool:` item alone, and its hand-off.
 
-Closed in runs R14 and R15 (release 1.1): spare cells in every level with their report
+Closed in runs R14 to R16 (release 1.1): spare cells in every level with their report
 (`make spares`); the findings of the release 1.0 review: the placed-cell count without
-tap, fill and spare cells (the table above), repeatable placement of the top (the
-place, clock-tree, global-route and detailed-route stages of run R14's top gave the
-same databases from another folder, and both partitions repeated at every stage), tie cells
-of their own for the partition pins, the agreed arrival at FF, and one port count in
-specification section 11.7 (2,248).
+tap, fill and spare cells (the table above), repeatable placement of every level (both
+partitions repeated at every stage in three builds, and R16's top through its ECO from
+another folder), tie cells of their own for the partition pins, the agreed arrival at
+FF, and one port count in specification section 11.7 (2,248); the partition budget of
+the reset into `fes_phy`, missed by 0.3 ps in run R15 because a 48 um scan link loaded
+the top's reset station, met by 61.2 ps in R16; one `make signoff` from an empty build
+at the release commit (R16).
 
 Open: the `tool:` item on the top's port buffers (`signoff/pending`), which keeps the
-top at SIGNOFF OPEN; `checks/port_stubs.tcl` stands in for it. Release 1.1 was not
-built by a single `make signoff` from an empty folder at commit 9db8710 (see above).
-The partition budget of the reset into `fes_phy` at SS is missed by 0.3 ps
-(`signoff/pending`, above). The top's ECO of run R15 was not repeated in a second
-folder.
+top at SIGNOFF OPEN; `checks/port_stubs.tcl` stands in for it. No trial metal-only fix
+has yet taken a spare cell into use.
 
 ## Rebuilding and handing off
 
@@ -189,7 +181,7 @@ checks on the final layout.
 top), runs `signoff run` on the two partitions side by side and then on the top, whose
 `levels` item reads their verdicts, then the scan shift test on every final netlist
 (`make scan-shift`) and `make hierarchy`. It runs outside CI; from an empty build it
-took 3 h 27 min on 15 cores (run R13). The thread count of each level's tools is fixed
+took 3 h 27 min on 15 cores in run R13 and 3 h 06 min in run R16. The thread count of each level's tools is fixed
 in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
 placement and routing repeat only at the same count. `optimize_mirroring` is not used,
 because its flips followed the memory layout of the session (a longer build folder name
