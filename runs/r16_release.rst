@@ -170,7 +170,8 @@ The worst paths of each level at SS and FF, from its ``slack`` item:
 ``make signoff`` of R16 ran the scan shift test of every level and ``make hierarchy``
 after the sign-off runs. The bus plan, budgets, clock report and spare report were
 written on R16's sign-off outputs from the main working copy at commit 8e28135, whose
-flow files are those of 8467e53, and the hand-off at the commit that holds them.
+flow files are those of 8467e53, and the hand-off (``make handoff RUN=R16``) at
+commit 0b10388, which holds them (``r16_handoff_manifest.txt``).
 
 ::
 
@@ -191,6 +192,7 @@ flow files are those of 8467e53, and the hand-off at the commit that holds them.
    clock_report: agreed arrival at FF 349.5 ps within 10.1 ps (run R16)
    budgets SS func: PASS 64 port groups within their maximum budget, 6090 bits timed, 5 early under the minimum
    budgets FF func: PASS 64 port groups within their maximum budget, 6090 bits timed, 6 early under the minimum
+   handoff_manifest: PASS 36 files, commit 0b103889d4ca, run R16
 
 The clock report (``clock_report.txt``) meets every figure with the spare registers on
 the tree: insertion 556.7 ps against 590 ps, skew 68.2 ps against 100 ps (61.4 ps in

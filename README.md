@@ -41,7 +41,7 @@ unclocked register), the clock tree (insertion 556.7 ps, skew 68.2 ps, mean arri
 519.6 ps at SS, PHY pins 4.9 ps apart, common trunk 189.9 ps), the bus plan, the
 partition budgets at SS and FF, the SLVT share, the channels, the port stubs, the scan
 shift test of every level, the spare report and the hand-off manifest
-(`make handoff RUN=R16`, `runs/r16_handoff_manifest.txt`). The reports were written
+(`make handoff RUN=R16` at commit 0b10388, `runs/r16_handoff_manifest.txt`). The reports were written
 from R16's build at commit 8e28135 and later, whose flow files are those of 8467e53.
 Figures that involve the SRAM rest on its typical-only model and are estimates.
 
