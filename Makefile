@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 all: ci
 
 -include flow/flow.mk
+-include eco/rpf/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
