@@ -17,7 +17,7 @@ all: ci
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: test-model function flow-ci early fourstate
+ci: test-model function function-rpf flow-ci early fourstate
 
 test-model:
 	$(MAKE) -C model test PYTHON=$(PYTHON)
@@ -31,6 +31,13 @@ function:
 	signoff run signoff/fes_phy.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy
 	signoff run signoff/fes_map.toml --only $(FUNCTION_CHECKS_fes_map) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_map
 	signoff run signoff/fes_top.toml --only $(FUNCTION_CHECKS_fes_top) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_top
+
+# Release 1.2's patched RTL, model and benches, built by rpf-sources
+.PHONY: function-rpf
+
+function-rpf: rpf-sources
+	signoff run signoff/fes_phy_rpf.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy_rpf
+	signoff run signoff/fes_top_rpf.toml --only $(FUNCTION_CHECKS_fes_top) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_top_rpf
 
 # fes_phy is judged on the database that CI placed, the other levels on their
 # synthesized netlists.
@@ -54,8 +61,8 @@ model:
 # ----------------------------------------------------------------------------
 CHECK_CORNERS := SS FF
 CHECK_MODES   := func shift
-final_views    = $(foreach level,$(LEVELS),--netlist $(level)=build/signoff/$(level)/layout/final.v \
-                   --spef $(level)=build/signoff/$(level)/parasitics/$(1).spef)
+final_views    = $(foreach level,$(LEVELS),--netlist $(level)=build/signoff/$(SIGNOFF_$(level))/layout/final.v \
+                   --spef $(level)=build/signoff/$(SIGNOFF_$(level))/parasitics/$(1).spef)
 placed_views   = $(foreach level,$(LEVELS),--odb $(level)=build/$(level)/4_place.odb)
 
 .PHONY: hierarchy hierarchy-placed
@@ -68,7 +75,7 @@ hierarchy:
 	    $(PYTHON) checks/clock_tree.py --corner $$corner --mode $$mode $(call final_views,$$corner) || status=1; \
 	  done; \
 	done; \
-	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=build/$(level)/6_final.odb) || status=1; \
+	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(LAYOUT_$(level))/6_final.odb) || status=1; \
 	$(PYTHON) checks/channels.py build/fes_top/6_final.odb || status=1; \
 	FES_LEVEL=fes_top FES_BUILD=build/fes_top PORT_STUBS_DB=build/fes_top/6_final.odb \
 	  $(OPENROAD) -exit -no_init -threads 1 checks/port_stubs.tcl || status=1; \
@@ -88,10 +95,10 @@ hierarchy-placed:
 
 # Bus plan of the final layout, written to doc/bus_plan.rst
 BUS_PLAN_RUN ?= the final layouts in build/signoff
-bus_plan_views = $(foreach level,$(LEVELS),--netlist $(level)=build/signoff/$(level)/layout/final.v \
-                   --spef-ss $(level)=build/signoff/$(level)/parasitics/SS.spef \
-                   --spef-ff $(level)=build/signoff/$(level)/parasitics/FF.spef \
-                   --odb $(level)=build/signoff/$(level)/layout/final.odb)
+bus_plan_views = $(foreach level,$(LEVELS),--netlist $(level)=build/signoff/$(SIGNOFF_$(level))/layout/final.v \
+                   --spef-ss $(level)=build/signoff/$(SIGNOFF_$(level))/parasitics/SS.spef \
+                   --spef-ff $(level)=build/signoff/$(SIGNOFF_$(level))/parasitics/FF.spef \
+                   --odb $(level)=build/signoff/$(SIGNOFF_$(level))/layout/final.odb)
 
 .PHONY: bus-plan
 
@@ -103,31 +110,64 @@ bus-plan:
 # ----------------------------------------------------------------------------
 .PHONY: signoff scan-shift handoff
 
-# The partitions are signed off first, side by side at five jobs each, and the
-# top after them at ten, since the top's levels item reads the partitions'
-# own verdicts from their sign-off folders.
+# Release 1.2 signs off the ECO's fes_phy (fes_phy_rpf), fes_map, and the top
+# on the ECO's views (fes_top_rpf). Each run has a target of its own, so that
+# one make can run them as their inputs are ready: the ECO and its sign-off
+# beside fes_map's flow, fes_map's sign-off beside the top's flow. Threads are
+# five for a partition and ten for the top, on 15 cores. A run's exit status
+# is kept in its folder, so that a failed run leaves the others going.
 PARTITIONS         := fes_phy fes_map
 SIGNOFF_LEVEL_JOBS ?= 5
 SIGNOFF_TOP_JOBS   ?= 10
+RELEASED           := fes_phy_rpf fes_map fes_top_rpf
 
-signoff: flow-all
-	@mkdir -p build/signoff; \
-	pids=""; status=0; \
-	for level in $(PARTITIONS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$level \
-	    > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+# Released sign-off run, layout folder and partition views of each level
+SIGNOFF_fes_phy := fes_phy_rpf
+SIGNOFF_fes_map := fes_map
+SIGNOFF_fes_top := fes_top_rpf
+LAYOUT_fes_phy  := build/rpf/fes_phy
+LAYOUT_fes_map  := build/fes_map
+LAYOUT_fes_top  := build/fes_top
+VIEWS_fes_phy   := build/rpf/views
+VIEWS_fes_map   := build/views
+GDS_fes_phy     := build/rpf/fes_phy/6_final.gds
+GDS_fes_map     := build/fes_map/6_final.gds
+GDS_fes_top     := build/rpf/fes_top/6_final.gds
+
+.PHONY: signoff-runs $(addprefix signoff-,$(RELEASED))
+
+# $(call signoff_run,NAME,JOBS)
+signoff_run = @mkdir -p build/signoff && rm -f build/signoff/$(1).status && \
+  { signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) \
+      > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; } && \
+  echo "$(1): $$(tail -n 1 build/signoff/$(1).log)"
+
+signoff-fes_phy_rpf: views-fes_phy_rpf final-fes_phy_rpf
+	$(call signoff_run,fes_phy_rpf,$(SIGNOFF_LEVEL_JOBS))
+
+signoff-fes_map: final-fes_map
+	$(call signoff_run,fes_map,$(SIGNOFF_LEVEL_JOBS))
+
+signoff-fes_top_rpf: final-fes_top_rpf signoff-fes_phy_rpf signoff-fes_map
+	$(call signoff_run,fes_top_rpf,$(SIGNOFF_TOP_JOBS))
+
+signoff-runs: signoff-fes_top_rpf
+
+signoff:
+	@status=0; \
+	$(MAKE) -j4 signoff-runs || status=1; \
+	for name in $(RELEASED); do \
+	  test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || { echo "$$name: sign-off exit status $$(cat build/signoff/$$name.status 2>/dev/null || echo missing)"; status=1; }; \
+	  tail -n 1 build/signoff/$$name.log 2>/dev/null; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	signoff run signoff/fes_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fes_top \
-	  > build/signoff/fes_top.log 2>&1 || status=1; \
-	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
 	$(MAKE) scan-shift hierarchy || status=1; \
 	exit $$status
 
 scan-shift:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(PYTHON) tests/scan/scan_shift.py build/$$level/6_final.v build/$$level/scan_chains.rpt || status=1; \
+	  case $$level in fes_phy) layout=$(LAYOUT_fes_phy) ;; fes_map) layout=$(LAYOUT_fes_map) ;; *) layout=$(LAYOUT_fes_top) ;; esac; \
+	  $(PYTHON) tests/scan/scan_shift.py $$layout/6_final.v build/$$level/scan_chains.rpt || status=1; \
 	done; \
 	exit $$status
 
@@ -147,8 +187,8 @@ HANDOFF_JOBS  ?= 2
 PARASITICS    ?= sign-off extraction of every level
 BUS_PLAN      ?= doc/bus_plan.rst
 
-final_netlist = $(or $(NETLIST_$(1)),$(BUILD_DIR)/signoff/$(1)/layout/final.v)
-final_spef    = $(or $(SPEF_$(2)_$(1)),$(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef)
+final_netlist = $(or $(NETLIST_$(1)),$(BUILD_DIR)/signoff/$(SIGNOFF_$(1))/layout/final.v)
+final_spef    = $(or $(SPEF_$(2)_$(1)),$(BUILD_DIR)/signoff/$(SIGNOFF_$(1))/parasitics/$(2).spef)
 view_options  = $(foreach level,$(LEVELS),--netlist $(level)=$(call final_netlist,$(level)) \
                   --spef $(level)=$(call final_spef,$(level),$(1)))
 clock_options = $(foreach level,$(LEVELS),--netlist $(level)=$(call final_netlist,$(level)) \
@@ -179,7 +219,7 @@ SPARE_PICTURES ?= runs/img
 spares:
 	$(need_run)
 	$(PYTHON) checks/spares.py --run "$(RUN)" --report $(SPARE_REPORT) --pictures $(SPARE_PICTURES) \
-	  $(foreach level,$(LEVELS),$(level)=$(BUILD_DIR)/$(level))
+	  $(foreach level,$(LEVELS),$(level)=$(LAYOUT_$(level)))
 
 # The top's abstract and timing views, written by the partitions' own view
 # script in a work folder that holds links to the top's database and the
@@ -188,10 +228,11 @@ handoff-top-views:
 	rm -rf $(HANDOFF_WORK)/views $(HANDOFF_WORK)/fes_top
 	mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_WORK)/fes_top
 	ln -s $(BUILD_DIR)/fes_top/6_final.odb $(BUILD_DIR)/fes_top/6_final.spef $(HANDOFF_WORK)/fes_top/
-	for level in fes_phy fes_map; do \
+	for pair in fes_phy:$(VIEWS_fes_phy) fes_map:$(VIEWS_fes_map); do \
+	  level=$${pair%%:*}; folder=$(FES_ROOT)/$${pair##*:}; \
 	  for view in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
-	    test -s $(BUILD_DIR)/views/$$view || { echo "missing $(BUILD_DIR)/views/$$view"; exit 1; }; \
-	    ln -s $(BUILD_DIR)/views/$$view $(HANDOFF_WORK)/views/$$view; \
+	    test -s $$folder/$$view || { echo "missing $$folder/$$view"; exit 1; }; \
+	    ln -s $$folder/$$view $(HANDOFF_WORK)/views/$$view; \
 	  done; \
 	done
 	for corner in SS FF TT; do \
@@ -208,14 +249,16 @@ handoff:
 	@test -s $(BUS_PLAN) || { echo "handoff: $(BUS_PLAN) is missing"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/sources.txt
 	mkdir -p $(HANDOFF_WORK)
-	@for level in $(LEVELS); do \
+	@for entry in $(foreach level,$(LEVELS),$(level):$(SIGNOFF_$(level)):$(LAYOUT_$(level)):$(GDS_$(level))); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; rest=$${rest#*:}; \
+	  layout=$${rest%%:*}; gds=$${rest#*:}; \
 	  out=$(HANDOFF_DIR)/$$level; mkdir -p $$out; \
 	  for pair in \
-	      $(BUILD_DIR)/$$level/6_final.gds:$$level.gds \
-	      $(BUILD_DIR)/signoff/$$level/layout/final.v:$$level.v \
-	      $(BUILD_DIR)/signoff/$$level/parasitics/SS.spef:$${level}_SS.spef \
-	      $(BUILD_DIR)/signoff/$$level/parasitics/FF.spef:$${level}_FF.spef \
-	      $(BUILD_DIR)/$$level/6_final.spef:$${level}_flow.spef \
+	      $$gds:$$level.gds \
+	      build/signoff/$$run/layout/final.v:$$level.v \
+	      build/signoff/$$run/parasitics/SS.spef:$${level}_SS.spef \
+	      build/signoff/$$run/parasitics/FF.spef:$${level}_FF.spef \
+	      $$layout/6_final.spef:$${level}_flow.spef \
 	      flow/sdc/$${level}_func.sdc:$${level}_func.sdc \
 	      flow/sdc/$${level}_shift.sdc:$${level}_shift.sdc; do \
 	    source=$${pair%%:*}; \
@@ -223,11 +266,12 @@ handoff:
 	    cp $$source $$out/$${pair##*:} && echo "$$level/$${pair##*:} $$source" >> $(HANDOFF_WORK)/sources.txt; \
 	  done; \
 	done
-	@for level in fes_phy fes_map; do \
+	@for pair in fes_phy:$(VIEWS_fes_phy) fes_map:$(VIEWS_fes_map); do \
+	  level=$${pair%%:*}; folder=$${pair##*:}; \
 	  for view in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
-	    test -s $(BUILD_DIR)/views/$$view || { echo "handoff: missing $(BUILD_DIR)/views/$$view"; exit 1; }; \
-	    cp $(BUILD_DIR)/views/$$view $(HANDOFF_DIR)/$$level/ && \
-	      echo "$$level/$$view $(BUILD_DIR)/views/$$view" >> $(HANDOFF_WORK)/sources.txt; \
+	    test -s $$folder/$$view || { echo "handoff: missing $$folder/$$view"; exit 1; }; \
+	    cp $$folder/$$view $(HANDOFF_DIR)/$$level/ && \
+	      echo "$$level/$$view $$folder/$$view" >> $(HANDOFF_WORK)/sources.txt; \
 	  done; \
 	done
 	$(MAKE) --no-print-directory handoff-top-views

@@ -201,7 +201,56 @@ fixed. Each is entered as a finding of its own, with the same columns.
 |     |                                       |          | the same cycle.                  |                            |
 +-----+---------------------------------------+----------+----------------------------------+----------------------------+
 
-4. Coverage notes
+4. Release 1.2 plan review
+==========================
+
+The plan for release 1.2 adds the remote PHY fault (Manaslu-FES Specification,
+sections 3.2, 3.5 and 3.6) as a metal-only change on the spare cells of release 1.1.
+It was read against the released RTL of fes_phy, the records of run R16 and the
+documentation of the sign-off command. The findings are listed in the table below,
+with the same columns. E2 and E3 concern the sign-off of the release rather than its
+function, and are entered as minor.
+
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| ID  | Failing case                             | Severity | Fix                                | Covered by                 |
++=====+==========================================+==========+====================================+============================+
+| E1  | The plan added a spare register for the  | serious  | The sent RPF is loaded into        | Equivalence of the ECO's   |
+|     | sent RPF, five XOR terms into the        |          | overhead_block[12] of              | netlist against the        |
+|     | transmit CRC and two port multiplexers.  |          | u_tx_overhead through one new      | synthesized patched RTL    |
+|     | Block 1 carries tx_crc[2] at bit 12, so  |          | next-state term for index 0, built | (fes_phy_rpf, check        |
+|     | overhead_block[12] is already a          |          | from spares. No register, CRC term | equiv), and the CRC check  |
+|     | register, its value already enters the   |          | or port multiplexer is added.      | of block 1 with RPF set in |
+|     | CRC with the weight 0xA203, and the hole |          |                                    | the patched fes_phy        |
+|     | multiplexer already passes it to the     |          |                                    | testbench                  |
+|     | port. The planned netlist fails          |          |                                    | (eco/rpf/tb.patch)         |
+|     | equivalence with the one-term RTL change |          |                                    |                            |
+|     | on overhead_block[12], on five tx_crc    |          |                                    |                            |
+|     | bits and on an unpaired register. With   |          |                                    |                            |
+|     | both built, the two 0xA203 terms cancel  |          |                                    |                            |
+|     | and every frame sent out of lock fails   |          |                                    |                            |
+|     | its CRC at the far end.                  |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| E2  | A [frozen] table for the top that starts | minor    | The [frozen] table belongs to      | The [frozen] table of      |
+|     | from its final database compares that    |          | fes_phy_rpf and starts from        | fes_phy_rpf, judged in its |
+|     | file with itself, which sign-off refuses |          | release 1.1's final fes_phy        | sign-off run, and the      |
+|     | ("frozen.start is the final layout       |          | database. fes_top_rpf has none,    | release record's digest of |
+|     | itself"). Starting it from the netlist   |          | and the release record gives the   | the top's final database   |
+|     | instead leaves out base_layers, pins,    |          | digest of the top's final database | against release 1.1's      |
+|     | pin_order and outline. The top's layout  |          | against release 1.1's.             |                            |
+|     | does not change in release 1.2.          |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+| E3  | The plan had the top signed off, but its | minor    | The top stays open on the tool:    | The fes_top_rpf row in     |
+|     | port_buffers tool: item fails on the     |          | item alone, with a pending row for | signoff/pending, and the   |
+|     | same 2,248 ports as in release 1.1. The  |          | fes_top_rpf, and is not signed     | rows for fes_phy_rpf and   |
+|     | pending row fes_top:electrical does not  |          | off. The release run uses          | fes_top_rpf that the       |
+|     | apply to a configuration named           |          | --record, and runs/signoff.csv     | release run's --record     |
+|     | fes_top_rpf, so the top's run would FAIL |          | gets rows for fes_phy_rpf and      | writes to runs/signoff.csv |
+|     | where that of release 1.1 was OPEN, and  |          | fes_top_rpf.                       |                            |
+|     | runs/signoff.csv holds no rows for the   |          |                                    |                            |
+|     | new names.                               |          |                                    |                            |
++-----+------------------------------------------+----------+------------------------------------+----------------------------+
+
+5. Coverage notes
 =================
 
 Testbench runs are named by their plusargs. A model case is a pytest case of the
@@ -210,8 +259,13 @@ reference model in ``tests/test_model.py``, named after its subject (for example
 under ``make model``, outside CI. The gate-level, four-state and layout runs named
 above belong to ``make signoff``.
 
-Every testbench run named in these tables passes on the RTL of the full design
-(``signoff run --only bench`` on each level). The gate-level, four-state, layout
-and flat timing runs named above belong to ``make signoff``; of those only the
+Every testbench run named in the tables of sections 1 to 3 passes on the RTL of the
+full design (``signoff run --only bench`` on each level). The gate-level, four-state,
+layout and flat timing runs named above belong to ``make signoff``; of those only the
 four-state reset simulation has run so far. Rows whose covering run has not run
 are not closed.
+
+The rows of section 4 are covered by the ``fes_phy_rpf`` sign-off run (its ``equiv``
+and ``frozen`` items and the patched ``fes_phy`` testbench), the release record and
+the ``--record`` rows of the release run of release 1.2. None of these has run yet,
+so those rows are not closed.

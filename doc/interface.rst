@@ -399,8 +399,8 @@ Word address    Offset  Name            Access  Content
                                                 value clears it.
 0x005           0x014   LOCK_LOSSES     RW      [31:0] frame lock losses, saturating. A write of
                                                 any value clears it.
-0x006           0x018   RX_OVERHEAD     RO      [0] C, [1] CR, [2] CA, [15:8] PHY number, of the
-                                                last CRC-good frame
+0x006           0x018   RX_OVERHEAD     RO      [0] C, [1] CR, [2] CA, [3] RPF, [15:8] PHY
+                                                number, of the last CRC-good frame
 0x007           0x01C   RX_GROUP        RO      [19:0] group number of the last CRC-good frame
 0x020 + f       0x080   TX_CAL_A[f]     RW      [7:0] entry byte sent in frame ``f`` (0 to 19)
 0x040 + f       0x100   TX_CAL_B[f]     RW      same for calendar B
@@ -412,6 +412,16 @@ The offsets of the tables are those of ``f`` = 0 and rise by 4 for each frame. T
 keeps ``TX_CAL_A`` and ``TX_CAL_B`` in step with its transmit calendars. A direct write
 to them is accepted, but changes only the byte sent in the overhead and not the
 calendar that the data path uses.
+
+``RX_OVERHEAD[3]`` is the remote PHY fault (RPF) received in bit 12 of block 0. It is
+taken with C, CR and CA from each CRC-good frame, and a frame that fails its CRC
+changes none of them. The bit is kept through CRC errors and loss of frame or
+multiframe lock, and only a reset of the instance clears it. The design takes no
+action on a received RPF. Each instance sends RPF = 1 in every block 0 that it forms
+while its own receive side is out of multiframe lock, and 0 in lock, so every block 0
+from reset until the first multiframe lock carries RPF = 1 (Manaslu-FES
+Specification, sections 3.2 and 3.6). The bit was introduced in release 1.2.
+Releases 1.0 and 1.1 send RPF = 0 and read 0 at ``RX_OVERHEAD[3]``.
 
 5.5 fes_map registers
 ---------------------

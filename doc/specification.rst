@@ -205,7 +205,8 @@ Bits       Field             Content
 [9:2]      type              ``8'h4B``
 [10]       C                 calendar in use, 0 = A, 1 = B
 [11]       OMF               0 in frames 0 to 15, 1 in frames 16 to 31
-[12]       RPF               always 0
+[12]       RPF               remote PHY fault, 1 while this instance's receive
+                             side is out of multiframe lock (section 3.6)
 [13]       CR                calendar request
 [14]       CA                calendar acknowledge
 [15]       reserved          0
@@ -224,6 +225,9 @@ bit of blocks 1 to 7 is 0.
 A calendar entry byte is ``{used, 2'b00, client[4:0]}``, with the client number
 zero-extended. Frame ``f`` of PHY ``k`` carries the entries of group slot ``4f + k``
 for ``f < 20``. Frames 20 to 31 carry ``8'h00`` in both entry bytes.
+
+The RPF was introduced in release 1.2. Releases 1.0 and 1.1 send it as 0, take no
+account of it on receive and read 0 at ``RX_OVERHEAD[3]``.
 
 3.3 CRC-16
 ----------
@@ -267,11 +271,18 @@ that block 0, taken whether or not its CRC passes.
 -------------------
 
 At block 1 the CRC of the preceding block 0 is compared. When it passes, the frame's
-fields are taken: C, CR and CA (``oh_rx_c``, ``oh_rx_cr``, ``oh_rx_ca``), the PHY and
-group numbers, and for ``f < 20`` the received calendar A and B entries into table
-index ``f``. When it fails, the CRC error counter counts and nothing is taken.
-``oh_rx_valid`` is 1 once a CRC-good frame has been taken since frame lock, and it
-falls with frame lock.
+fields are taken: C, CR and CA (``oh_rx_c``, ``oh_rx_cr``, ``oh_rx_ca``), the RPF
+(``oh_rx_rpf``), the PHY and group numbers, and for ``f < 20`` the received calendar A
+and B entries into table index ``f``. When it fails, the CRC error counter counts and
+nothing is taken. ``oh_rx_valid`` is 1 once a CRC-good frame has been taken since
+frame lock, and it falls with frame lock.
+
+The received RPF is read at ``RX_OVERHEAD[3]`` (Manaslu-FES Interface, section 5.4).
+It is taken with C, CR and CA and holds the RPF of the last CRC-good frame. A frame
+that fails its CRC leaves it unchanged, and it is kept through CRC errors and loss of
+frame or multiframe lock. Only the instance reset clears it. No action is taken on a
+received RPF, so ``oh_rx_rpf`` is a register inside ``u_rx_overhead`` that no port of
+``fes_phy`` carries.
 
 The received calendar entries are kept for software, which compares them with its
 receive calendars. No hardware comparison is made.
@@ -288,6 +299,18 @@ each block 0 hole. The PHY and group numbers come from the instance's own regist
 and the calendar entries from its ``TX_CAL_A`` and ``TX_CAL_B`` tables at index ``f``.
 Before the first mfs hole after reset, holes carry overhead with ``i`` and ``f``
 counting from 0, as if an mfs hole had been seen at reset.
+
+The RPF sent in block 0 is 1 while the instance's own receive side is out of
+multiframe lock as the block is formed, and 0 while it is in multiframe lock (as
+reported on ``dsk_locked``, section 4.3). It is sampled with CR and CA when the block 0
+hole is filled, into bit 12 of the held overhead block
+(``u_tx_overhead.overhead_block[12]``), and stays in the held block 0 until block 1 is
+formed. The CRC-16 that block 1 carries is computed from that held block, so it covers
+the RPF that was sent. The CRC is linear with a zero start, so a set bit 12 adds the
+fixed term ``0xA203`` (result bits 0, 1, 9, 13 and 15) to the CRC of the other 63
+bits. A lock that is lost or gained while a frame goes out changes the RPF from the
+next block 0. From reset until the first multiframe lock every block 0 carries
+RPF = 1.
 
 Data and valid bits of positions that are not holes pass through unchanged.
 
@@ -796,10 +819,13 @@ After ``rst_n`` the core holds these values: ``CONTROL`` = 0, so transmit and
 receive are off, ``ROUNDS`` = 1023, the default pace, both calendars of each direction
 empty, the transmit switch in IDLE with CR and CA low, ``tx_active`` and ``rx_active``
 on calendar A, the deskew controller in WAIT, every lock in HUNT, and every counter,
-alarm, client enable and table at 0. No port accepts a transfer while the logic behind
-it is in reset. In reset the PHY transmit ports send valid = 00, ``cli_tx_ready`` and
-``cli_rx_valid`` stay at 0 and received PHY blocks are not taken. The APB slave holds
-``pready`` low while ``apb_rst_n`` is asserted.
+alarm, client enable and table at 0. The received RPF of every instance
+(``RX_OVERHEAD[3]``) reads 0, and every block 0 that an instance sends carries RPF = 1
+until its receive side first reaches multiframe lock (section 3.6). The partition
+reset of ``fes_phy`` has the same effect on its own instance. No port accepts a
+transfer while the logic behind it is in reset. In reset the PHY transmit ports send
+valid = 00, ``cli_tx_ready`` and ``cli_rx_valid`` stay at 0 and received PHY blocks
+are not taken. The APB slave holds ``pready`` low while ``apb_rst_n`` is asserted.
 
 The ``rst_n`` length covers every clock, pipeline and handshake that it must clear:
 

@@ -6,9 +6,9 @@ include = "signoff/fes_phy.limits.toml"
 design  = "designs/fes_phy_rpf.json"
 
 [files]
-synth = "build/fes_phy_rpf/1_synth.v"
-odb   = "build/fes_phy_rpf/6_final.odb"
-gds   = "build/fes_phy_rpf/6_final.gds"
+synth = "build/rpf/fes_phy/1_synth.v"
+odb   = "build/rpf/fes_phy/6_final.odb"
+gds   = "build/rpf/fes_phy/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Metal-only change

@@ -10,12 +10,12 @@ design  = "designs/fes_top_rpf.json"
 # this same final layout.
 [vars]
 views     = "build/views"
-rpf_views = "build/views_rpf"
+rpf_views = "build/rpf/views"
 
 [files]
 synth = "build/fes_top/1_synth.v"
 odb   = "build/fes_top/6_final.odb"
-gds   = "build/fes_top_rpf/6_final.gds"
+gds   = "build/rpf/fes_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -37,7 +37,7 @@ name = "fakeram7_256x34"
 [[macro]]
 name   = "fes_phy"
 lef    = "$rpf_views/fes_phy.lef"
-gds    = "build/fes_phy_rpf/6_final.gds"
+gds    = "build/rpf/fes_phy/6_final.gds"
 lib    = { slow = "$rpf_views/fes_phy_slow.lib", fast = "$rpf_views/fes_phy_fast.lib", typical = "$rpf_views/fes_phy_typical.lib" }
 report = "build/signoff/fes_phy_rpf/report.json"
 

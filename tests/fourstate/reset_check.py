@@ -50,15 +50,83 @@ def sram_model(build):
     return model
 
 
-def check_level(level, rtl, build, model):
+# ----------------------------------------------------------------------------
+# Gate-level run
+# ----------------------------------------------------------------------------
+# A netlist is simulated with the cells' Liberty functions as models. Beside
+# the bench's own port checks, every register that the RTL resets (Yosys names
+# a synchronous reset $_SDFF*) and every register named in the watch list is
+# checked known at each falling edge after the reset.
+WATCH_CYCLES = 60
+
+
+def cell_models(build):
+    libraries = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        for group in ("INVBUF", "SIMPLE", "AO", "OA", "SEQ"):
+            found = sorted((FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM").glob(
+                f"asap7sc7p5t_{group}_{vt}_TT_nldm_*.lib*"))
+            if not found:
+                raise Failure(f"no {group} {vt} Liberty file under {FLOW_HOME}")
+            libraries.append(found[0])
+    models = build / "cells.v"
+    script = " ".join(f"read_liberty -ignore_miss_func -ignore_miss_dir {path};" for path in libraries)
+    result = subprocess.run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {models}"],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not models.is_file():
+        raise Failure(f"yosys could not write the cell models: {(result.stdout + result.stderr)[-400:]}")
+    return models
+
+
+def netlist_sources(level, netlist, watch, rtl, build):
+    text = netlist.read_text()
+    models = cell_models(build)
+    known = set(re.findall(r"^module\s+(\w+)", models.read_text() + CLOCK_GATE.read_text(), re.M))
+    used = set(re.findall(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s", text, re.M))
+    physical = build / f"{level}_physical.v"
+    physical.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(used - known)))
+    registers = re.findall(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\(", text, re.M)
+    watched = sorted(name for name in registers if "$_SDFF" in name)
+    for name in watch:
+        if name not in registers:
+            raise Failure(f"{level}: watched register {name} is not in {netlist}")
+        if name not in watched:
+            watched.append(name)
+    if not watched:
+        raise Failure(f"{level}: no reset register found in {netlist}")
+    lines = ["module reset_watch;", "  int unknown = 0;", "  initial begin",
+             f"    repeat ({16 + 1}) @(posedge {level}_reset_tb.clk);",
+             f"    repeat ({WATCH_CYCLES}) begin", f"      @(negedge {level}_reset_tb.clk);"]
+    for name in watched:
+        reference = name if not name.startswith("\\") else name + " "
+        label = name.lstrip("\\")
+        lines.append(f'      if ($isunknown({level}_reset_tb.dut.{reference}.QN)) begin unknown++; '
+                     f'if (unknown <= 20) $display("RESET WATCH %s is unknown", "{label}"); end')
+    lines += ["    end",
+              f'    if (unknown == 0) $display("RESET WATCH PASS {len(watched)} registers known");',
+              '    else $display("RESET WATCH FAIL %0d unknown samples", unknown);', "  end", "endmodule"]
+    checker = build / f"{level}_watch.sv"
+    checker.write_text("\n".join(lines) + "\n")
+    package = rtl / "common" / "fes_pkg.sv"
+    return [package, models, physical, netlist.resolve(), checker], ["-s", "reset_watch"], len(watched)
+
+
+def check_level(level, rtl, build, model, netlist=None, watch=()):
     bench = HERE / f"{level}_reset_tb.sv"
     for path in (bench, CLOCK_GATE):
         if not path.is_file():
             raise Failure(f"{path} is missing")
     image = build / f"{level}.vvp"
-    files = sources(rtl, LEVELS[level]) + [model, CLOCK_GATE, bench]
+    tops = []
+    if netlist is None:
+        files = sources(rtl, LEVELS[level]) + [model, CLOCK_GATE, bench]
+    else:
+        design, tops, count = netlist_sources(level, netlist, watch, rtl, build)
+        files = design + [model, CLOCK_GATE, bench]
+        print(f"  gate level: {netlist}, {count} registers watched")
     compile_log = build / f"{level}_compile.log"
-    result = subprocess.run(["iverilog", "-g2012", "-o", str(image), "-s", f"{level}_reset_tb", *map(str, files)],
+    result = subprocess.run(["iverilog", "-g2012", "-o", str(image), "-s", f"{level}_reset_tb", *tops,
+                             *map(str, files)],
                             capture_output=True, text=True)
     compile_log.write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -69,11 +137,17 @@ def check_level(level, rtl, build, model):
     (build / f"{level}_run.log").write_text(result.stdout + result.stderr)
     lines = result.stdout.splitlines()
     for line in lines:
-        if line.startswith("RESET CHECK ") or line.startswith("RESET NOTE "):
+        if line.startswith(("RESET CHECK ", "RESET NOTE ", "RESET WATCH ")):
             print(f"  {line}")
     verdicts = [line for line in lines if re.match(r"RESET CHECK (PASS|FAIL) ", line)]
     if result.returncode != 0 or len(verdicts) != 1:
         raise Failure(f"{level}: simulation gave no verdict (see {build / (level + '_run.log')})")
+    if netlist is not None:
+        watches = [line for line in lines if re.match(r"RESET WATCH (PASS|FAIL) ", line)]
+        if len(watches) != 1:
+            raise Failure(f"{level}: the register watch gave no verdict (see {build / (level + '_run.log')})")
+        if not watches[0].startswith("RESET WATCH PASS"):
+            return False
     return verdicts[0].startswith("RESET CHECK PASS")
 
 
@@ -82,7 +156,23 @@ def main():
     parser.add_argument("levels", nargs="*", default=list(LEVELS), help="fes_phy, fes_map or fes_top")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "fourstate")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
+                        help="simulate this gate netlist of the level in place of its RTL")
+    parser.add_argument("--watch", action="append", default=[], metavar="LEVEL=FILE",
+                        help="spare record (eco_spares.tsv) whose registers must also be known")
     args = parser.parse_args()
+    netlists = dict(item.split("=", 1) for item in args.netlist)
+    watches = {}
+    for item in args.watch:
+        level, path = item.split("=", 1)
+        names = []
+        for line in Path(path).read_text().splitlines():
+            fields = line.split("\t")
+            if not line.startswith("#") and len(fields) > 1 and fields[1].startswith("SDFH"):
+                names.append(fields[0])
+        if not names:
+            raise Failure(f"{path} names no register")
+        watches[level] = names
 
     unknown = [level for level in args.levels if level not in LEVELS]
     if unknown:
@@ -99,7 +189,10 @@ def main():
     failed = []
     for level in args.levels:
         print(f"{level}:")
-        if not check_level(level, args.rtl.resolve(), args.build, model):
+        netlist = Path(netlists[level]) if level in netlists else None
+        if netlist is not None and not netlist.is_file():
+            raise Failure(f"{netlist} is missing")
+        if not check_level(level, args.rtl.resolve(), args.build, model, netlist, watches.get(level, ())):
             failed.append(level)
     figures = f"{len(args.levels)} levels in {time.time() - start:.0f} s"
     if failed:
