@@ -160,8 +160,15 @@ signoff:
 	  test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || { echo "$$name: sign-off exit status $$(cat build/signoff/$$name.status 2>/dev/null || echo missing)"; status=1; }; \
 	  tail -n 1 build/signoff/$$name.log 2>/dev/null; \
 	done; \
-	$(MAKE) scan-shift hierarchy || status=1; \
+	$(MAKE) scan-shift fourstate-eco hierarchy || status=1; \
 	exit $$status
+
+# The ECO's netlist from reset, with the spare registers that it uses watched
+.PHONY: fourstate-eco
+
+fourstate-eco:
+	$(PYTHON) tests/fourstate/reset_check.py fes_phy --netlist fes_phy=$(LAYOUT_fes_phy)/6_final.v \
+	  --watch fes_phy=$(LAYOUT_fes_phy)/eco_spares.tsv --build build/fourstate_eco
 
 scan-shift:
 	@status=0; \
@@ -284,5 +291,5 @@ handoff:
 	$(PYTHON) checks/clock_report.py --run "$(RUN)" --mode func --threads $(HANDOFF_JOBS) --parasitics "$(PARASITICS)" \
 	  $(clock_options) --work $(HANDOFF_WORK)/clock_tree --output $(HANDOFF_DIR)/clock_report.txt || test $$? -eq 1
 	$(PYTHON) checks/handoff_manifest.py write --handoff $(HANDOFF_DIR) --build $(BUILD_DIR) --run "$(RUN)" \
-	  --sources $(HANDOFF_WORK)/sources.txt
+	  --sources $(HANDOFF_WORK)/sources.txt $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_$(level)))
 	$(PYTHON) checks/handoff_manifest.py check --handoff $(HANDOFF_DIR) --build $(BUILD_DIR)

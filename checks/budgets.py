@@ -269,7 +269,7 @@ def check(args):
         f"{timing['setup']:.0f} ps setup, {timing['hold']:.0f} ps hold",
         f"  derates             5% early and late, 10% on the typical-only SRAM",
         *hierarchy.facts_lines(facts),
-        *(f"  budgets {level:<11} {path}" for level, path in sorted(budget_files.items()) if level in budgets),
+        *(f"  budgets {level:<11} {hierarchy.repository_path(path)}" for level, path in sorted(budget_files.items()) if level in budgets),
         f"  run time            {seconds:.0f} s",
         "",
         "Mean register arrival of each partition copy, with derates (ps):",

@@ -856,14 +856,30 @@ def count_range(values):
     return str(low) if low == high else f"{low} to {high}"
 
 
+LEVEL_PATH_OPTIONS = ("--netlist", "--spef-ss", "--spef-ff", "--odb")
+PATH_OPTIONS       = ("--sdc", "--doc", "--readme", "--out")
+
+
+def argument_path(option, value):
+    """An option's value with its file named relative to the repository."""
+    if option in LEVEL_PATH_OPTIONS:
+        level, separator, path = value.partition("=")
+        return f"{level}={hierarchy.repository_path(path)}" if separator and path else value
+    if option in PATH_OPTIONS:
+        return hierarchy.repository_path(value)
+    return value
+
+
 def command_lines(argv):
     lines = ["python3 checks/bus_plan.py"]
+    option = None
     for word in argv:
         if word.startswith("--"):
+            option, separator, value = word.partition("=")
             lines[-1] += " \\"
-            lines.append("    " + word)
+            lines.append("    " + (f"{option}={shlex.quote(argument_path(option, value))}" if separator else word))
         else:
-            lines[-1] += " " + shlex.quote(word)
+            lines[-1] += " " + shlex.quote(argument_path(option, word))
     return lines
 
 
@@ -1196,7 +1212,7 @@ def check(args, argv):
         *hierarchy.facts_lines(facts["SS"]),
         f"  sessions            SS {sessions['SS']:.0f} s, FF {sessions['FF']:.0f} s",
         f"  run time            {seconds:.0f} s",
-        f"  document            {doc}",
+        f"  document            {hierarchy.repository_path(doc)}",
         "",
         f"  {'segment':<8} {'bits':>5} {'setup SS':>9} {'spread':>7} {'hold FF':>8} {'spread':>7}",
     ]
@@ -1211,13 +1227,7 @@ def check(args, argv):
 
 
 def display_path(path):
-    if path is None:
-        return "none"
-    path = pathlib.Path(path)
-    try:
-        return str(path.relative_to(hierarchy.ROOT))
-    except ValueError:
-        return str(path)
+    return "none" if path is None else hierarchy.repository_path(path)
 
 
 def main():

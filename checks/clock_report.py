@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+import hierarchy
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 INSERTION_PS = 590.0
 SKEW_PS = 100.0
@@ -149,6 +151,11 @@ def agreed_arrivals(levels, figures):
     return lines, ff_mean, window * ratio
 
 
+def level_path(item):
+    level, separator, path = item.partition("=")
+    return f"{level}={hierarchy.repository_path(path)}" if separator and path else item
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock tree excerpt from clock_tree.py at SS and FF.")
     parser.add_argument("--mode", default="func")
@@ -169,7 +176,7 @@ def main():
         f"  run          {args.run}",
         f"  mode         {args.mode}",
         f"  parasitics   {args.parasitics}",
-        f"  netlists     {' '.join(args.netlist)}",
+        f"  netlists     {' '.join(level_path(item) for item in args.netlist)}",
         "",
     ]
     status = 0

@@ -10,6 +10,8 @@ import pathlib
 import subprocess
 import sys
 
+from hierarchy import repository_path
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = ("fes_phy", "fes_map", "fes_top")
 NAME = "MANIFEST"
@@ -47,8 +49,8 @@ def handed_files(folder):
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-def signoff_report(build, level):
-    path = build / "signoff" / level / "report.json"
+def signoff_report(build, name):
+    path = build / "signoff" / name / "report.json"
     if not path.is_file():
         raise ManifestFault(f"missing sign-off report {path}")
     try:
@@ -98,7 +100,8 @@ def write(args):
             raise ManifestFault(f"unreadable source line: {line}")
         sources[words[0]] = words[1]
 
-    reports = {level: signoff_report(build, level) for level in LEVELS}
+    runs = dict(item.split("=", 1) for item in args.signoff)
+    reports = {level: signoff_report(build, runs.get(level, level)) for level in LEVELS}
     inputs = {}
     for level, (path, report) in reports.items():
         for key, digest in report["inputs"].items():
@@ -112,11 +115,11 @@ def write(args):
         f"run      {args.run}",
         f"commit   {git('rev-parse', 'HEAD')}",
         f"tree     {'clean' if not status else f'{len(status.splitlines())} tracked files differ from the commit'}",
-        f"build    {build.absolute()}",
+        f"build    {repository_path(build)}",
         "",
     ]
     for level, (path, report) in reports.items():
-        lines.append(f"signoff  {level} report {sha256(path)} {path}")
+        lines.append(f"signoff  {level} report {sha256(path)} {repository_path(path)}")
         lines.append(f"signoff  {level} verdict {verdict_line(report)}")
         lines.append(f"signoff  {level} version {report['version']}, release {str(report.get('release')).lower()},"
                      f" {len(report['inputs'])} inputs recorded")
@@ -136,10 +139,11 @@ def write(args):
                 judged = f"{'judged' if recorded == digest else 'DIFFERS'}:{level}"
                 if recorded != digest:
                     break
-        lines.append(f"file     {digest} {(folder / name).stat().st_size} {name} {judged} {source}")
+        size = (folder / name).stat().st_size
+        lines.append(f"file     {digest} {size} {name} {judged} {repository_path(source)}")
 
     (folder / NAME).write_text("\n".join(lines) + "\n")
-    print(f"handoff_manifest: wrote {folder / NAME}, {len(handed_files(folder))} files")
+    print(f"handoff_manifest: wrote {repository_path(folder / NAME)}, {len(handed_files(folder))} files")
     return 0
 
 
@@ -174,9 +178,9 @@ def read_manifest(path):
 def check(args):
     folder = pathlib.Path(args.handoff)
     manifest = read_manifest(folder / NAME)
-    build = pathlib.Path(args.build or manifest["build"])
+    build = pathlib.Path(args.build) if args.build else ROOT / manifest["build"]
     failures = []
-    report = [f"Hand-off {folder.resolve()} against its manifest", ""]
+    report = [f"Hand-off {repository_path(folder)} against its manifest", ""]
 
     # Files against the manifest
     present = set(handed_files(folder))
@@ -206,10 +210,10 @@ def check(args):
         source = pathlib.Path(entry["source"])
         source = source if source.is_absolute() else ROOT / source
         if not source.is_file():
-            failures.append(f"source of {name} is gone ({source})")
+            failures.append(f"source of {name} is gone ({repository_path(source)})")
             moved += 1
         elif sha256(source) != entry["digest"]:
-            failures.append(f"source of {name} changed since the hand-off ({source})")
+            failures.append(f"source of {name} changed since the hand-off ({repository_path(source)})")
             moved += 1
     report.append(f"  sources        {moved} gone or changed")
 
@@ -220,8 +224,10 @@ def check(args):
             failures.append(f"no sign-off run of {level} in the manifest")
             continue
         path = build / "signoff" / level / "report.json"
+        if len(recorded["report"]) > 1:
+            path = build / pathlib.Path(recorded["report"][1]).relative_to("build")
         if not path.is_file():
-            failures.append(f"sign-off report of {level} is gone ({path})")
+            failures.append(f"sign-off report of {level} is gone ({repository_path(path)})")
         elif sha256(path) != recorded["report"][0]:
             failures.append(f"sign-off report of {level} is of another run now")
         report.append(f"  {level:<14} {' '.join(recorded.get('verdict', ['no verdict']))}")
@@ -248,6 +254,8 @@ def main():
     writer.add_argument("--build", required=True)
     writer.add_argument("--run", required=True)
     writer.add_argument("--sources", required=True, help="lines of hand-off file and source path")
+    writer.add_argument("--signoff", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off run of a level, when it is not named after the level")
     checker = commands.add_parser("check")
     checker.add_argument("--handoff", required=True)
     checker.add_argument("--build", help="build folder of the run (default the manifest's)")

@@ -51,6 +51,37 @@ def level_paths(items, option):
     return paths
 
 
+def link_targets():
+    """Symbolic links at the top of the repository and of its build folder, deepest target first."""
+    links = []
+    for folder in (ROOT, ROOT / "build"):
+        if not folder.is_dir():
+            continue
+        for entry in folder.iterdir():
+            if entry.is_symlink():
+                links.append((entry.resolve(), entry.relative_to(ROOT)))
+    return sorted(links, key=lambda link: len(link[0].parts), reverse=True)
+
+
+def repository_path(path):
+    """A file as the documents name it, relative to the repository root.
+
+    The build folder is often a link to a cache, so a path is matched as given
+    and resolved, against the root and against the target of each link. A path
+    outside the repository is written as given."""
+    given = pathlib.Path(os.path.abspath(path))
+    if given.is_relative_to(ROOT):
+        return given.relative_to(ROOT).as_posix()
+    resolved = given.resolve()
+    for target, link in link_targets():
+        for candidate in (given, resolved):
+            if candidate.is_relative_to(target):
+                return (link / candidate.relative_to(target)).as_posix()
+    if resolved.is_relative_to(ROOT):
+        return resolved.relative_to(ROOT).as_posix()
+    return str(path)
+
+
 def require_file(path, what):
     if not path.is_file():
         raise CheckFailed(f"missing {what}: {path}")

@@ -99,7 +99,7 @@ def main():
             continue
         percent = 100.0 * counts["SLVT"] / total
         print(f"  {level:<10} {total:8d} {counts['SLVT']:8d} {counts['LVT']:8d} {counts['RVT']:8d} "
-              f"{percent:8.1f}  {path}")
+              f"{percent:8.1f}  {hierarchy.repository_path(path)}")
         if percent > LIMIT_PCT:
             failures.append(f"{level} SLVT {percent:.1f}% (at most {LIMIT_PCT:.0f}%)")
     print()

@@ -50,7 +50,9 @@
       "+test=overflow",
       "+test=transmit",
       "+test=registers +ft_enable=0",
-      "+test=reset"
+      "+test=reset",
+      "+test=rpf_sent",
+      "+test=rpf_received"
     ]
   },
   "spec": "doc/specification.rst",

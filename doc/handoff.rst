@@ -111,7 +111,9 @@ version of the sign-off command. It then lists every handed-off file with its
 SHA-256, its size and its source. Where the sign-off run read a file (the GDS, the
 SDC and the partition views) and recorded its checksum, the manifest marks the file
 ``judged`` when the checksums agree and ``DIFFERS`` when they do not. The netlist and
-the sign-off parasitics are marked ``output``, because the run wrote them.
+the sign-off parasitics are marked ``output``, because the run wrote them. Every
+path in the manifest is relative to the repository root (``build`` for the build
+folder), so the manifest reads the same from any checkout.
 
 ``checks/handoff_manifest.py check`` compares a hand-off folder with its manifest.
 It fails on a missing or extra file, a changed checksum, another commit, a source
