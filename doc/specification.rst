@@ -1316,6 +1316,34 @@ A fix takes a spare into use in metal as follows:
 5. Reroute only the changed nets, and sign the fix off against the released layout
    with a [frozen] table that allows the spares alone to change.
 
+Release 1.2 (the remote PHY fault, sections 3.2 and 3.6) is the first such fix. It
+takes 12 of the 425 spares of ``fes_phy`` into use (``eco/rpf/eco.tcl``), so that
+each of its four copies keeps 413, and ``fes_map`` and the top keep all of theirs.
+Because SDFHx1 has no reset pin and the received bit must clear on reset, the hold
+multiplexer of the received RPF is built on the inverted data and state, and a NOR2
+with the inverted reset gives the register its synchronous reset. The spares taken
+are listed below.
+
+=====================  ==================================================
+Spare                  Function in release 1.2
+=====================  ==================================================
+``spare_c14_buf_0``    multiframe lock towards the transmit overhead
+``spare_c03_nor2_0``   index 0 and out of multiframe lock
+``spare_c03_ao22_0``   next state of ``u_tx_overhead.overhead_block[12]``
+``spare_c14_sdfh_0``   received RPF, read at ``RX_OVERHEAD[3]``
+``spare_c14_inv_0``    ``take``, from its register's QN
+``spare_c14_ao22_0``   hold multiplexer of the received RPF, inverted
+``spare_c14_nor2_0``   synchronous reset of the received RPF
+``spare_c00_buf_0``    ``rx_block0[12]`` towards the received RPF
+``spare_c08_buf_0``    ``rx_block0[12]`` towards the received RPF
+``spare_c15_nand2_0``  ``RX_OVERHEAD`` address, inverted
+``spare_c15_nor2_0``   read term of ``RX_OVERHEAD[3]``
+``spare_c15_ao22_0``   next state of ``u_regs.reg_rdata[3]``
+=====================  ==================================================
+
+The spare register in use keeps its clock leaf and its place in its scan chain, and
+loads the received RPF in function. Every other spare register still loads 0.
+
 12. Clocking
 ============
 
