@@ -39,6 +39,12 @@ function-rpf: rpf-sources
 	signoff run signoff/fes_phy_rpf.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy_rpf
 	signoff run signoff/fes_top_rpf.toml --only $(FUNCTION_CHECKS_fes_top) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_top_rpf
 
+# Each bench of release 1.2 against the sources broken in one way (outside CI)
+.PHONY: rpf-faults
+
+rpf-faults:
+	tests/rpf/run_faults.sh
+
 # fes_phy is judged on the database that CI placed, the other levels on their
 # synthesized netlists.
 early: flow-ci synth-fes_map synth-fes_top
