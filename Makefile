@@ -84,6 +84,7 @@ hierarchy:
 	$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(LAYOUT_$(level))/6_final.odb) || status=1; \
 	$(PYTHON) checks/channels.py build/fes_top/6_final.odb || status=1; \
 	FES_LEVEL=fes_top FES_BUILD=build/fes_top PORT_STUBS_DB=build/fes_top/6_final.odb \
+	  PORT_STUBS_RUNS="$(foreach level,$(PARTITIONS),$(level)=$(SIGNOFF_$(level)))" \
 	  $(OPENROAD) -exit -no_init -threads 1 checks/port_stubs.tcl || status=1; \
 	exit $$status
 

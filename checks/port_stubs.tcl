@@ -10,8 +10,9 @@
 # pins (no cell of the top):
 #   - the distance from the port to the farthest partition pin on its net
 #     (centres, Manhattan) is at most PORT_STUBS_LIMIT um (default 2.0);
-#   - the partition's own sign-off run (build/signoff/MASTER/report.json)
-#     passed its port_buffers item, which finds a buffer at each of its ports.
+#   - the partition's own sign-off run (build/signoff/MASTER/report.json, or
+#     the run that PORT_STUBS_RUNS names for it, as MASTER=NAME pairs) passed
+#     its port_buffers item, which finds a buffer at each of its ports.
 # It prints each port group with its count and distances, and fails on a
 # port over the limit or a partition without that passing item.
 # Run on a routed top:
@@ -27,6 +28,13 @@ if {[info exists ::env(PORT_STUBS_LIMIT)]} {
 set signoff_dir build/signoff
 if {[info exists ::env(PORT_STUBS_SIGNOFF)]} {
   set signoff_dir $::env(PORT_STUBS_SIGNOFF)
+}
+set runs [dict create]
+if {[info exists ::env(PORT_STUBS_RUNS)]} {
+  foreach pair $::env(PORT_STUBS_RUNS) {
+    lassign [split $pair =] master run
+    dict set runs $master $run
+  }
 }
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -72,7 +80,11 @@ foreach bterm [$block getBTerms] {
 
 # Each partition's own run found a buffer at each of its ports
 foreach master [dict keys $masters] {
-  set report $signoff_dir/$master/report.json
+  set run $master
+  if {[dict exists $runs $master]} {
+    set run [dict get $runs $master]
+  }
+  set report $signoff_dir/$run/report.json
   if {![file exists $report]} {
     lappend failures "no sign-off report of $master at $report"
     continue
