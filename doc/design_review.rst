@@ -206,7 +206,7 @@ fixed. Each is entered as a finding of its own, with the same columns.
 
 The plan for release 1.2 adds the remote PHY fault (Manaslu-FES Specification,
 sections 3.2, 3.5 and 3.6) as a metal-only change on the spare cells of release 1.1.
-It was read against the released RTL of fes_phy, the records of run R16 and the
+It was read against the released RTL of fes_phy, the records of run R16 (release 1.1) and the
 documentation of the sign-off command. The findings are listed in the table below,
 with the same columns. E2 and E3 concern the sign-off of the release rather than its
 function, and are entered as minor.
@@ -265,7 +265,12 @@ layout and flat timing runs named above belong to ``make signoff``; of those onl
 four-state reset simulation has run so far. Rows whose covering run has not run
 are not closed.
 
-The rows of section 4 are covered by the ``fes_phy_rpf`` sign-off run (its ``equiv``
-and ``frozen`` items and the patched ``fes_phy`` testbench), the release record and
-the ``--record`` rows of the release run of release 1.2. None of these has run yet,
-so those rows are not closed.
+The rows of section 4 are covered by run R17, the release run of release 1.2: E1 by
+the ``equiv`` item of ``fes_phy_rpf`` (3,527 registers' next states proved equal to
+the synthesized patched RTL) and its bench, whose ``rpf_sent`` test checks block 1's
+CRC with RPF set; E2 by the ``frozen`` item of ``fes_phy_rpf`` (six kept items, no
+change) and the digests of the top's final database, DEF and netlist, equal to run
+R16's (``runs/r17_release.rst``, section 5); E3 by the top's SIGNOFF OPEN on the
+``fes_top_rpf:electrical`` row alone and the rows of ``fes_phy_rpf`` and
+``fes_top_rpf`` that R17's ``--record`` wrote into ``runs/signoff.csv``. All three
+rows are closed.

@@ -13,6 +13,13 @@ starts no stage of the flow, so it hands off the layouts as they stand, and it f
 when a file is missing. ``RUN`` names the run that made the layouts and is written
 into the manifest and the clock report.
 
+From release 1.2 the ``fes_phy`` files are those of the metal-only change on the
+spares of release 1.1 (``build/rpf/fes_phy``, signed off as ``fes_phy_rpf``), and the
+top's GDS is the top's own layout merged again with them (``build/rpf/fes_top``). The
+top's netlist, parasitics and models are written from release 1.1's top database,
+which the change leaves as it is, with the new ``fes_phy`` models inside, and its
+sign-off run is ``fes_top_rpf``. The manifest names the sign-off run of each level.
+
 The hand-off folder holds one folder for each level, the partition port budgets
 (``budgets.rst``), the bus plan (``bus_plan.rst``), the clock report excerpt
 (``clock_report.txt``) and the manifest (``MANIFEST``).
@@ -66,13 +73,13 @@ following table.
 Corner  Arrival at the registers that face the ports             Tolerance
 ======  =======================================================  ===========
 SS      520 ps after the ``clk`` port                            15 ps
-FF      349.5 ps after the ``clk`` port (run R16)                10.1 ps
+FF      349.6 ps after the ``clk`` port (run R17)                10.1 ps
 ======  =======================================================  ===========
 
 The SS figure is the design's target, to which the tree is built. The FF figure is the
 mean register arrival of the signed-off tree at FF, and its tolerance is the SS
-tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 349.5 / 519.6 in
-run R16). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
+tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 349.6 / 519.6 in
+run R17). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
 layouts handed off, and its figures are the ones that apply to them.
 
 ``clock_report.txt`` gives the insertion delay from ``clk`` to every flop against its
@@ -142,7 +149,7 @@ buffer. The project's own ``checks/port_stubs.tcl`` stands in for it and passes
 (Manaslu-FES Specification, section 11.7). The verdict line of each level's sign-off run
 is recorded in the manifest, so the hand-off carries that open item with it.
 
-Every partition port is within its budget at SS and FF (``make budgets`` on run R16);
+Every partition port is within its budget at SS and FF (``make budgets`` on run R17);
 the reset into ``fes_phy``, whose 200 ps budget is the smallest, arrives 138.8 ps after the partitions' mean
 register arrival at SS against 200 ps. Every level holds spare cells
 for metal-only fixes (Manaslu-FES Specification, section 11.9), listed with their

@@ -1427,18 +1427,18 @@ fails on a difference beyond 15 ps.
 At FF the agreed arrival is the mean register arrival that the signed-off tree gives at
 FF. Its tolerance is the SS tolerance scaled by the ratio of the FF and SS means. The
 cells and wires of the tree change speed together between the corners (the ratio of
-each level's means lies between 0.671 and 0.674 in run R16), so the 15 ps window at SS
+each level's means lies between 0.671 and 0.674 in run R17), so the 15 ps window at SS
 corresponds to the scaled window at FF. ``checks/clock_report.py`` derives the FF
-arrival and its tolerance from each run that it reports. The figures of run R16
-(release 1.1) are listed below. They are means over its 25,687 flops, spare registers
-included, without derates. Release 1.0 (run R13) gave 354.3 ps within 10.1 ps, and
-run R15 gave 346.2 ps within 10.1 ps.
+arrival and its tolerance from each run that it reports. The figures of run R17
+(release 1.2) are listed below. They are means over its 25,687 flops, spare registers
+included, without derates. Release 1.0 (run R13) gave 354.3 ps within 10.1 ps, run R15
+gave 346.2 ps and release 1.1 (run R16) 349.5 ps, each within 10.1 ps.
 
 ======  ==============  =========  ===================================================
-Corner  Agreed arrival  Tolerance  Derivation (run R16)
+Corner  Agreed arrival  Tolerance  Derivation (run R17)
 ======  ==============  =========  ===================================================
 SS      520 ps          15 ps      design target, achieved mean 519.6 ps
-FF      349.5 ps        10.1 ps    achieved mean 349.5 ps, tolerance 15 x 349.5 / 519.6
+FF      349.6 ps        10.1 ps    achieved mean 349.6 ps, tolerance 15 x 349.6 / 519.6
 ======  ==============  =========  ===================================================
 
 12.4 Port budgets

@@ -404,6 +404,41 @@ parasitics.
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,919.4 (sign-off, 67.1 of spares)
 
+   * - R17
+     - fes_phy_rpf
+     - 0bb51c1
+     - release 1.2: the remote PHY fault in metal on R16's fes_phy, 12 spares, 36 nets
+       rerouted, every cell where it was; one ``make signoff`` from an empty build;
+       sign-off PASS
+     - +7.2 (sign-off)
+     - 0 (sign-off)
+     - +2.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,561.6 (sign-off, 54.3 of spares)
+   * - R17
+     - fes_map
+     - 0bb51c1
+     - release 1.2, same run; the same files as R16; sign-off PASS
+     - +8.9 (sign-off)
+     - 0 (sign-off)
+     - +1.4 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 6,104.2 (sign-off, 124.5 of spares)
+   * - R17
+     - fes_top_rpf
+     - 0bb51c1
+     - release 1.2, same run; R16's database on the ECO's views, GDS merged again;
+       sign-off OPEN (electrical: tool item); flat, clock, bus plan, budgets and spares
+       pass; port stub check failed in the run on the report's name, passes at 73cae89
+     - +30.4 (sign-off); flat +30.4
+     - 0 (sign-off); flat 0
+     - +15.5 (sign-off); flat +5.3 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,919.4 (sign-off, 67.1 of spares)
+
 2. Records
 ==========
 
@@ -432,9 +467,10 @@ build, every level signed off, its flat checks and hand-off) and ``r15_release.r
 (release 1.1 in runs R14 and R15: spare cells in every level, repeatable placement, tie
 cells of the partition pins, the top's west ports, every level signed off again) and
 ``r16_release.rst`` (release 1.1 from one ``make signoff`` of an empty build, the
-reset station's scan link, the repeat of the top).
+reset station's scan link, the repeat of the top) and ``r17_release.rst`` (release
+1.2: the remote PHY fault as a metal-only change on the spares of ``fes_phy``).
 ``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
-of run R16, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
+of run R17, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
 ``r15_handoff_manifest.txt`` and ``r16_handoff_manifest.txt`` the manifests of the
 hand-offs of runs R12, R13, R15 and R16. The layout pictures of the placed and routed levels are in ``img/``.
 

@@ -8,13 +8,96 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_top routed](runs/img/fes_top_route_r16.png)
+![fes_phy routed, release 1.2](runs/img/fes_phy_route_r17.png)
 
-The picture shows the routed top of run R16 (release 1.1): the four `fes_phy` copies on
-the south edge, `fes_map` on the north edge and the top's own cells in the band
-between, under the M7 to M9 grid.
+The picture shows the routed `fes_phy` of run R17 (release 1.2), the level that the
+release changes in metal: the eight deskew SRAMs in the middle and the logic around
+them, with its pins along the edges. The spares taken into use are
+marked in `runs/img/spares_fes_phy.png`, and the routed top of release 1.1, which
+release 1.2 keeps, is `runs/img/fes_top_route_r16.png`.
 
-## Status: release 1.1
+## Status: release 1.2
+
+Release 1.2 is run R17: one `make signoff SIGNOFF_ARGS=--record` of a clean clone of
+commit 0bb51c1 with an empty build folder, at the thread counts pinned in the flow,
+from 22:02:30 to 01:10:55 (3 h 08 min, exit status 2, section below; `runs/r17_release.rst`). It
+builds release 1.1 again from its committed RTL and scripts, makes the remote PHY fault
+(specification, sections 3.2, 3.5 and 3.6) as a metal-only change on the spares of
+`fes_phy`, and signs off the released configurations. Its verdicts:
+
+- `fes_phy_rpf` (the ECO's `fes_phy`, in all four copies): **SIGNOFF PASS**, 29 checks
+  passed (setup +7.2 ps at SS, hold +2.2 ps at FF, static drop 0.60%), with its
+  `[frozen]` table against release 1.1's final database (base layers, ports, pins, pin
+  order, outline and clock tree unchanged) and its goals met (no cell added, removed,
+  moved or resized; 36 nets rerouted);
+- `fes_map`: **SIGNOFF PASS**, 26 checks passed (setup +8.9 ps, hold +1.4 ps, static
+  drop 0.55%), the same database as release 1.1;
+- `fes_top_rpf` (release 1.1's top on the ECO's `fes_phy`): **SIGNOFF OPEN**, 28 checks passed
+  (setup +30.4 ps, hold +15.5 ps, levels on both partitions' runs of R17, clocks,
+  routing, DRC, LVS, IR 0.81%), open: `electrical`, the same `tool:` item as release
+  1.1's top, now with a pending row of its own (`fes_top_rpf:electrical`).
+
+The top is not signed off. Its database, DEF and netlist are release 1.1's own files
+(the same SHA-256 as run R16's), and its GDS is merged again with the new `fes_phy`,
+in which only the `fes_phy` cell differs.
+
+What changed against release 1.1:
+
+| Change | Where |
+|---|---|
+| RPF sent in bit 12 of block 0, 1 while the instance's own receive side is out of multiframe lock; `RX_OVERHEAD[3]` gives the RPF of the last CRC-good frame | specification 3.2, 3.5, 3.6 and 8.2, interface 5.4, `eco/rpf/rtl.patch`, `eco/rpf/model.patch` |
+| The change made in metal on release 1.1's routed `fes_phy`: 12 of its 425 spares taken into use (3 AO22, 3 NOR2, 3 BUFx2, a NAND2, an INVx2 and one SDFHx1), 34 nets routed again, every cell and fill cell where it was | `eco/rpf/find_nets.py`, `eco/rpf/eco.tcl`, specification 11.9 |
+| Patched benches of `fes_phy` (`rpf_sent`, `rpf_received`) and of the top (`rpf_hold`), run with coverage and mutants in CI | `eco/rpf/tb.patch`, `make function-rpf`, `make rpf-faults` |
+| Sign-off of the released configurations `fes_phy_rpf`, `fes_map` and `fes_top_rpf`, each started as soon as its inputs are built | `signoff/fes_phy_rpf.toml`, `signoff/fes_top_rpf.toml`, `Makefile` |
+| The four-state reset test on the ECO's netlist, with every reset register and the used spare register watched | `tests/fourstate/reset_check.py`, `make fourstate-eco` |
+| The spare report judges the spares taken into use against the ECO's record and marks them in its picture | `checks/spares.py` |
+| Generated reports and manifests name every file relative to the repository | `checks/` |
+
+Spares taken and left, per `fes_phy` copy (`runs/spare_report.txt`): 1 of 34 SDFHx1,
+1 of 51 NAND2x1, 3 of 51 NOR2x1, 3 of 34 AO22x1, 1 of 34 INVx2 and 3 of 34 BUFx2 are
+in use, which leaves 413 spares (33 registers). `fes_map` and the top keep all of
+theirs.
+
+The project's own checks pass on R17's sign-off outputs, except one that the run
+itself could not judge: `make hierarchy` looked for `fes_phy`'s sign-off report under
+the base's name in its port stub check, so `make signoff` ended with status 2 after
+every other check had passed. The check now takes each partition's released run
+(`PORT_STUBS_RUNS`, commit 73cae89), and run again on R17's build it passes
+(2,248 ports, each within 2.0 um of its partition pin). No other file of the run was
+made again. The reports in `doc/` and `runs/` were written from R17's build at commit
+73cae89 and later, whose flow files are those of 0bb51c1; the figures below are from
+them and from sign-off's `report.json` of each run.
+
+| Target (specification) | Limit | Measured (run R17) | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy_rpf +7.2 ps, fes_map +8.9 ps, fes_top_rpf +30.4 ps, flat +30.4 ps | sign-off, `make hierarchy` |
+| Hold at FF | >= 0 | fes_phy_rpf +2.2 ps, fes_map +1.4 ps, fes_top_rpf +15.5 ps, flat +5.3 ps | sign-off, `make hierarchy` |
+| Flat timing in `shift` | >= 0 | setup +64.8 ps at SS, hold +5.3 ps at FF | `make hierarchy` |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 556.7 ps at SS, 369.8 ps at FF (flat) | `runs/clock_report.txt` |
+| Clock skew through the hierarchy | <= 100 ps | 68.2 ps at SS, 51.5 ps at FF (flat) | `runs/clock_report.txt` |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 519.6 ps at SS; 349.6 ps at FF, the agreed FF arrival (within 10.1 ps) | `runs/clock_report.txt` |
+| Instance clock pins matched | within 10 ps | 4.9 ps at SS, 4.9 ps at FF | `runs/clock_report.txt` |
+| Common trunk of the top's clock | at least 150 ps | 189.9 ps at SS (to `clock_trunk_3/Y`), 119.4 ps at FF | `runs/clock_report.txt` |
+| Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy_rpf 17.8 ps, fes_map 13.5 ps) | sign-off |
+| Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload`, patched |
+| Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload`, patched |
+| Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload`, patched |
+| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +66.4 ps at SS, hold +5.3 ps at FF | `doc/bus_plan.rst` |
+| Partition budgets against the layout | layout within budget | 64 port groups within budget at SS and at FF; `fes_phy` `rst_n` 138.8 ps against 200 ps at SS | `doc/budgets.rst` |
+| Placed cells | about 106,000 (107,997 in the size table, specification section 1.2) | 123,651 logic cells placed without tap, end, fill, decap and spare cells (fes_phy 16,682 x 4, fes_map 39,905, fes_top 17,018), 14.5% over the size table; 3,200 spare cells apart, 48 of them in use (12 in each `fes_phy`) | `runs/spare_report.txt` |
+| Spare cells | about 2% of each level's cell area, every row point within 20 um (partitions) or 30 um (top) | fes_phy 17 clusters (2.12%, farthest 18.0 um, 12 in use), fes_map 39 (2.04%, 14.2 um), fes_top 21 (2.30%, 28.0 um); every spare in use wired as the ECO's record says, every other one as inserted | `runs/spare_report.txt` |
+| SLVT share | <= 25% of cells | 9.4%, 13.9%, 7.7% | `make hierarchy` |
+| Top channels | <= 12 um | 11.90 um | `make hierarchy` |
+| Coverage, lines and branches | >= 90% | fes_phy_rpf 100% / 99.5%, fes_map 100% / 100%, fes_top_rpf 99.4% / 98.6% | sign-off, run R17 |
+| DRC and LVS | clean | DRC, LVS and routing pass at every level | sign-off |
+| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy_rpf 0.60%, fes_map 0.55%, fes_top_rpf 0.81% (estimates) | sign-off `report.json` |
+
+Figures that involve the SRAM rest on its typical-only model and are estimates.
+Release 1.0 stays as it was built, run R13 at commit b8725f4 (documents at 69cbc36),
+and release 1.1 as run R16 at commit 8467e53 (documents at 1ff8829); to rebuild either,
+check out its commit and run `make signoff` from an empty build folder.
+
+## Release 1.1
 
 Release 1.1 is run R16: one `make signoff SIGNOFF_ARGS=--record` of a clean clone of
 commit 8467e53 with an empty build folder, at the thread counts pinned in the flow,
@@ -128,9 +211,26 @@ the reset into `fes_phy`, missed by 0.3 ps in run R15 because a 48 um scan link 
 the top's reset station, met by 61.2 ps in R16; one `make signoff` from an empty build
 at the release commit (R16).
 
-Open: the `tool:` item on the top's port buffers (`signoff/pending`), which keeps the
-top at SIGNOFF OPEN; `checks/port_stubs.tcl` stands in for it. No trial metal-only fix
-has yet taken a spare cell into use.
+Closed in run R17 (release 1.2): the remote PHY fault as a metal-only change on the
+spares of release 1.1, with the patched RTL, model and benches as patches under
+`eco/rpf/`; the ECO stage that finds the base's nets by their function, takes the
+spares by name and routes only the changed nets; `fes_phy_rpf` signed off with its
+`[frozen]` table and goals, and equivalence of its netlist with the patched RTL
+(3,527 registers); the scan shift and four-state reset tests on the ECO's netlist; the
+spare report on the ECO's database; the review findings E1 to E3 (`doc/design_review.rst`,
+section 4) and G1 (generated documents name files relative to the repository).
+
+Open: the `tool:` items on the top's port buffers, `fes_top:electrical` and
+`fes_top_rpf:electrical` (`signoff/pending`), which keep the top at SIGNOFF OPEN, so
+the top is not signed off in either release; `checks/port_stubs.tcl` stands in for
+them. Five mutants survive, the same five as in release 1.1's runs, none of them in the
+code that release 1.2 changes: `fes_phy` 91 (the reset of `u_dsk_read.capturing`,
+masked by any reset of two cycles or more) and 95 and the top's 104 (saturation of
+the 32-bit event counters, which no short test reaches), and the top's 12 (one bit of
+the calendar select read in `u_deskew`) and 27 (the clock pin of a mapper counter
+gate inverted). No better test has been written for them. The top's bench checks the sent RPF exactly only
+in `rpf_hold` and in the synced workload, and the `fes_phy` bench accepts either value
+for a block 0 formed within 12 cycles of a change of lock.
 
 ## Rebuilding and handing off
 
@@ -142,6 +242,7 @@ From a clean checkout, with `build` an empty folder or a link to one:
     make clock-report RUN=NAME                        # runs/clock_report.txt
     make spares RUN=NAME                              # runs/spare_report.txt and runs/img/spares_*.png
     make handoff RUN=NAME                             # build/handoff, with its manifest check
+    make rpf-faults                                   # release 1.2's benches against broken sources
 
 The hand-off's manifest names the commit of the checkout, and its check fails when the
 checkout differs, so the generated documents are committed before `make handoff`
@@ -154,9 +255,10 @@ checkout differs, so the generated documents are committed before `make handoff`
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `phy/`, `map/`, `top/` |
 | `tb/` | testbenches `fes_phy_tb`, `fes_map_tb`, `fes_tb` |
 | `model/` | Python reference model, vector generator, Murphi models |
-| `tests/` | model tests, vectors (`cases/`), scan shift and four-state reset simulations, the clock-hold check on a routed database (`flow/`), damaged spare databases (`spares/`) |
+| `tests/` | model tests, vectors (`cases/`), scan shift and four-state reset simulations (RTL or gate netlist), the clock-hold check on a routed database (`flow/`), damaged spare databases (`spares/`), broken copies of release 1.2's sources (`rpf/`) |
 | `flow/` | SDC by mode, ORFS synthesis settings, the project's own floorplan, grid, placement, scan, clock and routing scripts |
-| `signoff/` | sign-off configurations, the locked limits, the pending list |
+| `eco/rpf/` | release 1.2: the RTL, model and testbench changes as patches, the net query and the metal-only ECO stage of `fes_phy`, its make rules |
+| `signoff/` | sign-off configurations (release 1.2 signs off `fes_phy_rpf`, `fes_map` and `fes_top_rpf`), the locked limits, the pending list |
 | `designs/` | design descriptions of each level |
 | `doc/` | specification, interface, budgets, review table, integration notes |
 | `runs/` | run table, run records and layout pictures |
@@ -169,19 +271,27 @@ and the `signoff` command, which is the project's sign-off. `rumur` is installed
 `make model` when missing.
 
 The test command is `make ci` (called by `.ci/run`): the model tests, the
-lock/design/bench/coverage/mutants checks of every level, the flow of `fes_phy` through global
-placement with its floorplan check, `signoff --early` on every level, and the
-four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
+lock/design/bench/coverage/mutants checks of every level on the committed RTL and on
+release 1.2's patched sources (`fes_phy_rpf`, `fes_top_rpf`, after `make rpf-sources`),
+the flow of `fes_phy` through global placement with its floorplan check,
+`signoff --early` on every level, and the four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
 `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`, `cts-LEVEL`,
 `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL` and `final-LEVEL`, and `make flow-all` takes every level to
 GDS in order; each stage redoes itself only when the content of its inputs changes.
 `make hierarchy` runs the project's own flat timing, clock tree, SLVT, channel and port stub
 checks on the final layout.
-`make signoff` takes every level to GDS (the two partitions side by side, then the
-top), runs `signoff run` on the two partitions side by side and then on the top, whose
-`levels` item reads their verdicts, then the scan shift test on every final netlist
-(`make scan-shift`) and `make hierarchy`. It runs outside CI; from an empty build it
-took 3 h 27 min on 15 cores in run R13 and 3 h 06 min in run R16. The thread count of each level's tools is fixed
+`make signoff` builds every level to GDS, then release 1.2's change: `make rpf-sources`
+applies the patches of `eco/rpf/` to a copy of the RTL, model, benches and vectors
+under `build/eco/rpf`, `synth-fes_phy_rpf` synthesizes the patched RTL with `fes_phy`'s
+settings, `eco-fes_phy_rpf` makes the change in metal on the base's final `fes_phy`
+(`build/rpf/fes_phy`), and `views-fes_phy_rpf`, `final-fes_phy_rpf` and
+`final-fes_top_rpf` write its views, its GDS and the top's GDS merged with it. Each
+released configuration is signed off as soon as its inputs are built (`fes_phy_rpf`
+beside `fes_map`'s flow, `fes_map` beside the top's flow, then `fes_top_rpf`, whose
+`levels` item reads the other two runs), and the scan shift test, the four-state
+reset test of the ECO's netlist (`make fourstate-eco`) and `make hierarchy` follow. It
+runs outside CI; from an empty build it took 3 h 27 min on 15 cores in run R13,
+3 h 06 min in run R16 (release 1.1, no ECO) and 3 h 08 min in run R17 (release 1.2, with the ECO). The thread count of each level's tools is fixed
 in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
 placement and routing repeat only at the same count. `optimize_mirroring` is not used,
 because its flips followed the memory layout of the session (a longer build folder name
