@@ -471,8 +471,9 @@ reset station's scan link, the repeat of the top) and ``r17_release.rst`` (relea
 1.2: the remote PHY fault as a metal-only change on the spares of ``fes_phy``).
 ``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
 of run R17, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
-``r15_handoff_manifest.txt`` and ``r16_handoff_manifest.txt`` the manifests of the
-hand-offs of runs R12, R13, R15 and R16. The layout pictures of the placed and routed levels are in ``img/``.
+``r15_handoff_manifest.txt``, ``r16_handoff_manifest.txt`` and
+``r17_handoff_manifest.txt`` the manifests of the hand-offs of runs R12, R13, R15, R16
+and R17. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

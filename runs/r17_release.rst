@@ -377,6 +377,9 @@ release run:
   ``tests/spares/eco_spares.tcl`` (``checks/README.rst``, section 12.5).
 - The port stub check in the release run itself, on the missing report.
 
+The hand-off (``make handoff RUN=R17`` at commit 2af9763) passed its manifest check,
+36 files, 17 of them as sign-off read them (``r17_handoff_manifest.txt``).
+
 7. Not Run or Unchecked
 =======================
 

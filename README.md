@@ -66,7 +66,9 @@ every other check had passed. The check now takes each partition's released run
 (2,248 ports, each within 2.0 um of its partition pin). No other file of the run was
 made again. The reports in `doc/` and `runs/` were written from R17's build at commit
 73cae89 and later, whose flow files are those of 0bb51c1; the figures below are from
-them and from sign-off's `report.json` of each run.
+them and from sign-off's `report.json` of each run. The hand-off of release 1.2 (`make handoff RUN=R17`
+at commit 2af9763, `runs/r17_handoff_manifest.txt`) carries the ECO's `fes_phy` views
+and GDS and the top's GDS merged with them, and passes its manifest check (36 files).
 
 | Target (specification) | Limit | Measured (run R17) | Source |
 |---|---|---|---|
