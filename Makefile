@@ -12,12 +12,11 @@ export TMPDIR := /tmp
 all: ci
 
 -include flow/flow.mk
--include eco/rpf/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: test-model function function-rpf flow-ci early fourstate
+ci: test-model function flow-ci early fourstate
 
 test-model:
 	$(MAKE) -C model test PYTHON=$(PYTHON)
@@ -31,19 +30,6 @@ function:
 	signoff run signoff/fes_phy.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy
 	signoff run signoff/fes_map.toml --only $(FUNCTION_CHECKS_fes_map) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_map
 	signoff run signoff/fes_top.toml --only $(FUNCTION_CHECKS_fes_top) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_top
-
-# Release 1.2's patched RTL, model and benches, built by rpf-sources
-.PHONY: function-rpf
-
-function-rpf: rpf-sources
-	signoff run signoff/fes_phy_rpf.toml --only $(FUNCTION_CHECKS_fes_phy) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_phy_rpf
-	signoff run signoff/fes_top_rpf.toml --only $(FUNCTION_CHECKS_fes_top) -j $(SIGNOFF_JOBS) --out build/signoff/function_fes_top_rpf
-
-# Each bench of release 1.2 against the sources broken in one way (outside CI)
-.PHONY: rpf-faults
-
-rpf-faults:
-	tests/rpf/run_faults.sh
 
 # fes_phy is judged on the database that CI placed, the other levels on their
 # synthesized netlists.
@@ -117,29 +103,30 @@ bus-plan:
 # ----------------------------------------------------------------------------
 .PHONY: signoff scan-shift handoff
 
-# Release 1.2 signs off the ECO's fes_phy (fes_phy_rpf), fes_map, and the top
-# on the ECO's views (fes_top_rpf). Each run has a target of its own, so that
-# one make can run them as their inputs are ready: the ECO and its sign-off
-# beside fes_map's flow, fes_map's sign-off beside the top's flow. Threads are
-# five for a partition and ten for the top, on 15 cores. A run's exit status
-# is kept in its folder, so that a failed run leaves the others going.
+# Each level's sign-off run has a target of its own, so that one make can
+# run them as their inputs are ready: fes_phy's run beside the top's flow once
+# its views are written, fes_map's beside it too, and the top's once both
+# partitions are signed off, since its levels item reads their verdicts.
+# Threads are five for a partition and ten for the top, on 15 cores. A run's
+# exit status is kept in its folder, so that a failed run leaves the others
+# going.
 PARTITIONS         := fes_phy fes_map
 SIGNOFF_LEVEL_JOBS ?= 5
 SIGNOFF_TOP_JOBS   ?= 10
-RELEASED           := fes_phy_rpf fes_map fes_top_rpf
+RELEASED           := fes_phy fes_map fes_top
 
 # Released sign-off run, layout folder and partition views of each level
-SIGNOFF_fes_phy := fes_phy_rpf
+SIGNOFF_fes_phy := fes_phy
 SIGNOFF_fes_map := fes_map
-SIGNOFF_fes_top := fes_top_rpf
-LAYOUT_fes_phy  := build/rpf/fes_phy
+SIGNOFF_fes_top := fes_top
+LAYOUT_fes_phy  := build/fes_phy
 LAYOUT_fes_map  := build/fes_map
 LAYOUT_fes_top  := build/fes_top
-VIEWS_fes_phy   := build/rpf/views
+VIEWS_fes_phy   := build/views
 VIEWS_fes_map   := build/views
-GDS_fes_phy     := build/rpf/fes_phy/6_final.gds
+GDS_fes_phy     := build/fes_phy/6_final.gds
 GDS_fes_map     := build/fes_map/6_final.gds
-GDS_fes_top     := build/rpf/fes_top/6_final.gds
+GDS_fes_top     := build/fes_top/6_final.gds
 
 .PHONY: signoff-runs $(addprefix signoff-,$(RELEASED))
 
@@ -149,16 +136,16 @@ signoff_run = @mkdir -p build/signoff && rm -f build/signoff/$(1).status && \
       > build/signoff/$(1).log 2>&1; echo $$? > build/signoff/$(1).status; } && \
   echo "$(1): $$(tail -n 1 build/signoff/$(1).log)"
 
-signoff-fes_phy_rpf: views-fes_phy_rpf final-fes_phy_rpf
-	$(call signoff_run,fes_phy_rpf,$(SIGNOFF_LEVEL_JOBS))
+signoff-fes_phy: views-fes_phy final-fes_phy
+	$(call signoff_run,fes_phy,$(SIGNOFF_LEVEL_JOBS))
 
 signoff-fes_map: final-fes_map
 	$(call signoff_run,fes_map,$(SIGNOFF_LEVEL_JOBS))
 
-signoff-fes_top_rpf: final-fes_top_rpf signoff-fes_phy_rpf signoff-fes_map
-	$(call signoff_run,fes_top_rpf,$(SIGNOFF_TOP_JOBS))
+signoff-fes_top: final-fes_top signoff-fes_phy signoff-fes_map
+	$(call signoff_run,fes_top,$(SIGNOFF_TOP_JOBS))
 
-signoff-runs: signoff-fes_top_rpf
+signoff-runs: signoff-fes_top
 
 signoff:
 	@status=0; \
@@ -167,15 +154,15 @@ signoff:
 	  test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || { echo "$$name: sign-off exit status $$(cat build/signoff/$$name.status 2>/dev/null || echo missing)"; status=1; }; \
 	  tail -n 1 build/signoff/$$name.log 2>/dev/null; \
 	done; \
-	$(MAKE) scan-shift fourstate-eco hierarchy || status=1; \
+	$(MAKE) scan-shift fourstate-final hierarchy || status=1; \
 	exit $$status
 
-# The ECO's netlist from reset, with the spare registers that it uses watched
-.PHONY: fourstate-eco
+# fes_phy's final netlist from reset, its spare registers watched
+.PHONY: fourstate-final
 
-fourstate-eco:
+fourstate-final:
 	$(PYTHON) tests/fourstate/reset_check.py fes_phy --netlist fes_phy=$(LAYOUT_fes_phy)/6_final.v \
-	  --watch fes_phy=$(LAYOUT_fes_phy)/eco_spares.tsv --build build/fourstate_eco
+	  --watch fes_phy=$(LAYOUT_fes_phy)/spares.tsv --build build/fourstate_final
 
 scan-shift:
 	@status=0; \

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/fes_pkg.sv",
     "rtl/common/fes_clkgate.sv",
+    "rtl/common/fes_revision.sv",
     "rtl/common/fes_reset_stage.sv",
     "rtl/map/fes_map.sv",
     "rtl/map/fes_map_context.sv",

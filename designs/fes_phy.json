@@ -4,6 +4,7 @@
     "rtl/common/fes_pkg.sv",
     "rtl/common/fes_sram_256x34.sv",
     "rtl/common/fes_clkgate.sv",
+    "rtl/common/fes_revision.sv",
     "rtl/common/fes_reset_stage.sv",
     "rtl/phy/fes_phy.sv",
     "rtl/phy/fes_phy_crc16.sv",

@@ -4,6 +4,7 @@
     "rtl/common/fes_pkg.sv",
     "rtl/common/fes_sram_256x34.sv",
     "rtl/common/fes_clkgate.sv",
+    "rtl/common/fes_revision.sv",
     "rtl/common/fes_sync.sv",
     "rtl/common/fes_reset_sync.sv",
     "rtl/common/fes_reset_stage.sv",

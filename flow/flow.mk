@@ -147,13 +147,15 @@ floorplan-$(1): synth-$(1) $$($(1)_VIEWS)
 	  $$(call openroad_stage,$(1),flow/$(1)/floorplan.tcl))
 
 pdn-$(1): floorplan-$(1)
-	$$(call run_stage,$(1),3_pdn,$(BUILD_DIR)/$(1)/2_floorplan.hash $(BUILD_DIR)/$(1)/2_floorplan.odb $(FES_ROOT)/flow/$(1)/pdn.tcl $$(call level_settings,$(1)),\
+	$$(call run_stage,$(1),3_pdn,$(BUILD_DIR)/$(1)/2_floorplan.hash $(BUILD_DIR)/$(1)/2_floorplan.odb $(FES_ROOT)/flow/$(1)/pdn.tcl \
+	  $(FES_ROOT)/flow/scripts/revision.tcl $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/3_pdn.odb,\
 	  $$(call openroad_stage,$(1),flow/$(1)/pdn.tcl))
 
 global-$(1): pdn-$(1)
 	$$(call run_stage,$(1),3_global_place,$(BUILD_DIR)/$(1)/3_pdn.hash $(BUILD_DIR)/$(1)/3_pdn.odb $(FES_ROOT)/flow/scripts/global_place.tcl \
-	  $(FES_ROOT)/flow/scripts/scan_chains.tcl $(FES_ROOT)/flow/scripts/spares.tcl $(FES_ROOT)/flow/$(1)/clock.tcl \
+	  $(FES_ROOT)/flow/scripts/scan_chains.tcl $(FES_ROOT)/flow/scripts/spares.tcl $(FES_ROOT)/flow/scripts/revision.tcl \
+	  $(FES_ROOT)/flow/$(1)/clock.tcl \
 	  $$(call level_settings,$(1)),\
 	  $(BUILD_DIR)/$(1)/3_global_place.odb,\
 	  $$(call openroad_stage,$(1),flow/scripts/global_place.tcl))

@@ -29,7 +29,7 @@ from fes_sequencer import (  # noqa: E402
 from fes_switch import ReceiveSwitch, TransmitSwitch  # noqa: E402
 
 NUM_SLOTS = 80
-ID_VALUE = 0x46455301
+ID_VALUE = 0x46455302
 ROUNDS_DEFAULT = 1023
 
 CONTROL = 0x004
@@ -301,11 +301,13 @@ class Shim:
 
         phy_words = []
         for phy in range(NUM_PHYS):
+            status = self.extractors[phy].status
+            rpf = int(not (status.frame_lock and status.mf_lock))
             line = []
             for half in range(2):
                 if word.hole[half]:
                     inserter = self.inserters[phy]
-                    line.append(inserter.fill(word.mfs, cbit, self.tx_switch.cr, self.rx_switch.ca))
+                    line.append(inserter.fill(word.mfs, cbit, self.tx_switch.cr, self.rx_switch.ca, rpf))
                 else:
                     line.append(blocks[4 * half + phy])
             phy_words.append((3, line))

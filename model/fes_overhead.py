@@ -60,6 +60,7 @@ def crc16(payload):
 class OverheadFields:
     c: int = 0
     omf: int = 0
+    rpf: int = 0
     cr: int = 0
     ca: int = 0
     group: int = 0
@@ -91,6 +92,7 @@ def encode_block0(fields):
     block = ordered_block(OCODE_FRAME)
     block |= (fields.c & 1) << 10
     block |= (fields.omf & 1) << 11
+    block |= (fields.rpf & 1) << 12
     block |= (fields.cr & 1) << 13
     block |= (fields.ca & 1) << 14
     block |= (fields.group & 0xFFFFF) << 16
@@ -116,6 +118,7 @@ def decode_block0(block):
     return OverheadFields(
         c=bits(block, 10, 1),
         omf=bits(block, 11, 1),
+        rpf=bits(block, 12, 1),
         cr=bits(block, 13, 1),
         ca=bits(block, 14, 1),
         group=bits(block, 16, 20),
@@ -152,10 +155,15 @@ class OverheadInserter:
         self.c = 0
         self.cr = 0
         self.ca = 0
+        self.rpf = 0
         self.pending = []
 
-    def fill(self, mfs, cbit, cr, ca):
-        """Overhead block for the next hole."""
+    def fill(self, mfs, cbit, cr, ca, rpf=0):
+        """Overhead block for the next hole.
+
+        rpf is 1 while the PHY's own receive side is out of multiframe lock
+        (release 1.2). It is taken with CR and CA as block 0 is formed.
+        """
         if mfs:
             self.index = 0
             self.frame = 0
@@ -163,10 +171,12 @@ class OverheadInserter:
         if self.index == 0:
             self.cr = cr
             self.ca = ca
+            self.rpf = rpf
             slot = frame_slot(self.frame, 0)
             fields = OverheadFields(
                 c=self.c,
                 omf=omf_of(self.frame),
+                rpf=self.rpf,
                 cr=self.cr,
                 ca=self.ca,
                 group=self.group,

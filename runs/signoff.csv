@@ -31,24 +31,6 @@ fes_phy,setup_slack_ns,0.00762
 fes_phy,synth_cells,14183
 fes_phy,timed_endpoints,16156
 fes_phy,wire_length_um,173224
-fes_phy_rpf,bench_rd_latency_cycles,3
-fes_phy_rpf,bench_rx_latency_max_cycles,43
-fes_phy_rpf,bench_rx_latency_min_cycles,39
-fes_phy_rpf,bench_tx_frames,254
-fes_phy_rpf,bench_tx_latency_cycles,3
-fes_phy_rpf,cell_area_um2,2561.59
-fes_phy_rpf,core_area_um2,10138.3
-fes_phy_rpf,die_area_um2,10581.6
-fes_phy_rpf,excepted_endpoints,2
-fes_phy_rpf,exceptions,4
-fes_phy_rpf,hold_slack_ns,0.00223
-fes_phy_rpf,max_delays_ns,1.882
-fes_phy_rpf,period_ns,0.941
-fes_phy_rpf,power_mw,48.3435
-fes_phy_rpf,setup_slack_ns,0.007227
-fes_phy_rpf,synth_cells,14120
-fes_phy_rpf,timed_endpoints,16158
-fes_phy_rpf,wire_length_um,173610
 fes_top,bench_bus_rx_cycles,3
 fes_top,bench_bus_spread_cycles,0
 fes_top,bench_bus_tx_cycles,3
@@ -68,22 +50,3 @@ fes_top,setup_slack_ns,0.030436
 fes_top,synth_cells,17583
 fes_top,timed_endpoints,24830
 fes_top,wire_length_um,247768
-fes_top_rpf,bench_bus_rx_cycles,3
-fes_top_rpf,bench_bus_spread_cycles,0
-fes_top_rpf,bench_bus_tx_cycles,3
-fes_top_rpf,bench_rx_blocks_per_cycle,7.9944
-fes_top_rpf,bench_tx_blocks_per_cycle,7.9938
-fes_top_rpf,cell_area_um2,2919.43
-fes_top_rpf,core_area_um2,79408.5
-fes_top_rpf,die_area_um2,80705.5
-fes_top_rpf,die_aspect,2
-fes_top_rpf,excepted_endpoints,356
-fes_top_rpf,exceptions,14
-fes_top_rpf,hold_slack_ns,0.015474
-fes_top_rpf,max_delays_ns,0.941
-fes_top_rpf,period_ns,0.941
-fes_top_rpf,power_mw,225.02
-fes_top_rpf,setup_slack_ns,0.030436
-fes_top_rpf,synth_cells,17583
-fes_top_rpf,timed_endpoints,24830
-fes_top_rpf,wire_length_um,247768

@@ -27,7 +27,7 @@ module fes_tb;
   // window of frames 8 to 23.
   localparam int  START_FRAME    = 14;
 
-  localparam logic [31:0] ID_VALUE = 32'h4645_5301;
+  localparam logic [31:0] ID_VALUE = 32'h4645_5302;
 
   // O-code of a faulty overhead block, neither a frame start nor another
   // overhead block, with sync and block type intact
@@ -734,6 +734,9 @@ module fes_tb;
   longint      tx_mf_count;
   longint      tx_words;
   block_t      tx_b0 [NUM_PHYS];
+  int          tx_rpf_rule  [NUM_PHYS];
+  int          tx_rpf_count [NUM_PHYS][2];
+  int          tx_rpf_mark  [NUM_PHYS][2];
   int          exp_cr;
   int          exp_ca;
   bit          obs_cr;
@@ -844,8 +847,12 @@ module fes_tb;
           entry_a = byte_allowed(0, slot, block[55:48]) ? block[55:48] : tx_byte_now[0][slot];
           entry_b = byte_allowed(1, slot, block[63:56]) ? block[63:56] : tx_byte_now[1][slot];
         end
+        if (tx_rpf_rule[k] != 2 && block[12] != tx_rpf_rule[k][0])
+          error($sformatf("PHY %0d frame %0d sends RPF %0d, expected %0d", k, tx_frame, block[12], tx_rpf_rule[k]));
+        tx_rpf_count[k][block[12]]++;
         expected = overhead_block0(tx_c, tx_frame >= 16, block[13], block[14],
                                    group_number[k], phy_number[k], entry_a, entry_b);
+        expected[12] = block[12];
         tx_b0[k] = block;
       end else begin
         expected = overhead_block(tx_oh, crc16(tx_b0[k][65:2]));
@@ -1529,9 +1536,13 @@ module fes_tb;
       idle_head[c]    = 0;
       idle_size[c]    = 0;
     end
+    // With no stream since the reset no receive side can be in lock, so
+    // every block 0 carries RPF 1. Otherwise either value is taken unless a
+    // test says which.
     for (int k = 0; k < NUM_PHYS; k++) begin
       phy_number[k]   = 8'h00;
       group_number[k] = 20'h0;
+      tx_rpf_rule[k]  = fe_run ? 2 : 1;
     end
     for (int s = 0; s < 64; s++) begin
       grant_mask[s]    = 8'h00;
@@ -1672,6 +1683,7 @@ module fes_tb;
         ring_word[k][s] = '0;
       for (int s = 0; s < ARRIVAL; s++)
         fe_arrival[k][s] = 0;
+      tx_rpf_count[k] = '{0, 0};
     end
     for (int s = 0; s < RING; s++) begin
       ring_index[s][0] = -1;
@@ -1760,6 +1772,7 @@ module fes_tb;
       phy_pause[k] = 0;
     end
     fe_run = 1'b1;
+    tx_rpf_rule = '{2, 2, 2, 2};
     if (debug)
       note($sformatf("far end delays %0d %0d %0d %0d", phy_delay(0), phy_delay(1), phy_delay(2), phy_delay(3)));
   endtask
@@ -1793,12 +1806,14 @@ module fes_tb;
     logic [79:0] word;
 
     mismatches = 0;
-    $readmemh("tests/cases/crc16.hex", crc_vectors);
+    if (crc16(64'h1 << 10) != 16'hA203)
+      mismatches++;
+    $readmemh("build/eco/rpf/tests/cases/crc16.hex", crc_vectors);
     for (int n = 0; n < vector_count; n++)
       if (crc16(crc_vectors[n][79:16]) != crc_vectors[n][15:0])
         mismatches++;
 
-    $readmemh("tests/cases/overhead.hex", overhead_vectors);
+    $readmemh("build/eco/rpf/tests/cases/overhead.hex", overhead_vectors);
     for (int n = 0; n < vector_count; n++) begin
       fields   = overhead_vectors[n][591:528];
       expected = overhead_block0(fields[0], fields[1], fields[2], fields[3], fields[23:4], fields[31:24],
@@ -1818,7 +1833,7 @@ module fes_tb;
     end
 
     // Transmit schedule at the full pace, R = 1 then R = 2
-    $readmemh("tests/cases/sequencer.hex", sequencer_vectors);
+    $readmemh("build/eco/rpf/tests/cases/sequencer.hex", sequencer_vectors);
     for (int n = 0; n < 12000; n++) begin
       int r     = n < 6000 ? 1 : 2;
       int w     = n < 6000 ? n : n - 6000;
@@ -2242,6 +2257,7 @@ module fes_tb;
         set_control(1'b1, 1'b1);
       end
     end
+    tx_rpf_rule = '{0, 0, 0, 0};
     $display("receive stream started at cycle %0d in frame %0d of 64-round frames", stream_start, START_FRAME);
     $display("all four PHYs locked by cycle %0d (%0d after the start)", locked_at, locked_at - stream_start);
     $display("deskew armed by cycle %0d (%0d), reading by cycle %0d (%0d)", armed_at,
@@ -3417,6 +3433,63 @@ module fes_tb;
   endtask
 
   // ==========================================================================
+  // Test: remote PHY fault with one receive stream held out of lock
+  // ==========================================================================
+  localparam int RPF_HELD = 2;
+
+  // Every PHY with a rule sent at least `least` block 0s under it since the mark
+  task automatic rpf_sent_since_mark(input string phase, input int least);
+    int value;
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      value = tx_rpf_rule[k];
+      if (value != 2 && tx_rpf_count[k][value] - tx_rpf_mark[k][value] < least)
+        error($sformatf("PHY %0d sent %0d block 0s with RPF %0d %s, expected at least %0d", k,
+                        tx_rpf_count[k][value] - tx_rpf_mark[k][value], value, phase, least));
+    end
+    tx_rpf_mark = tx_rpf_count;
+  endtask
+
+  task automatic test_rpf_hold();
+    set_rounds(1);
+    set_pace(1, 1);
+    plan_calendar(0, 0, 50, NUM_CLIENTS - 1);
+    program_calendar(0, 0);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+
+    // transmit with no stream: RPF 1 on every PHY
+    set_control(1'b1, 1'b0);
+    tx_rpf_mark = tx_rpf_count;
+    wait_cycles(20 * frame_cycles());
+    rpf_sent_since_mark("with no receive stream", 15);
+
+    // PHY 2 gets idles in place of its stream, and the other three lock
+    phy_garbage[RPF_HELD] = 1 << 30;
+    far_end_start(1, START_FRAME, 0, 0, 0, 0);
+    for (int k = 0; k < NUM_PHYS; k++)
+      if (k != RPF_HELD)
+        wait_status(phy_address(k, P_STATUS), 32'h3, 32'h3, 40 * frame_cycles());
+    reg_expect(phy_address(RPF_HELD, P_STATUS), 32'h0, 32'h3);
+    reg_expect(A_DESKEW_STATUS, 32'hB0, 32'hF0);
+    tx_rpf_rule = '{0, 0, 0, 0};
+    tx_rpf_rule[RPF_HELD] = 1;
+    tx_rpf_mark = tx_rpf_count;
+    wait_cycles(30 * frame_cycles());
+    rpf_sent_since_mark("with PHY 2 held out of lock", 25);
+    reg_expect(phy_address(RPF_HELD, P_STATUS), 32'h0, 32'h3);
+
+    // PHY 2's stream back: it locks and sends RPF 0 like the others
+    phy_garbage[RPF_HELD] = 0;
+    tx_rpf_rule[RPF_HELD] = 2;
+    wait_status(phy_address(RPF_HELD, P_STATUS), 32'h3, 32'h3, 40 * frame_cycles());
+    reg_expect(A_DESKEW_STATUS, 32'hF0, 32'hF0);
+    tx_rpf_rule[RPF_HELD] = 0;
+    tx_rpf_mark = tx_rpf_count;
+    wait_cycles(20 * frame_cycles());
+    rpf_sent_since_mark("after PHY 2 locked", 15);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   longint cycle_limit;
@@ -3452,8 +3525,13 @@ module fes_tb;
       "m4_reset_lock": test_m4_reset_lock();
       "fabric":    test_fabric();
       "resets":    test_resets();
+      "rpf_hold":  test_rpf_hold();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
+    // +rpf_hold appends the held-PHY test to another one, so that it needs
+    // no run of its own
+    if ($test$plusargs("rpf_hold") && test_name != "rpf_hold")
+      test_rpf_hold();
     wait_cycles(200);
     $display("%s: %0d transmit words, %0d client blocks received, %0d cycles", test_name, tx_words,
              rx_delivered, cycle);

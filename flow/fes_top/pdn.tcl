@@ -15,6 +15,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# Metal revision cells, held from here to the final database
+source flow/scripts/revision.tcl
+revision_hold
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------

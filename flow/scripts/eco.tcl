@@ -378,7 +378,7 @@ proc split_tie_nets {} {
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match TIE* [$master getName]]} {
+    if {![string match TIE* [$master getName]] || [string match *u_revision.g_bit* [$inst getName]]} {
       continue
     }
     set output ""
@@ -681,10 +681,12 @@ if {[info exists round_spef]} {
 # marks a cell dont_touch (a resumed session reads them held from its
 # database), so every such cell is released before the fill and its
 # global_connect. The spare logic and tie cells stay held, since their
-# supplies were connected as they were made, at global placement.
+# supplies were connected as they were made, at global placement, and so do
+# the metal revision cells, held since the power grid stage (revision.tcl).
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && !([string match spare_c* [$inst getName]] && ![string match spare_c*_sdfh_* [$inst getName]])} {
+  if {[$inst isDoNotTouch] && !([string match spare_c* [$inst getName]] && ![string match spare_c*_sdfh_* [$inst getName]]) &&
+      ![regexp {u_revision\.g_bit\[[0-9]+\]\.u_(tie|opposite)$} [$inst getName]]} {
     $inst setDoNotTouch 0
     incr released
   }

@@ -36,6 +36,12 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 source flow/scripts/spares.tcl
 
 # ----------------------------------------------------------------------------
+# Metal revision cells
+# ----------------------------------------------------------------------------
+source flow/scripts/revision.tcl
+revision_place
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/scripts/scan_chains.tcl

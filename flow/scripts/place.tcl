@@ -85,7 +85,7 @@ if {![llength $partitions]} {
   set tie_groups {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match TIE* [$master getName]]} {
+    if {![string match TIE* [$master getName]] || [string match *u_revision.g_bit* [$inst getName]]} {
       continue
     }
     set output [$inst getFirstOutput]
@@ -163,7 +163,8 @@ if {![llength $partitions]} {
 
   # Tie cells left without loads
   foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+        ![string match *u_revision.g_bit* [$inst getName]]} {
       set net [[$inst getFirstOutput] getNet]
       if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
         puts "place: tie cell [$inst getName] left without loads, removed"

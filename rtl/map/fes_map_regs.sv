@@ -22,6 +22,10 @@ module fes_map_regs import fes_pkg::*; (
 );
 
   localparam int OFFSETS     = 10;
+
+  // MAP_REVISION sits at the last word of the space, above the contexts of
+  // 24 clients, so that no value of NUM_CLIENTS moves it or refuses it
+  localparam logic [REG_ADDR_W-1:0] REVISION_WORD = '1;
   localparam int READ_GROUP  = 4;
   localparam int READ_GROUPS = (NUM_CLIENTS + READ_GROUP - 1) / READ_GROUP;
 
@@ -52,6 +56,7 @@ module fes_map_regs import fes_pkg::*; (
   // --------------------------------------------------------------------------
   logic [NUM_CLIENTS-1:0] client_hit;
   logic [OFFSETS-1:0]     offset_hit;
+  logic                   revision_hit;
   logic                   known;
   logic                   refused;
   logic                   read;
@@ -65,8 +70,9 @@ module fes_map_regs import fes_pkg::*; (
     for (int o = 0; o < OFFSETS; o++) begin
       offset_hit[o] = address_q[3:0] == 4'(o);
     end
-    known       = (|client_hit) & (|offset_hit);
-    refused     = ~known | (write_q & ~offset_hit[0] & ~offset_hit[1]);
+    revision_hit = address_q == REVISION_WORD;
+    known        = ((|client_hit) & (|offset_hit)) | revision_hit;
+    refused      = ~known | (write_q & (revision_hit | (~offset_hit[0] & ~offset_hit[1])));
     read        = request_q & ~write_q;
     ctrl_write  = request_q & write_q & known & offset_hit[0];
     alarm_write = request_q & write_q & known & offset_hit[1];
@@ -113,6 +119,12 @@ module fes_map_regs import fes_pkg::*; (
   logic [31:0] group_word  [READ_GROUPS];
   logic        answer_a;
   logic        refused_a;
+  logic [3:0]  map_revision;
+  logic [3:0]  revision_word;
+
+  fes_revision u_revision (
+    .revision (map_revision)
+  );
 
   always_comb begin
     for (int c = 0; c < NUM_CLIENTS; c++) begin
@@ -136,14 +148,16 @@ module fes_map_regs import fes_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_a  <= 1'b0;
-      refused_a <= 1'b0;
+      answer_a      <= 1'b0;
+      refused_a     <= 1'b0;
+      revision_word <= '0;
       for (int g = 0; g < READ_GROUPS; g++) begin
         group_word[g] <= '0;
       end
     end else begin
-      answer_a  <= request_q;
-      refused_a <= request_q & refused;
+      answer_a      <= request_q;
+      refused_a     <= request_q & refused;
+      revision_word <= map_revision & {4{read & revision_hit}};
       for (int g = 0; g < READ_GROUPS; g++) begin
         group_word[g] <= group_next[g];
       end
@@ -156,7 +170,7 @@ module fes_map_regs import fes_pkg::*; (
   logic [31:0] read_word;
 
   always_comb begin
-    read_word = '0;
+    read_word = {28'b0, revision_word};
     for (int g = 0; g < READ_GROUPS; g++) begin
       read_word = read_word | group_word[g];
     end

@@ -190,6 +190,7 @@ module fes_phy
   logic [4:0]           rx_cal_index;
   logic [7:0]           rx_cal_a;
   logic [7:0]           rx_cal_b;
+  logic                 oh_rx_rpf;
 
   fes_phy_rx_overhead u_rx_overhead (
     .clk              (clk),
@@ -211,6 +212,7 @@ module fes_phy
     .oh_rx_c          (oh_rx_c),
     .oh_rx_cr         (oh_rx_cr),
     .oh_rx_ca         (oh_rx_ca),
+    .oh_rx_rpf        (oh_rx_rpf),
     .rx_phy_number    (rx_phy_number),
     .rx_group_number  (rx_group_number),
     .crc_error        (crc_error),
@@ -299,6 +301,7 @@ module fes_phy
     .bus_tx       (bus_tx),
     .oh_tx_cr     (oh_tx_cr),
     .oh_tx_ca     (oh_tx_ca),
+    .rx_mf_locked (dsk_locked),
     .phy_number   (phy_number),
     .group_number (group_number),
     .tx_cal_a     (tx_cal_a),
@@ -347,6 +350,7 @@ module fes_phy
     .oh_rx_c         (oh_rx_c),
     .oh_rx_cr        (oh_rx_cr),
     .oh_rx_ca        (oh_rx_ca),
+    .oh_rx_rpf       (oh_rx_rpf),
     .rx_phy_number   (rx_phy_number),
     .rx_group_number (rx_group_number),
     .crc_error       (crc_error),

@@ -27,6 +27,7 @@ module fes_phy_regs
   input  logic                      oh_rx_c,
   input  logic                      oh_rx_cr,
   input  logic                      oh_rx_ca,
+  input  logic                      oh_rx_rpf,
   input  logic [7:0]                rx_phy_number,
   input  logic [19:0]               rx_group_number,
   input  logic                      crc_error,
@@ -47,6 +48,7 @@ module fes_phy_regs
   localparam logic [REG_ADDR_W-1:0] ADDR_PHY_STATUS   = 10'h000;
   localparam logic [REG_ADDR_W-1:0] ADDR_PHY_NUMBER   = 10'h001;
   localparam logic [REG_ADDR_W-1:0] ADDR_GROUP_NUMBER = 10'h002;
+  localparam logic [REG_ADDR_W-1:0] ADDR_PHY_REVISION = 10'h003;
   localparam logic [REG_ADDR_W-1:0] ADDR_CRC_ERRORS   = 10'h004;
   localparam logic [REG_ADDR_W-1:0] ADDR_LOCK_LOSSES  = 10'h005;
   localparam logic [REG_ADDR_W-1:0] ADDR_RX_OVERHEAD  = 10'h006;
@@ -100,8 +102,8 @@ module fes_phy_regs
   assign hit_tx_cal_b = entry_valid && table_select == TABLE_TX_CAL_B;
   assign hit_rx_cal   = entry_valid && (table_select == TABLE_RX_CAL_A || table_select == TABLE_RX_CAL_B);
 
-  assign read_only = address == ADDR_PHY_STATUS || address == ADDR_RX_OVERHEAD
-                  || address == ADDR_RX_GROUP || hit_rx_cal;
+  assign read_only = address == ADDR_PHY_STATUS || address == ADDR_PHY_REVISION
+                  || address == ADDR_RX_OVERHEAD || address == ADDR_RX_GROUP || hit_rx_cal;
   assign writable  = address == ADDR_PHY_NUMBER || address == ADDR_GROUP_NUMBER
                   || address == ADDR_CRC_ERRORS || address == ADDR_LOCK_LOSSES
                   || hit_tx_cal_a || hit_tx_cal_b;
@@ -239,6 +241,15 @@ module fes_phy_regs
   end
 
   // --------------------------------------------------------------------------
+  // Metal revision field
+  // --------------------------------------------------------------------------
+  logic [3:0] phy_revision;
+
+  fes_revision u_revision (
+    .revision (phy_revision)
+  );
+
+  // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
   logic [7:0]  table_value;
@@ -264,9 +275,10 @@ module fes_phy_regs
       ADDR_PHY_STATUS:   read_value = {22'h0, oh_rx_valid, dsk_overflow, dsk_writing, frame, mf_locked, frame_locked};
       ADDR_PHY_NUMBER:   read_value = {24'h0, phy_number};
       ADDR_GROUP_NUMBER: read_value = {12'h0, group_number};
+      ADDR_PHY_REVISION: read_value = {28'h0, phy_revision};
       ADDR_CRC_ERRORS:   read_value = crc_errors;
       ADDR_LOCK_LOSSES:  read_value = lock_losses;
-      ADDR_RX_OVERHEAD:  read_value = {16'h0, rx_phy_number, 5'h0, oh_rx_ca, oh_rx_cr, oh_rx_c};
+      ADDR_RX_OVERHEAD:  read_value = {16'h0, rx_phy_number, 4'h0, oh_rx_rpf, oh_rx_ca, oh_rx_cr, oh_rx_c};
       ADDR_RX_GROUP:     read_value = {12'h0, rx_group_number};
       default:           read_value = {24'h0, table_value};
     endcase

@@ -24,6 +24,7 @@ module fes_phy_rx_overhead
   output logic                  oh_rx_c,
   output logic                  oh_rx_cr,
   output logic                  oh_rx_ca,
+  output logic                  oh_rx_rpf,
   output logic [7:0]            rx_phy_number,
   output logic [19:0]           rx_group_number,
   output logic                  crc_error,
@@ -224,6 +225,16 @@ module fes_phy_rx_overhead
       oh_rx_ca        <= rx_block0[14];
       rx_phy_number   <= rx_block0[47:40];
       rx_group_number <= rx_block0[35:16];
+    end
+  end
+
+  // Remote PHY fault of the last good frame, taken with C, CR
+  // and CA, on the free-running clock with a hold for the other cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oh_rx_rpf <= 1'b0;
+    end else if (take) begin
+      oh_rx_rpf <= rx_block0[12];
     end
   end
 

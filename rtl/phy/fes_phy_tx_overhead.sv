@@ -11,6 +11,7 @@ module fes_phy_tx_overhead
   input  logic [TX_BUS_W-1:0]       bus_tx,
   input  logic                      oh_tx_cr,
   input  logic                      oh_tx_ca,
+  input  logic                      rx_mf_locked,
   input  logic [7:0]                phy_number,
   input  logic [19:0]               group_number,
   input  logic [PHY_SLOTS-1:0][7:0] tx_cal_a,
@@ -80,6 +81,12 @@ module fes_phy_tx_overhead
   logic [BLOCK_W-1:0] block_next;
   logic [BLOCK_W-1:0] overhead_block;
   logic               overhead_clk;
+  logic               rpf;
+
+  // Remote PHY fault: 1 while this instance's own receive side
+  // is out of multiframe lock as block 0 is formed. It stays in the held
+  // block 0, so that the CRC of block 1 covers the bit that was sent.
+  assign rpf = !rx_mf_locked;
 
   always_comb begin
     entry_a = '0;
@@ -95,7 +102,7 @@ module fes_phy_tx_overhead
   always_comb begin
     case (index)
       3'd0:    block_next = {2'b00, entry_b, entry_a, phy_number, OCODE_FRAME, group_number,
-                             1'b0, ca, cr, 1'b0, frame[4], cbit, TYPE_ORDERED, SYNC_CONTROL};
+                             1'b0, ca, cr, rpf, frame[4], cbit, TYPE_ORDERED, SYNC_CONTROL};
       3'd1:    block_next = {26'h0, OCODE_OTHER, 10'h0, tx_crc, TYPE_ORDERED, SYNC_CONTROL};
       default: block_next = {26'h0, OCODE_OTHER, 26'h0, TYPE_ORDERED, SYNC_CONTROL};
     endcase

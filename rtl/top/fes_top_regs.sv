@@ -70,8 +70,9 @@ module fes_top_regs
   localparam logic [9:0] SWITCH_STATUS_WORD = 10'h009;
   localparam logic [9:0] ALARMS_WORD        = 10'h00A;
   localparam logic [9:0] DESKEW_STATUS_WORD = 10'h00B;
+  localparam logic [9:0] REVISION_WORD      = 10'h00C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4645_5301;
+  localparam logic [31:0] ID_VALUE = 32'h4645_5302;
 
   localparam logic [REG_ADDR_W-1:0] PHY_TX_CAL_A = REG_ADDR_W'(10'h020);
   localparam logic [REG_ADDR_W-1:0] PHY_TX_CAL_B = REG_ADDR_W'(10'h040);
@@ -174,6 +175,13 @@ module fes_top_regs
 
   assign read_entry = group_stage[calendar_table][slot[1:0]];
 
+  // Metal revision field of the top
+  logic [3:0] revision;
+
+  fes_revision u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     static_ok = 1'b1;
     top_rdata = '0;
@@ -225,6 +233,11 @@ module fes_top_regs
           top_rdata[11:8]  = writing;
           top_rdata[7:4]   = locked;
           top_rdata[1:0]   = deskew_state;
+        end
+
+        REVISION_WORD: begin
+          static_ok      = !write;
+          top_rdata[3:0] = revision;
         end
 
         default: begin

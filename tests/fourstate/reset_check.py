@@ -111,6 +111,28 @@ def netlist_sources(level, netlist, watch, rtl, build):
     return [package, models, physical, netlist.resolve(), checker], ["-s", "reset_watch"], len(watched)
 
 
+# The RTL instantiates kit tie cells for the metal revision fields
+# (rtl/common/fes_revision.sv). The RTL run takes their models from the
+# kit's Liberty, as the gate-level run takes every cell's.
+TIE_CELLS = ("TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R")
+
+
+def tie_models(build):
+    found = sorted((FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM").glob("asap7sc7p5t_SIMPLE_RVT_TT_nldm_*.lib*"))
+    if not found:
+        raise Failure(f"no SIMPLE RVT Liberty file under {FLOW_HOME}")
+    models = build / "tie_cells.v"
+    script = (f"read_liberty -ignore_miss_func -ignore_miss_dir {found[0]}; "
+              f"select {' '.join(TIE_CELLS)}; write_verilog -noattr -selected {models}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0 or not models.is_file():
+        raise Failure(f"yosys could not write the tie cell models: {(result.stdout + result.stderr)[-400:]}")
+    written = set(re.findall(r"^module\s+(\w+)", models.read_text(), re.M))
+    if written != set(TIE_CELLS):
+        raise Failure(f"{models} holds {sorted(written)}, expected {list(TIE_CELLS)}")
+    return models
+
+
 def check_level(level, rtl, build, model, netlist=None, watch=()):
     bench = HERE / f"{level}_reset_tb.sv"
     for path in (bench, CLOCK_GATE):
@@ -119,7 +141,7 @@ def check_level(level, rtl, build, model, netlist=None, watch=()):
     image = build / f"{level}.vvp"
     tops = []
     if netlist is None:
-        files = sources(rtl, LEVELS[level]) + [model, CLOCK_GATE, bench]
+        files = sources(rtl, LEVELS[level]) + [model, CLOCK_GATE, tie_models(build), bench]
     else:
         design, tops, count = netlist_sources(level, netlist, watch, rtl, build)
         files = design + [model, CLOCK_GATE, bench]
@@ -159,7 +181,7 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="simulate this gate netlist of the level in place of its RTL")
     parser.add_argument("--watch", action="append", default=[], metavar="LEVEL=FILE",
-                        help="spare record (eco_spares.tsv) whose registers must also be known")
+                        help="spare record (spares.tsv) whose registers must also be known")
     args = parser.parse_args()
     netlists = dict(item.split("=", 1) for item in args.netlist)
     watches = {}
