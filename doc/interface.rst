@@ -318,7 +318,7 @@ listed here or in section 5.3 is refused.
 ======  ==============  ======  ============  =====================================================
 Addr    Name            Access  Reset         Content
 ======  ==============  ======  ============  =====================================================
-0x000   ID              RO      0x4645_5301   design identifier
+0x000   ID              RO      0x4645_5302   design identifier
 0x004   CONTROL         RW      0x0000_0000   [0] ``tx_enable``, [1] ``rx_enable``
 0x008   ROUNDS          RW      0x0000_03FF   [9:0] ``R`` (1023). A write of 0 is refused, and
                                               every write is refused while ``tx_enable`` or
@@ -343,11 +343,12 @@ Addr    Name            Access  Reset         Content
 0x02C   DESKEW_STATUS   RO      0x0000_0000   [1:0] controller state (0 WAIT, 1 ARMED, 2 RUN),
                                               [7:4] locked of PHY 0 to 3, [11:8] writing of PHY
                                               0 to 3, [31:16] re-arm count, saturating
+0x030   REVISION        RO      0x0000_0000   [3:0] metal revision of the top
 ======  ==============  ======  ============  =====================================================
 
 The transmit switch state codes of ``SWITCH_STATUS`` are 0 IDLE, 1 WAIT_CA_LOW,
 2 WAIT_CA, 3 CA_SEEN and 4 LATCHED (Manaslu-FES Specification, section 6.2). The
-identifier reads as "FES" and version 1. To lower both pace values, software writes
+identifier reads as "FES" and version 2. To lower both pace values, software writes
 ``PACE_NUM`` before ``PACE_DEN``, and to raise them it writes ``PACE_DEN`` first.
 
 5.3 Calendars
@@ -395,6 +396,7 @@ Word address    Offset  Name            Access  Content
                                                 [9] ``oh_rx_valid``
 0x001           0x004   PHY_NUMBER      RW      [7:0] PHY number sent in the overhead
 0x002           0x008   GROUP_NUMBER    RW      [19:0] group number sent in the overhead
+0x003           0x00C   PHY_REVISION    RO      [3:0] metal revision of ``fes_phy``
 0x004           0x010   CRC_ERRORS      RW      [31:0] CRC errors, saturating. A write of any
                                                 value clears it.
 0x005           0x014   LOCK_LOSSES     RW      [31:0] frame lock losses, saturating. A write of
@@ -448,7 +450,11 @@ Offset  Byte    Name            Access  Content
 Every register of a context resets to 0. A read of a LO word takes a snapshot of the
 whole 40-bit counter into that counter's snapshot register and returns bits [31:0]. A
 read of the HI word returns bits [39:32] of the last snapshot and leaves it unchanged.
-Offsets 10 to 15 and contexts at or above ``NUM_CLIENTS`` are refused.
+Offsets 10 to 15 and contexts at or above ``NUM_CLIENTS`` are refused, except the
+last word of the space. That word, at word address 0x3FF (byte address 0x8FFC), is
+``MAP_REVISION``, read-only, with the metal revision of ``fes_map`` in bits [3:0]. It
+lies above the contexts of 24 clients, so it stays in place for every value of
+``NUM_CLIENTS``, and a write to it is refused.
 
 5.6 Access rules
 ----------------

@@ -262,6 +262,13 @@ locks as follows:
   number in two frames in a row loses multiframe lock, and the OMF change is looked
   for again. Loss of frame lock also loses multiframe lock.
 
+The lock state has a fixed latency from the receive port. The multiframe lock state
+(``dsk_locked``, ``PHY_STATUS[1]``) changes in the third cycle after the cycle in which
+the word that decides it is on ``phy_rx_data`` and ``phy_rx_valid`` at the instance's
+ports. That word holds the block 0 whose OMF change gives multiframe lock, or the block
+0 of the second mismatch, or the fourth bad overhead block that loses frame lock. A
+word on the port in cycle ``n`` therefore shows in ``dsk_locked`` from cycle ``n + 3``.
+
 While in frame lock, every block at an overhead position is removed from the stream.
 Without frame lock nothing is written to the deskew buffer. The first data block
 after block 0 of frame 0 carries the multiframe-start flag (mfs) and the C bit of
@@ -308,9 +315,16 @@ hole is filled, into bit 12 of the held overhead block
 formed. The CRC-16 that block 1 carries is computed from that held block, so it covers
 the RPF that was sent. The CRC is linear with a zero start, so a set bit 12 adds the
 fixed term ``0xA203`` (result bits 0, 1, 9, 13 and 15) to the CRC of the other 63
-bits. A lock that is lost or gained while a frame goes out changes the RPF from the
-next block 0. From reset until the first multiframe lock every block 0 carries
-RPF = 1.
+bits. From reset until the first multiframe lock every block 0 carries RPF = 1.
+
+The RPF is sampled at a fixed cycle against the transmit bus. It is the inverse of
+``dsk_locked`` in the cycle after the one in which the word that marks the block 0 hole
+is on ``bus_tx`` at the instance's ports, and the filled block leaves on ``phy_tx_data``
+3 cycles after that word. With the latency of section 3.4, a block 0 whose hole word is
+on ``bus_tx`` in cycle ``t`` carries RPF = 0 exactly when the receive word that last
+changed the multiframe lock state was on ``phy_rx_data`` in cycle ``t - 2`` or earlier
+and gave lock. A change of lock therefore shows first in the block 0 of the first hole
+word on ``bus_tx`` 2 cycles or more after the deciding receive word.
 
 Data and valid bits of positions that are not holes pass through unchanged.
 
