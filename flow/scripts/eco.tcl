@@ -686,7 +686,7 @@ if {[info exists round_spef]} {
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && !([string match spare_c* [$inst getName]] && ![string match spare_c*_sdfh_* [$inst getName]]) &&
-      ![regexp {u_revision\.g_bit\[[0-9]+\]\.u_(tie|opposite)$} [$inst getName]]} {
+      ![regexp {u_revision\.g_bit\\?\[[0-9]+\\?\]\.u_(tie|opposite)$} [$inst getName]]} {
     $inst setDoNotTouch 0
     incr released
   }

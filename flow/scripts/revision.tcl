@@ -12,12 +12,13 @@
 # later stage releases them (eco.tcl keeps them held to the final database).
 
 # Revision cells of the block, as a dict bit -> {tie opposite}, from the
-# instance names that synthesis keeps: <path>u_revision.g_bit[b].u_tie
+# instance names that synthesis keeps, <path>u_revision.g_bit[b].u_tie (the
+# database escapes the brackets)
 proc revision_cells {} {
   set block [ord::get_db_block]
   set cells [dict create]
   foreach inst [$block getInsts] {
-    if {[regexp {u_revision\.g_bit\[([0-9]+)\]\.u_(tie|opposite)$} [$inst getName] -> bit role]} {
+    if {[regexp {u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(tie|opposite)$} [$inst getName] -> bit role]} {
       dict set cells $bit $role $inst
     }
   }
