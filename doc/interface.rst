@@ -422,8 +422,8 @@ multiframe lock, and only a reset of the instance clears it. The design takes no
 action on a received RPF. Each instance sends RPF = 1 in every block 0 that it forms
 while its own receive side is out of multiframe lock, and 0 in lock, so every block 0
 from reset until the first multiframe lock carries RPF = 1 (Manaslu-FES
-Specification, sections 3.2 and 3.6). The bit was introduced in release 1.2.
-Releases 1.0 and 1.1 send RPF = 0 and read 0 at ``RX_OVERHEAD[3]``.
+Specification, sections 3.2 and 3.6). The bit came in release 1.2 as a metal fix and
+is part of the RTL from release 1.3 (section 5.7).
 
 5.5 fes_map registers
 ---------------------
@@ -467,6 +467,27 @@ The rules below hold for every register:
 - Outside the calendars, bits that a register does not define are ignored on write
   and read as 0.
 - While the core is in reset, every access to a core register is refused.
+
+5.7 Releases
+------------
+
+Software tells the releases apart by ``ID`` and the three metal revision fields, as
+listed below. The version in ``ID`` counts register-visible changes, not sets of base
+layers, because release 1.1 was laid out again as well. The revision fields exist from
+release 1.3 on, and each metal-only fix of a level adds one to that level's field.
+
+=======  ===========  ============  ============  ============  ================================
+Release  ``ID``       REVISION      PHY_REVISION  MAP_REVISION  RPF
+=======  ===========  ============  ============  ============  ================================
+1.0      0x4645_5301  refused       refused       refused       sent as 0, read 0
+1.1      0x4645_5301  refused       refused       refused       sent as 0, read 0
+1.2      0x4645_5301  refused       refused       refused       sent and read (metal fix)
+1.3      0x4645_5302  0             0             0             sent and read (in the RTL)
+=======  ===========  ============  ============  ============  ================================
+
+Before release 1.3 the addresses of the revision fields are unlisted, so an access to
+them is refused with PSLVERR. The RPF behaviour of releases 1.2 and 1.3 is the same
+(section 5.4).
 
 6. Concurrent requests
 ======================

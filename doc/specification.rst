@@ -1330,33 +1330,46 @@ A fix takes a spare into use in metal as follows:
 5. Reroute only the changed nets, and sign the fix off against the released layout
    with a [frozen] table that allows the spares alone to change.
 
-Release 1.2 (the remote PHY fault, sections 3.2 and 3.6) is the first such fix. It
-takes 12 of the 425 spares of ``fes_phy`` into use (``eco/rpf/eco.tcl``), so that
-each of its four copies keeps 413, and ``fes_map`` and the top keep all of theirs.
-Because SDFHx1 has no reset pin and the received bit must clear on reset, the hold
-multiplexer of the received RPF is built on the inverted data and state, and a NOR2
-with the inverted reset gives the register its synchronous reset. The spares taken
-are listed below.
+Release 1.2 (the remote PHY fault, sections 3.2 and 3.6) was the first such fix. It
+took 12 of the 425 spares of ``fes_phy`` into use, and is rebuilt from its own commit
+(README). Release 1.3 holds the function in the RTL, so its spares are placed afresh
+and every one of them is free.
 
-=====================  ==================================================
-Spare                  Function in release 1.2
-=====================  ==================================================
-``spare_c14_buf_0``    multiframe lock towards the transmit overhead
-``spare_c03_nor2_0``   index 0 and out of multiframe lock
-``spare_c03_ao22_0``   next state of ``u_tx_overhead.overhead_block[12]``
-``spare_c14_sdfh_0``   received RPF, read at ``RX_OVERHEAD[3]``
-``spare_c14_inv_0``    ``take``, from its register's QN
-``spare_c14_ao22_0``   hold multiplexer of the received RPF, inverted
-``spare_c14_nor2_0``   synchronous reset of the received RPF
-``spare_c00_buf_0``    ``rx_block0[12]`` towards the received RPF
-``spare_c08_buf_0``    ``rx_block0[12]`` towards the received RPF
-``spare_c15_nand2_0``  ``RX_OVERHEAD`` address, inverted
-``spare_c15_nor2_0``   read term of ``RX_OVERHEAD[3]``
-``spare_c15_ao22_0``   next state of ``u_regs.reg_rdata[3]``
-=====================  ==================================================
+11.10 Metal revision cells
+--------------------------
 
-The spare register in use keeps its clock leaf and its place in its scan chain, and
-loads the received RPF in function. Every other spare register still loads 0.
+Each level has a read-only 4-bit metal revision field in its own register space
+(``REVISION`` at the top, ``PHY_REVISION`` in ``fes_phy`` and ``MAP_REVISION`` in
+``fes_map``, Manaslu-FES Interface, sections 5.2, 5.4 and 5.5). The field reads 0 in
+release 1.3, and each metal-only fix of a level adds one to that level's field. The four
+``fes_phy`` copies are one master, so they always read alike.
+
+Each bit is driven by a kit tie cell that the RTL instantiates and keeps
+(``rtl/common/fes_revision.sv``), so synthesis cannot fold the bit into the read
+multiplexer. Bit ``b`` is driven by ``u_revision.g_bit[b].u_tie``, a TIELOx1, and a
+TIEHIx1 of its own, ``u_revision.g_bit[b].u_opposite``, stands beside it with its output
+open. The cells are listed below.
+
+====================================  ========  ========================================
+Instance (under ``u_regs``)           Cell      Use
+====================================  ========  ========================================
+``u_revision.g_bit[b].u_tie``         TIELOx1   drives bit ``b`` of the field (value 0)
+``u_revision.g_bit[b].u_opposite``    TIEHIx1   opposite value, output open
+====================================  ========  ========================================
+
+After global placement the four pairs are placed side by side in one row, on the free
+span nearest the centre of the bits' loads in the register read logic, and fixed
+(``flow/scripts/revision.tcl``). Each tie stands next to its opposite, well inside the
+limit of 10 um between them. The cells and the bit nets are made dont_touch in the power
+grid stage, once their supplies are connected, and stay so through every later stage
+to the final database, by the rule of the spare ties (section 11.9).
+
+A bit is changed by moving its net from one tie to the other, which takes metal and
+vias alone, with no cell added, removed or moved. The spare report lists every bit with
+its tie, value, opposite tie and the distance between them, and fails where a bit is a
+folded constant, a tie is missing, not fixed or not dont_touch, a bit net is not
+dont_touch, or the ties lie more than 10 um apart. Every simulation of the RTL takes
+the tie models from Liberty, as the netlist runs do.
 
 12. Clocking
 ============
