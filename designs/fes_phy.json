@@ -51,7 +51,10 @@
       "+test=overflow",
       "+test=transmit",
       "+test=registers +ft_enable=0",
-      "+test=reset"
+      "+test=reset",
+      "+test=rpf_sent",
+      "+test=rpf_received",
+      "+test=rpf_timing"
     ]
   },
   "spec": "doc/specification.rst",

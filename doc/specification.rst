@@ -875,6 +875,13 @@ region stage that changes just after a clock edge, and the gate's latch takes it
 the low phase of the same cycle. The 16 cycles leave a wide margin. Inside the top
 the partitions always see the top's ``rst_n`` length.
 
+Some resets are redundant for every legal reset length, so no test can see their loss.
+``u_dsk_read.capturing`` of ``fes_phy`` loads ``reading``, which clears at the first
+reset edge, so ``capturing`` is 0 from the second edge with or without its own reset,
+and every flop that reads it is in reset over those cycles. The shortest legal reset is
+16 ``clk`` cycles at the partition pin, or 85 inside the top, and the stages keep its
+length, so only a reset of one cycle at a region stage could show the difference.
+
 After ``rst_n`` rises, the last stage of the tree is released within 6 ``clk`` cycles
 (2 or 3 in the synchronizer, then the station and two stages), and ``core_ready``
 follows within 3 ``apb_clk`` cycles. An access is therefore never executed while

@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from fes_deskew import RUN, DeskewBuffer, DeskewController  # noqa: E402
 from fes_mapper import Answer, Mapper, Select  # noqa: E402
 from fes_overhead import (  # noqa: E402
+    LockPipeline,
     OverheadExtractor,
     OverheadInserter,
     bits,
@@ -99,9 +100,13 @@ class ClientSink:
 class Shim:
     """One shim, stepped one core cycle at a time.
 
-    Pipeline latencies are not modelled. A transmit word leaves on the
-    PHY ports in the step that the sequencer issues it, and a read word
-    reaches the clients in the step of its strobe.
+    Pipeline latencies are not modelled, apart from the two that place the
+    sent RPF. A transmit word leaves on the PHY ports in the step that the
+    sequencer issues it, and a read word reaches the clients in the step of
+    its strobe. For the RPF, the receive words of a step are on the
+    instances' phy_rx ports in that cycle and the transmit word of a step is
+    on their bus_tx ports in that cycle, and each PHY's LockPipeline carries
+    the lock from the one to the other.
     """
 
     def __init__(self, num_clients=16, group=0, hold_answer=False, arm_frames=(8, 23)):
@@ -141,6 +146,7 @@ class Shim:
 
     def _restart_receive(self):
         self.extractors = [OverheadExtractor(self.rounds) for _ in range(NUM_PHYS)]
+        self.locks = [LockPipeline() for _ in range(NUM_PHYS)]
         self.buffers = [DeskewBuffer() for _ in range(NUM_PHYS)]
         self.controller = DeskewController(self.rounds, self.arm_frames)
 
@@ -301,8 +307,7 @@ class Shim:
 
         phy_words = []
         for phy in range(NUM_PHYS):
-            status = self.extractors[phy].status
-            rpf = int(not (status.frame_lock and status.mf_lock))
+            rpf = self.locks[phy].rpf()
             line = []
             for half in range(2):
                 if word.hole[half]:
@@ -322,6 +327,8 @@ class Shim:
                 received = self.extractors[phy].push(block)
                 if received is not None and self.rx_enable:
                     self.buffers[phy].write(received)
+            status = self.extractors[phy].status
+            self.locks[phy].step(status.frame_lock and status.mf_lock)
 
         statuses = [extractor.status for extractor in self.extractors]
         valid = [status.oh_valid for status in statuses]

@@ -2,6 +2,7 @@
 # fes_overhead.py : overhead blocks, CRC-16 and receive lock
 # ============================================================================
 
+from collections import deque
 from dataclasses import dataclass, field
 
 # ----------------------------------------------------------------------------
@@ -161,8 +162,9 @@ class OverheadInserter:
     def fill(self, mfs, cbit, cr, ca, rpf=0):
         """Overhead block for the next hole.
 
-        rpf is 1 while the PHY's own receive side is out of multiframe lock
-        (release 1.2). It is taken with CR and CA as block 0 is formed.
+        rpf is the remote PHY fault that LockPipeline.rpf() gives for the
+        hole word. It is taken with CR and CA as block 0 is formed, and the
+        CRC that block 1 carries covers it.
         """
         if mfs:
             self.index = 0
@@ -356,3 +358,38 @@ class OverheadExtractor:
         mfs = 1 if self.mfs_next else 0
         self.mfs_next = False
         return ReceivedBlock(block, mfs, self.mfs_cbit if mfs else 0)
+
+
+# ----------------------------------------------------------------------------
+# Lock state at the ports
+# ----------------------------------------------------------------------------
+LOCK_LATENCY = 3
+RPF_SAMPLE_DELAY = 1
+
+
+class LockPipeline:
+    """Multiframe lock of one PHY as dsk_locked shows it, cycle by cycle.
+
+    step() takes the lock that the extractor holds once the receive word of
+    the cycle has been pushed, and is called once every cycle. That word
+    shows in dsk_locked LOCK_LATENCY cycles later. A block 0 whose hole word
+    is on bus_tx in the cycle takes the inverse of dsk_locked
+    RPF_SAMPLE_DELAY cycles later as its RPF, so a change of lock shows first
+    in a block 0 whose hole word comes 2 cycles or more after the deciding
+    receive word.
+    """
+
+    def __init__(self):
+        self.decided = deque([False] * (LOCK_LATENCY + 1), maxlen=LOCK_LATENCY + 1)
+
+    def step(self, locked):
+        self.decided.append(bool(locked))
+
+    def shown(self, ahead=0):
+        """dsk_locked in this cycle, or in a later one up to LOCK_LATENCY ahead."""
+        assert 0 <= ahead <= LOCK_LATENCY
+        return self.decided[ahead - LOCK_LATENCY - 1]
+
+    def rpf(self):
+        """RPF of a block 0 whose hole word is on bus_tx in this cycle."""
+        return int(not self.shown(RPF_SAMPLE_DELAY))

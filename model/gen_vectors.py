@@ -114,6 +114,27 @@ def overhead_cases(generator):
     return cases
 
 
+def rpf_cases(generator):
+    """Frames 0 to 7 sent out of multiframe lock, the first two with a bad CRC."""
+    cases = []
+    for frame in range(8):
+        cases.append(
+            dict(
+                frame=frame,
+                c=generator.getrandbits(1),
+                cr=generator.getrandbits(1),
+                ca=generator.getrandbits(1),
+                group=generator.getrandbits(20),
+                phy=generator.getrandbits(8),
+                cal_a=calendar_byte(generator.getrandbits(1), generator.getrandbits(4)),
+                cal_b=calendar_byte(generator.getrandbits(1), generator.getrandbits(4)),
+                crc_bad=1 << (7 * frame + 1) if frame < 2 else 0,
+                rpf=1,
+            )
+        )
+    return cases
+
+
 def field_word(case):
     word = case["c"]
     word |= omf_of(case["frame"]) << 1
@@ -125,6 +146,7 @@ def field_word(case):
     word |= case["cal_b"] << 40
     word |= case["frame"] << 48
     word |= (1 if case["crc_bad"] else 0) << 56
+    word |= case.get("rpf", 0) << 57
     return word
 
 
@@ -135,14 +157,17 @@ def write_overhead(directory, generator):
         "fields: [0] C, [1] OMF, [2] CR, [3] CA, [23:4] group, [31:24] PHY number,",
         "[39:32] calendar A byte, [47:40] calendar B byte, [52:48] frame number,",
         "[56] CRC corrupted (one CRC bit of block 1 inverted, so the receiver must",
-        "count a CRC error and take no field), other bits 0.",
+        "count a CRC error and take no field), [57] RPF, other bits 0.",
         "Frames 20 to 31 carry calendar bytes of 0.",
+        "Lines 64 to 71 are frames 0 to 7 with RPF = 1 in block 0 bit 12, and the",
+        "CRC of block 1 covers that bit. Lines 64 and 65 have their CRC corrupted.",
     ]
     lines = []
-    for case in overhead_cases(generator):
+    for case in overhead_cases(generator) + rpf_cases(generator):
         fields = OverheadFields(
             c=case["c"],
             omf=omf_of(case["frame"]),
+            rpf=case.get("rpf", 0),
             cr=case["cr"],
             ca=case["ca"],
             group=case["group"],

@@ -13,6 +13,8 @@ module fes_phy_tb;
   // ==========================================================================
   localparam int RESET_CYCLES   = 16;
   localparam int RESET_LATENCY  = 2;
+  localparam int LOCK_LATENCY   = 3;
+  localparam int RPF_SAMPLE     = 1;
   localparam int RING           = 64;
   localparam int HISTORY        = 16;
   localparam int STATUS_WINDOW  = 12;
@@ -26,6 +28,12 @@ module fes_phy_tb;
   localparam logic [15:0] RPF_CRC_TERM = 16'hA203;
 
   localparam longint DONT_CARE = -1;
+
+  // Block 0 holes counted by their offset from the receive word that changed
+  // the lock, over the cycles where the RPF sent can turn
+  localparam int OFFSET_FIRST = -3;
+  localparam int OFFSET_LAST  = 5;
+  localparam int OFFSETS      = OFFSET_LAST - OFFSET_FIRST + 1;
 
   // Status signals followed by the reference model
   localparam int S_FRAME_LOCK  = 0;
@@ -275,10 +283,12 @@ module fes_phy_tb;
   // ==========================================================================
   // Model vectors
   // ==========================================================================
-  localparam int VECTORS = 64;
+  localparam int CRC_VECTORS      = 64;
+  localparam int OVERHEAD_VECTORS = 72;
+  localparam int RPF_FIRST_LINE   = 64;
 
-  logic [79:0]  crc_vectors      [VECTORS];
-  logic [591:0] overhead_vectors [VECTORS];
+  logic [79:0]  crc_vectors      [CRC_VECTORS];
+  logic [591:0] overhead_vectors [OVERHEAD_VECTORS];
 
   // The bench's own CRC and encoder must agree with the model's vectors.
   function automatic void check_vectors();
@@ -287,15 +297,21 @@ module fes_phy_tb;
     logic [15:0]        crc;
     logic [BLOCK_W-1:0] difference;
     if (crc16(64'h1 << 10) !== RPF_CRC_TERM) fail("bench CRC-16 of block 0 bit 12 alone is not 0xA203");
-    for (int i = 0; i < VECTORS; i++) begin
+    for (int i = 0; i < CRC_VECTORS; i++) begin
       if (crc16(crc_vectors[i][79:16]) !== crc_vectors[i][15:0]) begin
         fail($sformatf("bench CRC-16 disagrees with tests/cases/crc16.hex line %0d", i));
       end
     end
-    for (int i = 0; i < VECTORS; i++) begin
-      fields = overhead_vectors[i][591:528];
-      block  = frame_block(fields[0], fields[1], fields[2], fields[3], fields[23:4], fields[31:24], fields[39:32], fields[47:40]);
-      crc    = crc16(block[65:2]);
+
+    // Lines with RPF set are checked as the transmit side forms them: the
+    // CRC of the other 63 bits and the 0xA203 term of bit 12.
+    for (int i = 0; i < OVERHEAD_VECTORS; i++) begin
+      fields    = overhead_vectors[i][591:528];
+      block     = frame_block(fields[0], fields[1], fields[2], fields[3], fields[23:4], fields[31:24], fields[39:32], fields[47:40]);
+      crc       = crc16(block[65:2]);
+      block[12] = fields[57];
+      if (fields[57]) crc = crc ^ RPF_CRC_TERM;
+      if ((i >= RPF_FIRST_LINE) != fields[57]) fail($sformatf("tests/cases/overhead.hex line %0d has RPF %b", i, fields[57]));
       if (block !== overhead_vectors[i][65:0]) fail($sformatf("bench block 0 disagrees with tests/cases/overhead.hex line %0d", i));
       for (int index = 1; index < 8; index++) begin
         difference = overhead_block(index, crc) ^ overhead_vectors[i][index*66 +: 66];
@@ -341,6 +357,28 @@ module fes_phy_tb;
     history_value[id][history_head[id]] = value;
     history_start[id][history_head[id]] = at;
     history_head[id] = (history_head[id] + 1) % HISTORY;
+  endfunction
+
+  // Value held in cycle `at`, which may lie up to LOCK_LATENCY cycles ahead
+  function automatic longint history_at(int id, int at);
+    int index;
+    for (int i = 0; i < HISTORY; i++) begin
+      index = (history_head[id] + HISTORY - 1 - i) % HISTORY;
+      if (history_start[id][index] <= at) return history_value[id][index];
+    end
+    fail($sformatf("bench: history of signal %0d does not reach cycle %0d", id, at));
+    return DONT_CARE;
+  endfunction
+
+  // Values planned to start after cycle `at` are dropped, as a reset stops
+  // the pipeline that carried them.
+  function automatic void history_rewind(int id, int at);
+    int last;
+    for (int i = 0; i < HISTORY - 1; i++) begin
+      last = (history_head[id] + HISTORY - 1) % HISTORY;
+      if (history_start[id][last] <= at) return;
+      history_head[id] = last;
+    end
   endfunction
 
   // Any value held in some cycle of [first, last] matches, and so does any
@@ -399,9 +437,16 @@ module fes_phy_tb;
   bit          fault_slip;
   bit          fault_slip_now;
 
+  bit          line_hold;
+  bit          line_held;
+  int          line_hold_frame;
+  int          line_hold_index;
+  int          line_release;
+
   localparam int SOURCE_OWN      = 0;
   localparam int SOURCE_VECTORS  = 1;
   localparam int SOURCE_POOL     = 2;
+  localparam int SOURCE_RPF      = 3;
 
   function automatic void line_new_calendar();
     for (int f = 0; f < 32; f++) begin
@@ -427,7 +472,7 @@ module fes_phy_tb;
     omf    = frame >= 16 ? 1 : 0;
     wanted = omf == 0 ? (frame + 15) % 18 : (frame - 16) % 14;
     seen   = 0;
-    for (int i = 32; i < VECTORS; i++) begin
+    for (int i = 32; i < RPF_FIRST_LINE; i++) begin
       if (int'(overhead_vectors[i][528 + 1]) == omf) begin
         if (seen == wanted) return i;
         seen++;
@@ -451,10 +496,15 @@ module fes_phy_tb;
         line_phy   = 8'(random64());
         line_group = 20'(random64());
       end
-      line_vector = line_source == SOURCE_VECTORS ? line_frame : pool_line(line_frame);
+      case (line_source)
+        SOURCE_VECTORS: line_vector = line_frame;
+        SOURCE_POOL:    line_vector = pool_line(line_frame);
+        SOURCE_RPF:     line_vector = line_frame < 8 ? RPF_FIRST_LINE + line_frame : -1;
+        default:        line_vector = -1;
+      endcase
     end
 
-    if (line_source != SOURCE_OWN) begin
+    if (line_vector >= 0) begin
       block = overhead_vectors[line_vector][line_index*66 +: 66];
     end else if (line_index == 0) begin
       omf   = (line_frame >= 16) ^ fault_omf_frames[line_frame];
@@ -531,6 +581,15 @@ module fes_phy_tb;
     line_pos    = 0;
   endfunction
 
+  // The overhead block chosen to decide a change of lock waits for its release.
+  function automatic bit line_waits();
+    if (!line_hold || line_pos != 0 || line_frame != line_hold_frame || line_index != line_hold_index) return 1'b0;
+    line_held = 1'b1;
+    if (cycle != line_release) return 1'b1;
+    line_hold = 1'b0;
+    return 1'b0;
+  endfunction
+
   function automatic void plan_line();
     logic [191:0] junk;
     logic [1:0]   valid;
@@ -553,6 +612,7 @@ module fes_phy_tb;
     endcase
     if (line_pattern == PATTERN_SINGLE && line_budget == 0) valid = 2'b00;
     for (int h = 0; h < 2; h++) begin
+      if (valid[h] && line_waits()) valid = h == 0 ? 2'b00 : {1'b0, valid[0]};
       if (valid[h]) phy_rx_data[h*66 +: 66] = line_block();
     end
     phy_rx_valid = valid;
@@ -572,8 +632,6 @@ module fes_phy_tb;
   bit                 omf_seen;
   logic               omf_last;
   int                 omf_errors;
-  logic               candidate_omf;
-  bit                 mf_unsure;
   logic [BLOCK_W-1:0] block0;
   bit                 mfs_next;
   logic               mfs_c;
@@ -600,11 +658,41 @@ module fes_phy_tb;
   bit                 fill_free    [RING];
   int                 mfs_read;
 
+  // Lock changes, with the cycle of the receive word that made each
+  bit lock_shown;
+  int lock_change_cycle;
+  bit lock_change_gained;
+  int lock_changes [2];
+  int block0_holes [4];
+  int offset_seen  [2][OFFSETS];
+
+  function automatic void count_offset(bit gained, int offset);
+    if (offset >= OFFSET_FIRST && offset <= OFFSET_LAST) offset_seen[gained][offset - OFFSET_FIRST]++;
+  endfunction
+
+  function automatic string offset_counts(bit gained);
+    string text;
+    text = "";
+    for (int i = 0; i < OFFSETS; i++) text = {text, $sformatf(" %0d", offset_seen[gained][i])};
+    return text;
+  endfunction
+
+  // The multiframe lock and the frame number show on the ports LOCK_LATENCY
+  // cycles after the receive word that changes them.
   function automatic void publish_lock(int n);
+    bit locked;
+    locked = lock_state == LOCKED && mf_locked;
     status(S_FRAME_LOCK, lock_state == LOCKED, n);
-    status(S_MF_LOCK, mf_unsure ? DONT_CARE : longint'(mf_locked), n);
-    status(S_LOCKED, mf_unsure ? DONT_CARE : longint'(lock_state == LOCKED && mf_locked), n);
-    status(S_FRAME, mf_unsure ? DONT_CARE : (mf_locked ? longint'(mf_frame) : 0), n);
+    status(S_MF_LOCK, mf_locked, n);
+    status(S_LOCKED, locked, n + LOCK_LATENCY);
+    status(S_FRAME, mf_locked ? mf_frame : 0, n + LOCK_LATENCY);
+    if (locked != lock_shown) begin
+      lock_shown         = locked;
+      lock_change_cycle  = n;
+      lock_change_gained = locked;
+      lock_changes[locked]++;
+      foreach (block0_holes[i]) count_offset(locked, block0_holes[i] - n);
+    end
   endfunction
 
   function automatic void fields_free(int n);
@@ -640,7 +728,6 @@ module fes_phy_tb;
   function automatic void lose_lock(int n);
     lock_state = HUNT;
     mf_locked  = 1'b0;
-    mf_unsure  = 1'b0;
     mfs_next   = 1'b0;
     oh_valid   = 1'b0;
     if (lock_losses < 64'hFFFF_FFFF) lock_losses++;
@@ -667,13 +754,11 @@ module fes_phy_tb;
         omf_errors = 0;
       end
     end else begin
+      // The candidate's OMF is not read, since it comes before frame lock.
       if (omf_seen && omf != omf_last) begin
         mf_locked  = 1'b1;
-        mf_unsure  = 1'b0;
         mf_frame   = omf ? 16 : 0;
         omf_errors = 0;
-      end else if (!omf_seen && omf != candidate_omf) begin
-        mf_unsure = 1'b1;
       end
       omf_seen = 1'b1;
       omf_last = omf;
@@ -699,7 +784,7 @@ module fes_phy_tb;
       end else begin
         fields_free(n);
       end
-      if (mf_locked && !mf_unsure) begin
+      if (mf_locked) begin
         if (mf_frame < 20) begin
           status(S_CAL_A + mf_frame, frame_ok ? longint'(block0[55:48]) : DONT_CARE, n);
           status(S_CAL_B + mf_frame, frame_ok ? longint'(block0[63:56]) : DONT_CARE, n);
@@ -748,7 +833,6 @@ module fes_phy_tb;
           lock_index    = 0;
           lock_good     = 1;
           block0        = block;
-          candidate_omf = block[11];
         end
       end
       CANDIDATE: begin
@@ -771,7 +855,6 @@ module fes_phy_tb;
               omf_seen   = 1'b0;
               omf_errors = 0;
               mf_locked  = 1'b0;
-              mf_unsure  = 1'b0;
               frame_locks++;
               if (!oh_valid) status(S_OH_VALID, DONT_CARE, n);
               publish_lock(n);
@@ -834,14 +917,27 @@ module fes_phy_tb;
   logic [7:0]  tx_cal_b [20];
   int          tx_frames_checked;
   int          tx_rpf;
-  logic        tx_rpf_sent;
   int          rpf_checked [2];
+
+  bit          tx_hold;
+  bit          tx_held;
+  int          tx_release;
 
   function automatic void plan_transmit();
     logic [191:0] bits;
+    bit           carry;
     bits   = random192();
     bus_tx = '0;
-    if (tx_on && chance(tx_pace_pct)) begin
+    carry  = tx_on && chance(tx_pace_pct);
+
+    // The word with the next block 0 hole waits for its release
+    if (tx_on && tx_hold && (tx_pos == 0 || tx_pos == 20 * tx_rounds) && (tx_index == 0 || tx_holes % 256 == 0)) begin
+      tx_held = 1'b1;
+      carry   = cycle == tx_release;
+      if (carry) tx_hold = 1'b0;
+    end
+
+    if (carry) begin
       bus_tx[131:0] = {bits[131:66], bits[65:0]};
       bus_tx[TX_VALID_LSB +: 2] = 2'b11;
       bus_tx[TX_CBIT_BIT] = tx_cbit;
@@ -877,24 +973,20 @@ module fes_phy_tb;
       tx_crc = crc16(block[65:2]);
       block[12] = tx_rpf == 1;
     end else begin
-      block = overhead_block(tx_index, tx_rpf_sent ? tx_crc ^ RPF_CRC_TERM : tx_crc);
+      block = overhead_block(tx_index, tx_rpf == 1 ? tx_crc ^ RPF_CRC_TERM : tx_crc);
     end
     return block;
   endfunction
 
-  // RPF of a block 0 formed now: 1 out of multiframe lock and 0 in lock,
-  // either (2) where the lock changed within the status window
+  // RPF of a block 0 whose hole word is on bus_tx in cycle n: the inverse of
+  // dsk_locked in the next cycle
   function automatic int rpf_expected(int n);
-    bit locked;
-    bit unlocked;
-    locked   = history_match(S_LOCKED, 1, n - STATUS_WINDOW, n);
-    unlocked = history_match(S_LOCKED, 0, n - STATUS_WINDOW, n);
-    if (locked && unlocked) return 2;
-    return unlocked ? 1 : 0;
+    return history_at(S_LOCKED, n + RPF_SAMPLE) == 1 ? 0 : 1;
   endfunction
 
   logic [133:0] expect_phy_tx [RING];
   int           expect_rpf    [RING][2];
+  int           expect_change [RING];
 
   function automatic void model_transmit(int n);
     logic [133:0] word;
@@ -914,6 +1006,10 @@ module fes_phy_tb;
           tx_since_frame      = 0;
           tx_rpf              = rpf_expected(n);
           expect_rpf[slot][h] = tx_rpf;
+          expect_change[slot] = lock_change_cycle;
+          count_offset(lock_change_gained, n - lock_change_cycle);
+          for (int i = 3; i > 0; i--) block0_holes[i] = block0_holes[i - 1];
+          block0_holes[0] = n;
         end
         word[h*66 +: 66] = transmit_overhead(oh_tx_cr, oh_tx_ca);
         tx_index++;
@@ -1010,7 +1106,7 @@ module fes_phy_tb;
     // Status from before an arm is ignored until the arm has come back round the loop.
     if (n < arm_cycle + loop_cycles + DESKEW_WINDOW) return;
     if (ctl_state != CTL_IDLE && (!seen_locked[slot] || seen_overflow[slot])) ctl_state = CTL_IDLE;
-    if (arm_wanted && ctl_state == CTL_IDLE && seen_locked[slot] && seen_frame[slot] >= 8 && seen_frame[slot] <= 23 && !mf_unsure) begin
+    if (arm_wanted && ctl_state == CTL_IDLE && seen_locked[slot] && seen_frame[slot] >= 8 && seen_frame[slot] <= 23) begin
       dsk_arm    = 1'b1;
       arm_wanted = 1'b0;
       arm_cycle  = n;
@@ -1036,7 +1132,7 @@ module fes_phy_tb;
   bit          last_done;
 
   function automatic bit address_mapped(int addr);
-    return addr <= 2 || (addr >= 4 && addr <= 7) || (addr >= 'h20 && addr <= 'h33) || (addr >= 'h40 && addr <= 'h53) ||
+    return addr <= 7 || (addr >= 'h20 && addr <= 'h33) || (addr >= 'h40 && addr <= 'h53) ||
            (addr >= 'h60 && addr <= 'h73) || (addr >= 'h80 && addr <= 'h93);
   endfunction
 
@@ -1066,6 +1162,7 @@ module fes_phy_tb;
       end
       'h001: if (data !== {24'h0, phy_number}) fail($sformatf("PHY_NUMBER read 0x%08x, expected 0x%02x", data, phy_number));
       'h002: if (data !== {12'h0, group_number}) fail($sformatf("GROUP_NUMBER read 0x%08x, expected 0x%05x", data, group_number));
+      'h003: if (data !== 32'h0) fail($sformatf("PHY_REVISION read 0x%08x, expected 0", data));
       'h004: if (!history_match(S_CRC_ERRORS, longint'(data), first, n)) fail($sformatf("CRC_ERRORS read %0d, model %0d", data, crc_errors));
       'h005: if (!history_match(S_LOCK_LOSSES, longint'(data), first, n)) fail($sformatf("LOCK_LOSSES read %0d, model %0d", data, lock_losses));
       'h006: begin
@@ -1205,32 +1302,32 @@ module fes_phy_tb;
     logic [RX_BUS_W-1:0] mask;
     logic [133:0]        expect_tx;
     logic                sent;
+    string               differs;
     slot         = n % RING;
     first        = n - STATUS_WINDOW;
     deskew_first = n - DESKEW_WINDOW;
 
-    // RPF of each block 0, kept for the CRC of its block 1
+    // RPF of each block 0, checked apart from the rest of the word
     expect_tx = expect_phy_tx[slot];
     for (int h = 0; h < 2; h++) begin
       if (expect_rpf[slot][h] < 0) continue;
       sent = phy_tx_data[h*66 + 12];
-      if (expect_rpf[slot][h] != 2) begin
-        if (sent !== 1'(expect_rpf[slot][h])) begin
-          fail($sformatf("block 0 sent with RPF %b, expected %0d (receive side %s multiframe lock)", sent,
-                         expect_rpf[slot][h], expect_rpf[slot][h] == 1 ? "out of" : "in"));
-        end else begin
-          rpf_checked[expect_rpf[slot][h]]++;
-        end
+      if (sent !== 1'(expect_rpf[slot][h])) begin
+        fail($sformatf("block 0 sent with RPF %b, expected %0d: hole word on bus_tx in cycle %0d, lock last changed by the receive word of cycle %0d",
+                       sent, expect_rpf[slot][h], n - PHY_TX_LAT, expect_change[slot]));
+      end else begin
+        rpf_checked[expect_rpf[slot][h]]++;
       end
       expect_tx[h*66 + 12] = sent;
-      tx_rpf_sent          = sent;
     end
 
     // transmit port
     if ({phy_tx_valid, phy_tx_data} !== expect_tx) begin
-      fail($sformatf("phy_tx valid %b, expected %b%s%s", phy_tx_valid, expect_tx[133:132],
-                     phy_tx_data[65:0] !== expect_tx[65:0] ? ", block 0 differs" : "",
-                     phy_tx_data[131:66] !== expect_tx[131:66] ? ", block 1 differs" : ""));
+      differs = "";
+      for (int h = 0; h < 2; h++) begin
+        if (phy_tx_data[h*66 +: 66] !== expect_tx[h*66 +: 66]) differs = {differs, $sformatf(", block %0d differs", h)};
+      end
+      fail($sformatf("phy_tx valid %b, expected %b%s", phy_tx_valid, expect_tx[133:132], differs));
     end
 
     // receive bus
@@ -1254,9 +1351,14 @@ module fes_phy_tb;
     if (ft_rx_out !== expect_ft_rx[slot]) fail("ft_rx_out differs from ft_rx_in one cycle earlier");
     if (ft_tx_out !== expect_ft_tx[slot]) fail("ft_tx_out differs from ft_tx_in one cycle earlier");
 
-    // lock and overhead status
-    if (!history_match(S_LOCKED, longint'(dsk_locked), first, n - 1)) fail($sformatf("dsk_locked %b, model %0d", dsk_locked, history_now(S_LOCKED)));
-    if (!history_match(S_FRAME, longint'(dsk_frame), first, n - 1)) fail($sformatf("dsk_frame %0d, model %0d", dsk_frame, history_now(S_FRAME)));
+    // lock state, exactly LOCK_LATENCY cycles after the receive word
+    if (longint'(dsk_locked) !== history_at(S_LOCKED, n)) begin
+      fail($sformatf("dsk_locked %b, model %0d (lock last changed by the receive word of cycle %0d)", dsk_locked,
+                     history_at(S_LOCKED, n), lock_change_cycle));
+    end
+    if (longint'(dsk_frame) !== history_at(S_FRAME, n)) fail($sformatf("dsk_frame %0d, model %0d", dsk_frame, history_at(S_FRAME, n)));
+
+    // overhead status
     if (!history_match(S_OH_VALID, longint'(oh_rx_valid), first, n - 1)) fail($sformatf("oh_rx_valid %b, model %0d", oh_rx_valid, history_now(S_OH_VALID)));
     if (!history_match(S_OH_C, longint'(oh_rx_c), first, n - 1)) fail($sformatf("oh_rx_c %b, model %0d", oh_rx_c, history_now(S_OH_C)));
     if (!history_match(S_OH_CR, longint'(oh_rx_cr), first, n - 1)) fail($sformatf("oh_rx_cr %b, model %0d", oh_rx_cr, history_now(S_OH_CR)));
@@ -1288,7 +1390,6 @@ module fes_phy_tb;
   function automatic void model_reset(int n);
     lock_state    = HUNT;
     mf_locked     = 1'b0;
-    mf_unsure     = 1'b0;
     omf_seen      = 1'b0;
     mfs_next      = 1'b0;
     mf_c          = 1'b0;
@@ -1302,13 +1403,17 @@ module fes_phy_tb;
     written       = 0;
     strobes       = 0;
     read_pair     = 0;
-    for (int id = 0; id < SIGNALS; id++) status(id, 0, n);
+    history_rewind(S_LOCKED, n);
+    history_rewind(S_FRAME, n);
+    for (int id = 0; id < SIGNALS; id++) status(id, 0, id == S_LOCKED || id == S_FRAME ? n + 1 : n);
+    lock_shown        = 1'b0;
+    lock_change_cycle = -1000000;
+    foreach (block0_holes[i]) block0_holes[i] = -1000000;
     tx_index       = 0;
     tx_frame       = 0;
     tx_c           = 1'b0;
     tx_crc         = 16'h0;
     tx_rpf         = 1;
-    tx_rpf_sent    = 1'b0;
     tx_since_frame = -1000000;
     phy_number     = 8'h0;
     group_number   = 20'h0;
@@ -1319,6 +1424,7 @@ module fes_phy_tb;
     for (int i = 0; i < RING; i++) begin
       expect_phy_tx[i] = '0;
       expect_rpf[i]    = '{-1, -1};
+      expect_change[i] = -1000000;
       expect_bus_rx[i] = '0;
       expect_free[i]   = 1'b0;
       expect_ft_rx[i]  = '0;
@@ -1484,7 +1590,7 @@ module fes_phy_tb;
     forever begin
       case (what)
         "frame lock": if (lock_state == LOCKED) return;
-        "locked":     if (dsk_locked === 1'b1 && !mf_unsure) return;
+        "locked":     if (dsk_locked === 1'b1) return;
         "unlocked":   if (dsk_locked === 1'b0) return;
         "writing":    if (writing && !deskew_unsure) return;
         "run":        if (ctl_state == CTL_RUN) return;
@@ -1886,6 +1992,11 @@ module fes_phy_tb;
     // reset values and refusals
     for (int addr = 0; addr < (1 << REG_ADDR_W); addr++) read(addr);
 
+    // metal revision, read-only
+    read('h003);
+    write('h003, 32'hFFFF_FFFF);
+    read('h003);
+
     // writes to every address, read back
     for (int addr = 0; addr < (1 << REG_ADDR_W); addr++) begin
       data = 32'(random64());
@@ -2170,6 +2281,15 @@ module fes_phy_tb;
     wait_line_frame(4, 20000);
     read_rpf(1'b0);
 
+    // the model's frames with RPF 1, the first two failing their CRC
+    line_source_next = SOURCE_RPF;
+    wait_line_frame(0, 40000);
+    wait_line_frame(2, 20000);
+    read_rpf(1'b0);
+    wait_line_frame(4, 20000);
+    read_rpf(1'b1);
+    line_source_next = SOURCE_OWN;
+
     // an instance reset in mid-traffic clears it
     line_rpf_frames = '1;
     wait_line_frame(8, 20000);
@@ -2179,6 +2299,77 @@ module fes_phy_tb;
     wait_for("locked", 20000);
     wait_line_frame(4, 20000);
     read_rpf(1'b1);
+  endtask
+
+  // Holds the overhead block at (frame, index) of the stream, which must
+  // change the lock, and the next block 0 hole, then releases them so that
+  // the hole word is on bus_tx `offset` cycles after the receive word.
+  task automatic lock_change_at(int frame, int index, int offset, bit gain);
+    int waited;
+    int release_cycle;
+    line_hold       = 1'b1;
+    line_held       = 1'b0;
+    line_hold_frame = frame;
+    line_hold_index = index;
+    line_release    = -1;
+    tx_hold         = 1'b1;
+    tx_held         = 1'b0;
+    tx_release      = -1;
+    waited          = 0;
+    while (!line_held || !tx_held) begin
+      run(1);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("timed out holding block %0d of frame %0d", index, frame));
+        finish_run();
+      end
+    end
+
+    release_cycle = cycle + 2;
+    line_release  = offset >= 0 ? release_cycle : release_cycle - offset;
+    tx_release    = offset >= 0 ? release_cycle + offset : release_cycle;
+    while (line_hold || tx_hold) run(1);
+    run(LOCK_LATENCY + PHY_TX_LAT + 1);
+    if (lock_change_cycle != line_release || lock_change_gained != gain) begin
+      fail($sformatf("bench: block %0d of frame %0d sent in cycle %0d did not %s the lock", index, frame, line_release,
+                     gain ? "gain" : "lose"));
+    end
+  endtask
+
+  // Block 0 holes at every offset from the receive word that gains or loses
+  // the multiframe lock, by OMF and by loss of frame lock.
+  task automatic test_rpf_timing();
+    line_start(1, 6, 0);
+    line_vary   = 1'b1;
+    tx_pace_pct = 100;
+    wait_for("frame lock", 4000);
+
+    // gained at frame 16, lost on the OMF errors of frames 30 and 31
+    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+      lock_change_at(16, 0, offset, 1'b1);
+      fault_omf_frames = 32'hC000_0000;
+      lock_change_at(31, 0, offset, 1'b0);
+    end
+
+    // lost on the fourth bad overhead block, gained again at frame 0
+    lock_change_at(16, 0, 2, 1'b1);
+    for (int offset = 0; offset <= 3; offset++) begin
+      wait_line_frame(20, 40000);
+      fault_bad_index = 2;
+      fault_bad_count = 4;
+      lock_change_at(20, 5, offset, 1'b0);
+      lock_change_at(0, 0, offset, 1'b1);
+    end
+    read_status();
+
+    for (int gained = 0; gained < 2; gained++) begin
+      for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+        if (offset_seen[gained][offset - OFFSET_FIRST] == 0) begin
+          fail($sformatf("no block 0 hole word %0d cycles after a receive word that %s the lock", offset,
+                         gained ? "gained" : "lost"));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2195,13 +2386,11 @@ module fes_phy_tb;
     void'($value$plusargs("seed=%d", random_state));
     if (random_state == 0) random_state = 1;
 
-    for (int i = 0; i < VECTORS; i++) begin
-      crc_vectors[i]      = '1;
-      overhead_vectors[i] = '1;
-    end
-    $readmemh("build/eco/rpf/tests/cases/crc16.hex", crc_vectors);
-    $readmemh("build/eco/rpf/tests/cases/overhead.hex", overhead_vectors);
-    if (&crc_vectors[VECTORS-1] || &overhead_vectors[VECTORS-1]) fail("model vectors in tests/cases could not be read");
+    foreach (crc_vectors[i]) crc_vectors[i] = '1;
+    foreach (overhead_vectors[i]) overhead_vectors[i] = '1;
+    $readmemh("tests/cases/crc16.hex", crc_vectors);
+    $readmemh("tests/cases/overhead.hex", overhead_vectors);
+    if (&crc_vectors[CRC_VECTORS-1] || &overhead_vectors[OVERHEAD_VECTORS-1]) fail("model vectors in tests/cases could not be read");
     check_vectors();
 
     cycle           = 0;
@@ -2223,6 +2412,12 @@ module fes_phy_tb;
     first_tx_out_cycle = -1;
     tx_frames_checked = 0;
     rpf_checked     = '{0, 0};
+    lock_changes    = '{0, 0};
+    foreach (offset_seen[gained, offset]) offset_seen[gained][offset] = 0;
+    line_hold       = 1'b0;
+    line_held       = 1'b0;
+    tx_hold         = 1'b0;
+    tx_held         = 1'b0;
     ft_enable_next  = ft_setting != 0;
     rounds_next     = 1;
     for (int id = 0; id < SIGNALS; id++) history_clear(id, 0, 0);
@@ -2284,10 +2479,17 @@ module fes_phy_tb;
         "registers":    test_registers();
         "rpf_sent":     test_rpf_sent();
         "rpf_received": test_rpf_received();
+        "rpf_timing":   test_rpf_timing();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     end
     run(40);
+    if (lock_changes[0] + lock_changes[1] > 0) begin
+      $display("lock gained %0d and lost %0d times; block 0 holes %0d to %0d cycles after the deciding receive word:",
+               lock_changes[1], lock_changes[0], OFFSET_FIRST, OFFSET_LAST);
+      $display("  after a gain%s", offset_counts(1'b1));
+      $display("  after a loss%s", offset_counts(1'b0));
+    end
     if (first_word_cycle >= 0) $display("FIGURE rd_latency_cycles %0d", first_word_cycle - first_strobe_cycle);
     if (first_tx_out_cycle >= 0) $display("FIGURE tx_latency_cycles %0d", first_tx_out_cycle - first_tx_in_cycle);
     finish_run();

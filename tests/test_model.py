@@ -16,6 +16,7 @@ from fes_deskew import ALARM_FLAGS_APART, ALARM_LOCK_LOST, ALARM_OVERFLOW, RUN  
 from fes_mapper import ALARM_MISSING, ALARM_WRONG_CLIENT, Answer, Mapper, Select  # noqa: E402
 from fes_overhead import (  # noqa: E402
     IDLE_BLOCK,
+    LockPipeline,
     OverheadExtractor,
     OverheadFields,
     OverheadInserter,
@@ -36,6 +37,7 @@ NUM_CLIENTS = 16
 CALENDAR_A = model.spread_calendar(list(range(NUM_CLIENTS)), NUM_CLIENTS)
 CALENDAR_B = [(client * 7 + 3) % NUM_CLIENTS for client in CALENDAR_A]
 MF_CYCLES_R1 = 2688
+RPF_CRC_TERM = 0xA203
 
 
 # ----------------------------------------------------------------------------
@@ -115,7 +117,9 @@ def test_crc_vectors():
 
 def test_overhead_vectors():
     lines = read_hex("overhead.hex")
+    assert len(lines) == 72
     corrupted = 0
+    rpf_set = 0
     for line in lines:
         blocks = [(line >> (66 * index)) & ((1 << 66) - 1) for index in range(8)]
         fields = line >> 528
@@ -133,13 +137,20 @@ def test_overhead_vectors():
         assert decoded.cal_b == bits(fields, 40, 8)
         if frame >= 20:
             assert decoded.cal_a == decoded.cal_b == 0
-        assert bits(blocks[0], 12, 1) == 0 and bits(blocks[0], 15, 1) == 0
-        assert bits(blocks[0], 64, 2) == 0
+        assert decoded.rpf == bits(fields, 57, 1)
+        assert bits(blocks[0], 15, 1) == 0 and bits(blocks[0], 64, 2) == 0
+        assert fields >> 58 == 0 and bits(fields, 53, 3) == 0
         crc_bad = bits(fields, 56, 1)
         corrupted += crc_bad
         assert crc_passes(blocks[0], blocks[1]) == (not crc_bad)
         assert blocks[1] & ~(0xFFFF << 10) == blocks[2]
-    assert corrupted == 8
+        if decoded.rpf:
+            rpf_set += 1
+            without = crc16((blocks[0] & ~(1 << 12)) >> 2)
+            assert bin(bits(blocks[1], 10, 16) ^ without ^ RPF_CRC_TERM).count("1") == crc_bad
+    assert corrupted == 10
+    assert rpf_set == 8
+    assert [bits(line >> 528, 57, 1) for line in lines] == [0] * 64 + [1] * 8
 
 
 def test_vectors_match_generator():
@@ -262,6 +273,99 @@ def test_lock_loss_after_four_bad_overhead_blocks():
     assert extractor.status.lock_losses == 1
 
 
+def lock_run(stream, blocks_per_cycle=2):
+    """Lock after each cycle's blocks, with dsk_locked and the RPF of a hole
+    word on bus_tx in that cycle, as the pipeline gives them."""
+    extractor = OverheadExtractor(1)
+    lock = LockPipeline()
+    decided, shown, rpf = [], [], []
+    for start in range(0, len(stream), blocks_per_cycle):
+        for block in stream[start:start + blocks_per_cycle]:
+            extractor.push(block)
+        lock.step(extractor.status.frame_lock and extractor.status.mf_lock)
+        decided.append(extractor.status.frame_lock and extractor.status.mf_lock)
+        shown.append(lock.shown())
+        rpf.append(lock.rpf())
+    return decided, shown, rpf
+
+
+def changes(values):
+    return [cycle for cycle in range(1, len(values)) if values[cycle] != values[cycle - 1]]
+
+
+def lock_gain_and_loss_stream():
+    """Lock at frame 16, lost by two OMF errors at frames 30 and 31, and
+    found again at frame 16 of the next multiframe."""
+    stream = overhead_stream(1, 2, start_frame=6)
+    for frame in (30, 31):
+        position = (frame - 6) * 8 * 21
+        stream[position] ^= 1 << 11
+        stream[position + 21] = encode_frame(decode_block0(stream[position]))[1]
+    return stream
+
+
+def test_lock_state_latency():
+    decided, shown, _ = lock_run(lock_gain_and_loss_stream())
+    deciding = changes(decided)
+    assert len(deciding) == 3
+    assert [decided[cycle] for cycle in deciding] == [True, False, True]
+    assert changes(shown) == [cycle + 3 for cycle in deciding]
+    for cycle in deciding:
+        assert shown[cycle + 2] == decided[cycle - 1] and shown[cycle + 3] == decided[cycle]
+
+    # The same holds at one block a cycle
+    decided, shown, _ = lock_run(lock_gain_and_loss_stream(), blocks_per_cycle=1)
+    assert changes(shown) == [cycle + 3 for cycle in changes(decided)]
+
+
+def test_rpf_sample_cycle():
+    decided, _, rpf = lock_run(lock_gain_and_loss_stream())
+    deciding = changes(decided)
+    for cycle in deciding:
+        before = int(not decided[cycle - 1])
+        after = int(not decided[cycle])
+        assert [rpf[cycle + offset] for offset in range(-3, 6)] == [before] * 5 + [after] * 4
+
+    # A block 0 formed at each cycle near the gain carries that RPF, and its
+    # block 1 carries the CRC of the bit sent, 0xA203 apart from RPF 0
+    gained = deciding[0]
+    for hole_cycle in (gained + 1, gained + 2):
+        inserter = OverheadInserter(phy=1, group=0x2468A)
+        block0 = inserter.fill(1, 0, 1, 1, rpf[hole_cycle])
+        block1 = inserter.fill(0, 0, 0, 0)
+        assert bits(block0, 12, 1) == (1 if hole_cycle == gained + 1 else 0)
+        assert crc_passes(block0, block1)
+        without = crc16((block0 & ~(1 << 12)) >> 2)
+        assert bits(block1, 10, 16) == without ^ (RPF_CRC_TERM if bits(block0, 12, 1) else 0)
+
+
+def test_shim_sends_rpf_from_delayed_lock():
+    sent = []
+
+    def record(phy, index, block):
+        if phy == 0 and overhead_ocode(block) == 0x5:
+            sent.append((near.cycle - 1, bits(block, 12, 1)))
+        return block
+
+    near, far, system = make_pair(near_line=model.Line(hook=record))
+
+    deciding = []
+    last = [False]
+
+    def watch():
+        status = near.extractors[0].status
+        locked = status.frame_lock and status.mf_lock
+        if locked != last[0]:
+            deciding.append(near.cycle - 1)
+            last[0] = locked
+        return False
+
+    system.run(2 * MF_CYCLES_R1, until=watch)
+    assert len(deciding) == 1
+    assert sent and all(rpf == (0 if cycle >= deciding[0] + 2 else 1) for cycle, rpf in sent)
+    assert {rpf for _, rpf in sent} == {0, 1}
+
+
 def test_crc_error_takes_no_field():
     rounds = 1
     stream = overhead_stream(rounds, 1)
@@ -320,7 +424,7 @@ def test_mapper_request_expand_and_counters():
 # ----------------------------------------------------------------------------
 def test_register_refusals():
     shim = model.Shim(NUM_CLIENTS)
-    assert shim.read(0) == 0x46455301
+    assert shim.read(0) == 0x46455302
     assert not shim.write(model.ROUNDS, 0)
     assert not shim.write(model.PACE_NUM, model.PACE_DEN_DEFAULT + 1)
     assert not shim.write(model.PACE_DEN, 0)
