@@ -78,7 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=regs",
+      "+test=regs +rpf_hold",
       "+test=order",
       "+test=switch",
       "+test=switch2",

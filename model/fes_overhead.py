@@ -280,12 +280,11 @@ class OverheadExtractor:
             self.omf_misses = 0
         self.omf_last = omf
 
-    def _frame_start(self, block, good):
+    def _frame_start(self, block):
         status = self.status
         if status.mf_lock:
             status.frame = (status.frame + 1) % FRAMES_PER_MF
-        if good:
-            self._read_omf(bits(block, 11, 1))
+        self._read_omf(bits(block, 11, 1))
         if status.mf_lock and status.frame == 0:
             self.mfs_next = True
             self.mfs_cbit = bits(block, 10, 1)
@@ -347,9 +346,11 @@ class OverheadExtractor:
                 if self.bad_run == 4:
                     self._lose_frame_lock()
                     return None
+            # Lock is kept by position, so a block 0 with the wrong O-code
+            # gives its OMF and is kept for the CRC of block 1 like any other.
             if self.index == 0:
-                self.block0 = block if good else None
-                self._frame_start(block, good)
+                self.block0 = block
+                self._frame_start(block)
             elif self.index == 1:
                 self._frame_check(block)
                 self.block0 = None

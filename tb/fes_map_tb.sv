@@ -31,6 +31,10 @@ module fes_map_tb;
   localparam int RXD = 3;
 
   localparam int SIGNALS    = 5 * NC;
+
+  // MAP_REVISION, the last word of the space, above the contexts of 24
+  // clients at every NUM_CLIENTS
+  localparam int REVISION_WORD = (1 << REG_ADDR_W) - 1;
   localparam int ALARM_BASE = 4 * NC;
 
   // ==========================================================================
@@ -444,24 +448,35 @@ module fes_map_tb;
   int          pending_addr;
   logic [31:0] pending_wdata;
   bit          last_done;
+  int          revision_reads;
 
   function automatic void check_response(int n);
     int          client;
     int          offset;
     int          kind;
     bit          expect_err;
+    bit          revision;
     longint      value;
     bit          found;
 
-    client = pending_addr / 16;
-    offset = pending_addr % 16;
-    expect_err = (client >= NC) || (offset > 9) || (pending_write && offset > 1);
+    client   = pending_addr / 16;
+    offset   = pending_addr % 16;
+    revision = pending_addr == REVISION_WORD;
+    if (revision)
+      expect_err = pending_write;
+    else
+      expect_err = (client >= NC) || (offset > 9) || (pending_write && offset > 1);
     if (reg_err !== expect_err) begin
       fail($sformatf("reg_err %b for %s of address 0x%03x, expected %b",
                      reg_err, pending_write ? "write" : "read", pending_addr, expect_err));
     end
     if (expect_err) begin
       if (reg_rdata !== 32'h0) fail($sformatf("refused %s of 0x%03x returned 0x%08x", pending_write ? "write" : "read", pending_addr, reg_rdata));
+      return;
+    end
+    if (revision) begin
+      if (reg_rdata !== 32'h0) fail($sformatf("MAP_REVISION read 0x%08x, expected 0", reg_rdata));
+      revision_reads++;
       return;
     end
     if (pending_write) begin
@@ -988,8 +1003,14 @@ module fes_map_tb;
     for (int addr = 0; addr < (1 << REG_ADDR_W); addr++) begin
       data = 32'(random64());
       write(addr, data);
-      if (addr % 16 <= 9 && addr / 16 < NC) read(addr);
+      if ((addr % 16 <= 9 && addr / 16 < NC) || addr == REVISION_WORD) read(addr);
     end
+
+    // MAP_REVISION refuses every write and keeps reading 0
+    write(REVISION_WORD, 32'hFFFF_FFFF);
+    write(REVISION_WORD, 32'h0000_0001);
+    read(REVISION_WORD);
+    if (revision_reads != 3) fail($sformatf("MAP_REVISION answered %0d reads, expected 3", revision_reads));
 
     // alarms set by traffic, then cleared bit by bit
     enable_clients(100);
@@ -1211,6 +1232,7 @@ module fes_map_tb;
     checking    = 1'b0;
     reset_hold  = RESET_CYCLES;
     issue_request = 1'b0;
+    revision_reads = 0;
     pending       = 1'b0;
     last_done     = 1'b0;
     rx_blocks_seen = 0;

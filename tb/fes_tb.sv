@@ -45,6 +45,11 @@ module fes_tb;
   localparam int RESET_ASSERT_EDGES  = 3;
   localparam int RESET_RELEASE_EDGES = 5;
 
+  // Cycles that the far end stays stalled after a ROUNDS write completes,
+  // more than the path from the register through its station to the
+  // instance's period register
+  localparam int ROUNDS_SETTLE = 20;
+
   // Top registers
   localparam logic [15:0] A_ID            = 16'h0000;
   localparam logic [15:0] A_CONTROL       = 16'h0004;
@@ -55,6 +60,8 @@ module fes_tb;
   localparam logic [15:0] A_SWITCH_STATUS = 16'h0024;
   localparam logic [15:0] A_ALARMS        = 16'h0028;
   localparam logic [15:0] A_DESKEW_STATUS = 16'h002C;
+  localparam logic [15:0] A_REVISION      = 16'h0030;
+  localparam logic [15:0] A_MAP_REVISION  = 16'h8FFC;
 
   localparam logic [31:0] CMD_TX_REQUEST = 32'h1;
   localparam logic [31:0] CMD_TX_CANCEL  = 32'h2;
@@ -64,6 +71,7 @@ module fes_tb;
   localparam int P_STATUS      = 'h000;
   localparam int P_NUMBER      = 'h001;
   localparam int P_GROUP       = 'h002;
+  localparam int P_REVISION    = 'h003;
   localparam int P_CRC_ERRORS  = 'h004;
   localparam int P_LOCK_LOSSES = 'h005;
   localparam int P_RX_OVERHEAD = 'h006;
@@ -593,6 +601,177 @@ module fes_tb;
   endfunction
 
   // ==========================================================================
+  // Receive lock of each instance, from the words at its PHY port
+  // ==========================================================================
+  // The lock rules are run on every word that the bench drives, so that the
+  // RPF of every block 0 sent is known exactly. The instance's flops see the
+  // core reset through the synchronizer, the station, the partition's pin
+  // stage and its region stage, and the model takes the same path.
+  localparam int LOCK_HUNT    = 0;
+  localparam int LOCK_CONFIRM = 1;
+  localparam int LOCK_FRAME   = 2;
+  localparam int LOCK_RING    = 64;
+
+  // Cycles from the receive word that decides the lock to the block 0 on
+  // phy_tx_data that shows it: dsk_locked follows the word after 3 cycles,
+  // the RPF samples dsk_locked in the cycle after the hole word is on bus_tx,
+  // and the block leaves 3 cycles after that word.
+  localparam int RPF_LATENCY = 3 + 3 - 1;
+
+  bit          reset_sync1;
+  bit          reset_sync2;
+  bit          reset_station;
+  bit          reset_pin;
+  bit          reset_region;
+
+  int          lock_state     [NUM_PHYS];
+  int          lock_run       [NUM_PHYS];
+  int          lock_index     [NUM_PHYS];
+  int          lock_remaining [NUM_PHYS];
+  bit          mf_locked      [NUM_PHYS];
+  int          mf_frame       [NUM_PHYS];
+  bit          mf_mismatch    [NUM_PHYS];
+  bit          omf_last       [NUM_PHYS];
+  bit          omf_seen       [NUM_PHYS];
+  bit          lock_history   [NUM_PHYS][LOCK_RING];
+
+  function automatic void lock_reset(int k);
+    lock_state[k]     = LOCK_HUNT;
+    lock_run[k]       = 0;
+    lock_index[k]     = 0;
+    lock_remaining[k] = 0;
+    mf_locked[k]      = 1'b0;
+    mf_frame[k]       = 0;
+    mf_mismatch[k]    = 1'b0;
+    omf_last[k]       = 1'b0;
+    omf_seen[k]       = 1'b0;
+  endfunction
+
+  function automatic void mf_block0(int k, bit omf);
+    int step;
+    if (mf_locked[k]) begin
+      step = (mf_frame[k] + 1) % FRAMES_PER_MF;
+      if (omf != (step >= 16) && mf_mismatch[k]) begin
+        mf_locked[k]   = 1'b0;
+        mf_frame[k]    = 0;
+        mf_mismatch[k] = 1'b0;
+      end else begin
+        mf_frame[k]    = step;
+        mf_mismatch[k] = omf != (step >= 16);
+      end
+    end else if (omf_seen[k] && omf != omf_last[k]) begin
+      mf_locked[k]   = 1'b1;
+      mf_frame[k]    = omf ? 16 : 0;
+      mf_mismatch[k] = 1'b0;
+    end
+    omf_last[k] = omf;
+    omf_seen[k] = 1'b1;
+  endfunction
+
+  // A block that fails an expected position is not taken as a candidate
+  // again, as in the instance, so hunting resumes with the next block.
+  function automatic void lock_block(int k, block_t block);
+    bit ordered;
+    bit start;
+    bit other;
+    bit good;
+    ordered = block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_ORDERED;
+    start   = ordered && block[39:36] == OCODE_FRAME;
+    other   = ordered && block[39:36] == OCODE_OTHER;
+    if (lock_state[k] == LOCK_HUNT) begin
+      if (start) begin
+        lock_state[k]     = LOCK_CONFIRM;
+        lock_run[k]       = 1;
+        lock_index[k]     = 0;
+        lock_remaining[k] = 20 * rounds;
+      end
+      return;
+    end
+    if (lock_remaining[k] > 0) begin
+      lock_remaining[k]--;
+      return;
+    end
+
+    // Overhead position
+    lock_remaining[k] = 20 * rounds;
+    lock_index[k]     = (lock_index[k] + 1) % OH_PER_FRAME;
+    good              = lock_index[k] == 0 ? start : other;
+    if (lock_state[k] == LOCK_CONFIRM) begin
+      if (!good) begin
+        lock_state[k] = LOCK_HUNT;
+      end else if (lock_run[k] == 3) begin
+        lock_state[k] = LOCK_FRAME;
+        lock_run[k]   = 0;
+      end else begin
+        lock_run[k]++;
+      end
+      return;
+    end
+    if (good) begin
+      lock_run[k] = 0;
+    end else if (lock_run[k] == 3) begin
+      lock_state[k]  = LOCK_HUNT;
+      mf_locked[k]   = 1'b0;
+      mf_frame[k]    = 0;
+      mf_mismatch[k] = 1'b0;
+      omf_seen[k]    = 1'b0;
+      return;
+    end else begin
+      lock_run[k]++;
+    end
+    if (lock_index[k] == 0)
+      mf_block0(k, block[11]);
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_sync1 <= 1'b0;
+      reset_sync2 <= 1'b0;
+    end else begin
+      reset_sync1 <= 1'b1;
+      reset_sync2 <= reset_sync1;
+    end
+  end
+
+  // Inputs change only at the falling edge, so this edge takes the word of
+  // the current cycle
+  always @(posedge clk) begin
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      if (!reset_region) begin
+        lock_reset(k);
+      end else begin
+        for (int h = 0; h < 2; h++)
+          if (phy_rx_valid[k][h])
+            lock_block(k, phy_rx_data[k][h*BLOCK_W +: BLOCK_W]);
+      end
+      lock_history[k][cycle % LOCK_RING] = mf_locked[k];
+    end
+    reset_station <= reset_sync2;
+    reset_pin     <= reset_station;
+    reset_region  <= reset_pin;
+  end
+
+  function automatic bit lock_at(int k, int age);
+    return lock_history[k][int'((cycle - age + LOCK_RING) % LOCK_RING)];
+  endfunction
+
+  function automatic bit expected_rpf(int k);
+    return !lock_at(k, RPF_LATENCY);
+  endfunction
+
+  // Block 0s whose RPF is the first to show a change of lock, and those sent
+  // one cycle before they would have shown it
+  int rpf_first [NUM_PHYS];
+  int rpf_near  [NUM_PHYS];
+
+  function automatic void count_lock_edges(int k);
+    if (lock_at(k, RPF_LATENCY) != lock_at(k, RPF_LATENCY + 1))
+      rpf_first[k]++;
+    if (lock_at(k, RPF_LATENCY - 1) != lock_at(k, RPF_LATENCY))
+      rpf_near[k]++;
+  endfunction
+
+  // ==========================================================================
   // Client fabric: grants and answers
   // ==========================================================================
   logic [7:0]            grant_mask    [64];
@@ -737,6 +916,7 @@ module fes_tb;
   int          tx_rpf_rule  [NUM_PHYS];
   int          tx_rpf_count [NUM_PHYS][2];
   int          tx_rpf_mark  [NUM_PHYS][2];
+  bit          rpf_both_expected;
   int          exp_cr;
   int          exp_ca;
   bit          obs_cr;
@@ -848,10 +1028,15 @@ module fes_tb;
           entry_b = byte_allowed(1, slot, block[63:56]) ? block[63:56] : tx_byte_now[1][slot];
         end
         if (tx_rpf_rule[k] != 2 && block[12] != tx_rpf_rule[k][0])
-          error($sformatf("PHY %0d frame %0d sends RPF %0d, expected %0d", k, tx_frame, block[12], tx_rpf_rule[k]));
+          error($sformatf("PHY %0d frame %0d sends RPF %0d, expected %0d in this phase", k, tx_frame, block[12],
+                          tx_rpf_rule[k]));
         tx_rpf_count[k][block[12]]++;
         expected = overhead_block0(tx_c, tx_frame >= 16, block[13], block[14],
                                    group_number[k], phy_number[k], entry_a, entry_b);
+        if (block[12] != expected_rpf(k))
+          error($sformatf("PHY %0d frame %0d sends RPF %0d, expected %0d from its receive lock", k, tx_frame,
+                          block[12], expected_rpf(k)));
+        count_lock_edges(k);
         expected[12] = block[12];
         tx_b0[k] = block;
       end else begin
@@ -1484,9 +1669,27 @@ module fes_tb;
     tx_full_pace = numerator == denominator;
   endtask
 
+  // The instances take a new ROUNDS some cycles after the write, and the
+  // lock model must load the same period at every overhead position. The far
+  // end therefore stalls while a write lands with the streams running, so that
+  // no valid block reaches any PHY port until every instance has the value.
   task automatic set_rounds(input int value);
+    bit held;
+    held = fe_run && value != rounds;
+    if (held) begin
+      if (fe_stall != 0)
+        error("ROUNDS written while the far end is already stalled");
+      fe_stall = max_delay() + 4000;
+      wait_cycles(max_delay() + 4);
+    end
     reg_write(A_ROUNDS, value);
     rounds = value;
+    if (held) begin
+      wait_cycles(ROUNDS_SETTLE);
+      if (fe_stall == 0)
+        error("the far end resumed before ROUNDS reached the instances");
+      fe_stall = 0;
+    end
   endtask
 
   task automatic enable_clients(input int count);
@@ -1536,13 +1739,10 @@ module fes_tb;
       idle_head[c]    = 0;
       idle_size[c]    = 0;
     end
-    // With no stream since the reset no receive side can be in lock, so
-    // every block 0 carries RPF 1. Otherwise either value is taken unless a
-    // test says which.
     for (int k = 0; k < NUM_PHYS; k++) begin
       phy_number[k]   = 8'h00;
       group_number[k] = 20'h0;
-      tx_rpf_rule[k]  = fe_run ? 2 : 1;
+      tx_rpf_rule[k]  = 2;
     end
     for (int s = 0; s < 64; s++) begin
       grant_mask[s]    = 8'h00;
@@ -1627,7 +1827,6 @@ module fes_tb;
   // ==========================================================================
   function automatic void init_bench();
     finished          = 1'b0;
-    vector_count      = 64;
     frame_blocks      = OH_PER_FRAME;
     cycle             = 0;
     error_count       = 0;
@@ -1684,7 +1883,18 @@ module fes_tb;
       for (int s = 0; s < ARRIVAL; s++)
         fe_arrival[k][s] = 0;
       tx_rpf_count[k] = '{0, 0};
+      lock_reset(k);
+      for (int s = 0; s < LOCK_RING; s++)
+        lock_history[k][s] = 1'b0;
+      rpf_first[k] = 0;
+      rpf_near[k]  = 0;
     end
+    reset_sync1       = 1'b0;
+    reset_sync2       = 1'b0;
+    reset_station     = 1'b0;
+    reset_pin         = 1'b0;
+    reset_region      = 1'b0;
+    rpf_both_expected = 1'b0;
     for (int s = 0; s < RING; s++) begin
       ring_index[s][0] = -1;
       ring_index[s][1] = -1;
@@ -1772,7 +1982,6 @@ module fes_tb;
       phy_pause[k] = 0;
     end
     fe_run = 1'b1;
-    tx_rpf_rule = '{2, 2, 2, 2};
     if (debug)
       note($sformatf("far end delays %0d %0d %0d %0d", phy_delay(0), phy_delay(1), phy_delay(2), phy_delay(3)));
   endtask
@@ -1789,10 +1998,14 @@ module fes_tb;
   // ==========================================================================
   // Vectors of the reference model
   // ==========================================================================
-  logic [79:0]  crc_vectors      [64];
-  logic [591:0] overhead_vectors [64];
+  // The vector files may grow, so the lines are counted up to the first
+  // entry left at all ones, which no CRC or overhead line can be
+  localparam int VECTORS_MAX = 256;
+  localparam int VECTORS_MIN = 64;
+
+  logic [79:0]  crc_vectors      [VECTORS_MAX];
+  logic [591:0] overhead_vectors [VECTORS_MAX];
   logic [79:0]  sequencer_vectors [12000];
-  int           vector_count;
   int           frame_blocks;
 
   task automatic check_vectors();
@@ -1801,6 +2014,9 @@ module fes_tb;
     logic [63:0] fields;
     logic [15:0] crc;
     int          mismatches;
+    int          crc_count;
+    int          overhead_count;
+    int          rpf_vectors;
     int          index;
     int          position;
     logic [79:0] word;
@@ -1808,16 +2024,35 @@ module fes_tb;
     mismatches = 0;
     if (crc16(64'h1 << 10) != 16'hA203)
       mismatches++;
-    $readmemh("build/eco/rpf/tests/cases/crc16.hex", crc_vectors);
-    for (int n = 0; n < vector_count; n++)
+    for (int n = 0; n < VECTORS_MAX; n++) begin
+      crc_vectors[n]      = '1;
+      overhead_vectors[n] = '1;
+    end
+    $readmemh("tests/cases/crc16.hex", crc_vectors);
+    $readmemh("tests/cases/overhead.hex", overhead_vectors);
+    crc_count      = 0;
+    overhead_count = 0;
+    while (crc_count < VECTORS_MAX && crc_vectors[crc_count] != '1)
+      crc_count++;
+    while (overhead_count < VECTORS_MAX && overhead_vectors[overhead_count] != '1)
+      overhead_count++;
+    if (crc_count < VECTORS_MIN || overhead_count < VECTORS_MIN)
+      error($sformatf("%0d CRC and %0d overhead vectors read, expected at least %0d of each", crc_count,
+                      overhead_count, VECTORS_MIN));
+
+    for (int n = 0; n < crc_count; n++)
       if (crc16(crc_vectors[n][79:16]) != crc_vectors[n][15:0])
         mismatches++;
 
-    $readmemh("build/eco/rpf/tests/cases/overhead.hex", overhead_vectors);
-    for (int n = 0; n < vector_count; n++) begin
+    // A vector's RPF is the bit that its block 0 carries, and the CRC of
+    // block 1 must cover it
+    rpf_vectors = 0;
+    for (int n = 0; n < overhead_count; n++) begin
       fields   = overhead_vectors[n][591:528];
       expected = overhead_block0(fields[0], fields[1], fields[2], fields[3], fields[23:4], fields[31:24],
                                  fields[39:32], fields[47:40]);
+      expected[12] = overhead_vectors[n][12];
+      rpf_vectors += expected[12];
       if (overhead_vectors[n][65:0] != expected)
         mismatches++;
       crc = crc16(expected[65:2]);
@@ -1831,9 +2066,11 @@ module fes_tb;
         end
       end
     end
+    $display("%0d CRC and %0d overhead vectors read, %0d of them with RPF 1", crc_count, overhead_count,
+             rpf_vectors);
 
     // Transmit schedule at the full pace, R = 1 then R = 2
-    $readmemh("build/eco/rpf/tests/cases/sequencer.hex", sequencer_vectors);
+    $readmemh("tests/cases/sequencer.hex", sequencer_vectors);
     for (int n = 0; n < 12000; n++) begin
       int r     = n < 6000 ? 1 : 2;
       int w     = n < 6000 ? n : n - 6000;
@@ -2257,7 +2494,6 @@ module fes_tb;
         set_control(1'b1, 1'b1);
       end
     end
-    tx_rpf_rule = '{0, 0, 0, 0};
     $display("receive stream started at cycle %0d in frame %0d of 64-round frames", stream_start, START_FRAME);
     $display("all four PHYs locked by cycle %0d (%0d after the start)", locked_at, locked_at - stream_start);
     $display("deskew armed by cycle %0d (%0d), reading by cycle %0d (%0d)", armed_at,
@@ -2323,9 +2559,11 @@ module fes_tb;
   // Test: every register after reset, storage and the default pace
   // ==========================================================================
   task automatic test_regs();
-    int          phy_words [7];
+    int          phy_words [8];
     logic [31:0] patterns  [4];
-    phy_words = '{P_STATUS, P_NUMBER, P_GROUP, P_CRC_ERRORS, P_LOCK_LOSSES, P_RX_OVERHEAD, P_RX_GROUP};
+    logic [15:0] revision  [6];
+    phy_words = '{P_STATUS, P_NUMBER, P_GROUP, P_REVISION, P_CRC_ERRORS, P_LOCK_LOSSES, P_RX_OVERHEAD,
+                  P_RX_GROUP};
     patterns  = '{32'h3FF, 32'h155, 32'h2AA, 32'h001};
 
     // Reset values
@@ -2337,6 +2575,8 @@ module fes_tb;
     reg_expect(A_SWITCH_STATUS, 32'h0);
     reg_expect(A_ALARMS, 32'h0);
     reg_expect(A_DESKEW_STATUS, 32'h0);
+    reg_expect(A_REVISION, 32'h0);
+    reg_expect(A_MAP_REVISION, 32'h0);
     for (int k = 0; k < NUM_PHYS; k++) begin
       foreach (phy_words[n])
         reg_expect(phy_address(k, phy_words[n]), 32'h0);
@@ -2347,6 +2587,19 @@ module fes_tb;
         reg_expect(phy_address(k, P_RX_CAL_B + f), 32'h0);
       end
     end
+
+    // Identifier and metal revisions are read-only
+    revision[0] = A_REVISION;
+    for (int k = 0; k < NUM_PHYS; k++)
+      revision[k+1] = phy_address(k, P_REVISION);
+    revision[5] = A_MAP_REVISION;
+    foreach (revision[n]) begin
+      reg_write(revision[n], 32'hFFFF_FFFF, 1'b1);
+      reg_write(revision[n], 32'h0000_0001, 1'b1);
+      reg_expect(revision[n], 32'h0);
+    end
+    reg_write(A_ID, ~ID_VALUE, 1'b1);
+    reg_expect(A_ID, ID_VALUE);
 
     // Storage of every writable field
     foreach (patterns[n]) begin
@@ -2780,6 +3033,7 @@ module fes_tb;
     longint      enabled_at;
 
     skew = skew_cycles(SKEW_LIMIT_NS);
+    rpf_both_expected = 1'b1;
     start_traffic(1, 1'b0, 50, 0, skew, skew / 2, skew / 4);
     wait_cycles(2000);
     reg_expect(A_ALARMS, 32'h0);
@@ -3075,7 +3329,7 @@ module fes_tb;
     longint      lower;
     longint      upper;
     int          client;
-    logic [15:0] unmapped  [12];
+    logic [15:0] unmapped  [14];
     logic [15:0] read_only [12];
 
     answer_missing_percent = 8;
@@ -3142,8 +3396,8 @@ module fes_tb;
     check_clients(1'b1, 1'b1);
 
     // Unmapped addresses
-    unmapped = '{16'h5000, 16'h7FFC, 16'h9000, 16'hFFFC, 16'h0014, 16'h0540,
-                 16'h0D00, 16'h100C, 16'h1250, 16'h8028, 16'h8000, 16'h2FFC};
+    unmapped = '{16'h5000, 16'h7FFC, 16'h9000, 16'hFFFC, 16'h0014, 16'h0540, 16'h0D00,
+                 16'h1020, 16'h1250, 16'h8028, 16'h8000, 16'h2FFC, 16'h0034, 16'h8FF8};
     unmapped[10] = 16'h8000 + 16'(64 * NUM_CLIENTS);
     foreach (unmapped[n]) begin
       raw_access(1'b0, unmapped[n], '0, rdata, slverr, length);
@@ -3458,7 +3712,9 @@ module fes_tb;
     set_numbers();
 
     // transmit with no stream: RPF 1 on every PHY
+    rpf_both_expected = 1'b1;
     set_control(1'b1, 1'b0);
+    tx_rpf_rule = '{1, 1, 1, 1};
     tx_rpf_mark = tx_rpf_count;
     wait_cycles(20 * frame_cycles());
     rpf_sent_since_mark("with no receive stream", 15);
@@ -3466,6 +3722,7 @@ module fes_tb;
     // PHY 2 gets idles in place of its stream, and the other three lock
     phy_garbage[RPF_HELD] = 1 << 30;
     far_end_start(1, START_FRAME, 0, 0, 0, 0);
+    tx_rpf_rule = '{2, 2, 2, 2};
     for (int k = 0; k < NUM_PHYS; k++)
       if (k != RPF_HELD)
         wait_status(phy_address(k, P_STATUS), 32'h3, 32'h3, 40 * frame_cycles());
@@ -3487,6 +3744,37 @@ module fes_tb;
     tx_rpf_mark = tx_rpf_count;
     wait_cycles(20 * frame_cycles());
     rpf_sent_since_mark("after PHY 2 locked", 15);
+    tx_rpf_rule = '{2, 2, 2, 2};
+
+    // PHY 2 loses multiframe lock on two wrong OMFs and takes it again, once
+    // at every phase of its stream against the transmit frame, so that some
+    // block 0 falls on each side of every change
+    for (int phase = 0; phase < frame_cycles(); phase++) begin
+      phy_pause[RPF_HELD] = 1;
+      fe_omf_flips[RPF_HELD] = 2;
+      wait_cycles(4 * frame_cycles());
+    end
+    wait_cycles(2 * multiframe_cycles());
+    reg_expect(phy_address(RPF_HELD, P_STATUS), 32'h3, 32'h3);
+    if (rpf_first[RPF_HELD] == 0 || rpf_near[RPF_HELD] == 0)
+      error($sformatf("PHY %0d: %0d block 0s were the first to show a change of lock and %0d came one cycle before, expected some of each",
+                      RPF_HELD, rpf_first[RPF_HELD], rpf_near[RPF_HELD]));
+  endtask
+
+  // Block 0s checked against the receive lock, by RPF value. A run that
+  // takes a receive side out of lock while transmitting must see both.
+  task automatic report_rpf();
+    int total [2];
+    total = '{0, 0};
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      total[0] += tx_rpf_count[k][0];
+      total[1] += tx_rpf_count[k][1];
+      $display("PHY %0d: %0d block 0s checked with RPF 0, %0d with RPF 1, %0d first to show a change of lock, %0d one cycle before",
+               k, tx_rpf_count[k][0], tx_rpf_count[k][1], rpf_first[k], rpf_near[k]);
+    end
+    if (rpf_both_expected && (total[0] == 0 || total[1] == 0))
+      error($sformatf("%0d block 0s were checked with RPF 0 and %0d with RPF 1, expected both", total[0],
+                      total[1]));
   endtask
 
   // ==========================================================================
@@ -3535,6 +3823,7 @@ module fes_tb;
     wait_cycles(200);
     $display("%s: %0d transmit words, %0d client blocks received, %0d cycles", test_name, tx_words,
              rx_delivered, cycle);
+    report_rpf();
     finish_run();
   end
 

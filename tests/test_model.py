@@ -25,6 +25,8 @@ from fes_overhead import (  # noqa: E402
     crc_passes,
     data_block,
     decode_block0,
+    encode_block0,
+    encode_block1,
     encode_frame,
     omf_of,
     overhead_ocode,
@@ -379,6 +381,86 @@ def test_crc_error_takes_no_field():
         extractor.push(block)
     assert extractor.status.crc_errors == errors + 1
     assert extractor.status.fields.cr == 1
+
+
+def replace_block0(stream, position, ocode=0x7, block1=True, **changes):
+    """Give the block 0 at position an O-code and field changes, and block 1
+    the CRC of the new block 0, or keep the block 1 first sent."""
+    fields = decode_block0(stream[position])
+    for name, value in changes.items():
+        setattr(fields, name, value)
+    block0 = (encode_block0(fields) & ~(0xF << 36)) | (ocode << 36)
+    stream[position] = block0
+    if block1:
+        stream[position + 21] = encode_block1(block0)
+
+
+def test_wrong_ocode_block0_gives_multiframe_lock_and_fields():
+    period = 21
+    stream = overhead_stream(1, 1, start_frame=6)
+    gain = (16 - 6) * 8 * period
+    replace_block0(stream, gain, cr=0, phy=9, cal_a=0xA5)
+    extractor = OverheadExtractor(1)
+    for block in stream[:gain]:
+        extractor.push(block)
+    status = extractor.status
+    assert status.frame_lock and not status.mf_lock
+    errors = status.crc_errors
+
+    # Its OMF change gives multiframe lock at frame 16
+    extractor.push(stream[gain])
+    assert status.frame_lock and status.mf_lock and status.frame == 16
+
+    # Its CRC passes at block 1, so its fields are taken
+    for block in stream[gain + 1:gain + period + 1]:
+        extractor.push(block)
+    assert status.crc_errors == errors
+    assert (status.fields.cr, status.fields.phy, status.cal_a[16]) == (0, 9, 0xA5)
+
+    for block in stream[gain + period + 1:]:
+        extractor.push(block)
+    assert status.frame_lock and status.mf_lock and status.frame == 5
+    assert status.crc_errors == errors and status.lock_losses == 0
+
+
+def test_wrong_ocode_block0_counts_toward_omf_mismatch():
+    period = 21
+    for ocodes in ((0x7, 0x5), (0x5, 0x7), (0x7, 0x7)):
+        stream = overhead_stream(1, 1, start_frame=6)
+        for frame, ocode in zip((30, 31), ocodes):
+            replace_block0(stream, (frame - 6) * 8 * period, ocode, omf=1 - omf_of(frame))
+        extractor = OverheadExtractor(1)
+        gained = (16 - 6) * 8 * period
+        lost_at = None
+        for position, block in enumerate(stream):
+            extractor.push(block)
+            if position > gained and lost_at is None and not extractor.status.mf_lock:
+                lost_at = position
+        assert lost_at == (31 - 6) * 8 * period, ocodes
+        assert extractor.status.frame_lock and extractor.status.crc_errors == 0
+
+
+def test_wrong_ocode_block0_fails_crc_of_block_sent():
+    period = 21
+    stream = overhead_stream(1, 1, start_frame=14)
+    position = (32 - 14) * 8 * period
+    replace_block0(stream, position, block1=False, c=1)
+    extractor = OverheadExtractor(1)
+    for block in stream[:position]:
+        extractor.push(block)
+    status = extractor.status
+    assert status.mf_lock and status.frame == 31
+    errors = status.crc_errors
+
+    # The mfs of frame 0 carries its C bit, but its CRC fails, so no field is taken
+    extractor.push(stream[position])
+    received = extractor.push(stream[position + 1])
+    assert (received.mfs, received.cbit) == (1, 1)
+    for block in stream[position + 2:position + period + 1]:
+        extractor.push(block)
+    assert status.crc_errors == errors + 1
+    assert status.fields.c == 0
+    assert status.frame_lock and status.mf_lock and status.frame == 0
 
 
 # ----------------------------------------------------------------------------
