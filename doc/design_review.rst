@@ -250,7 +250,90 @@ function, and are entered as minor.
 |     | new names.                               |          |                                    |                            |
 +-----+------------------------------------------+----------+------------------------------------+----------------------------+
 
-5. Coverage notes
+5. Release 1.3 plan review
+==========================
+
+The plan for release 1.3 makes new base layers with the remote PHY fault in the RTL
+and a metal revision field in every level. It was read against release 1.2's RTL,
+model, testbenches, flow scripts and records and the documentation of the sign-off
+command (findings V1 to V5), and release 1.2 was read as a block owner reads a
+hand-off (findings H1 to H3). The findings are listed in the table below, with the
+same columns.
+
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| ID  | Failing case                           | Severity | Fix                              | Covered by                             |
++=====+========================================+==========+==================================+========================================+
+| V1  | The testbenches were to expect the     | serious  | Specification 3.4 gives the      | Model cases test_lock_state_latency,   |
+|     | exact block 0 at which a change of     |          | latency from the receive port to | test_rpf_sample_cycle and              |
+|     | lock shows, but the model checked and  |          | the lock state (3 cycles) and    | test_shim_sends_rpf_from_delayed_lock; |
+|     | used lock in the same step while the   |          | 3.6 the cycle at which the RPF   | fes_phy_tb +test=rpf_timing (offsets   |
+|     | RTL carries the change through the     |          | samples it against the transmit  | -3 to +5 of gain and loss); fes_tb in  |
+|     | receive pipeline to the lock state and |          | bus. The model carries both as   | every run that locks, with the phase   |
+|     | fills the hole after the transmit bus  |          | delays, and the benches expect   | sweep of +test=regs +rpf_hold          |
+|     | word. The specification gave no        |          | the exact block 0.               |                                        |
+|     | latency from the receive port to the   |          |                                  |                                        |
+|     | lock state, so model and RTL disagreed |          |                                  |                                        |
+|     | on the block 0 nearest any change, and |          |                                  |                                        |
+|     | release 1.2's benches accepted either  |          |                                  |                                        |
+|     | value for 12 cycles.                   |          |                                  |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| V2  | The top's pending row covered the      | serious  | The row is narrowed to           | signoff/pending; the top's verdict in  |
+|     | whole electrical check, so a new slew  |          | fes_top:electrical:port_buffers, | the release run                        |
+|     | or capacitance miss on the re-laid-out |          | and release 1.2's configurations |                                        |
+|     | top would still end SIGNOFF OPEN.      |          | leave the main line with their   |                                        |
+|     | --record renews only the               |          | rows in runs/signoff.csv and     |                                        |
+|     | configurations run, so release 1.2's   |          | their pending row.               |                                        |
+|     | rows of runs/signoff.csv would stay.   |          |                                  |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| V3  | Kit tie cells in the RTL stopped the   | serious  | The RTL run takes the tie models | make fourstate (CI); the revision      |
+|     | four-state reset test's RTL run, which |          | from Liberty. The revision cells | section of the spare report, seen to   |
+|     | compiled only the clock gate and SRAM  |          | and bit nets are held dont_touch | fail on damaged copies (tests/spares)  |
+|     | models. The final ECO stage cleared    |          | from the power grid stage to the |                                        |
+|     | dont_touch on every cell outside the   |          | final database, and eco.tcl      |                                        |
+|     | spare names before the fill, so the    |          | keeps them held. The spare       |                                        |
+|     | revision ties would reach the final    |          | report judges their dont_touch.  |                                        |
+|     | database free to be edited.            |          |                                  |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| V4  | fes_map has no unused address. The     | minor    | MAP_REVISION is the last word of | fes_map_tb +test=registers (sweep and  |
+|     | interface refuses offsets 10 to 15 of  |          | the space (0x3FF), above the     | MAP_REVISION reads); fes_tb +test=regs |
+|     | every context and every context at or  |          | contexts of 24 clients, left out |                                        |
+|     | above NUM_CLIENTS, the bench sweeps    |          | of the refusal rule and added to |                                        |
+|     | all 1,024 words for those refusals,    |          | the sweep.                       |                                        |
+|     | and an address just past the last      |          |                                  |                                        |
+|     | context moves with NUM_CLIENTS.        |          |                                  |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| V5  | Version 2 was said to mark the second  | minor    | The version counts register-     | Interface 5.7; fes_tb +test=regs reads |
+|     | set of base layers, but release 1.1    |          | visible changes, 1 for releases  | ID                                     |
+|     | was new base layers too, so the        |          | 1.0 to 1.2 and 2 from 1.3, and   |                                        |
+|     | version would misidentify the silicon. |          | the interface lists each release |                                        |
+|     |                                        |          | with its ID, revision fields and |                                        |
+|     |                                        |          | RPF behaviour.                   |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| H1  | Release 1.2's make signoff ended with  | serious  | Release 1.3's run is one make    | The release run of release 1.3         |
+|     | status 2 at its own commit, and the    |          | signoff at its own commit from   |                                        |
+|     | fix was not run in a whole make        |          | an empty build, which must exit  |                                        |
+|     | signoff, so release 1.2 could not be   |          | 0.                               |                                        |
+|     | rebuilt with one command and a zero    |          |                                  |                                        |
+|     | exit.                                  |          |                                  |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| H2  | Five mutants had survived since        | minor    | Each was examined for a legal    | Specification 13; the README's list of |
+|     | release 1.1 with no better test        |          | input that shows it. None was    | survivors                              |
+|     | (fes_phy 91 and 95, top 12, 27 and     |          | found, and the reasons are in    |                                        |
+|     | 104).                                  |          | specification section 13 (91     |                                        |
+|     |                                        |          | also in 8.2). The mapper's       |                                        |
+|     |                                        |          | survivors on its counters' high  |                                        |
+|     |                                        |          | bits are listed with them.       |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+| H3  | The RPF tests were too tolerant: the   | serious  | Both benches expect the exact    | fes_phy_tb +test=rpf_received and      |
+|     | fes_phy bench accepted either value    |          | value (V1).                      | +test=rpf_timing; fes_tb vector check  |
+|     | for 12 cycles around a change of lock, |          | tests/cases/overhead.hex gains   | (72 overhead vectors, 8 with RPF 1)    |
+|     | the top's checked the value exactly    |          | eight frames with RPF = 1 and    |                                        |
+|     | only in rpf_hold and the synced        |          | the model's CRC, two of them     |                                        |
+|     | workload, and no vector carried RPF =  |          | with a corrupted CRC, and both   |                                        |
+|     | 1.                                     |          | benches read them.               |                                        |
++-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
+
+6. Coverage notes
 =================
 
 Testbench runs are named by their plusargs. A model case is a pytest case of the
@@ -274,3 +357,8 @@ R16's (``runs/r17_release.rst``, section 5); E3 by the top's SIGNOFF OPEN on the
 ``fes_top_rpf:electrical`` row alone and the rows of ``fes_phy_rpf`` and
 ``fes_top_rpf`` that R17's ``--record`` wrote into ``runs/signoff.csv``. All three
 rows are closed.
+
+The rows of section 5 are covered as the table says. The model cases and the bench
+runs pass on the RTL of release 1.3 (``make test-model``, ``make function``). H1, V2
+and the revision section of the spare report rest on the release run of release 1.3,
+and are closed only once that run has exited 0 with the verdicts of the plan.

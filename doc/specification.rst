@@ -1547,6 +1547,30 @@ Figure                                 Meaning                                  
 ``bus_spread_cycles``                  largest latency difference between instances   0
 =====================================  =============================================  ==========
 
+The testbenches expect the exact cycle of every sent RPF from the latencies of
+sections 3.4 and 3.6, with no window. At the top, the receive word that decides a
+change of lock and the first block 0 on ``phy_tx_data`` that shows it lie 5 cycles
+apart, on every instance alike.
+
+Some mutants that the sign-off draws change nothing that a legal input of bounded
+length can show. They are listed below with the reason, and the README lists the
+survivors of each release.
+
+==================================================  =================================================
+Mutant kind                                         Reason no test can show it
+==================================================  =================================================
+Reset of ``u_dsk_read.capturing`` removed           redundant for every legal reset length (8.2)
+Saturation of a 32-bit event counter                needs 2^32 events
+Bits 24 to 39 of a mapper counter and the high      a bench of bounded length never passes 2^24
+byte of its snapshot                                counts, so the high byte always reads 0
+Clock pin of a register's clock gate inverted       the register loads half a cycle early, still
+(``fes_phy`` calendar table entry)                  before the ack that a write takes effect by
+Calendar select of an earlier lookup stage read     only drops a busy mark in the one or two cycles
+in ``u_deskew``                                     after a receive flip, at a cycle that an APB
+                                                    access cannot place
+A revision bit held at its own value                the bit reads the same (section 11.10)
+==================================================  =================================================
+
 Apart from sections 11.7, 12.1 and 12.2, which give the figures of run R8 and name
 it, no run of any testbench, model or flow stands behind the figures in this
 document: they are design values or estimates.
