@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 all: ci
 
 -include flow/flow.mk
+-include eco/revision/revision.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

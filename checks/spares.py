@@ -698,6 +698,243 @@ def eco_lines(block, present, eco, eco_path):
 
 
 # ----------------------------------------------------------------------------
+# Metal revision cells
+# ----------------------------------------------------------------------------
+# Each bit of a level's revision field is driven by one tie of a pair, with
+# the tie of the other value beside it and its output open. A metal-only fix
+# moves the bit's net to the other tie, so either cell of the pair may drive.
+REVISION_BITS = 4
+REVISION_UM   = 10.0
+REVISION_CELL = re.compile(r"^(.*)u_revision\.g_bit\[(\d+)\]\.u_(tie|opposite)$")
+TIE_VALUES    = {"TIELO": 0, "TIEHI": 1}
+SEQUENTIAL    = ("SDF", "DFF", "DHL", "DLL", "ICG")
+READ_DEPTH    = 16
+
+# Register that takes bit b of the field into the level's read data
+READ_REGISTERS = {
+    "fes_phy": "u_regs.reg_rdata[{bit}]",
+    "fes_map": "u_regs.revision_word[{bit}]",
+    "fes_top": "u_regs.top_rdata_stage[{bit}]",
+}
+
+
+def plain(name):
+    """An instance or net name without the database's escapes of brackets."""
+    return name.replace("\\", "")
+
+
+def tie_value(inst):
+    master = MASTER.match(inst.getMaster().getName())
+    if not master:
+        return None
+    return next((value for prefix, value in TIE_VALUES.items() if master.group(1).startswith(prefix)), None)
+
+
+def tie_output(inst):
+    return next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+
+
+def revision_cells(block):
+    """Revision pairs by bit, as {"tie": inst, "opposite": inst}, and the field's path."""
+    cells, paths = {}, set()
+    for inst in block.getInsts():
+        match = REVISION_CELL.match(plain(inst.getName()))
+        if match:
+            paths.add(match.group(1))
+            cells.setdefault(int(match.group(2)), {})[match.group(3)] = inst
+    return cells, sorted(paths)
+
+
+def read_reach(net, target):
+    """Follow a bit's net through logic to the D pin of a register.
+
+    Returns (depth in cells or None, names of the other registers reached)."""
+    frontier = [net]
+    seen = {net.getId()}
+    others = set()
+    for depth in range(1, READ_DEPTH + 1):
+        following = []
+        for current in frontier:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                if master.isBlock() or master.getName().startswith(SEQUENTIAL):
+                    name = plain(inst.getName())
+                    if iterm.getMTerm().getName() == "D" and name.startswith(target):
+                        return depth, others
+                    others.add(f"{name}/{iterm.getMTerm().getName()}")
+                    continue
+                for output in inst.getITerms():
+                    onward = output.getNet() if output.isOutputSignal() else None
+                    if onward is not None and onward.getId() not in seen:
+                        seen.add(onward.getId())
+                        following.append(onward)
+        frontier = following
+        if not frontier:
+            break
+    return None, others
+
+
+def spare_opposites(present, value, micron):
+    """Spare cluster ties of the given value, by name, with their centres."""
+    kind = "tiehi" if value == 1 else "tielo"
+    return {name: (inst, centre_of(inst, micron)) for name, inst in present.items()
+            if SPARE.match(name) and SPARE.match(name).group(2) == kind}
+
+
+def held_failures(label, inst):
+    failures = []
+    if inst.getPlacementStatus() not in FIXED:
+        failures.append(f"{label} is {inst.getPlacementStatus()}, not FIRM or LOCKED")
+    if not inst.isDoNotTouch():
+        failures.append(f"{label} is not dont_touch")
+    failures += supply_failures(inst)
+    return failures
+
+
+def revision_bit(bit, pair, prefix, target, present, micron):
+    """One bit of the field: its table row and its failures."""
+    tag = f"revision bit {bit}"
+    row = {"bit": bit, "value": None, "driver": None, "opposite": None, "apart": None, "read": None}
+    failures = []
+
+    # Driver: the cell of the pair whose output net has loads
+    driving = []
+    for role, inst in sorted(pair.items()):
+        output = tie_output(inst)
+        net = output.getNet() if output else None
+        if net is not None and any(iterm.isInputSignal() for iterm in net.getITerms()):
+            driving.append((role, inst, net))
+    if not driving:
+        missing = [f"{prefix}u_{role}" for role in ("tie", "opposite") if role not in pair]
+        detail = f" ({', '.join(missing)} missing)" if missing else ""
+        failures.append(f"{tag}: no tie of the pair drives a load, so the bit is a folded constant{detail}")
+        return row, failures
+    if len(driving) > 1:
+        failures.append(f"{tag}: both ties of the pair drive loads ("
+                        + ", ".join(plain(net.getName()) for role, inst, net in driving) + ")")
+        return row, failures
+    role, driver, net = driving[0]
+    row["driver"] = (f"u_{role}", driver, centre_of(driver, micron))
+    value = tie_value(driver)
+    if value is None:
+        failures.append(f"{tag}: u_{role} is {driver.getMaster().getName()}, not a tie cell")
+        return row, failures
+    row["value"] = value
+    failures += held_failures(f"{tag}: u_{role}", driver)
+
+    # The bit's net: its tie alone drives it, it is held, and it reaches the read register
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or net.getBTerms():
+        others = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in drivers
+                  if iterm.getInst() != driver] + [port.getName() for port in net.getBTerms()]
+        failures.append(f"{tag}: net {plain(net.getName())} is also driven by or reaches {', '.join(others[:3])}")
+    if not net.isDoNotTouch():
+        failures.append(f"{tag}: net {plain(net.getName())} is not dont_touch")
+    depth, reached = read_reach(net, target)
+    row["read"] = (target, depth)
+    if depth is None:
+        detail = f" (registers reached: {', '.join(sorted(reached)[:3])})" if reached else ""
+        failures.append(f"{tag}: net {plain(net.getName())} reaches no D pin of {target} within"
+                        f" {READ_DEPTH} cells{detail}")
+
+    # Opposite: the other cell of the pair. Every level builds a pair for each
+    # bit, so a lost opposite fails, and the nearest spare cluster tie of the
+    # other value is named for the fix that would have to use it.
+    other_role = "opposite" if role == "tie" else "tie"
+    opposite = pair.get(other_role)
+    centre = row["driver"][2]
+    if opposite is not None:
+        row["opposite"] = (f"u_{other_role}", opposite, centre_of(opposite, micron))
+        output = tie_output(opposite)
+        loose = output.getNet() if output else None
+        if loose is not None and (len(loose.getITerms()) > 1 or loose.getBTerms()):
+            failures.append(f"{tag}: u_{other_role} drives {plain(loose.getName())}, which must stay open")
+    else:
+        spares = spare_opposites(present, 1 - value, micron)
+        if spares:
+            name = min(spares, key=lambda name: math.dist(spares[name][1], centre))
+            opposite = spares[name][0]
+            row["opposite"] = (f"{name} (cluster)", opposite, spares[name][1])
+        failures.append(f"{tag}: {prefix}u_{other_role} is missing"
+                        + (f", and spare tie {name} of its cluster stands nearest" if spares else ""))
+    if opposite is None:
+        failures.append(f"{tag}: no tie of value {1 - value} stands for the opposite")
+        return row, failures
+    label = row["opposite"][0]
+    if tie_value(opposite) != 1 - value:
+        failures.append(f"{tag}: opposite {label} is {opposite.getMaster().getName()}, not of value {1 - value}")
+    failures += held_failures(f"{tag}: opposite {label}", opposite)
+    row["apart"] = math.dist(centre, row["opposite"][2])
+    if row["apart"] > REVISION_UM:
+        failures.append(f"{tag}: opposite {label} is {row['apart']:.2f} um from u_{role}, over"
+                        f" {REVISION_UM:.0f} um")
+    return row, failures
+
+
+def revision_report(level, block, present, micron):
+    """Table lines, failures and the field's value (None where a bit is not judged)."""
+    cells, paths = revision_cells(block)
+    if not cells:
+        return [f"Metal revision field of {level}: no revision cells in the database.", ""], \
+            ["no metal revision cells (u_revision.g_bit[b].u_tie) in the database"], None
+    failures = []
+    if len(paths) > 1:
+        failures.append(f"revision cells stand under {len(paths)} paths ({', '.join(paths)})")
+    prefix = paths[0]
+    bits = sorted(cells)
+    if bits != list(range(REVISION_BITS)):
+        failures.append(f"revision bits {', '.join(map(str, bits))} found, expected 0 to {REVISION_BITS - 1}")
+
+    rows = []
+    for bit in range(REVISION_BITS):
+        pair = cells.get(bit, {})
+        row, findings = revision_bit(bit, pair, f"{prefix}u_revision.g_bit[{bit}].",
+                                     READ_REGISTERS[level].format(bit=bit), present, micron)
+        rows.append(row)
+        failures += findings
+    values = [row["value"] for row in rows]
+    field = None if None in values else sum(value << row["bit"] for value, row in zip(values, rows))
+
+    shown = "-" if field is None else f"0x{field:X}"
+    lines = [f"Metal revision field of {level}, read as {shown}. Each bit's cells are"
+             f" {prefix}u_revision.g_bit[b], and the ties of a bit stand at most {REVISION_UM:.0f} um apart,"
+             " centre to centre. The location is the cell's origin.", ""]
+    width = max([10] + [len(row["opposite"][0]) for row in rows if row["opposite"]])
+    lines.append(f"  {'bit':>3} {'value':>5}  {'driver':<10} {'master':<20} {'x um':>8} {'y um':>8}"
+                 f"  {'opposite':<{width}} {'master':<20} {'x um':>8} {'y um':>8} {'apart um':>9}  read register")
+
+    def cell_columns(entry, width):
+        if entry is None:
+            return f"{'-':<{width}} {'-':<20} {'-':>8} {'-':>8}"
+        label, inst, centre = entry
+        x, y = (value / micron for value in inst.getLocation())
+        return f"{label:<{width}} {inst.getMaster().getName():<20} {x:8.3f} {y:8.3f}"
+
+    for row in rows:
+        value = "-" if row["value"] is None else str(row["value"])
+        apart = "-" if row["apart"] is None else f"{row['apart']:.2f}"
+        if row["read"] is None:
+            read = "-"
+        else:
+            target, depth = row["read"]
+            cells = "" if depth is None else f"{depth - 1} cell" + ("" if depth == 2 else "s")
+            read = f"{target} after {cells}" if depth is not None else f"{target} not reached"
+        lines.append(f"  {row['bit']:>3} {value:>5}  {cell_columns(row['driver'], 10)}"
+                     f"  {cell_columns(row['opposite'], width)} {apart:>9}  {read}")
+    lines.append("")
+    for failure in failures:
+        lines.append(f"  FAIL {failure}")
+    if not failures:
+        lines.append("  every bit is driven by a tie of its pair, FIRM and dont_touch on a dont_touch net that"
+                     " reaches its read register, with the opposite tie FIRM and dont_touch beside it")
+    lines.append("")
+    return lines, failures, field
+
+
+# ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
 def judge_level(level, folder, args, numpy):
@@ -805,6 +1042,10 @@ def judge_level(level, folder, args, numpy):
             worst = (distance, x, y, kind)
     lines.append("")
 
+    # Metal revision field
+    revision_lines, revision_failures, field = revision_report(level, block, present, micron)
+    lines += revision_lines
+
     # Integrity findings
     checked = len(present)
     if record is None:
@@ -839,6 +1080,8 @@ def judge_level(level, folder, args, numpy):
                      f" {picture.stat().st_size:,} bytes).")
         lines.append("")
 
+    failures += revision_failures
+    counts["revision"] = field
     counts["worst"] = worst
     counts["clusters"] = len(clusters)
     counts["used"] = len(set(eco) & set(present)) if eco else None
@@ -957,7 +1200,7 @@ def session(args):
             used = "" if counts["used"] is None else f" {counts['used']} taken into use by the ECO,"
             verdicts.append(f"{level}: PASS {counts['clusters']} clusters, {counts['spares']} cells,{used}"
                             f" farthest row point {worst[0]:.2f} um from a {worst[3]} spare"
-                            f" (limit {COVERAGE_UM[level]:.0f} um)")
+                            f" (limit {COVERAGE_UM[level]:.0f} um), revision field 0x{counts['revision']:X}")
     report += size_lines(all_counts) + [""]
     report += verdicts
     if faulted or failed:

@@ -10,10 +10,11 @@ if {![info exists legalize_args]} {
   set legalize_args {}
 }
 
-# A round whose detailed route stopped on a pin without an access point goes
-# on in a session of its own (eco_detailed_route): FES_ECO_RESUME names the
-# round and FES_ECO_RESUME_DB its database, repaired, legalized and globally
-# routed, ready for the detailed router.
+# A round whose detailed route stopped on a pin without an access point, or
+# left a short, goes on in a session of its own (eco_detailed_route,
+# eco_route_check): FES_ECO_RESUME names the round, FES_ECO_RESUME_DB its
+# database, repaired, legalized and globally routed, and FES_ECO_REROUTE_NETS
+# a file with the nets to route again.
 #
 # Every repair round after the first of a session runs in a session of its
 # own (FES_ECO_START names the round, FES_ECO_START_DB its database and
@@ -255,6 +256,53 @@ proc repeat_long_wires {margin} {
 # Buffers at equal spacing on the straight line from each driver pin to the
 # load pin of the pair (names), the last driving that load alone, where the
 # two are more than eco_repeater_distance apart.
+# repair_timing -hold can give up on an endpoint that has setup to spare
+# (RSZ-0064): in release 1.3's first layout of fes_map it left scan_in[2]
+# into a scan input pin 4.0 ps short at FF, with 42.6 ps of setup at SS, and
+# sign-off failed hold on it. Each endpoint still short of the hold margin at
+# FF gets a buffer at its pin while its setup slack at SS stays above
+# mend_setup_floor, for at most three buffers on a pin.
+set mend_setup_floor 30.0
+set mend_cell        BUFx2_ASAP7_75t_R
+
+proc mend_hold {round} {
+  global eco_hold_margin mend_setup_floor mend_cell block
+  set mended 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 50 -endpoint_path_count 1 \
+                    -slack_max $eco_hold_margin] {
+      set pin [get_property $path endpoint]
+      set hold [get_property $path slack]
+      set setup_paths [find_timing_paths -to $pin -path_delay max -scenes SS]
+      if {![llength $setup_paths]} {
+        continue
+      }
+      set setup [get_property [lindex $setup_paths 0] slack]
+      if {$setup < $mend_setup_floor} {
+        puts [format "eco round %d: hold of %s left at %.1f ps, setup %.1f ps at SS" $round [get_full_name $pin] $hold $setup]
+        continue
+      }
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set micron [expr {double([$block getDbUnitsPerMicron])}]
+      set name mend_hold_${round}_[incr mended]
+      insert_buffer -buffer_cell $mend_cell -load_pins [list $pin] -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr inserted
+      puts [format "eco round %d: buffer %s at %s, hold %.1f ps at FF, setup %.1f ps at SS" $round $name \
+        [get_full_name $pin] $hold $setup]
+    }
+    if {!$inserted} {
+      break
+    }
+  }
+  return $mended
+}
+
 proc insert_repeaters {pairs cell prefix} {
   global eco_repeater_distance legalize_args
   set block [ord::get_db_block]
@@ -324,7 +372,7 @@ proc insert_repeaters {pairs cell prefix} {
 # had read, and run a second time in the same session it began from 13,367
 # violations instead of about 2,500, so the database is written before each
 # run, and the round goes on in a new session of this script from that copy,
-# with the net named in FES_ECO_REROUTE_NET, at most three times. A held clock
+# with the net named in FES_ECO_REROUTE_NETS, at most three times. A held clock
 # net is never released for this: the round stops.
 proc eco_detailed_route {round} {
   global reports block build fixed_clocks eco_script
@@ -354,11 +402,75 @@ proc eco_detailed_route {round} {
     error "eco round $round: the detailed router found no access point on $pin_name of the held clock net [$net getName]"
   }
   puts "eco round $round: the detailed router found no access point on $pin_name (DRT-1231); the round goes on in a new session from $pre_route, with net [$net getName] routed again from a new global route"
-  exec env FES_ECO_RESUME=$round FES_ECO_RESUME_DB=$pre_route FES_ECO_RESUME_COUNT=[expr {$depth + 1}] \
-    FES_ECO_REROUTE_NET=[$net getName] \
+  eco_resume $round $pre_route $depth [list [$net getName]]
+}
+
+# Goes on with the round in a new session from the database given, with the
+# nets named routed again from a new global route
+proc eco_resume {round database depth names} {
+  global build eco_script
+  set list_file $build/6_eco_${round}_reroute_$depth.txt
+  set stream [open $list_file w]
+  puts $stream [join $names "\n"]
+  close $stream
+  exec env FES_ECO_RESUME=$round FES_ECO_RESUME_DB=$database FES_ECO_RESUME_COUNT=[expr {$depth + 1}] \
+    FES_ECO_REROUTE_NETS=$list_file \
     [info nameofexecutable] -exit -no_init -threads [ord::thread_count] $eco_script >@ stdout 2>@ stderr
-  file delete $pre_route
+  file delete $database $list_file
   exit 0
+}
+
+# The router can end a round reporting no violation while a short against
+# fixed metal remains: in release 1.3's first layout of fes_phy, the net of a
+# new hold buffer crossed a held clock leaf on M2 through the round's last
+# iterations, which cannot move fixed wires. The routed block is checked,
+# and the nets of every short, held clock nets among them, are routed again
+# in a new session, at most three times. Only shorts are taken: the same
+# check reports spacing and end-of-line markers on non-default-rule and SRAM
+# pin shapes that the router and sign-off read as clean.
+proc eco_route_check {round} {
+  global reports block build
+  set depth [expr {[info exists ::env(FES_ECO_RESUME_COUNT)] ? $::env(FES_ECO_RESUME_COUNT) : 0}]
+  set report $reports/6_eco_${round}_check_$depth.rpt
+  drt::check_drc -output_file $report
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set names {}
+  set shorts 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {![string match "violation type: Short*" [string trim [lindex $lines $i]]]} {
+      continue
+    }
+    incr shorts
+    set sources [string trim [lindex $lines [expr {$i + 1}]]]
+    if {![string match "srcs:*" $sources]} {
+      error "eco round $round: unparsed line after a short in $report: $sources"
+    }
+    foreach source [lrange $sources 1 end] {
+      if {[string match net:* $source]} {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net eq "NULL"} {
+          error "eco round $round: $report names net $source, which the block does not hold"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  puts "eco round $round: $shorts shorts in the routed block ($report)"
+  if {!$shorts} {
+    return
+  }
+  if {$depth >= 3 || ![llength $names]} {
+    error "eco round $round: $shorts shorts left after the detailed route, see $report"
+  }
+  set post_route $build/6_eco_${round}_post_route_$depth.odb
+  write_db $post_route
+  puts "eco round $round: the round goes on in a new session from $post_route, with [llength $names] nets of its shorts routed again: [lrange $names 0 5]"
+  eco_resume $round $post_route $depth $names
 }
 
 # Tie nets of the top. Synthesis puts every constant of a level on one tie
@@ -494,16 +606,22 @@ proc clock_wiring {} {
 for {set round $session_round} {$round <= $eco_rounds} {incr round} {
   if {$round == $resume_round} {
     # The round's repairs, legalization and global route were made in the
-    # session before, whose router found no access point on a pin of
-    # FES_ECO_REROUTE_NET: that net is routed again from a new global route.
+    # session before, whose router found no access point on a pin of a net,
+    # or left a short: the nets listed in FES_ECO_REROUTE_NETS are routed
+    # again from a new global route.
     # The nets without wires are the ones to route, and the clock nets with
     # wires the untouched ones.
-    set net [$block findNet $::env(FES_ECO_REROUTE_NET)]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco round $round: net $::env(FES_ECO_REROUTE_NET) has no wire to route again"
-    }
+    set stream [open $::env(FES_ECO_REROUTE_NETS)]
+    set names [split [string trim [read $stream]] "\n"]
+    close $stream
     global_route -start_incremental
-    odb::dbWire_destroy [$net getWire]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco round $round: net $name has no wire to route again"
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_${round}_resume_congestion.rpt
     set dirty [dict create]
     foreach net [$block getNets] {
@@ -574,6 +692,7 @@ for {set round $session_round} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
   repeat_long_wires $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  mend_hold $round
 
   # Only new and resized cells may move in legalization
   set locked {}
@@ -630,6 +749,7 @@ for {set round $session_round} {$round <= $eco_rounds} {incr round} {
   clock_hold::set_wire_type $fixed_clocks FIXED
   eco_detailed_route $round
   clock_hold::set_wire_type $fixed_clocks ROUTED
+  eco_route_check $round
   set unrouted {}
   foreach name [dict keys $dirty] {
     set net [$block findNet $name]

@@ -244,7 +244,6 @@ From a clean checkout, with `build` an empty folder or a link to one:
     make clock-report RUN=NAME                        # runs/clock_report.txt
     make spares RUN=NAME                              # runs/spare_report.txt and runs/img/spares_*.png
     make handoff RUN=NAME                             # build/handoff, with its manifest check
-    make rpf-faults                                   # release 1.2's benches against broken sources
 
 The hand-off's manifest names the commit of the checkout, and its check fails when the
 checkout differs, so the generated documents are committed before `make handoff`
@@ -257,10 +256,9 @@ checkout differs, so the generated documents are committed before `make handoff`
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `phy/`, `map/`, `top/` |
 | `tb/` | testbenches `fes_phy_tb`, `fes_map_tb`, `fes_tb` |
 | `model/` | Python reference model, vector generator, Murphi models |
-| `tests/` | model tests, vectors (`cases/`), scan shift and four-state reset simulations (RTL or gate netlist), the clock-hold check on a routed database (`flow/`), damaged spare databases (`spares/`), broken copies of release 1.2's sources (`rpf/`) |
+| `tests/` | model tests, vectors (`cases/`), scan shift and four-state reset simulations (RTL or gate netlist), the clock-hold check on a routed database (`flow/`), damaged spare databases (`spares/`) |
 | `flow/` | SDC by mode, ORFS synthesis settings, the project's own floorplan, grid, placement, scan, clock and routing scripts |
-| `eco/rpf/` | release 1.2: the RTL, model and testbench changes as patches, the net query and the metal-only ECO stage of `fes_phy`, its make rules |
-| `signoff/` | sign-off configurations (release 1.2 signs off `fes_phy_rpf`, `fes_map` and `fes_top_rpf`), the locked limits, the pending list |
+| `signoff/` | sign-off configurations of `fes_phy`, `fes_map` and `fes_top`, the locked limits, the pending list |
 | `designs/` | design descriptions of each level |
 | `doc/` | specification, interface, budgets, review table, integration notes |
 | `runs/` | run table, run records and layout pictures |
@@ -273,25 +271,19 @@ and the `signoff` command, which is the project's sign-off. `rumur` is installed
 `make model` when missing.
 
 The test command is `make ci` (called by `.ci/run`): the model tests, the
-lock/design/bench/coverage/mutants checks of every level on the committed RTL and on
-release 1.2's patched sources (`fes_phy_rpf`, `fes_top_rpf`, after `make rpf-sources`),
-the flow of `fes_phy` through global placement with its floorplan check,
-`signoff --early` on every level, and the four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
+lock/design/bench/coverage/mutants checks of every level, the flow of `fes_phy`
+through global placement with its floorplan check, `signoff --early` on every level,
+and the four-state reset simulation. Stages of the flow are `make synth-LEVEL`,
 `floorplan-LEVEL`, `pdn-LEVEL`, `global-LEVEL`, `place-LEVEL`, `cts-LEVEL`,
 `grt-LEVEL`, `route-LEVEL`, `eco-LEVEL` and `final-LEVEL`, and `make flow-all` takes every level to
 GDS in order; each stage redoes itself only when the content of its inputs changes.
 `make hierarchy` runs the project's own flat timing, clock tree, SLVT, channel and port stub
 checks on the final layout.
-`make signoff` builds every level to GDS, then release 1.2's change: `make rpf-sources`
-applies the patches of `eco/rpf/` to a copy of the RTL, model, benches and vectors
-under `build/eco/rpf`, `synth-fes_phy_rpf` synthesizes the patched RTL with `fes_phy`'s
-settings, `eco-fes_phy_rpf` makes the change in metal on the base's final `fes_phy`
-(`build/rpf/fes_phy`), and `views-fes_phy_rpf`, `final-fes_phy_rpf` and
-`final-fes_top_rpf` write its views, its GDS and the top's GDS merged with it. Each
-released configuration is signed off as soon as its inputs are built (`fes_phy_rpf`
-beside `fes_map`'s flow, `fes_map` beside the top's flow, then `fes_top_rpf`, whose
-`levels` item reads the other two runs), and the scan shift test, the four-state
-reset test of the ECO's netlist (`make fourstate-eco`) and `make hierarchy` follow. It
+`make signoff` builds every level to GDS and signs each level off as soon as its
+inputs are built (`fes_phy` beside the top's flow once its views are written, `fes_map`
+likewise, then `fes_top`, whose `levels` item reads the other two runs), and the scan
+shift test, the four-state reset test of `fes_phy`'s final netlist
+(`make fourstate-final`) and `make hierarchy` follow. It
 runs outside CI; from an empty build it took 3 h 27 min on 15 cores in run R13,
 3 h 06 min in run R16 (release 1.1, no ECO) and 3 h 08 min in run R17 (release 1.2, with the ECO). The thread count of each level's tools is fixed
 in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
