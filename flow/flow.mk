@@ -190,6 +190,7 @@ route-$(1): grt-$(1)
 
 eco-$(1): route-$(1)
 	$$(call run_stage,$(1),6_eco,$(BUILD_DIR)/$(1)/6_route.hash $(BUILD_DIR)/$(1)/6_1_route.odb $(FES_ROOT)/flow/scripts/eco.tcl \
+	  $(FES_ROOT)/flow/scripts/route_check.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_hold.tcl $(FES_ROOT)/flow/scripts/extract.tcl \
 	  $(FES_ROOT)/flow/scripts/input_hold.tcl \
 	  $(FES_ROOT)/flow/scripts/clock_balance.tcl \

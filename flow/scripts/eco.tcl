@@ -267,37 +267,46 @@ set mend_cell        BUFx2_ASAP7_75t_R
 
 proc mend_hold {round} {
   global eco_hold_margin mend_setup_floor mend_cell block
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   set mended 0
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set inserted 0
+    # Endpoints and slacks are read before any buffer goes in, since an
+    # insertion leaves the path ends already found stale
+    set short {}
     foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 50 -endpoint_path_count 1 \
                     -slack_max $eco_hold_margin] {
-      set pin [get_property $path endpoint]
-      set hold [get_property $path slack]
+      lappend short [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set candidates {}
+    foreach entry $short {
+      lassign $entry pin hold
+      set pin_name [get_full_name $pin]
       set setup_paths [find_timing_paths -to $pin -path_delay max -scenes SS]
       if {![llength $setup_paths]} {
         continue
       }
       set setup [get_property [lindex $setup_paths 0] slack]
       if {$setup < $mend_setup_floor} {
-        puts [format "eco round %d: hold of %s left at %.1f ps, setup %.1f ps at SS" $round [get_full_name $pin] $hold $setup]
+        puts [format "eco round %d: hold of %s left at %.1f ps, setup %.1f ps at SS" $round $pin_name $hold $setup]
         continue
       }
-      set iterm [$block findITerm [get_full_name $pin]]
-      if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] isDoNotTouch]} {
         continue
       }
-      lassign [[$iterm getInst] getLocation] x y
-      set micron [expr {double([$block getDbUnitsPerMicron])}]
-      set name mend_hold_${round}_[incr mended]
-      insert_buffer -buffer_cell $mend_cell -load_pins [list $pin] -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
-        -buffer_name $name -net_name ${name}_net
-      incr inserted
-      puts [format "eco round %d: buffer %s at %s, hold %.1f ps at FF, setup %.1f ps at SS" $round $name \
-        [get_full_name $pin] $hold $setup]
+      lappend candidates [list $pin $pin_name $hold $setup $iterm]
     }
-    if {!$inserted} {
+    if {![llength $candidates]} {
       break
+    }
+    foreach candidate $candidates {
+      lassign $candidate pin pin_name hold setup iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set name mend_hold_${round}_[incr mended]
+      insert_buffer -buffer_cell $mend_cell -load_pins $pin \
+        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name $name -net_name ${name}_net
+      puts [format "eco round %d: buffer %s at %s, hold %.1f ps at FF, setup %.1f ps at SS" $round $name \
+        $pin_name $hold $setup]
     }
   }
   return $mended
@@ -432,7 +441,15 @@ proc eco_route_check {round} {
   global reports block build
   set depth [expr {[info exists ::env(FES_ECO_RESUME_COUNT)] ? $::env(FES_ECO_RESUME_COUNT) : 0}]
   set report $reports/6_eco_${round}_check_$depth.rpt
-  drt::check_drc -output_file $report
+  set post_route $build/6_eco_${round}_post_route_$depth.odb
+  write_db $post_route
+  file delete $report
+  exec env FES_CHECK_DB=$post_route FES_CHECK_REPORT=$report \
+    [info nameofexecutable] -exit -no_init -threads [ord::thread_count] flow/scripts/route_check.tcl \
+    > $reports/6_eco_${round}_check_$depth.log 2>@ stderr
+  if {![file exists $report]} {
+    error "eco round $round: the rule check wrote no report, see $reports/6_eco_${round}_check_$depth.log"
+  }
   set stream [open $report]
   set lines [split [read $stream] "\n"]
   close $stream
@@ -447,28 +464,26 @@ proc eco_route_check {round} {
     if {![string match "srcs:*" $sources]} {
       error "eco round $round: unparsed line after a short in $report: $sources"
     }
-    foreach source [lrange $sources 1 end] {
-      if {[string match net:* $source]} {
-        set net [$block findNet [string range $source 4 end]]
-        if {$net eq "NULL"} {
-          error "eco round $round: $report names net $source, which the block does not hold"
-        }
-        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          lappend names [$net getName]
-        }
+    # Net names keep their escaped brackets, so they are not read as a list
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net eq "NULL"} {
+        error "eco round $round: $report names $source, which the block does not hold"
+      }
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend names [$net getName]
       }
     }
   }
   set names [lsort -unique $names]
   puts "eco round $round: $shorts shorts in the routed block ($report)"
   if {!$shorts} {
+    file delete $post_route
     return
   }
   if {$depth >= 3 || ![llength $names]} {
     error "eco round $round: $shorts shorts left after the detailed route, see $report"
   }
-  set post_route $build/6_eco_${round}_post_route_$depth.odb
-  write_db $post_route
   puts "eco round $round: the round goes on in a new session from $post_route, with [llength $names] nets of its shorts routed again: [lrange $names 0 5]"
   eco_resume $round $post_route $depth $names
 }
