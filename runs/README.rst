@@ -438,6 +438,39 @@ parasitics.
      - 0
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,919.4 (sign-off, 67.1 of spares)
+   * - D18
+     - fes_phy
+     - ce239bb
+     - release 1.3 development run (RTL with the remote PHY fault and the revision
+       field); sign-off FAIL on routing and lvs, one M2 short at a held clock leaf
+       that the ECO's router reported as clean
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +3.2 (sign-off)
+     - 0
+     - 1 short (sign-off routing and LVS)
+     - 2,562.7 (sign-off)
+   * - D18
+     - fes_map
+     - ce239bb
+     - same run; sign-off FAIL on hold at FF (scan_in[2] into a scan input, which the
+       repair gave up on) and on the record's comparison with R17
+     - +10.1 (sign-off)
+     - 0 (sign-off)
+     - -4.1 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 6,176.1 (sign-off)
+   * - D18
+     - fes_top
+     - ce239bb
+     - same run; stopped in its ECO stage to free the machine for the ECO trials
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
 
 2. Records
 ==========
@@ -468,7 +501,9 @@ build, every level signed off, its flat checks and hand-off) and ``r15_release.r
 cells of the partition pins, the top's west ports, every level signed off again) and
 ``r16_release.rst`` (release 1.1 from one ``make signoff`` of an empty build, the
 reset station's scan link, the repeat of the top) and ``r17_release.rst`` (release
-1.2: the remote PHY fault as a metal-only change on the spares of ``fes_phy``).
+1.2: the remote PHY fault as a metal-only change on the spares of ``fes_phy``) and
+``d18_development.rst`` (the first layout of release 1.3, the ECO stage's check for
+shorts and its hold mending, the first metal revision trial).
 ``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
 of run R17, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
 ``r15_handoff_manifest.txt``, ``r16_handoff_manifest.txt`` and

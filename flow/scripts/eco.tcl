@@ -262,7 +262,7 @@ proc repeat_long_wires {margin} {
 # sign-off failed hold on it. Each endpoint still short of the hold margin at
 # FF gets a buffer at its pin while its setup slack at SS stays above
 # mend_setup_floor, for at most three buffers on a pin.
-set mend_setup_floor 30.0
+set mend_setup_floor 35.0
 set mend_cell        BUFx2_ASAP7_75t_R
 
 proc mend_hold {round} {
@@ -299,9 +299,23 @@ proc mend_hold {round} {
     if {![llength $candidates]} {
       break
     }
+    # The buffer stands at the net's driver, so that its input is fast and the
+    # net's wire lies on its output: in a trial on fes_map, a buffer at the
+    # register took a 62 um wire's 82 ps slew at its input and cost 45 ps of
+    # setup at SS for 8 ps of hold at FF.
     foreach candidate $candidates {
       lassign $candidate pin pin_name hold setup iterm
       lassign [[$iterm getInst] getLocation] x y
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] x y
+        }
+      }
+      foreach port [[$iterm getNet] getBTerms] {
+        set box [$port getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
       set name mend_hold_${round}_[incr mended]
       insert_buffer -buffer_cell $mend_cell -load_pins $pin \
         -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name $name -net_name ${name}_net

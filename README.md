@@ -16,7 +16,47 @@ them, with its pins along the edges. The spares taken into use are
 marked in `runs/img/spares_fes_phy.png`, and the routed top of release 1.1, which
 release 1.2 keeps, is `runs/img/fes_top_route_r16.png`.
 
-## Status: release 1.2
+## Status: release 1.3 in preparation
+
+Release 1.3 is the next set of base layers (specification, sections 3, 11.9 and 11.10;
+interface, section 5.7). Its sources are complete on the main line, but its release
+run has not been made, so no level of release 1.3 is signed off yet. Release 1.2
+(below) is the last signed-off release.
+
+What changes against release 1.2:
+
+| Change | Where |
+|---|---|
+| The remote PHY fault is part of the RTL, the model and the benches, with release 1.2's behaviour; release 1.2's patches, configurations, make rules and pending row left the main line | `rtl/phy/`, `model/`, `tb/`, specification 3.2, 3.5 and 3.6 |
+| The specification gives the latency from the receive port to the lock state (3 cycles) and the cycle at which the sent RPF samples it; the model carries both, and the benches expect the exact block 0 at which a change of lock shows | specification 3.4 and 3.6, `model/fes_overhead.py`, `fes_phy_tb +test=rpf_timing`, `fes_tb` |
+| `ID` reads version 2 (0x4645_5302) | interface 5.2 and 5.7 |
+| A 4-bit metal revision field in every level, reading 0: `REVISION` (top, 0x030), `PHY_REVISION` (each `fes_phy`, offset 0x00C), `MAP_REVISION` (`fes_map`, 0x8FFC) | `rtl/common/fes_revision.sv`, interface 5.2, 5.4, 5.5 |
+| Each revision bit on a kit tie cell beside a tie of the other value, placed by the read logic, fixed and dont_touch from the power grid stage to the final database | `flow/scripts/revision.tcl`, specification 11.10 |
+| The spare report judges the revision bits, and fails on ten damaged copies as planned | `checks/spares.py`, `tests/spares/damage_revision.py` |
+| A metal revision trial: bit 0 of `PHY_REVISION` moved to its TIEHI in metal on a copy of the released `fes_phy` | `eco/revision/`, `make revision-trial` |
+| Test vectors with RPF = 1 and the model's CRC; `MAP_REVISION` in the mapper's refusal sweep; the top reads all six fields through APB | `tests/cases/overhead.hex`, `tb/` |
+| The four-state reset test takes the tie models from Liberty | `tests/fourstate/reset_check.py` |
+| The top's pending row names its `port_buffers` item alone | `signoff/pending` |
+| The ECO stage checks each round's routed database for shorts and routes their nets again, and buffers endpoints that the hold repair gives up on with setup to spare | `flow/scripts/eco.tcl`, `flow/scripts/route_check.tcl` |
+
+Development run D18 (`runs/d18_development.rst`) laid release 1.3 out at commit ce239bb
+with its testbenches of commit 6aefbed. Both partitions passed every check but one each:
+`fes_phy` one M2 short between a held clock leaf and a hold buffer's net (setup
++10.0 ps, hold +3.2 ps), `fes_map` hold at FF on one scan input (-4.1 ps; setup
++10.1 ps). The ECO stage was changed for both, and the changed stage was tried on D18's
+routed databases of both partitions (section 4 of the record). The top of D18 was stopped
+in its ECO stage to free the machine for those trials, so the top of release 1.3 has
+not been laid out to the end, and its `port_buffers` `tool:` item has not been tried
+again. The function checks of every level (`make function`) pass on the release 1.3
+RTL and benches, and `make ci` passes on commit c26f2ac.
+
+To make release 1.3, one `make signoff SIGNOFF_ARGS=--record` of a clean checkout of
+the release commit with an empty build folder must exit 0, with `fes_phy` and
+`fes_map` at SIGNOFF PASS and `fes_top` at PASS or OPEN on its `port_buffers` row
+alone, followed by the bus plan, budgets, clock and spare reports, the metal revision
+trial on the released `fes_phy` and the hand-off.
+
+## Release 1.2
 
 Release 1.2 is run R17: one `make signoff SIGNOFF_ARGS=--record` of a clean clone of
 commit 0bb51c1 with an empty build folder, at the thread counts pinned in the flow,
@@ -97,7 +137,13 @@ and GDS and the top's GDS merged with them, and passes its manifest check (36 fi
 Figures that involve the SRAM rest on its typical-only model and are estimates.
 Release 1.0 stays as it was built, run R13 at commit b8725f4 (documents at 69cbc36),
 and release 1.1 as run R16 at commit 8467e53 (documents at 1ff8829); to rebuild either,
-check out its commit and run `make signoff` from an empty build folder.
+check out its commit and run `make signoff` from an empty build folder. Release 1.2's
+files (`eco/rpf/`, `signoff/fes_phy_rpf.toml`, `signoff/fes_top_rpf.toml`) are no
+longer on the main line. To rebuild it, check out commit 73cae89, which is the release
+commit 0bb51c1 with the port stub check's fix and the same flow files, and run
+`make signoff` from an empty build folder; at 0bb51c1 itself the make ends with status
+2 in that check. A whole `make signoff` at 73cae89 has not been run. Its documents are
+at aa1fae9.
 
 ## Release 1.1
 
@@ -222,17 +268,43 @@ spares by name and routes only the changed nets; `fes_phy_rpf` signed off with i
 spare report on the ECO's database; the review findings E1 to E3 (`doc/design_review.rst`,
 section 4) and G1 (generated documents name files relative to the repository).
 
-Open: the `tool:` items on the top's port buffers, `fes_top:electrical` and
-`fes_top_rpf:electrical` (`signoff/pending`), which keep the top at SIGNOFF OPEN, so
-the top is not signed off in either release; `checks/port_stubs.tcl` stands in for
-them. Five mutants survive, the same five as in release 1.1's runs, none of them in the
-code that release 1.2 changes: `fes_phy` 91 (the reset of `u_dsk_read.capturing`,
-masked by any reset of two cycles or more) and 95 and the top's 104 (saturation of
-the 32-bit event counters, which no short test reaches), and the top's 12 (one bit of
-the calendar select read in `u_deskew`) and 27 (the clock pin of a mapper counter
-gate inverted). No better test has been written for them. The top's bench checks the sent RPF exactly only
-in `rpf_hold` and in the synced workload, and the `fes_phy` bench accepts either value
-for a block 0 formed within 12 cycles of a change of lock.
+Closed on the main line for release 1.3, by the function checks and CI (no layout
+yet signed off): the remote PHY fault in the RTL, model, benches and vectors; the
+exact RPF checks of both benches from the specification's latencies (review findings
+V1 and H3, `doc/design_review.rst`, section 5); the metal revision fields and `ID`
+version 2 (V4, V5); the tie models of the four-state test (V3); the mutant survivors
+examined (H2, below).
+
+Open:
+
+- The release run of release 1.3 (review finding H1): one `make signoff` at the
+  release commit that exits 0, with every target of the specification on the new
+  layouts, the comparison with release 1.2, the metal revision trial on the released
+  `fes_phy` and the hand-off. Until then V2 (the narrowed pending row) and the
+  revision section of the spare report on the final databases stand untried on a
+  release layout.
+- The `tool:` item on the top's port buffers (`fes_top:electrical:port_buffers` in
+  `signoff/pending`), which keeps the top at SIGNOFF OPEN, so the top is not signed
+  off in any release; `checks/port_stubs.tcl` stands in for it. It has not been tried
+  again on a layout of release 1.3.
+- The trial's goals: sign-off counts the trial's two moved tie connections as one cell
+  added and one removed (rows `fes_phy_revision:goals:cells_added` and
+  `cells_removed`, reason `tool:`); the trial script's comparison of every cell's
+  master, place and orientation stands in. Seen on D18's `fes_phy` only.
+- Surviving mutants, each examined for a legal input that shows it and none found
+  (specification, section 13): `fes_phy` 91 (the reset of `u_dsk_read.capturing`,
+  redundant for every legal reset length) and 95, the top's 104 (saturation of the
+  32-bit event counters), the top's 12 (one bit of the calendar select read in
+  `u_deskew`, which only drops a busy mark at a cycle that an APB access cannot place)
+  and 27 (the clock pin of a `fes_phy` calendar entry's gate inverted, a load half a
+  cycle early and still before its ack), and seven of `fes_map` (14, 21, 27, 90, 96,
+  102 and 109, counter bits 24 to 39 and the high byte of the snapshot, which a bench of
+  bounded length never reaches). Seven mutants of the same kinds survived in `fes_map`'s
+  run R17 as well and were not listed then.
+- A reading of the RTL for mutant 12 found that the top refuses a write to the
+  receive calendar that was active before a flip in one or two cycles after the flip,
+  a lock that the interface does not name. No test shows it, and the interface has
+  not been changed for it.
 
 ## Rebuilding and handing off
 
