@@ -13,12 +13,11 @@ starts no stage of the flow, so it hands off the layouts as they stand, and it f
 when a file is missing. ``RUN`` names the run that made the layouts and is written
 into the manifest and the clock report.
 
-From release 1.2 the ``fes_phy`` files are those of the metal-only change on the
-spares of release 1.1 (``build/rpf/fes_phy``, signed off as ``fes_phy_rpf``), and the
-top's GDS is the top's own layout merged again with them (``build/rpf/fes_top``). The
-top's netlist, parasitics and models are written from release 1.1's top database,
-which the change leaves as it is, with the new ``fes_phy`` models inside, and its
-sign-off run is ``fes_top_rpf``. The manifest names the sign-off run of each level.
+Each level's files come from its own layout folder (``build/fes_phy``,
+``build/fes_map``, ``build/fes_top``) and its own sign-off run of the same name, as in
+release 1.1 and again from release 1.3. Release 1.2 handed off the ``fes_phy`` of its
+metal-only change (``fes_phy_rpf``) and release 1.1's top merged with it, and is
+rebuilt from its own commit. The manifest names the sign-off run of each level.
 
 The hand-off folder holds one folder for each level, the partition port budgets
 (``budgets.rst``), the bus plan (``bus_plan.rst``), the clock report excerpt

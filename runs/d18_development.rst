@@ -99,3 +99,67 @@ the repair leaves short of the hold margin a buffer at its pin while its setup s
 SS stays above 30 ps (``mend_hold`` in ``flow/scripts/eco.tcl``). In a session on D18's
 final ``fes_map`` one BUFx2 took the endpoint from -4.0 to +4.2 ps at FF and its setup
 from 42.6 to 21.6 ps at SS (wire of the new nets not yet routed).
+
+3. Top
+======
+
+The top's flow ran to its ECO stage on D18's partition views (global placement 347 s,
+route 1,636 s) and was stopped there at 06:46, to give the machine to the trials of
+section 4. Its layout therefore has no sign-off run, the port buffer ``tool:`` item
+was not tried again, and no flat check ran. The spare report of section 5 reads the
+top's placed database.
+
+4. ECO Stage Trials
+===================
+
+The changed ECO stage (``flow/scripts/eco.tcl``, ``flow/scripts/route_check.tcl``) was
+run on copies of D18's ``6_1_route.odb`` of each partition, one ECO stage a level at
+five threads, outside ``make`` (the build folders under ``/var/cache`` were not kept).
+
+5. Revision Cells and the Metal Revision Trial
+==============================================
+
+The spare report with its revision section (``checks/spares.py``) passed on D18's final
+``fes_phy`` and ``fes_map`` and on the top's placed database. Every bit is driven by its
+TIELO, 0.16 um from its TIEHI, and reaches its read register (after 5 to 7 cells in
+``fes_phy``, 1 in ``fes_map``, 4 to 5 in the top):
+
+    fes_phy: PASS 17 clusters, 425 cells, farthest row point 19.08 um from a tiehi spare (limit 20 um), revision field 0x0
+    fes_map: PASS 39 clusters, 975 cells, farthest row point 14.15 um from a sdfh spare (limit 20 um), revision field 0x0
+    fes_top: PASS 21 clusters, 525 cells, farthest row point 28.04 um from a tiehi spare (limit 30 um), revision field 0x0
+
+``make spares-damage`` on D18's final ``fes_phy`` wrote ten damaged copies and the
+report judged each as expected (nine failures and the intact copy passing), for
+example:
+
+    tie_placed     bit 0 tie PLACED           expected   FAIL revision bit 0: u_tie is PLACED, not FIRM or LOCKED
+    net_free       bit 2 net not dont_touch   expected   FAIL revision bit 2: net u_regs.phy_revision[2] is not dont_touch
+    opposite_far   bit 3 opposite 20 um away  expected   FAIL revision bit 3: opposite u_opposite is 20.16 um from u_tie, over 10 um
+    folded         bit 0 net on a new TIELO   expected   FAIL revision bit 0: no tie of the pair drives a load, so the bit is a folded constant
+    damage_revision: PASS 10 cases judged as expected
+
+The same ten cases were judged as expected on D18's final ``fes_map`` and the top's
+placed database.
+
+The metal revision trial (``make revision-trial``) ran once on a copy of D18's final
+``fes_phy``, which is not a released layout. It moved ``u_regs.phy_revision[0]`` from
+``u_tie`` (TIELO) to ``u_opposite`` (TIEHI) and routed that net alone. The trial script
+found none of 42,189 cells changed in master, place or orientation and the wiring of
+375 clock nets unchanged, and the spare report read the trial's field as 0x1. The
+gate-level read of ``PHY_REVISION`` gave 0 on D18's netlist and 1 on the trial's, and
+each run failed when it expected the other value. Sign-off on the trial
+(``--only frozen,goals,routing,lvs``) gave:
+
+    PASS  frozen  base_layers, ports, pins, pin_order, outline, clock_tree: 0 changes each
+    FAIL  goals   cells_added 1, cells_removed 1, cells_moved 0, cells_resized 0; nets_rerouted = 1
+    FAIL  routing rules/Short/M2: clock_ring_gu_regs_g_slot__6___u_rx_gate_u_icg_root_clk and net5181 at 75.505 88.335 um
+    FAIL  lvs     shorts: the same pair
+
+The short is D18's own (section 2); the trial rerouted only the bit net. The goals
+count the two ties whose connections moved: in the netlists that sign-off writes for
+its frozen comparison, a tie with an open output has no pins, so the TIEHI that gains
+the net reads as added and the TIELO that loses it as removed, while the COMPONENTS of
+its start and final DEF are identical. The two counts stand as ``tool:`` rows
+(``fes_phy_revision:goals:cells_added`` and ``cells_removed``), with the trial
+script's comparison of every cell in their place. The trial on a released ``fes_phy``
+is still to be made.
