@@ -436,7 +436,8 @@ proc eco_resume {round database depth names} {
   set stream [open $list_file w]
   puts $stream [join $names "\n"]
   close $stream
-  exec env FES_ECO_RESUME=$round FES_ECO_RESUME_DB=$database FES_ECO_RESUME_COUNT=[expr {$depth + 1}] \
+  exec env -u FES_ECO_START -u FES_ECO_START_DB -u FES_ECO_START_SPEF \
+    FES_ECO_RESUME=$round FES_ECO_RESUME_DB=$database FES_ECO_RESUME_COUNT=[expr {$depth + 1}] \
     FES_ECO_REROUTE_NETS=$list_file \
     [info nameofexecutable] -exit -no_init -threads [ord::thread_count] $eco_script >@ stdout 2>@ stderr
   file delete $database $list_file
@@ -674,7 +675,10 @@ for {set round $session_round} {$round <= $eco_rounds} {incr round} {
     set start_db $build/6_eco_${round}_start.odb
     write_db $start_db
     puts "eco: round $round goes on in a session of its own from $start_db"
-    exec env FES_ECO_START=$round FES_ECO_START_DB=$start_db FES_ECO_START_SPEF=$round_spef \
+    # A round of its own starts afresh: a session that a resumed round left
+    # must not pass its resume settings on
+    exec env -u FES_ECO_RESUME -u FES_ECO_RESUME_DB -u FES_ECO_RESUME_COUNT -u FES_ECO_REROUTE_NETS \
+      FES_ECO_START=$round FES_ECO_START_DB=$start_db FES_ECO_START_SPEF=$round_spef \
       [info nameofexecutable] -exit -no_init -threads [ord::thread_count] $eco_script >@ stdout 2>@ stderr
     file delete $start_db $round_spef
     exit 0
