@@ -116,6 +116,24 @@ The changed ECO stage (``flow/scripts/eco.tcl``, ``flow/scripts/route_check.tcl`
 run on copies of D18's ``6_1_route.odb`` of each partition, one ECO stage a level at
 five threads, outside ``make`` (the build folders under ``/var/cache`` were not kept).
 
+The trials, in order:
+
+1. ``fes_phy``, the check inside the round's session (commit 965b231): the round's
+   check read 0 shorts while the same check on the written database found one, and the
+   final report then stopped on a ``report_checks`` redirection (STA-0515). The check
+   moved to a session of its own (``route_check.tcl``, commit c26f2ac).
+2. ``fes_map``, buffer at the register (c26f2ac): ``mend_hold`` buffered the scan input
+   of section 2 (-4.0 ps at FF, +42.6 ps at SS), but the buffer took the 62 um wire's
+   82 ps slew at its input and the routed round read -2.4 ps of setup on that path at
+   SS. The buffer now stands at the net's driver and needs 35 ps of setup (725f968).
+3. ``fes_phy`` (c26f2ac): round 1 found one short in its routed database, on the same
+   clock leaf and the net of the hold buffer there (``net5181``), went on in a new
+   session with those two nets routed again, and the check of that route read 0
+   shorts, with every other clock net's wiring unchanged. The session of round 2 then
+   read the resume settings of its parent and resumed round 1 a second time, and the
+   trial was stopped. A round's own session now clears them (4190f58).
+4. ``fes_phy`` and ``fes_map`` on 725f968: see section 6.
+
 5. Revision Cells and the Metal Revision Trial
 ==============================================
 
@@ -163,3 +181,31 @@ its start and final DEF are identical. The two counts stand as ``tool:`` rows
 (``fes_phy_revision:goals:cells_added`` and ``cells_removed``), with the trial
 script's comparison of every cell in their place. The trial on a released ``fes_phy``
 is still to be made.
+
+6. Trials on Commit 725f968
+===========================
+
+``fes_phy`` (the ECO stage of commit 725f968 with the fix of 4190f58 read by its later
+sessions): round 1 put two ``mend_hold`` buffers on scan inputs of the feedthrough
+(-16.4 and -10.8 ps at FF in the flow's view, whose chip-input holds are 23 ps early;
+setup +39.1 and +41.8 ps at SS) and left ``u_regs.reg_rdata[5]`` (setup +30.4 ps) to
+the repair. Its check found the same short as D18 and the round went on in a new
+session with the two nets routed again; the check after that route read 0 shorts,
+with the wiring of the 374 untouched clock nets unchanged. Round 2 ran in a session
+of its own and changed 3 cells, and the stage ended with exit status 0:
+
+    6_final at SS: setup 10.1 ps, hold 12.8 ps
+    6_final at FF: setup 77.7 ps, hold -19.4 ps
+
+The FF hold is the flow's view with the chip inputs 23 ps early, as in R17 (-21.7 ps)
+and D18 (-19.4 ps); sign-off keeps the SDC's zero. The router's check on the final
+database reads no short (88 markers of the other kinds, as on D18). No sign-off run
+was made on this database.
+
+``fes_map`` (725f968): round 1 buffered the scan input of section 2 at its driver. The
+buffer then drove the 62 um wire, the register's scan input saw the slow slew, and its
+setup time rose by 19 ps, so the routed round read -7.2 ps of setup on that path at SS
+(hold +0.9 ps at FF). Neither place of the buffer closes this path: the endpoint needs
+about 12 ps of hold at FF and each BUFx2 cost it 45 to 50 ps of setup at SS. Round 2
+was still running when this record was written. The hold of ``fes_map``'s
+``scan_in[2]`` path is open, and must be closed before the release run.

@@ -43,12 +43,17 @@ Development run D18 (`runs/d18_development.rst`) laid release 1.3 out at commit 
 with its testbenches of commit 6aefbed. Both partitions passed every check but one each:
 `fes_phy` one M2 short between a held clock leaf and a hold buffer's net (setup
 +10.0 ps, hold +3.2 ps), `fes_map` hold at FF on one scan input (-4.1 ps; setup
-+10.1 ps). The ECO stage was changed for both, and the changed stage was tried on D18's
-routed databases of both partitions (section 4 of the record). The top of D18 was stopped
++10.1 ps). The ECO stage was changed for both and tried on D18's routed databases
+(sections 4 and 6 of the record). On `fes_phy` the new check found the short in the
+routed round, the round routed its two nets again, and the stage ended with no short
+(setup +10.1 ps at SS in the flow's view). On `fes_map` the new hold mending did not
+close the path: a buffer at either end cost the path 45 to 50 ps of setup at SS for
+about 8 ps of hold at FF, and the round read -7.2 ps of setup. That path is open. The top of D18 was stopped
 in its ECO stage to free the machine for those trials, so the top of release 1.3 has
 not been laid out to the end, and its `port_buffers` `tool:` item has not been tried
 again. The function checks of every level (`make function`) pass on the release 1.3
-RTL and benches, and `make ci` passes on commit c26f2ac.
+RTL and benches, and `make ci` passes on commits c26f2ac and 4190f58 (clean clone,
+empty HOME, 1,258 s and 1,134 s).
 
 To make release 1.3, one `make signoff SIGNOFF_ARGS=--record` of a clean checkout of
 the release commit with an empty build folder must exit 0, with `fes_phy` and
@@ -277,6 +282,10 @@ examined (H2, below).
 
 Open:
 
+- The hold of `fes_map`'s `scan_in[2]` into the scan input of
+  `u_tx.g_position[4].g_group[3].data_q[10]` (D18: -4.1 ps at FF in sign-off, +42.6 ps
+  of setup at SS), which the ECO stage's repair and its hold mending do not close
+  (`runs/d18_development.rst`, section 6). It must be closed before the release run.
 - The release run of release 1.3 (review finding H1): one `make signoff` at the
   release commit that exits 0, with every target of the specification on the new
   layouts, the comparison with release 1.2, the metal revision trial on the released
