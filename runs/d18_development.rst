@@ -200,7 +200,8 @@ of its own and changed 3 cells, and the stage ended with exit status 0:
 The FF hold is the flow's view with the chip inputs 23 ps early, as in R17 (-21.7 ps)
 and D18 (-19.4 ps); sign-off keeps the SDC's zero. The router's check on the final
 database reads no short (88 markers of the other kinds, as on D18). No sign-off run
-was made on this database.
+was made on this database. Its routed layout is ``img/fes_phy_route_d18.png``
+(the eight deskew SRAMs in the middle, the logic round them).
 
 ``fes_map`` (725f968): round 1 buffered the scan input of section 2 at its driver. The
 buffer then drove the 62 um wire, the register's scan input saw the slow slew, and its
