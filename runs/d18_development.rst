@@ -206,7 +206,15 @@ was made on this database. Its routed layout is ``img/fes_phy_route_d18.png``
 ``fes_map`` (725f968): round 1 buffered the scan input of section 2 at its driver. The
 buffer then drove the 62 um wire, the register's scan input saw the slow slew, and its
 setup time rose by 19 ps, so the routed round read -7.2 ps of setup on that path at SS
-(hold +0.9 ps at FF). Neither place of the buffer closes this path: the endpoint needs
-about 12 ps of hold at FF and each BUFx2 cost it 45 to 50 ps of setup at SS. Round 2
-was still running when this record was written. The hold of ``fes_map``'s
-``scan_in[2]`` path is open, and must be closed before the release run.
+(hold +0.9 ps at FF). Round 2 then repaired that setup with 2 cells changed, and its
+routed and extracted block read:
+
+    6_eco_2 at SS: setup 10.0 ps, hold 5.0 ps
+    6_eco_2 at FF: setup 70.4 ps, hold 0.9 ps
+
+with no short in either round. The stage's fill and final reports had not ended when
+this record was written, and no sign-off run was made on it, so the hold of
+``fes_map``'s ``scan_in[2]`` path is closed only in the flow's view (which read D18's
+miss as -4.0 ps where sign-off read -4.1 ps). A buffer at either end of the 62 um wire
+cost the path 45 to 50 ps of setup at SS for about 8 ps of hold at FF before round 2
+recovered it.

@@ -46,9 +46,10 @@ with its testbenches of commit 6aefbed. Both partitions passed every check but o
 +10.1 ps). The ECO stage was changed for both and tried on D18's routed databases
 (sections 4 and 6 of the record). On `fes_phy` the new check found the short in the
 routed round, the round routed its two nets again, and the stage ended with no short
-(setup +10.1 ps at SS in the flow's view). On `fes_map` the new hold mending did not
-close the path: a buffer at either end cost the path 45 to 50 ps of setup at SS for
-about 8 ps of hold at FF, and the round read -7.2 ps of setup. That path is open. The top of D18 was stopped
+(setup +10.1 ps at SS in the flow's view). On `fes_map` the hold mending's buffer cost the
+path 45 to 50 ps of setup at SS, round 1 read -7.2 ps of setup, and round 2 repaired
+it to +10.0 ps with hold +0.9 ps at FF in the flow's view; the stage had not ended and
+no sign-off run was made on it. The top of D18 was stopped
 in its ECO stage to free the machine for those trials, so the top of release 1.3 has
 not been laid out to the end, and its `port_buffers` `tool:` item has not been tried
 again. The function checks of every level (`make function`) pass on the release 1.3
@@ -284,8 +285,8 @@ Open:
 
 - The hold of `fes_map`'s `scan_in[2]` into the scan input of
   `u_tx.g_position[4].g_group[3].data_q[10]` (D18: -4.1 ps at FF in sign-off, +42.6 ps
-  of setup at SS), which the ECO stage's repair and its hold mending do not close
-  (`runs/d18_development.rst`, section 6). It must be closed before the release run.
+  of setup at SS) is closed only in the flow's view of an unfinished ECO trial
+  (`runs/d18_development.rst`, section 6), with no sign-off run behind it.
 - The release run of release 1.3 (review finding H1): one `make signoff` at the
   release commit that exits 0, with every target of the specification on the new
   layouts, the comparison with release 1.2, the metal revision trial on the released
