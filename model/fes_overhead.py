@@ -238,8 +238,10 @@ class OverheadExtractor:
         self.index = 0
         self.good_run = 0
         self.bad_run = 0
+        self.block0_bad = False
         self.omf_last = None
         self.omf_misses = 0
+        self.candidate = None
         self.block0 = None
         self.mfs_next = False
         self.mfs_cbit = 0
@@ -256,6 +258,7 @@ class OverheadExtractor:
         self.status.oh_valid = False
         self.omf_last = None
         self.omf_misses = 0
+        self.candidate = None
         self.mfs_next = False
 
     def _good(self, block, index):
@@ -264,6 +267,15 @@ class OverheadExtractor:
 
     # Block 0 in lock
     def _read_omf(self, omf):
+        """Multiframe lock from the OMF of one block 0.
+
+        An OMF change against the previous block 0 starts a candidate with
+        frame 0 (change to 0) or 16 (change to 1). The candidate gives
+        multiframe lock at the block 0 that completes 16 frames of the
+        expected OMF, the next change. Another OMF ends it, and starts a new
+        candidate if it is itself a change. After a loss of multiframe lock
+        by two mismatches, the next block 0 gives the reference.
+        """
         status = self.status
         if status.mf_lock:
             if omf != omf_of(status.frame):
@@ -274,10 +286,19 @@ class OverheadExtractor:
                 status.mf_lock = False
                 status.frame = 0
                 self.omf_misses = 0
+                self.omf_last = None
+                return
+        elif self.candidate is not None and omf == omf_of((self.candidate + 1) % FRAMES_PER_MF):
+            self.candidate = (self.candidate + 1) % FRAMES_PER_MF
+            if self.candidate % (FRAMES_PER_MF // 2) == 0:
+                status.mf_lock = True
+                status.frame = self.candidate
+                self.omf_misses = 0
+                self.candidate = None
         elif self.omf_last is not None and omf != self.omf_last:
-            status.mf_lock = True
-            status.frame = 0 if omf == 0 else FRAMES_PER_MF // 2
-            self.omf_misses = 0
+            self.candidate = 0 if omf == 0 else FRAMES_PER_MF // 2
+        else:
+            self.candidate = None
         self.omf_last = omf
 
     def _frame_start(self, block):
@@ -332,20 +353,26 @@ class OverheadExtractor:
                 if self.good_run == 4:
                     self.state = LOCKED
                     self.bad_run = 0
+                    self.block0_bad = False
                     status.frame_lock = True
                     self.block0 = None
             return None
 
-        # Frame lock
+        # Frame lock: four bad overhead blocks in a row, or a bad block 0 in
+        # two frames in a row, lose it
         if at_overhead:
             good = self._good(block, self.index)
+            lose = False
             if good:
                 self.bad_run = 0
             else:
                 self.bad_run += 1
-                if self.bad_run == 4:
-                    self._lose_frame_lock()
-                    return None
+                lose = self.bad_run == 4 or (self.index == 0 and self.block0_bad)
+            if self.index == 0:
+                self.block0_bad = not good
+            if lose:
+                self._lose_frame_lock()
+                return None
             # Lock is kept by position, so a block 0 with the wrong O-code
             # gives its OMF and is kept for the CRC of block 1 like any other.
             if self.index == 0:

@@ -30,6 +30,7 @@ module fes_phy_rx_align
     lock_state_t state;
     logic [1:0]  run;
     logic [2:0]  index;
+    logic        bad0;
   } align_state_t;
 
   typedef struct packed {
@@ -92,6 +93,9 @@ module fes_phy_rx_align
   // --------------------------------------------------------------------------
   // A block that fails an expected position and returns the state to HUNT is
   // not examined again as a candidate. Hunting resumes with the next block.
+  // In frame lock, four bad overhead blocks in a row, or a bad block 0 in two
+  // frames in a row, lose the lock. The second rule leaves a lock whose index
+  // is rotated against the stream, which has two bad blocks in eight.
   function automatic align_step_t align_step(align_state_t current, logic valid,
                                              logic at_overhead, logic start, logic other);
     align_step_t result;
@@ -105,6 +109,7 @@ module fes_phy_rx_align
           result.next.state = CONFIRM;
           result.next.run   = 2'd1;
           result.next.index = 3'd0;
+          result.next.bad0  = 1'b0;
           result.load       = 1'b1;
         end
       end else if (at_overhead) begin
@@ -121,9 +126,12 @@ module fes_phy_rx_align
             result.next.run = current.run + 2'd1;
           end
         end else begin
+          if (result.next.index == 3'd0) begin
+            result.next.bad0 = !good;
+          end
           if (good) begin
             result.next.run = 2'd0;
-          end else if (current.run == 2'd3) begin
+          end else if (current.run == 2'd3 || (result.next.index == 3'd0 && current.bad0)) begin
             result.next.state = HUNT;
             result.lost       = 1'b1;
           end else begin

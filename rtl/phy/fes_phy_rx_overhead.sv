@@ -50,41 +50,74 @@ module fes_phy_rx_overhead
   // --------------------------------------------------------------------------
   // Multiframe lock
   // --------------------------------------------------------------------------
+  // An OMF change against the previous block 0 starts a candidate with frame
+  // 0 (change to 0) or 16 (change to 1). The candidate counts at each block 0
+  // and gives multiframe lock at the block 0 that completes 16 frames of the
+  // expected OMF, which is the next change. A block 0 with another OMF ends
+  // the candidate, and starts a new one if it is itself a change. After a
+  // loss of frame lock, and after a loss of multiframe lock by two OMF
+  // mismatches in a row, the next block 0 gives the reference again, so the
+  // OMF of the losing block 0 is not compared.
   logic       omf;
   logic       omf_last;
   logic       omf_seen;
   logic       mismatch;
+  logic       candidate;
+  logic [4:0] candidate_frame;
   logic [4:0] frame_step;
+  logic [4:0] candidate_step;
   logic       mf_locked_next;
   logic [4:0] frame_next;
   logic       mismatch_next;
+  logic       candidate_next;
+  logic [4:0] candidate_frame_next;
+  logic       mf_lost;
   logic       frame_zero;
 
-  assign omf        = block0[11];
-  assign frame_step = frame + 5'd1;
+  assign omf            = block0[11];
+  assign frame_step     = frame + 5'd1;
+  assign candidate_step = candidate_frame + 5'd1;
 
   always_comb begin
-    mf_locked_next = mf_locked;
-    frame_next     = frame;
-    mismatch_next  = mismatch;
+    mf_locked_next       = mf_locked;
+    frame_next           = frame;
+    mismatch_next        = mismatch;
+    candidate_next       = candidate;
+    candidate_frame_next = candidate_frame;
+    mf_lost              = 1'b0;
     if (align_lost) begin
-      mf_locked_next = 1'b0;
-      frame_next     = '0;
-      mismatch_next  = 1'b0;
+      mf_locked_next       = 1'b0;
+      frame_next           = '0;
+      mismatch_next        = 1'b0;
+      candidate_next       = 1'b0;
+      candidate_frame_next = '0;
     end else if (block0_seen) begin
       if (mf_locked) begin
         if (omf != frame_step[4] && mismatch) begin
           mf_locked_next = 1'b0;
           frame_next     = '0;
           mismatch_next  = 1'b0;
+          mf_lost        = 1'b1;
         end else begin
           frame_next    = frame_step;
           mismatch_next = omf != frame_step[4];
         end
+      end else if (candidate && omf == candidate_step[4]) begin
+        if (candidate_step[3:0] == 4'd0) begin
+          mf_locked_next       = 1'b1;
+          frame_next           = candidate_step;
+          mismatch_next        = 1'b0;
+          candidate_next       = 1'b0;
+          candidate_frame_next = '0;
+        end else begin
+          candidate_frame_next = candidate_step;
+        end
       end else if (omf_seen && omf != omf_last) begin
-        mf_locked_next = 1'b1;
-        frame_next     = omf ? 5'd16 : 5'd0;
-        mismatch_next  = 1'b0;
+        candidate_next       = 1'b1;
+        candidate_frame_next = omf ? 5'd16 : 5'd0;
+      end else begin
+        candidate_next       = 1'b0;
+        candidate_frame_next = '0;
       end
     end
   end
@@ -93,16 +126,20 @@ module fes_phy_rx_overhead
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mf_locked <= 1'b0;
-      frame     <= '0;
-      mismatch  <= 1'b0;
-      omf_last  <= 1'b0;
-      omf_seen  <= 1'b0;
+      mf_locked       <= 1'b0;
+      frame           <= '0;
+      mismatch        <= 1'b0;
+      candidate       <= 1'b0;
+      candidate_frame <= '0;
+      omf_last        <= 1'b0;
+      omf_seen        <= 1'b0;
     end else begin
-      mf_locked <= mf_locked_next;
-      frame     <= frame_next;
-      mismatch  <= mismatch_next;
-      if (align_lost) begin
+      mf_locked       <= mf_locked_next;
+      frame           <= frame_next;
+      mismatch        <= mismatch_next;
+      candidate       <= candidate_next;
+      candidate_frame <= candidate_frame_next;
+      if (align_lost || mf_lost) begin
         omf_seen <= 1'b0;
       end else if (block0_seen) begin
         omf_last <= omf;

@@ -144,10 +144,24 @@ module fes_top_switch
   // the first receive boundary after CR has been seen low, and the vote there
   // still sees it.
   //
-  // Every arm also sets answered, because the far end may still hold a CA
-  // that this end sent before a core reset or a lock loss, and flip on it.
-  // The standby receive calendar then stays locked until CR is seen low.
-  logic cr_low_seen;
+  // An arm keeps the answer only where the far end may still flip on a CA
+  // that this end sent before the arm: while CA is sent, and after a core
+  // reset, which loses what was sent. A request that was not answered stays
+  // open across an arm, so RX_READY can answer it. Without CA at the arm, an
+  // answer whose CR has been seen low is released, since its flip lies before
+  // the multiframe that the arm reads first.
+  //
+  // After a core reset, the far end can flip on a CA sent before the reset
+  // only at its next two multiframe boundaries. Every arm in that window holds
+  // the answer until the second receive boundary after it, or the first one
+  // after CR has been seen low. An answer given by RX_READY in the window
+  // still waits for CR low.
+  logic       cr_low_seen;
+  logic       reset_window;
+  logic       window_first_seen;
+  logic       release_answer;
+
+  assign release_answer = rx_boundary && (cr_low_seen || (reset_window && window_first_seen && !ca_sent));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,10 +175,26 @@ module fes_top_switch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_window      <= 1'b1;
+      window_first_seen <= 1'b0;
+    end else if (arm) begin
+      window_first_seen <= 1'b0;
+    end else if (rx_boundary && reset_window) begin
+      window_first_seen <= 1'b1;
+      if (window_first_seen || cr_low_seen) begin
+        reset_window <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       answered <= 1'b0;
-    end else if (rx_ready || arm) begin
+    end else if (rx_ready) begin
       answered <= 1'b1;
-    end else if (rx_boundary && cr_low_seen) begin
+    end else if (arm) begin
+      answered <= ca_sent || reset_window;
+    end else if (release_answer) begin
       answered <= 1'b0;
     end
   end
