@@ -174,14 +174,17 @@ fixed. Each is entered as a finding of its own, with the same columns.
 |     | but before the receive boundary that  |          |                                  |                            |
 |     | follows it, for the wrong standby.    |          |                                  |                            |
 +-----+---------------------------------------+----------+----------------------------------+----------------------------+
-| M4  | Our core is reset while the far end   | minor    | Every arm sets answered, which   | Murphi message model,      |
-|     | holds our CA in CA_SEEN. The far end  |          | refuses writes to the standby    | fes_tb +test=m4_reset_lock |
-|     | still flips, and software can rewrite |          | receive calendar and RX_READY.   |                            |
-|     | the standby receive calendar before   |          | It is released only at the first |                            |
-|     | the first arm takes it into use.      |          | receive boundary after the       |                            |
+| M4  | Our core is reset while the far end   | minor    | Every arm in the window after a  | Murphi message model,      |
+|     | holds our CA in CA_SEEN. The far end  |          | core reset sets answered, which  | fes_tb +test=m4_reset_lock |
+|     | still flips, and software can rewrite |          | refuses writes to the standby    |                            |
+|     | the standby receive calendar before   |          | receive calendar and RX_READY.   |                            |
+|     | the first arm takes it into use.      |          | It is released at the first      |                            |
+|     |                                       |          | receive boundary after the       |                            |
 |     |                                       |          | far-end CR has been seen low     |                            |
 |     |                                       |          | with valid overhead on all four  |                            |
-|     |                                       |          | PHYs since the arm.              |                            |
+|     |                                       |          | PHYs since the arm, or at the    |                            |
+|     |                                       |          | second boundary after the arm    |                            |
+|     |                                       |          | (specification 6.4).             |                            |
 +-----+---------------------------------------+----------+----------------------------------+----------------------------+
 | M5  | With the arm window of frames 8 to 23 | minor    | None needed. The workload starts | fes_tb +test=workload      |
 |     | and writes starting at a multiframe   |          | its streams so that the first    | prints the cycles taken    |

@@ -69,7 +69,9 @@ are those of the Manaslu-FES Specification, section 7.
 1.2 APB
 -------
 
-The APB slave follows APB3. ``pready`` is low while ``apb_rst_n`` is asserted. An
+The APB slave follows APB3. ``pready`` falls at the first ``apb_clk`` edge after
+``apb_rst_n`` falls and stays low until the APB domain leaves reset, so an access can
+still complete at that first edge. An
 access completes with ``pready`` high for one cycle, and its length depends on the
 target, because core registers are reached through the crossing and the register bus.
 A refused access completes with ``pslverr`` high, read data 0 and no effect.
@@ -77,7 +79,8 @@ The slave starts an access on its setup phase, and also on an access phase that
 has not yet completed while it is idle. The second case covers a setup phase that
 fell in the two cycles after ``apb_rst_n`` rises, while the slave is still held by its
 reset synchronizer. A master that is still in an access phase when ``apb_rst_n``
-rises therefore has that access executed.
+rises therefore has that access completed after the reset, with PSLVERR and no effect
+or executed, as any access in the first 8 ``apb_clk`` cycles.
 
 2. Partition ports
 ==================
@@ -558,6 +561,10 @@ the Manaslu-FES Specification, section 6.
 |                            | none is lost. A read of the HI word returns bits [39:32] of the  |
 |                            | last snapshot of that counter, 0 after reset.                    |
 +----------------------------+------------------------------------------------------------------+
+| A write to CLIENT_CTRL     | Words at the mapper ports from the cycle of the write's reg_ack  |
+| against traffic            | on use the new enable. For a word already inside the mapper the  |
+|                            | order is free, for its keep or request and for its count alike.  |
++----------------------------+------------------------------------------------------------------+
 | A sticky alarm event and a | The event wins and the bit stays 1. This holds for ALARMS and    |
 | write of 1 to clear it, in | CLIENT_ALARM.                                                    |
 | one cycle                  |                                                                  |
@@ -582,11 +589,15 @@ the Manaslu-FES Specification, section 6.
 |                            | reset is free, and the core ends in its reset state in either    |
 |                            | case.                                                            |
 +----------------------------+------------------------------------------------------------------+
-| apb_rst_n asserted during  | The access is abandoned with pready low. A master that holds the |
-| an APB transfer            | access phase through the reset has it executed after the reset.  |
-|                            | The order is free for a request that had                         |
-|                            | already crossed: its write may take effect in the core, and a LO |
-|                            | read may take its snapshot.                                      |
+| apb_rst_n asserted during  | pready falls at the first apb_clk edge after apb_rst_n falls and |
+| an APB transfer            | stays low until the APB domain leaves reset, so an access can    |
+|                            | still complete at that first edge. Otherwise the access is       |
+|                            | abandoned. A master that holds the access phase through the      |
+|                            | reset has that access completed after the reset, with PSLVERR    |
+|                            | and no effect or executed, as any access in the first 8 apb_clk  |
+|                            | cycles. The order is free for a request that had already         |
+|                            | crossed: its write may take effect in the core, and a LO read    |
+|                            | may take its snapshot.                                           |
 +----------------------------+------------------------------------------------------------------+
 | An access in the first     | An access that starts in the first 8 apb_clk cycles completes    |
 | cycle after rst_n rises    | with PSLVERR and no effect, or executes. Both are correct. From  |

@@ -251,23 +251,46 @@ locks as follows:
   and the O-code of its index (5 for ``i = 0``, 6 otherwise), and bad otherwise.
 - After a candidate, a bad block returns to HUNT. Four good overhead blocks in a row,
   the candidate and the next three, give frame lock.
-- In frame lock, four bad overhead blocks in a row lose the lock and return to HUNT. A
-  good block clears the count. The index ``i`` counts 0 to 7 from block 0 and advances
-  at every overhead position, because lock is kept by position. A block 0 with the
-  wrong O-code therefore counts as bad, and the index still advances.
-- In frame lock, the OMF of each block 0 is read. The first OMF change seen gives
-  multiframe lock, with frame 0 for a change from 1 to 0 and frame 16 for a change
-  from 0 to 1. The frame number then counts modulo 32 at each block 0.
-- In multiframe lock, an OMF that differs from the value expected for the frame
-  number in two frames in a row loses multiframe lock, and the OMF change is looked
-  for again. Loss of frame lock also loses multiframe lock.
+- In frame lock, four bad overhead blocks in a row lose the lock and return to HUNT,
+  and so does a bad block 0 in two frames in a row. A good block clears the count of
+  bad blocks, and a good block 0 that of bad blocks 0. The index ``i`` counts 0 to 7
+  from block 0 and advances at every overhead position, because lock is kept by
+  position. A block 0 with the wrong O-code therefore counts as bad, and the index
+  still advances. The block 0 rule leaves a lock whose index is rotated against the
+  stream, such as after a far-end restart on a new multiframe whose block 0 arrives
+  where the old stream would have sent another overhead block. Such a lock sees two
+  bad blocks in every eight, one of them at index 0.
+- The block that ends a candidate, and the block that loses frame lock, are not taken
+  as candidates, and hunting resumes with the next block.
+- A new ``ROUNDS`` applies from the next expected overhead position, so a candidate or
+  lock of the old length is lost there as at bad overhead blocks, and hunting starts
+  again.
+- In frame lock, the OMF of each block 0 is compared with that of the block 0 before
+  it. After frame lock is found, and after multiframe lock is lost, the next block 0
+  only gives this reference, so the OMF of the block 0 that lost the lock is never
+  used.
+- Without multiframe lock, an OMF change starts a candidate multiframe, with frame 0
+  for a change from 1 to 0 and frame 16 for a change from 0 to 1. The candidate frame
+  counts at each block 0 whose OMF is the one expected for it (0 in frames 0 to 15,
+  1 in frames 16 to 31). The block 0 that brings the count to frame 0 or 16 again,
+  16 frames after the candidate began, gives multiframe lock with that frame number.
+  A block 0 with another OMF ends the candidate, and starts a new one when its OMF
+  differs from that of the block 0 before it.
+- In multiframe lock, the frame number counts modulo 32 at each block 0. An OMF that
+  differs from the value expected for the frame number in two frames in a row loses
+  multiframe lock. Loss of frame lock also loses multiframe lock.
+
+A lock needs two OMF changes 16 frames apart with the expected OMF in every frame
+between them. One OMF error, or two in frames next to each other, therefore never
+gives a lock one frame off, and a lock that is right survives a single error.
 
 The lock state has a fixed latency from the receive port. The multiframe lock state
 (``dsk_locked``, ``PHY_STATUS[1]``) changes in the third cycle after the cycle in which
 the word that decides it is on ``phy_rx_data`` and ``phy_rx_valid`` at the instance's
-ports. That word holds the block 0 whose OMF change gives multiframe lock, or the block
-0 of the second mismatch, or the fourth bad overhead block that loses frame lock. A
-word on the port in cycle ``n`` therefore shows in ``dsk_locked`` from cycle ``n + 3``.
+ports. That word holds the block 0 that completes a candidate and gives multiframe
+lock, or the block 0 of the second mismatch, or the overhead block that loses frame
+lock. A word on the port in cycle ``n`` therefore shows in ``dsk_locked`` from cycle
+``n + 3``.
 
 While in frame lock, every block at an overhead position is removed from the stream.
 Without frame lock nothing is written to the deskew buffer. The first data block
@@ -279,8 +302,9 @@ that block 0, taken whether or not its CRC passes.
 
 At block 1 the CRC of the preceding block 0 is compared. When it passes, the frame's
 fields are taken: C, CR and CA (``oh_rx_c``, ``oh_rx_cr``, ``oh_rx_ca``), the RPF
-(``oh_rx_rpf``), the PHY and group numbers, and for ``f < 20`` the received calendar A
-and B entries into table index ``f``. When it fails, the CRC error counter counts and
+(``oh_rx_rpf``), the PHY and group numbers, and, in multiframe lock and for ``f < 20``,
+the received calendar A and B entries into table index ``f``. Without multiframe lock
+no entry is written. When it fails, the CRC error counter counts and
 nothing is taken. ``oh_rx_valid`` is 1 once a CRC-good frame has been taken since
 frame lock, and it falls with frame lock.
 
@@ -409,8 +433,8 @@ holds.
 4.5 Alarms and re-arm
 ---------------------
 
-Each of the conditions below sets its bit in ``ALARMS`` and returns the controller to
-WAIT, from where it arms again:
+In ARMED or RUN, each of the conditions below sets its bit in ``ALARMS`` and returns the
+controller to WAIT, from where it arms again:
 
 - ``dsk_overflow`` of any instance,
 - ``dsk_rd_mfs`` not equal on all four instances in one cycle, or set in a word where
@@ -421,11 +445,15 @@ Loss of frame or multiframe lock on any instance once armed therefore stops the 
 in the cycle that it is seen. The next arm clears the buffers' pointers, fill and flags
 on all four instances, and the controller arms again once all four are locked inside
 the window. This covers a far-end reset, in which all four PHYs lose lock together
-and restart on a new multiframe. No word from before the loss reaches the mapper after
+and restart on a new multiframe. A restart whose new block 0 falls on the old
+overhead grid loses frame lock by the block 0 rule of section 3.4 within two frames.
+No word from before the loss reaches the mapper after
 the reads stop, apart from the words already in the read pipeline, and every slot is
 placed from the new multiframe start after the re-arm.
 
-Clearing ``rx_enable`` returns the controller to WAIT without an alarm. The re-arm
+An overflow that rises in WAIT, while the instances go on writing after an alarm or
+with ``rx_enable`` at 0, sets no bit and is not counted. Clearing ``rx_enable`` returns
+the controller to WAIT without an alarm. The re-arm
 count in ``DESKEW_STATUS`` counts the returns to WAIT that an alarm causes.
 
 4.6 Loop delay
@@ -595,14 +623,29 @@ receive calendar and marks it ready (``RX_READY``). CA is sent only after that:
 
 - ``RX_READY`` is accepted only while the far-end CR is seen and the switch is not answered.
   From then CA = 1 is sent on all four PHYs and the switch is answered.
-- Every arm of the deskew controller also sets answered, without CA. The far end may
-  still hold a CA that was sent before a core reset or a lock loss, and flip on it, so
-  the standby receive calendar must stay as it is until that switch has passed.
+- An arm of the deskew controller sets answered, without CA, where the far end may
+  still flip on a CA sent before the arm, and clears it otherwise. That is while CA
+  is sent, and in the window after a core reset, which loses what was sent. A far-end
+  request that was not answered therefore stays open across an arm, and
+  ``RX_READY`` can answer it. An answer whose far-end CR has been seen low is
+  released at an arm without CA, because the far end's flip then lies before the
+  multiframe that the arm reads first, and the arm takes its C (section 6.5).
+- The far end flips on a CA at the latest at its second transmit multiframe boundary
+  after it sees the CA. After a core reset, every arm therefore holds answered until
+  the second receive multiframe boundary after it, or the first one after the far-end
+  CR has been seen low, whichever comes first, and the window closes there. The first
+  multiframe read after such an arm was sent after the reset, so with a link round
+  trip shorter than one multiframe (2,688 cycles at ``R`` = 1) the flip falls in it or
+  in one of the next two. An answer given by ``RX_READY`` in the window is released
+  only as below.
 - While answered, writes to the standby receive calendar are refused.
 - When the far-end CR is seen low, CA drops at once. Answered stays set until the
   first receive multiframe boundary after the far-end CR has been seen low since the
   last ``RX_READY`` or arm, and clears there once the vote of that boundary has been
-  taken. The far end lowers CR in the first frame of the new
+  taken. The word at address 0 after an arm is not a receive multiframe boundary. The
+  first boundary after an arm starts the multiframe after the one read from address 0,
+  so after every arm that keeps answered the standby receive calendar stays locked at
+  least until that boundary. The far end lowers CR in the first frame of the new
   multiframe, which is written long before the reads reach that boundary whenever the
   buffer holds more than 20R+1 blocks, so answered must outlive CA to let the flip happen.
 - At every receive multiframe boundary after the arm, if answered and at least three
@@ -644,7 +687,9 @@ pipeline model follows the top's switch pipeline cycle by cycle, from the bounda
 the select that carries C to the data words, including a cancel in the latch cycle.
 They check that both ends agree on the calendar of each multiframe once settled, that
 no flip happens without a fresh CA, that the standby calendar is never written between
-CA and flip, and that the switch cannot deadlock.
+CA and flip, and that the switch cannot deadlock. A second run of the message model
+with the far end's cancel turned off checks that a request pending across an arm or
+our core reset completes without a cancel.
 
 The table below gives the result of the last run of ``make model`` (rumur, two
 threads, 300 s limit per model).
@@ -669,9 +714,17 @@ counterexample with the rule removed, and each is now part of this specification
    follows it would answer for the wrong standby calendar. ``RX_READY`` is therefore
    refused while the switch is answered (section 6.4).
 4. Our core reset while the far end holds our CA lets the far end flip while software
-   may rewrite the standby receive calendar before the first arm uses it. Every arm
-   therefore sets answered, and the answer is released only after the far-end CR has
-   been seen low with valid overhead on every PHY since the arm (section 6.4).
+   may rewrite the standby receive calendar before the first arm uses it. An arm
+   while CA is sent, and every arm in the window after a core reset, therefore sets
+   answered, and the answer is released only after the far-end CR has been seen low
+   with valid overhead on every PHY since the arm, or, after a core reset, once the
+   window has passed (section 6.4).
+5. A far-end request that is pending, not answered, across one of our arms can never
+   be answered if every arm sets answered. ``RX_READY`` is refused while answered, CA
+   is never sent, and the far end lowers CR only at its flip, which needs that CA, or
+   at a cancel. An arm without CA outside the window after a core reset therefore
+   clears answered (section 6.4). A check of the message model with the far end's
+   cancel turned off shows that such a request completes.
 
 The pipeline model confirms two rules of the plan: the transmit select copies load
 the C carried with each word, never the live register, and the receive select travels
@@ -839,7 +892,9 @@ until its receive side first reaches multiframe lock (section 3.6). The partitio
 reset of ``fes_phy`` has the same effect on its own instance. No port accepts a
 transfer while the logic behind it is in reset. In reset the PHY transmit ports send
 valid = 00, ``cli_tx_ready`` and ``cli_rx_valid`` stay at 0 and received PHY blocks
-are not taken. The APB slave holds ``pready`` low while ``apb_rst_n`` is asserted.
+are not taken. The APB slave's ``pready`` falls at the first ``apb_clk`` edge after
+``apb_rst_n`` falls and stays low until the APB domain leaves reset, so an access can
+still complete at that first edge.
 
 The ``rst_n`` length covers every clock, pipeline and handshake that it must clear:
 
