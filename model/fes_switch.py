@@ -88,6 +88,12 @@ class ReceiveSwitch:
     With hold_answer set, an answer that has not yet flipped the receive
     select is kept until the first receive multiframe boundary after the
     far-end CR falls, instead of clearing when it falls.
+
+    An arm keeps the answer only while CA is sent or while the reset window
+    is open. The window opens at construction, which stands for a core
+    reset, and closes at the second receive boundary after an arm or at the
+    first one after the far-end CR falls. The word 0 read first after an arm
+    is not a receive boundary.
     """
 
     def __init__(self, hold_answer=False):
@@ -95,9 +101,13 @@ class ReceiveSwitch:
         self.ca = 0
         self.answered = False
         self.cr_seen = False
+        self.cr_low_seen = False
         self.hold_answer = hold_answer
         self.release_pending = False
         self.flipped = False
+        self.reset_window = True
+        self.window_first_seen = False
+        self.first_word = False
         self.mismatch = 0
         self.flips = 0
 
@@ -115,6 +125,7 @@ class ReceiveSwitch:
         self.cr_seen = seen
         if self.answered and not seen:
             self.ca = 0
+            self.cr_low_seen = True
             if self.hold_answer and not self.flipped:
                 self.release_pending = True
             else:
@@ -125,12 +136,21 @@ class ReceiveSwitch:
             return False
         self.ca = 1
         self.answered = True
+        self.cr_low_seen = False
         self.release_pending = False
         self.flipped = False
         return True
 
     def arm(self, cbit0):
         self.active = vote(cbit0, self.active)
+
+        # Answer across the arm
+        self.answered = bool(self.ca) or self.reset_window
+        self.cr_low_seen = False
+        self.release_pending = False
+        self.flipped = False
+        self.window_first_seen = False
+        self.first_word = True
 
     def boundary(self, cbits):
         """C of the four PHYs at word 0; returns the calendar for it."""
@@ -140,9 +160,21 @@ class ReceiveSwitch:
             self.active = self.standby
             self.flips += 1
             self.flipped = True
-        if self.release_pending:
-            self.answered = False
-            self.release_pending = False
+
+        # Release and reset window
+        if self.first_word:
+            self.first_word = False
+        else:
+            if self.release_pending:
+                self.answered = False
+                self.release_pending = False
+            elif self.reset_window and self.window_first_seen and not self.ca:
+                self.answered = False
+            if self.reset_window:
+                if self.window_first_seen or self.cr_low_seen:
+                    self.reset_window = False
+                self.window_first_seen = True
+
         for phy, cbit in enumerate(cbits):
             if cbit != self.active:
                 self.mismatch |= 1 << phy

@@ -32,7 +32,7 @@ from fes_overhead import (  # noqa: E402
     overhead_ocode,
 )
 from fes_sequencer import Pace, Sequencer  # noqa: E402
-from fes_switch import CA_SEEN, IDLE, LATCHED, WAIT_CA, WAIT_CA_LOW, vote  # noqa: E402
+from fes_switch import CA_SEEN, IDLE, LATCHED, WAIT_CA, WAIT_CA_LOW, ReceiveSwitch, vote  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 NUM_CLIENTS = 16
@@ -40,6 +40,11 @@ CALENDAR_A = model.spread_calendar(list(range(NUM_CLIENTS)), NUM_CLIENTS)
 CALENDAR_B = [(client * 7 + 3) % NUM_CLIENTS for client in CALENDAR_A]
 MF_CYCLES_R1 = 2688
 RPF_CRC_TERM = 0xA203
+ALL_VALID = [True] * 4
+CR_HIGH = [1] * 4
+CR_LOW = [0] * 4
+C_A = [0] * 4
+C_B = [1] * 4
 
 
 # ----------------------------------------------------------------------------
@@ -239,6 +244,7 @@ def test_frame_and_multiframe_lock():
     passed = []
     frame_lock_at = None
     mf_lock_at = None
+    mf_lock_frame = None
     for index, block in enumerate(overhead_stream(rounds, 2, start_frame=5)):
         received = extractor.push(block)
         if received is not None:
@@ -247,9 +253,14 @@ def test_frame_and_multiframe_lock():
             frame_lock_at = index
         if extractor.status.mf_lock and mf_lock_at is None:
             mf_lock_at = index
+            mf_lock_frame = extractor.status.frame
     period = 21
+
+    # The change at frame 16 starts a candidate, and the change at frame 0
+    # confirms it
     assert frame_lock_at == 3 * period
-    assert mf_lock_at == (16 - 5) * 8 * period
+    assert mf_lock_at == (32 - 5) * 8 * period
+    assert mf_lock_frame == 0
     assert extractor.status.frame == (5 + 2 * 32 - 1) % 32
     assert extractor.status.oh_valid
     assert extractor.status.fields.phy == 2
@@ -296,11 +307,11 @@ def changes(values):
 
 
 def lock_gain_and_loss_stream():
-    """Lock at frame 16, lost by two OMF errors at frames 30 and 31, and
-    found again at frame 16 of the next multiframe."""
-    stream = overhead_stream(1, 2, start_frame=6)
+    """Lock at frame 0, lost by two OMF errors at frames 30 and 31 of that
+    multiframe, and found again at frame 0 two multiframes on."""
+    stream = overhead_stream(1, 3, start_frame=6)
     for frame in (30, 31):
-        position = (frame - 6) * 8 * 21
+        position = (32 + frame - 6) * 8 * 21
         stream[position] ^= 1 << 11
         stream[position + 21] = encode_frame(decode_block0(stream[position]))[1]
     return stream
@@ -397,8 +408,10 @@ def replace_block0(stream, position, ocode=0x7, block1=True, **changes):
 
 def test_wrong_ocode_block0_gives_multiframe_lock_and_fields():
     period = 21
-    stream = overhead_stream(1, 1, start_frame=6)
-    gain = (16 - 6) * 8 * period
+    stream = overhead_stream(1, 2, start_frame=6)
+    start = (16 - 6) * 8 * period
+    gain = (32 - 6) * 8 * period
+    replace_block0(stream, start)
     replace_block0(stream, gain, cr=0, phy=9, cal_a=0xA5)
     extractor = OverheadExtractor(1)
     for block in stream[:gain]:
@@ -407,15 +420,16 @@ def test_wrong_ocode_block0_gives_multiframe_lock_and_fields():
     assert status.frame_lock and not status.mf_lock
     errors = status.crc_errors
 
-    # Its OMF change gives multiframe lock at frame 16
+    # The OMF change of one starts the candidate at frame 16, and that of the
+    # other confirms it, giving multiframe lock at frame 0
     extractor.push(stream[gain])
-    assert status.frame_lock and status.mf_lock and status.frame == 16
+    assert status.frame_lock and status.mf_lock and status.frame == 0
 
     # Its CRC passes at block 1, so its fields are taken
     for block in stream[gain + 1:gain + period + 1]:
         extractor.push(block)
     assert status.crc_errors == errors
-    assert (status.fields.cr, status.fields.phy, status.cal_a[16]) == (0, 9, 0xA5)
+    assert (status.fields.cr, status.fields.phy, status.cal_a[0]) == (0, 9, 0xA5)
 
     for block in stream[gain + period + 1:]:
         extractor.push(block)
@@ -426,24 +440,29 @@ def test_wrong_ocode_block0_gives_multiframe_lock_and_fields():
 def test_wrong_ocode_block0_counts_toward_omf_mismatch():
     period = 21
     for ocodes in ((0x7, 0x5), (0x5, 0x7), (0x7, 0x7)):
-        stream = overhead_stream(1, 1, start_frame=6)
+        stream = overhead_stream(1, 2, start_frame=6)
         for frame, ocode in zip((30, 31), ocodes):
-            replace_block0(stream, (frame - 6) * 8 * period, ocode, omf=1 - omf_of(frame))
+            replace_block0(stream, (32 + frame - 6) * 8 * period, ocode, omf=1 - omf_of(frame))
         extractor = OverheadExtractor(1)
-        gained = (16 - 6) * 8 * period
+        gained = (32 - 6) * 8 * period
         lost_at = None
         for position, block in enumerate(stream):
             extractor.push(block)
+            if position == gained:
+                assert extractor.status.mf_lock and extractor.status.frame == 0, ocodes
             if position > gained and lost_at is None and not extractor.status.mf_lock:
                 lost_at = position
-        assert lost_at == (31 - 6) * 8 * period, ocodes
+        assert lost_at == (32 + 31 - 6) * 8 * period, ocodes
         assert extractor.status.frame_lock and extractor.status.crc_errors == 0
+
+        # A bad block 0 in two frames in a row also loses frame lock there
+        assert extractor.status.lock_losses == (1 if ocodes == (0x7, 0x7) else 0), ocodes
 
 
 def test_wrong_ocode_block0_fails_crc_of_block_sent():
     period = 21
-    stream = overhead_stream(1, 1, start_frame=14)
-    position = (32 - 14) * 8 * period
+    stream = overhead_stream(1, 2, start_frame=14)
+    position = (64 - 14) * 8 * period
     replace_block0(stream, position, block1=False, c=1)
     extractor = OverheadExtractor(1)
     for block in stream[:position]:
@@ -461,6 +480,109 @@ def test_wrong_ocode_block0_fails_crc_of_block_sent():
     assert status.crc_errors == errors + 1
     assert status.fields.c == 0
     assert status.frame_lock and status.mf_lock and status.frame == 0
+
+
+def stream_frames(rounds, multiframes, start_frame=0):
+    """Frame number of every block of overhead_stream, as the far end sent it."""
+    frame_blocks = 8 * (20 * rounds + 1)
+    return [(start_frame + position // frame_blocks) % 32 for position in range(multiframes * 32 * frame_blocks)]
+
+
+def lock_trace(stream):
+    """Frame lock, multiframe lock and frame number after each block."""
+    extractor = OverheadExtractor(1)
+    trace = []
+    for block in stream:
+        extractor.push(block)
+        status = extractor.status
+        trace.append((status.frame_lock, status.mf_lock, status.frame))
+    return extractor, trace
+
+
+def wrong_frames(trace, truth, start=0):
+    """Positions from start on where multiframe lock holds another frame number than the one sent."""
+    return [position for position in range(start, len(trace))
+            if trace[position][1] and trace[position][2] != truth[position]]
+
+
+def test_one_omf_error_near_a_change_gives_true_frame():
+    period = 21
+    frame_blocks = 8 * period
+
+    # Errored frame, then the gain in frames from the start and its frame number
+    gains = {15: (39, 16), 16: (38, 16), 31: (39, 0), 0: (38, 0)}
+    for error, (gain_frames, gain_frame) in gains.items():
+        start = (error - 6) % 32
+        stream = overhead_stream(1, 2, start_frame=start)
+        error_at = ((error - start) % 32) * frame_blocks
+        replace_block0(stream, error_at, 0x5, omf=1 - omf_of(error))
+        extractor, trace = lock_trace(stream)
+        assert trace[3 * period - 1][0] is False and trace[3 * period][0] is True, error
+        assert trace[error_at][:2] == (True, False), error
+        assert wrong_frames(trace, stream_frames(1, 2, start)) == [], error
+
+        # The error only delays the gain to the next change that completes 16 frames
+        gained = [position for position in range(len(trace)) if trace[position][1]][0]
+        assert (gained, trace[gained][2]) == (gain_frames * frame_blocks, gain_frame), error
+        assert all(locked for _, locked, _ in trace[gained:]), error
+        assert extractor.status.lock_losses == 0 and extractor.status.crc_errors == 0, error
+
+
+def test_two_omf_errors_around_a_change_lose_and_regain_lock():
+    period = 21
+    frame_blocks = 8 * period
+    start = 6
+
+    # Errored frames, then the loss and the gain after it in frames from the start
+    cases = {(15, 16): (32 + 16 - start, 64 + 16 - start), (31, 0): (64 - start, 96 - start)}
+    for errors, (lost_frames, regain_frames) in cases.items():
+        stream = overhead_stream(1, 4, start_frame=start)
+        for frame in errors:
+            offset = 32 + (frame - start) % 32
+            replace_block0(stream, offset * frame_blocks, 0x5, omf=1 - omf_of(frame))
+        extractor, trace = lock_trace(stream)
+        assert wrong_frames(trace, stream_frames(1, 4, start)) == [], errors
+
+        # Gain at frame 0, loss at the second error, gain again at the true frame
+        mf_lock = [locked for _, locked, _ in trace]
+        assert changes(mf_lock) == [(32 - start) * frame_blocks, lost_frames * frame_blocks,
+                                    regain_frames * frame_blocks], errors
+        assert trace[(32 - start) * frame_blocks][2] == 0, errors
+        regained = regain_frames * frame_blocks
+        assert trace[regained][2] == stream_frames(1, 4, start)[regained], errors
+        assert all(frame_lock for frame_lock, _, _ in trace[3 * period:]), errors
+        assert extractor.status.lock_losses == 0 and extractor.status.crc_errors == 0, errors
+
+
+def test_far_end_restart_on_old_grid_relocks_on_new_stream():
+    period = 21
+    frame_blocks = 8 * period
+    start = 6
+    new_start = 20
+    for index in range(1, 8):
+        # New block 0 where the old stream sends overhead block index
+        restart = (34 * 8 + index) * period
+        old = overhead_stream(1, 2, start_frame=start)
+        new = overhead_stream(1, 2, start_frame=new_start, payload=0x5678)
+        stream = old[:restart] + new
+        truth = stream_frames(1, 2, start)[:restart] + stream_frames(1, 2, new_start)
+        extractor, trace = lock_trace(stream)
+        assert trace[restart - 1][:2] == (True, True), index
+
+        # Index 0 now falls on O-code 6, so the second such block 0 loses
+        # frame lock, and hunting finds the next new block 0
+        lost = restart + (16 - index) * period
+        relocked = restart + 19 * period
+        frame_lock = [locked for locked, _, _ in trace]
+        assert [position for position in changes(frame_lock) if position >= restart] == [lost, relocked], index
+        assert extractor.status.lock_losses == 1, index
+
+        # The new stream gives multiframe lock with the true frame
+        mf_lock = [locked for _, locked, _ in trace]
+        regained = restart + 28 * frame_blocks
+        assert [position for position in changes(mf_lock) if position >= restart] == [lost, regained], index
+        assert trace[regained][2] == truth[regained] == 16, index
+        assert wrong_frames(trace, truth, lost) == [], index
 
 
 # ----------------------------------------------------------------------------
@@ -751,6 +873,130 @@ def test_acknowledge_only_after_rx_ready():
     assert system.run(2 * MF_CYCLES_R1, until=lambda: not far.rx_switch.answered)
     assert far.write(model.RX_CAL[0] + 4 * 11, 0x100 | CALENDAR_A[11])
     assert not far.write(model.RX_CAL[1] + 4 * 11, 0x100 | CALENDAR_B[11])
+
+
+def arm_and_read(switch, boundaries, cbits=C_A):
+    """Arm, read word 0 of the first multiframe, then pass receive boundaries."""
+    switch.arm(cbits)
+    switch.boundary(cbits)
+    for _ in range(boundaries):
+        switch.boundary(cbits)
+
+
+def test_receive_switch_request_pending_across_arm():
+    switch = ReceiveSwitch(hold_answer=True)
+    arm_and_read(switch, 2)
+    assert not switch.answered
+
+    # A request not answered before the arm can be answered after it
+    switch.observe(ALL_VALID, CR_HIGH)
+    assert switch.cr_seen and not switch.answered
+    switch.arm(C_A)
+    assert not switch.answered and switch.ca == 0
+    assert switch.calendar_writable(1, 1)
+    assert switch.ready()
+    assert switch.ca == 1 and switch.answered
+    assert not switch.calendar_writable(1, 1)
+
+    # An answer with CA sent stays answered across the arm
+    arm_and_read(switch, 3)
+    switch.observe(ALL_VALID, CR_HIGH)
+    assert switch.answered and switch.ca == 1
+    assert not switch.calendar_writable(1, 1)
+    switch.observe(ALL_VALID, CR_LOW)
+    assert switch.ca == 0 and switch.answered
+    switch.boundary(C_A)
+    assert not switch.answered
+
+    # Once CA has dropped, an arm releases the answer
+    switch.observe(ALL_VALID, CR_HIGH)
+    assert switch.ready()
+    switch.observe(ALL_VALID, CR_LOW)
+    assert switch.ca == 0 and switch.answered
+    switch.arm(C_A)
+    assert not switch.answered and switch.calendar_writable(1, 1)
+
+
+def test_receive_switch_reset_window_holds_answer():
+    # After a core reset the first arm holds the answer for two boundaries,
+    # and the far end may flip at either
+    for flip_at in (None, 1, 2):
+        switch = ReceiveSwitch(hold_answer=True)
+        switch.observe(ALL_VALID, CR_HIGH)
+        switch.arm(C_A)
+        assert switch.answered and switch.ca == 0, flip_at
+        assert not switch.calendar_writable(1, 1), flip_at
+        switch.boundary(C_A)
+        for boundary in (1, 2):
+            assert switch.answered, (flip_at, boundary)
+            switch.boundary(C_B if flip_at is not None and boundary >= flip_at else C_A)
+        assert not switch.answered, flip_at
+        assert switch.flips == (0 if flip_at is None else 1), flip_at
+        assert switch.mismatch == 0, flip_at
+
+        # The window has closed, so the next arm holds nothing
+        switch.arm(C_B if flip_at else C_A)
+        assert not switch.answered, flip_at
+
+    # CR seen low releases the answer at the first boundary and closes the window
+    switch = ReceiveSwitch(hold_answer=True)
+    arm_and_read(switch, 0)
+    switch.observe(ALL_VALID, CR_LOW)
+    assert switch.answered
+    switch.boundary(C_A)
+    assert not switch.answered
+    switch.arm(C_A)
+    assert not switch.answered
+
+    # An answer given before the arm waits for CR low
+    switch = ReceiveSwitch(hold_answer=True)
+    switch.observe(ALL_VALID, CR_HIGH)
+    assert switch.ready()
+    arm_and_read(switch, 3)
+    switch.observe(ALL_VALID, CR_HIGH)
+    assert switch.answered and switch.ca == 1
+    switch.observe(ALL_VALID, CR_LOW)
+    switch.boundary(C_A)
+    assert not switch.answered
+
+    # The arm clears CR low seen before it, so the window alone releases
+    switch = ReceiveSwitch(hold_answer=True)
+    switch.observe(ALL_VALID, CR_HIGH)
+    assert switch.ready()
+    switch.observe(ALL_VALID, CR_LOW)
+    arm_and_read(switch, 1)
+    assert switch.answered
+    switch.boundary(C_A)
+    assert not switch.answered
+
+
+def test_request_pending_across_rearm_is_answered():
+    near, far, system = make_pair()
+    assert system.run(4 * MF_CYCLES_R1, until=lambda: running(near) and running(far))
+    system.run(2 * MF_CYCLES_R1 + 100)
+    assert not far.rx_switch.answered
+
+    # Far receive side armed again, without a core reset, while the request is open
+    assert near.write(model.SWITCH_CMD, model.TX_REQUEST)
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: far.rx_switch.cr_seen)
+    arms = far.controller.arms
+    assert far.write(model.CONTROL, 1)
+    system.run(1)
+    assert far.write(model.CONTROL, 3)
+    assert system.run(2 * MF_CYCLES_R1, until=lambda: far.controller.arms > arms and running(far))
+    assert not far.rx_switch.answered and far.rx_switch.ca == 0
+
+    # Software still prepares the standby calendar and answers
+    assert far.write(model.RX_CAL[1] + 4 * 11, 0x100 | CALENDAR_B[11])
+    assert far.write(model.SWITCH_CMD, model.RX_READY)
+    assert far.rx_switch.ca == 1
+    assert system.run(6 * MF_CYCLES_R1, until=lambda: near.tx_switch.flips == 1)
+    far.sink = model.ClientSink(NUM_CLIENTS)
+    system.run(2 * MF_CYCLES_R1)
+    assert far.rx_switch.flips == 1 and far.rx_switch.active == 1
+    assert far.sink.wrong_client == 0
+    assert order_breaks(far.sink) == 0
+    assert far.read(model.ALARMS) & 0xF0 == 0
 
 
 def test_cancel_until_latched():
