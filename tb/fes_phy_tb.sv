@@ -436,6 +436,8 @@ module fes_phy_tb;
   bit [31:0]   fault_rpf_frames;
   bit          fault_slip;
   bit          fault_slip_now;
+  int          fault_restart_index;
+  int          fault_restart_frame;
 
   bit          line_hold;
   bit          line_held;
@@ -485,6 +487,14 @@ module fes_phy_tb;
     logic [BLOCK_W-1:0] block;
     logic               omf;
     int                 flip;
+
+    // far-end restart, with the new block 0 in the slot of an overhead block
+    if (line_index == fault_restart_index) begin
+      line_index          = 0;
+      line_frame          = fault_restart_frame;
+      fault_restart_index = -1;
+    end
+
     if (line_index == 0) begin
       if (line_frame == 0) begin
         line_c      = line_c_next;
@@ -627,8 +637,11 @@ module fes_phy_tb;
   int                 lock_index;
   int                 lock_good;
   int                 lock_bad;
+  bit                 lock_bad0;
   bit                 mf_locked;
   int                 mf_frame;
+  bit                 mf_candidate;
+  int                 mf_candidate_frame;
   bit                 omf_seen;
   logic               omf_last;
   int                 omf_errors;
@@ -726,10 +739,11 @@ module fes_phy_tb;
   endfunction
 
   function automatic void lose_lock(int n);
-    lock_state = HUNT;
-    mf_locked  = 1'b0;
-    mfs_next   = 1'b0;
-    oh_valid   = 1'b0;
+    lock_state   = HUNT;
+    mf_locked    = 1'b0;
+    mf_candidate = 1'b0;
+    mfs_next     = 1'b0;
+    oh_valid     = 1'b0;
     if (lock_losses < 64'hFFFF_FFFF) lock_losses++;
     status(S_LOCK_LOSSES, lock_losses, n);
     status(S_OH_VALID, 0, n);
@@ -737,29 +751,40 @@ module fes_phy_tb;
     publish_lock(n);
   endfunction
 
+  // The candidate's block 0 comes before frame lock and is not read. The
+  // first block 0 read in frame lock, and the first after a loss of the
+  // multiframe lock by two mismatches, only give the reference OMF.
   function automatic void model_block0(logic [BLOCK_W-1:0] block, int n);
     logic omf;
-    block0 = block;
-    omf    = block[11];
+    int   candidate_next;
+    block0         = block;
+    omf            = block[11];
+    candidate_next = (mf_candidate_frame + 1) % 32;
     if (mf_locked) begin
       mf_frame = (mf_frame + 1) % 32;
-      if (omf != (mf_frame >= 16)) begin
-        omf_errors++;
-        if (omf_errors == 2) begin
-          mf_locked = 1'b0;
-          omf_last  = omf;
-          if (armed) deskew_free(n);
-        end
-      end else begin
-        omf_errors = 0;
+      if (omf != (mf_frame >= 16)) omf_errors++;
+      else omf_errors = 0;
+    end else if (mf_candidate && omf == (candidate_next >= 16)) begin
+      mf_candidate_frame = candidate_next;
+      if (candidate_next % 16 == 0) begin
+        mf_locked    = 1'b1;
+        mf_frame     = candidate_next;
+        mf_candidate = 1'b0;
+        omf_errors   = 0;
       end
+    end else if (omf_seen && omf != omf_last) begin
+      mf_candidate       = 1'b1;
+      mf_candidate_frame = omf ? 16 : 0;
     end else begin
-      // The candidate's OMF is not read, since it comes before frame lock.
-      if (omf_seen && omf != omf_last) begin
-        mf_locked  = 1'b1;
-        mf_frame   = omf ? 16 : 0;
-        omf_errors = 0;
-      end
+      mf_candidate = 1'b0;
+    end
+
+    if (mf_locked && omf_errors == 2) begin
+      mf_locked  = 1'b0;
+      omf_errors = 0;
+      omf_seen   = 1'b0;
+      if (armed) deskew_free(n);
+    end else begin
       omf_seen = 1'b1;
       omf_last = omf;
     end
@@ -825,6 +850,7 @@ module fes_phy_tb;
 
   function automatic void model_line_block(logic [BLOCK_W-1:0] block, int n);
     bit good;
+    bit lost;
     case (lock_state)
       HUNT: begin
         if (is_frame_start(block)) begin
@@ -850,11 +876,13 @@ module fes_phy_tb;
             end
             lock_good++;
             if (lock_good == 4) begin
-              lock_state = LOCKED;
-              lock_bad   = 0;
-              omf_seen   = 1'b0;
-              omf_errors = 0;
-              mf_locked  = 1'b0;
+              lock_state   = LOCKED;
+              lock_bad     = 0;
+              lock_bad0    = 1'b0;
+              omf_seen     = 1'b0;
+              omf_errors   = 0;
+              mf_locked    = 1'b0;
+              mf_candidate = 1'b0;
               frame_locks++;
               if (!oh_valid) status(S_OH_VALID, DONT_CARE, n);
               publish_lock(n);
@@ -870,9 +898,15 @@ module fes_phy_tb;
           good          = overhead_good(block, lock_index);
           lock_bad      = good ? 0 : lock_bad + 1;
           mfs_next      = 1'b0;
-          if (lock_index == 0) model_block0(block, n);
-          if (lock_index == 1) model_block1(block, n);
-          if (lock_bad == 4) lose_lock(n);
+
+          // Four bad overhead blocks in a row, or a bad block 0 in two frames
+          // in a row, lose frame lock. The losing block is neither read as
+          // block 0 or 1 nor taken as a new candidate.
+          lost = lock_bad == 4 || (lock_index == 0 && !good && lock_bad0);
+          if (lock_index == 0) lock_bad0 = !good;
+          if (lost) lose_lock(n);
+          else if (lock_index == 0) model_block0(block, n);
+          else if (lock_index == 1) model_block1(block, n);
         end else begin
           model_data(block, n);
         end
@@ -1130,6 +1164,7 @@ module fes_phy_tb;
   int          pending_addr;
   logic [31:0] pending_wdata;
   bit          last_done;
+  logic [31:0] last_rdata;
 
   function automatic bit address_mapped(int addr);
     return addr <= 7 || (addr >= 'h20 && addr <= 'h33) || (addr >= 'h40 && addr <= 'h53) ||
@@ -1239,6 +1274,7 @@ module fes_phy_tb;
     end else if (pending_write) begin
       apply_write(n);
     end else begin
+      last_rdata = reg_rdata;
       check_read(n);
     end
     pending    = 1'b0;
@@ -1389,7 +1425,9 @@ module fes_phy_tb;
 
   function automatic void model_reset(int n);
     lock_state    = HUNT;
+    lock_bad0     = 1'b0;
     mf_locked     = 1'b0;
+    mf_candidate  = 1'b0;
     omf_seen      = 1'b0;
     mfs_next      = 1'b0;
     mf_c          = 1'b0;
@@ -1632,6 +1670,65 @@ module fes_phy_tb;
     wait_for("armed", 40 * 8 * 21 * line_rounds + 1000);
   endtask
 
+  // Arms the buffer and waits for the read of address 0, which must hold the
+  // first data block of a multiframe.
+  task automatic read_multiframe_start();
+    int count;
+    int waited;
+    count = mfs_read;
+    arm();
+    waited = 0;
+    while (mfs_read == count) begin
+      run(1);
+      waited++;
+      if (waited > 80 * 8 * 21 * line_rounds) begin
+        fail("no multiframe start read back after the arm");
+        finish_run();
+      end
+    end
+    run(PHY_RD_LAT + 1);
+  endtask
+
+  // dsk_frame against the frame number that the far end sent in the last
+  // block 0, over the next `frames` frames of the stream
+  task automatic check_true_frame(string what, int frames);
+    int count;
+    int waited;
+    for (int k = 0; k < frames; k++) begin
+      count  = line_frames_sent;
+      waited = 0;
+      while (line_frames_sent == count) begin
+        run(1);
+        waited++;
+        if (waited > 40000) begin
+          fail($sformatf("%s: timed out waiting for the next block 0", what));
+          finish_run();
+        end
+      end
+      run(LOCK_LATENCY + 1);
+      if (dsk_locked !== 1'b1 || dsk_frame !== 5'(line_sent_frame)) begin
+        fail($sformatf("%s: dsk_locked %b and dsk_frame %0d after block 0 of frame %0d of the stream", what,
+                       dsk_locked, dsk_frame, line_sent_frame));
+      end
+    end
+  endtask
+
+  // dsk_locked must rise with block 0 of frame `frame` of the stream and show
+  // that frame number.
+  task automatic expect_relock(string what, int frame, int limit);
+    wait_for("locked", limit);
+    if (line_sent_frame != frame || dsk_frame !== 5'(frame)) begin
+      fail($sformatf("%s: multiframe lock at block 0 of frame %0d of the stream with dsk_frame %0d, expected at frame %0d",
+                     what, line_sent_frame, dsk_frame, frame));
+    end
+    check_true_frame(what, 2);
+  endtask
+
+  task automatic expect_lock_losses(string what, longint count);
+    read('h005);
+    if (longint'(last_rdata) != count) fail($sformatf("%s: LOCK_LOSSES read %0d, expected %0d", what, last_rdata, count));
+  endtask
+
   task automatic read_status();
     read('h000);
     read('h004);
@@ -1687,6 +1784,8 @@ module fes_phy_tb;
     fault_rpf_frames   = '0;
     fault_slip         = 1'b0;
     fault_slip_now     = 1'b0;
+    fault_restart_index = -1;
+    fault_restart_frame = 0;
     line_new_calendar();
     line_start(1, 0, 0);
 
@@ -1711,21 +1810,78 @@ module fes_phy_tb;
   // ==========================================================================
 
   // Standard length: spacing of 20,461 blocks, frame lock on the fourth good
-  // overhead block and multiframe lock on the first OMF change.
+  // overhead block, and multiframe lock at the OMF change of frame 0, which
+  // confirms the candidate begun at the change of frame 16.
   task automatic test_standard();
     line_start(1023, 13, 7);
     line_vary = 1'b1;
     wait_for("frame lock", 60000);
     if (frame_locks != 1) fail("frame lock not taken on the first candidate");
-    wait_for("locked", 200000);
-    if (mf_frame != 16) fail($sformatf("multiframe lock at frame %0d, expected 16", mf_frame));
-    wait_line_frame(17, 100000);
+    wait_for("locked", 1600000);
+    if (mf_frame != 0) fail($sformatf("multiframe lock at frame %0d, expected 0", mf_frame));
+    wait_line_frame(1, 100000);
     read_status();
-    read('h060 + 16);
-    read('h080 + 16);
+    read('h060);
+    read('h080);
   endtask
 
-  // Frame lock, loss, relock and slip at one round a frame.
+  // Frame lock lost on bad overhead blocks 2 to 5 of frame `loss_frame` and
+  // found again in the next frame. The OMF of the frames in `omf_frames` is
+  // inverted, with a CRC error in `crc_frames`, while the instance looks for
+  // the OMF change, and multiframe lock must still come at block 0 of frame
+  // `lock_frame` with that frame number.
+  task automatic omf_error_in_search(int loss_frame, logic [31:0] omf_frames, logic [31:0] crc_frames, int lock_frame);
+    longint losses;
+    string  what;
+    what = $sformatf("OMF inverted in frames 0x%08x after a loss of frame lock in frame %0d", omf_frames, loss_frame);
+    wait_for("locked", 20000);
+    wait_line_frame(loss_frame, 20000);
+    losses           = lock_losses;
+    fault_bad_index  = 2;
+    fault_bad_count  = 4;
+    fault_omf_frames = omf_frames;
+    fault_crc_frames = crc_frames;
+    wait_for("unlocked", 4000);
+    wait_for("frame lock", 4000);
+    if (line_sent_frame != (loss_frame + 1) % 32) fail($sformatf("%s: frame lock found in frame %0d", what, line_sent_frame));
+    read('h000);
+    expect_relock(what, lock_frame, 20000);
+    expect_lock_losses(what, losses + 1);
+    read_status();
+    read_multiframe_start();
+  endtask
+
+  // The far end restarts on a new multiframe at frame `frame`, with its block
+  // 0 in the slot of overhead block `index` of the old stream and no block
+  // lost or added. Frame lock is kept at the rotated index until the second
+  // bad block 0 in a row, in frame `frame` + 1 of the new stream, and both
+  // locks must then be found on the new stream.
+  task automatic restart_on_grid(int index, int frame, int lock_frame);
+    longint losses;
+    string  what;
+    what = $sformatf("far-end restart at frame %0d in the slot of overhead block %0d", frame, index);
+    wait_for("locked", 20000);
+    wait_line_frame(5, 20000);
+    losses              = lock_losses;
+    fault_restart_index = index;
+    fault_restart_frame = frame;
+    wait_for("unlocked", 4000);
+    if (line_sent_frame != (frame + 1) % 32) fail($sformatf("%s: lock lost in frame %0d of the new stream", what, line_sent_frame));
+    read('h000);
+    if (last_rdata[0] !== 1'b0) fail($sformatf("%s: PHY_STATUS read 0x%08x, frame lock kept", what, last_rdata));
+    expect_lock_losses(what, losses + 1);
+    wait_for("frame lock", 4000);
+    if (line_sent_frame != (frame + 2) % 32) fail($sformatf("%s: frame lock found in frame %0d", what, line_sent_frame));
+    expect_relock(what, lock_frame, 20000);
+    read('h000);
+    if (last_rdata[1:0] !== 2'b11) fail($sformatf("%s: PHY_STATUS read 0x%08x after the relock", what, last_rdata));
+    expect_lock_losses(what, losses + 1);
+    read_status();
+    read_multiframe_start();
+  endtask
+
+  // Frame lock, loss, relock and slip at one round a frame, OMF errors while
+  // the OMF change is looked for, and far-end restarts.
   task automatic test_lock();
     line_start(1, 5, 6);
     line_pattern   = PATTERN_MIXED;
@@ -1749,7 +1905,8 @@ module fes_phy_tb;
     fault_bad_count = 3;
     wait_line_frame(8, 20000);
     fault_ocode_frames[10] = 1'b1;
-    wait_line_frame(12, 20000);
+    fault_ocode_frames[12] = 1'b1;
+    wait_line_frame(13, 20000);
     if (lock_losses != 0 || !mf_locked) fail("lock lost on fewer than four bad overhead blocks");
     read_status();
 
@@ -1770,6 +1927,18 @@ module fes_phy_tb;
     if (lock_losses != 2) fail($sformatf("%0d lock losses counted by the model, expected 2", lock_losses));
     read_status();
 
+    // an OMF error while the OMF change is looked for after a relock
+    omf_error_in_search(3, 32'h0000_8000, 32'h0000_0000, 16);
+    omf_error_in_search(3, 32'h0000_8000, 32'h0000_8000, 16);
+    omf_error_in_search(19, 32'h8000_0000, 32'h0000_0000, 0);
+    omf_error_in_search(19, 32'h0000_0001, 32'h0000_0000, 0);
+    omf_error_in_search(3, 32'h0001_0000, 32'h0000_0000, 16);
+
+    // far-end restarts on the old overhead grid
+    restart_on_grid(1, 0, 0);
+    restart_on_grid(4, 9, 0);
+    restart_on_grid(7, 20, 16);
+
     // counter clears
     quiet_line(40);
     read('h005);
@@ -1779,6 +1948,30 @@ module fes_phy_tb;
     read('h004);
     run(2000);
     read_status();
+  endtask
+
+  // OMF of block 0 inverted in frame `first` and the next, in multiframe lock.
+  // The second mismatch loses the multiframe lock alone, and it must come
+  // back at block 0 of frame `lock_frame` with that frame number.
+  task automatic omf_errors_in_lock(int first, int lock_frame);
+    longint losses;
+    string  what;
+    int     second;
+    second = (first + 1) % 32;
+    what   = $sformatf("OMF inverted in frames %0d and %0d in multiframe lock", first, second);
+    wait_for("locked", 80000);
+    wait_line_frame((first + 24) % 32, 80000);
+    losses = lock_losses;
+    fault_omf_frames[first]  = 1'b1;
+    fault_omf_frames[second] = 1'b1;
+    wait_line_frame(second, 80000);
+    run(LOCK_LATENCY + 1);
+    if (dsk_locked !== 1'b0) fail($sformatf("%s: dsk_locked %b after the second, expected 0", what, dsk_locked));
+    read('h000);
+    expect_relock(what, lock_frame, 80000);
+    expect_lock_losses(what, losses);
+    read_status();
+    read_multiframe_start();
   endtask
 
   // Multiframe lock and loss, CRC errors, received fields and tables.
@@ -1825,19 +2018,28 @@ module fes_phy_tb;
     wait_line_frame(1, 80000);
     if (!mf_locked) fail("multiframe lock lost on one OMF error");
 
-    // two in a row lose it, and the next OMF change finds it again
+    // two in a row lose it, and the second OMF change after the loss finds
+    // it again
     fault_omf_frames = 32'h0000_C000;
     wait_line_frame(17, 80000);
     if (mf_locked) fail("multiframe lock kept after two OMF errors");
     read_status();
     wait_line_frame(1, 80000);
-    if (!mf_locked || mf_frame != 1) fail("multiframe lock not found again at frame 0");
+    if (mf_locked) fail("multiframe lock found again at the first OMF change");
+    wait_line_frame(17, 80000);
+    if (!mf_locked || mf_frame != 17) fail("multiframe lock not found again at frame 16");
     read_status();
     fault_omf_frames = 32'hC000_0000;
     wait_line_frame(1, 80000);
     wait_line_frame(17, 80000);
-    if (!mf_locked || mf_frame != 17) fail("multiframe lock not found again at frame 16");
+    if (mf_locked) fail("multiframe lock found again at the first OMF change");
+    wait_line_frame(1, 80000);
+    if (!mf_locked || mf_frame != 1) fail("multiframe lock not found again at frame 0");
     read_status();
+
+    // inverted OMF in frames 15 and 16, then 31 and 0
+    omf_errors_in_lock(15, 16);
+    omf_errors_in_lock(31, 0);
 
     // counter clear
     quiet_line(40);
@@ -2062,8 +2264,10 @@ module fes_phy_tb;
     run(500);
 
     // a request in the last cycle in reset is ignored, and one in the first
-    // cycle out of reset is taken
+    // cycle out of reset is taken. The transmit words stop meanwhile, since
+    // the numbers may not change near a block 0 hole.
     tx_pace_pct  = 100;
+    tx_on        = 1'b0;
     line_pattern = PATTERN_FULL;
     reset_hold   = RESET_CYCLES;
     run(RESET_CYCLES + RESET_LATENCY - 1);
@@ -2071,6 +2275,7 @@ module fes_phy_tb;
     write('h002, 32'h1_A5A5);
     read('h001);
     read('h002);
+    tx_on = 1'b1;
 
     // a frame start in the last cycle in reset is ignored, so there is no
     // frame lock four overhead periods later
@@ -2336,30 +2541,55 @@ module fes_phy_tb;
     end
   endtask
 
+  // Far-end restart at frame 0 with its block 0 in the slot of overhead block
+  // `index`: lost at the second bad block 0 in a row, which is block
+  // 8 - `index` of frame 1, and gained again at block 0 of frame 0.
+  task automatic restart_timing(int index, int offset);
+    string what;
+    what = $sformatf("far-end restart in the slot of overhead block %0d", index);
+    wait_line_frame(4, 40000);
+    fault_restart_index = index;
+    fault_restart_frame = 0;
+    lock_change_at(1, 8 - index, offset, 1'b0);
+    if (dsk_locked !== 1'b0) fail($sformatf("%s: dsk_locked %b after the second bad block 0", what, dsk_locked));
+    read('h000);
+    if (last_rdata[0] !== 1'b0) fail($sformatf("%s: PHY_STATUS read 0x%08x, frame lock kept", what, last_rdata));
+    lock_change_at(0, 0, offset, 1'b1);
+    if (dsk_frame !== 5'd0) fail($sformatf("%s: dsk_frame %0d after the relock, expected 0", what, dsk_frame));
+    check_true_frame(what, 1);
+  endtask
+
   // Block 0 holes at every offset from the receive word that gains or loses
-  // the multiframe lock, by OMF and by loss of frame lock.
+  // the multiframe lock, by OMF, by loss of frame lock and by a far-end
+  // restart on the old overhead grid.
   task automatic test_rpf_timing();
     line_start(1, 6, 0);
     line_vary   = 1'b1;
     tx_pace_pct = 100;
     wait_for("frame lock", 4000);
 
-    // gained at frame 16, lost on the OMF errors of frames 30 and 31
+    // gained at frame 0, lost on the OMF errors of frames 30 and 31, and the
+    // reference taken again from the next frame 0
     for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
-      lock_change_at(16, 0, offset, 1'b1);
+      lock_change_at(0, 0, offset, 1'b1);
       fault_omf_frames = 32'hC000_0000;
       lock_change_at(31, 0, offset, 1'b0);
+      wait_line_frame(0, 40000);
     end
 
-    // lost on the fourth bad overhead block, gained again at frame 0
-    lock_change_at(16, 0, 2, 1'b1);
+    // lost on the fourth bad overhead block, gained again at frame 16
+    lock_change_at(0, 0, 2, 1'b1);
     for (int offset = 0; offset <= 3; offset++) begin
       wait_line_frame(20, 40000);
       fault_bad_index = 2;
       fault_bad_count = 4;
       lock_change_at(20, 5, offset, 1'b0);
-      lock_change_at(0, 0, offset, 1'b1);
+      lock_change_at(16, 0, offset, 1'b1);
     end
+    read_status();
+
+    // lost on the second bad block 0 after a far-end restart
+    for (int index = 1; index < 8; index++) restart_timing(index, OFFSET_FIRST + index);
     read_status();
 
     for (int gained = 0; gained < 2; gained++) begin
@@ -2431,6 +2661,7 @@ module fes_phy_tb;
     settings_defaults();
     model_reset(0);
 
+    if (test_name == "standard") cycle_limit = 1800000;
     case (test_name)
       "standard":  rounds_next = 1023;
       "multiframe": rounds_next = 2;
