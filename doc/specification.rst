@@ -616,9 +616,12 @@ state including LATCHED, because no further boundary is sent. CR drops and
 6.4 Receive switch
 ------------------
 
-The far-end CR is seen when at least three PHYs report ``oh_rx_valid`` with CR = 1,
-and it is seen low when all four PHYs report ``oh_rx_valid`` and it is not seen. A PHY
-without valid overhead therefore counts neither way. Software writes the standby
+The far-end CR is seen when at least three PHYs report ``oh_rx_valid`` with CR = 1
+and with a C equal to ``rx_active``, and it is seen low when all four PHYs report
+``oh_rx_valid`` and no three of them carry CR = 1, whatever their C. A PHY without
+valid overhead therefore counts neither way. The C condition keeps a CR from a frame
+sent before a far-end flip that this end has followed, held while the frames after
+the flip fail their CRC, from being answered. Software writes the standby
 receive calendar and marks it ready (``RX_READY``). CA is sent only after that:
 
 - ``RX_READY`` is accepted only while the far-end CR is seen and the switch is not answered.
@@ -638,7 +641,9 @@ receive calendar and marks it ready (``RX_READY``). CA is sent only after that:
   trip shorter than one multiframe (2,688 cycles at ``R`` = 1) the flip falls in it or
   in one of the next two. An answer given by ``RX_READY`` in the window is released
   only as below.
-- While answered, writes to the standby receive calendar are refused.
+- While answered, writes to the standby receive calendar are refused. From an arm until
+  the receive select is loaded at address 0 (ARMED), writes to both receive calendars
+  are refused, because the arm's vote may take either into use.
 - When the far-end CR is seen low, CA drops at once. Answered stays set until the
   first receive multiframe boundary after the far-end CR has been seen low since the
   last ``RX_READY`` or arm, and clears there once the vote of that boundary has been

@@ -231,6 +231,7 @@ module fes_top
   logic [NUM_PHYS-1:0]           overflow;
   logic [NUM_PHYS-1:0]           rd_mfs;
   logic [NUM_PHYS-1:0]           far_valid;
+  logic [NUM_PHYS-1:0]           far_c;
   logic [NUM_PHYS-1:0]           far_cr;
   logic [NUM_PHYS-1:0]           far_ca;
 
@@ -328,8 +329,10 @@ module fes_top
     .tx_cancel     (tx_cancel),
     .rx_ready      (rx_ready),
     .oh_valid      (far_valid),
+    .oh_c          (far_c),
     .oh_cr         (far_cr),
     .oh_ca         (far_ca),
+    .rx_active     (rx_active),
     .boundary      (tx_boundary),
     .rx_boundary   (rx_boundary),
     .arm           (deskew_arm),
@@ -480,13 +483,14 @@ module fes_top
   logic                  dsk_overflow [NUM_PHYS];
   logic                  dsk_rd_mfs   [NUM_PHYS];
   logic                  oh_rx_valid  [NUM_PHYS];
+  logic                  oh_rx_c      [NUM_PHYS];
   logic                  oh_rx_cr     [NUM_PHYS];
   logic                  oh_rx_ca     [NUM_PHYS];
 
   for (genvar phy = 0; phy < NUM_PHYS; phy++) begin : g_instance_station
     logic        fill_margin;
     logic        frame_in_window;
-    logic [10:0] status;
+    logic [11:0] status;
 
     assign fill_margin     = dsk_fill[phy] >= DSK_FILL_W'(DSK_MARGIN);
     assign frame_in_window = dsk_frame[phy] >= 5'd8 && dsk_frame[phy] <= 5'd23;
@@ -500,10 +504,11 @@ module fes_top
     );
 
     fes_top_station #(
-      .WIDTH (11)
+      .WIDTH (12)
     ) u_status (
       .clk (clk),
-      .d   ({oh_rx_ca[phy],
+      .d   ({oh_rx_c[phy],
+             oh_rx_ca[phy],
              oh_rx_cr[phy],
              oh_rx_valid[phy],
              dsk_rd_mfs[phy],
@@ -528,6 +533,7 @@ module fes_top
     assign far_valid[phy]    = status[8];
     assign far_cr[phy]       = status[9];
     assign far_ca[phy]       = status[10];
+    assign far_c[phy]        = status[11];
   end
 
   // ==========================================================================
@@ -648,7 +654,7 @@ module fes_top
     .oh_tx_cr     (oh_tx_cr[0]),
     .oh_tx_ca     (oh_tx_ca[0]),
     .oh_rx_valid  (oh_rx_valid[0]),
-    .oh_rx_c      (),
+    .oh_rx_c      (oh_rx_c[0]),
     .oh_rx_cr     (oh_rx_cr[0]),
     .oh_rx_ca     (oh_rx_ca[0]),
     .reg_req      (reg_req[0]),
@@ -691,7 +697,7 @@ module fes_top
     .oh_tx_cr     (oh_tx_cr[1]),
     .oh_tx_ca     (oh_tx_ca[1]),
     .oh_rx_valid  (oh_rx_valid[1]),
-    .oh_rx_c      (),
+    .oh_rx_c      (oh_rx_c[1]),
     .oh_rx_cr     (oh_rx_cr[1]),
     .oh_rx_ca     (oh_rx_ca[1]),
     .reg_req      (reg_req[1]),
@@ -734,7 +740,7 @@ module fes_top
     .oh_tx_cr     (oh_tx_cr[2]),
     .oh_tx_ca     (oh_tx_ca[2]),
     .oh_rx_valid  (oh_rx_valid[2]),
-    .oh_rx_c      (),
+    .oh_rx_c      (oh_rx_c[2]),
     .oh_rx_cr     (oh_rx_cr[2]),
     .oh_rx_ca     (oh_rx_ca[2]),
     .reg_req      (reg_req[2]),
@@ -777,7 +783,7 @@ module fes_top
     .oh_tx_cr     (oh_tx_cr[3]),
     .oh_tx_ca     (oh_tx_ca[3]),
     .oh_rx_valid  (oh_rx_valid[3]),
-    .oh_rx_c      (),
+    .oh_rx_c      (oh_rx_c[3]),
     .oh_rx_cr     (oh_rx_cr[3]),
     .oh_rx_ca     (oh_rx_ca[3]),
     .reg_req      (reg_req[3]),

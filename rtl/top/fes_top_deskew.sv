@@ -280,6 +280,10 @@ module fes_top_deskew
     if (rx_enable) begin
       calendar_busy[rx_active] = 1'b1;
     end
+    // The arm's vote at address 0 may take either calendar into use
+    if (rx_enable && state == ARMED) begin
+      calendar_busy = '1;
+    end
     for (int stage = 0; stage <= SELECT_DELAY; stage++) begin
       if (select_valid[stage]) begin
         calendar_busy[select_calendar[stage]] = 1'b1;

@@ -12,8 +12,10 @@ module fes_top_switch
   input  logic                tx_cancel,
   input  logic                rx_ready,
   input  logic [NUM_PHYS-1:0] oh_valid,
+  input  logic [NUM_PHYS-1:0] oh_c,
   input  logic [NUM_PHYS-1:0] oh_cr,
   input  logic [NUM_PHYS-1:0] oh_ca,
+  input  logic                rx_active,
   input  logic                boundary,
   input  logic                rx_boundary,
   input  logic                arm,
@@ -34,20 +36,32 @@ module fes_top_switch
   localparam logic [2:0] LATCHED     = 3'd4;
 
   logic [NUM_PHYS-1:0] far_cr;
+  logic [NUM_PHYS-1:0] far_cr_current;
+  logic                far_cr_high;
   logic                far_cr_low;
   logic                ca_low_all;
   logic                ca_high_all;
   logic                flip;
 
+  function automatic logic three_of_four(logic [NUM_PHYS-1:0] votes);
+    return (votes[0] && votes[1] && votes[2]) ||
+           (votes[0] && votes[1] && votes[3]) ||
+           (votes[0] && votes[2] && votes[3]) ||
+           (votes[1] && votes[2] && votes[3]);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Far-end overhead
   // --------------------------------------------------------------------------
-  assign far_cr      = oh_valid & oh_cr;
-  assign far_cr_seen = (far_cr[0] && far_cr[1] && far_cr[2]) ||
-                       (far_cr[0] && far_cr[1] && far_cr[3]) ||
-                       (far_cr[0] && far_cr[2] && far_cr[3]) ||
-                       (far_cr[1] && far_cr[2] && far_cr[3]);
-  assign far_cr_low  = &oh_valid && !far_cr_seen;
+  // A request counts as seen only from frames sent on the receive calendar
+  // in use. CR kept from a frame sent before a far-end flip that this end
+  // has followed, while the frames after it fail their CRC, is therefore
+  // not answered. CR low is judged on every PHY's CR, whatever its C.
+  assign far_cr         = oh_valid & oh_cr;
+  assign far_cr_current = far_cr & ~(oh_c ^ {NUM_PHYS{rx_active}});
+  assign far_cr_high    = three_of_four(far_cr);
+  assign far_cr_seen    = three_of_four(far_cr_current);
+  assign far_cr_low     = &oh_valid && !far_cr_high;
   assign ca_low_all  = &(oh_valid & ~oh_ca);
   assign ca_high_all = &(oh_valid & oh_ca);
 
