@@ -332,7 +332,8 @@ class Shim:
 
         statuses = [extractor.status for extractor in self.extractors]
         valid = [status.oh_valid for status in statuses]
-        self.rx_switch.observe(valid, [status.fields.cr for status in statuses])
+        self.rx_switch.observe(valid, [status.fields.cr for status in statuses],
+                               [status.fields.c for status in statuses])
         self.tx_switch.acknowledge(valid, [status.fields.ca for status in statuses])
 
         locked = [status.frame_lock and status.mf_lock for status in statuses]

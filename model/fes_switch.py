@@ -120,10 +120,18 @@ class ReceiveSwitch:
             return not self.answered
         return not rx_enable
 
-    def observe(self, valid, cr):
-        seen = sum(1 for index in range(4) if valid[index] and cr[index]) >= 3
-        self.cr_seen = seen
-        if self.answered and not seen:
+    def observe(self, valid, cr, c=None):
+        """CR and C of the four PHYs from their last CRC-good frames.
+
+        The request counts as seen only from frames whose C is the receive
+        calendar in use. CR low is judged on CR alone.
+        """
+        if c is None:
+            c = [self.active] * 4
+        high = sum(1 for index in range(4) if valid[index] and cr[index]) >= 3
+        self.cr_seen = sum(1 for index in range(4)
+                           if valid[index] and cr[index] and c[index] == self.active) >= 3
+        if self.answered and not high:
             self.ca = 0
             self.cr_low_seen = True
             if self.hold_answer and not self.flipped:

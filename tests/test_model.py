@@ -1050,3 +1050,25 @@ def test_inserter_frame_fields():
     frame2 = blocks[16:24]
     expected = encode_frame(OverheadFields(c=1, omf=0, cr=1, ca=0, group=0xABCDE, phy=3, cal_a=0x85, cal_b=0))
     assert frame2 == expected
+
+
+def test_receive_switch_counts_cr_only_on_calendar_in_use():
+    switch = ReceiveSwitch(hold_answer=True)
+    switch.active = 1
+
+    # CR kept from frames sent on the old calendar
+    switch.observe([True] * 4, [1] * 4, [0] * 4)
+    assert not switch.cr_seen
+    assert not switch.ready()
+    switch.observe([True] * 4, [1] * 4, [1, 1, 0, 0])
+    assert not switch.cr_seen
+
+    # Three PHYs carry the request on the calendar in use
+    switch.observe([True] * 4, [1] * 4, [1, 1, 1, 0])
+    assert switch.cr_seen
+    assert switch.ready()
+    assert switch.ca == 1
+
+    # CR low is judged on CR alone
+    switch.observe([True] * 4, [0, 0, 1, 1], [0] * 4)
+    assert switch.ca == 0
