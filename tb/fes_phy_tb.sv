@@ -2228,7 +2228,9 @@ module fes_phy_tb;
   // Resets: from a random state, at the edges of the reset, in mid-traffic
   // and in every cycle of a register access.
   task automatic test_reset();
-    int fall;
+    int    fall;
+    int    candidate_frame;
+    string what;
 
     // random state, then reset at its minimum length; the random inputs go
     // on until the last cycle in which the logic is in reset
@@ -2297,6 +2299,24 @@ module fes_phy_tb;
     read('h000);
     if (lock_state != LOCKED) fail("bench: no frame lock from the first frame start out of reset");
     tx_pace_pct = 75;
+
+    // first multiframe lock out of reset
+    for (int k = 0; k < 2; k++) begin
+      candidate_frame = k == 0 ? 15 : 31;
+      what = $sformatf("first frame lock out of reset on block 0 of frame %0d", candidate_frame);
+      line_on = 1'b0;
+      apply_reset(RESET_CYCLES);
+      line_start(1, candidate_frame, 0);
+      line_on = 1'b1;
+      wait_for("frame lock", 1000);
+      if (line_sent_frame != candidate_frame) fail($sformatf("%s: frame lock found in frame %0d", what, line_sent_frame));
+
+      // The next block 0 only gives the reference OMF, even when it is
+      // frame 16, so the lock waits 32 frames for the same frame number.
+      expect_relock(what, (candidate_frame + 1) % 32, 4000);
+      read('h000);
+      if (last_rdata[1:0] !== 2'b11) fail($sformatf("%s: PHY_STATUS read 0x%08x", what, last_rdata));
+    end
 
     // feedthrough disabled and rounds changed, both only under reset
     ft_enable_next = 1'b0;
