@@ -624,7 +624,8 @@ sent before a far-end flip that this end has followed, held while the frames aft
 the flip fail their CRC, from being answered. Software writes the standby
 receive calendar and marks it ready (``RX_READY``). CA is sent only after that:
 
-- ``RX_READY`` is accepted only while the far-end CR is seen and the switch is not answered.
+- ``RX_READY`` is accepted only while the far-end CR is seen, the switch is not answered
+  and the controller is not in ARMED.
   From then CA = 1 is sent on all four PHYs and the switch is answered.
 - An arm of the deskew controller sets answered, without CA, where the far end may
   still flip on a CA sent before the arm, and clears it otherwise. That is while CA
@@ -699,12 +700,13 @@ our core reset completes without a cancel.
 The table below gives the result of the last run of ``make model`` (rumur, two
 threads, 300 s limit per model).
 
-=======================  ===========  ========  =======
-Model                    States       Time      Result
-=======================  ===========  ========  =======
-``fes_switch_msgs.m``    1,525,112    21-25 s   pass
-``fes_switch_pipe.m``    181,720      54-56 s   pass
-=======================  ===========  ========  =======
+==========================================  ===========  ===========  =======
+Model                                       States       Time         Result
+==========================================  ===========  ===========  =======
+``fes_switch_msgs.m``                       6,471,048    113-120 s    pass
+``fes_switch_msgs.m``, no far-end cancel    1,872,384    25 s         pass
+``fes_switch_pipe.m``                       181,720      57-59 s      pass
+==========================================  ===========  ===========  =======
 
 The message model passes only with the rules below. Each was found as a
 counterexample with the rule removed, and each is now part of this specification.
@@ -730,6 +732,14 @@ counterexample with the rule removed, and each is now part of this specification
    at a cancel. An arm without CA outside the window after a core reset therefore
    clears answered (section 6.4). A check of the message model with the far end's
    cancel turned off shows that such a request completes.
+6. After our core reset, a CR kept from a frame sent before the far end's flip, while
+   the frames after the flip fail their CRC on three PHYs, outlives the window and
+   is answered, and a later request flips on that CA. The far-end CR is therefore
+   seen only from frames whose C is the receive calendar in use (section 6.4).
+7. An arm without CA leaves the standby calendar writable while the arm's vote at
+   address 0 may still take it into use with a new C. From the arm until address 0
+   is read, both receive calendars therefore refuse writes and ``RX_READY`` is
+   refused (section 6.4).
 
 The pipeline model confirms two rules of the plan: the transmit select copies load
 the C carried with each word, never the live register, and the receive select travels

@@ -9,11 +9,17 @@
 -- calendar. Three PHYs of a direction move together and the fourth moves
 -- alone. The votes only ask for three of four or for all four, so every
 -- sequence of vote results over four free PHYs is also reached this way.
+-- Without REQUESTER_CANCELS the requester never cancels or resets, so every
+-- request must complete by a flip.
 const
   HOLD_ANSWER        : true;
   CANCEL_HOLDOFF     : true;
   LOCK_LOSS_ANSWERED : true;
+  ARM_KEEPS_REQUEST  : true;
+  CR_SEEN_ON_ACTIVE  : true;
+  ARMED_LOCKS_BOTH   : true;
   READY_WAITS        : true;
+  REQUESTER_CANCELS  : true;
 
 type
   phys_t     : enum { TRIO, SINGLE };
@@ -52,6 +58,13 @@ type
     value : boolean;
   end;
 
+  -- CR of the last CRC-good frame, with the C of that frame
+  cr_field_t : record
+    valid : boolean;
+    value : boolean;
+    c     : calendar_t;
+  end;
+
   -- Multiframe start written into the deskew buffer
   start_t : record
     written : boolean;
@@ -68,6 +81,7 @@ type
     quiet       : array [phys_t] of boolean;
     fresh       : boolean;
     completed   : boolean;
+    ca_at_reset : boolean;
   end;
 
   answerer_t : record
@@ -77,9 +91,10 @@ type
     release     : boolean;
     flipped     : boolean;
     arming      : boolean;
+    window      : boolean;
     cr_low      : boolean;
     rx_calendar : array [calendar_t] of token_t;
-    cr_fields   : array [phys_t] of field_t;
+    cr_fields   : array [phys_t] of cr_field_t;
     starts      : array [phys_t] of start_t;
     start_c     : calendar_t;
     start_token : token_t;
@@ -102,13 +117,30 @@ begin
   return 1;
 end;
 
-function cr_seen() : boolean;
+-- CR high counts every PHY whatever its C, and decides CR low
+function cr_high() : boolean;
 var
   count : count_t;
 begin
   count := 0;
   for p : phys_t do
     if answerer.cr_fields[p].valid & answerer.cr_fields[p].value then
+      count := count + weight(p);
+    end;
+  end;
+  return count >= 3;
+end;
+
+-- CR seen counts only PHYs whose frame was sent on our receive calendar, so a
+-- CR kept from before a far-end flip that we have followed is not answered.
+function cr_seen() : boolean;
+var
+  count : count_t;
+begin
+  count := 0;
+  for p : phys_t do
+    if answerer.cr_fields[p].valid & answerer.cr_fields[p].value
+       & (CR_SEEN_ON_ACTIVE -> answerer.cr_fields[p].c = answerer.rx_active) then
       count := count + weight(p);
     end;
   end;
@@ -198,10 +230,19 @@ begin
   for p : phys_t do
     answerer.cr_fields[p].valid := false;
     undefine answerer.cr_fields[p].value;
+    undefine answerer.cr_fields[p].c;
   end;
   clear_starts();
+
+  -- The far end can still flip on our CA while it is sent, or in the window
+  -- after our core reset. Any other answer is dropped at the arm, so a
+  -- request that was never answered stays open.
   if LOCK_LOSS_ANSWERED then
-    answerer.answered := true;
+    if ARM_KEEPS_REQUEST then
+      answerer.answered := answerer.ca | answerer.window;
+    else
+      answerer.answered := true;
+    end;
     answerer.release := false;
     answerer.flipped := false;
   end;
@@ -254,6 +295,7 @@ begin
   requester.frame_next := 0;
   requester.fresh := false;
   requester.completed := true;
+  requester.ca_at_reset := false;
   requester_relock();
   end_holdoff();
   start_holdoff();
@@ -263,6 +305,7 @@ procedure reset_answerer();
 begin
   answerer.rx_active := 0;
   answerer.ca := false;
+  answerer.window := ARM_KEEPS_REQUEST;
   release_answer();
   answerer_relock();
 end;
@@ -297,11 +340,13 @@ begin
 end;
 
 rule "software TX_CANCEL"
-  requester.tx_state = WAIT_CA_LOW | requester.tx_state = WAIT_CA | requester.tx_state = CA_SEEN
+  REQUESTER_CANCELS
+  & (requester.tx_state = WAIT_CA_LOW | requester.tx_state = WAIT_CA | requester.tx_state = CA_SEEN)
 ==>
 begin
   requester.tx_state := IDLE;
   requester.fresh := false;
+  requester.ca_at_reset := false;
   start_holdoff();
 end;
 
@@ -345,17 +390,17 @@ begin
       requester.tx_state := IDLE;
       requester.completed := true;
       requester.fresh := false;
+      requester.ca_at_reset := false;
     elsif requester.tx_state = CA_SEEN then
       requester.tx_state := LATCHED;
     end;
     frame.use_start := true;
-    frame.c := requester.tx_active;
     frame.token := requester.tx_calendar[requester.tx_active];
   else
     undefine frame.use_start;
-    undefine frame.c;
     undefine frame.token;
   end;
+  frame.c := requester.tx_active;
   frame.cr := requester.tx_state != IDLE;
   if requester.holdoff then
     frame.after_cancel := true;
@@ -370,6 +415,14 @@ end;
 -- ----------------------------------------------------------------------------
 -- Lines
 -- ----------------------------------------------------------------------------
+-- CR and C of a CRC-good frame
+procedure take_cr_field(p : phys_t);
+begin
+  answerer.cr_fields[p].valid := true;
+  answerer.cr_fields[p].value := request_line.frame.cr;
+  answerer.cr_fields[p].c := request_line.frame.c;
+end;
+
 -- outcome 0 takes the frame, 1 fails its CRC, 2 also inverts the C bit of a
 -- multiframe start on the single PHY. A start is written only after the read
 -- side has passed the previous one, because the buffer is shorter than a
@@ -386,8 +439,7 @@ ruleset p : phys_t; outcome : 0..2 do
   begin
     request_line.read[p] := true;
     if outcome = 0 then
-      answerer.cr_fields[p].valid := true;
-      answerer.cr_fields[p].value := request_line.frame.cr;
+      take_cr_field(p);
       if requester.holdoff & request_line.frame.after_cancel & p = TRIO then
         answerer.cr_low := true;
       end;
@@ -419,8 +471,7 @@ ruleset p : phys_t; outcome : 0..2 do
     request_line.full & request_line.read[p] & outcome = 0
   ==>
   begin
-    answerer.cr_fields[p].valid := true;
-    answerer.cr_fields[p].value := request_line.frame.cr;
+    take_cr_field(p);
   end;
 
 end;
@@ -482,12 +533,14 @@ begin
   answer_line.full := true;
 end;
 
--- Writes to the standby receive calendar are refused while answered. A lock
--- loss leaves the receive side answered, because the far end may still act
--- on an answer given before it.
+-- Writes to the standby receive calendar are refused while answered. An arm
+-- leaves the receive side answered where the far end may still act on an
+-- answer given before it. From an arm until its first address 0 both receive
+-- calendars are refused, because that vote may take either into use. The
+-- active one is always refused here, since the receive side stays enabled.
 ruleset content : token_t do
   rule "software writes standby receive calendar"
-    !answerer.answered
+    !answerer.answered & (ARMED_LOCKS_BOTH -> !answerer.arming)
     & answerer.rx_calendar[1 - answerer.rx_active] != content
   ==>
   begin
@@ -513,7 +566,7 @@ begin
 end;
 
 rule "answerer sees CR low"
-  answerer.answered & !answerer.release & !cr_seen()
+  answerer.answered & !answerer.release & !cr_high()
   & (LOCK_LOSS_ANSWERED -> forall p : phys_t do answerer.cr_fields[p].valid end)
 ==>
 begin
@@ -521,6 +574,22 @@ begin
   if HOLD_ANSWER & !answerer.flipped then
     answerer.release := true;
   else
+    release_answer();
+  end;
+end;
+
+-- The window after our core reset is modelled by its effect. It closes only
+-- once the far end holds no CA_SEEN or LATCHED on a CA sent before the reset
+-- and the receive select has followed the far end's calendar since the arm,
+-- so a flip on that CA has been taken. An answer that CA still backs waits
+-- for CR low.
+rule "answerer reset window closes"
+  answerer.window & !requester.ca_at_reset & !answerer.arming
+  & answerer.rx_active = requester.tx_active
+==>
+begin
+  answerer.window := false;
+  if !answerer.ca then
     release_answer();
   end;
 end;
@@ -563,7 +632,7 @@ end;
 -- The other end sees the stream restart, loses lock on every PHY and re-arms.
 -- Software programs the reset end to match the other end before enabling it.
 rule "core reset of the requester"
-  true
+  REQUESTER_CANCELS
 ==>
 begin
   reset_requester();
@@ -581,12 +650,23 @@ begin
   if requester.tx_state != CA_SEEN & requester.tx_state != LATCHED then
     requester.fresh := false;
   end;
+  requester.ca_at_reset := ARM_KEEPS_REQUEST
+    & (requester.tx_state = CA_SEEN | requester.tx_state = LATCHED);
   reset_answerer();
   clear_answer_line();
   requester_relock();
   for c : calendar_t do
     answerer.rx_calendar[c] := requester.tx_calendar[c];
   end;
+end;
+
+-- A line fault drops the lock of every PHY of the answerer, which arms again
+-- while the requester runs on.
+rule "answerer loses lock"
+  true
+==>
+begin
+  answerer_relock();
 end;
 
 -- ----------------------------------------------------------------------------

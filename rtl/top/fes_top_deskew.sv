@@ -29,6 +29,7 @@ module fes_top_deskew
   output logic                 alarm_lock,
   output logic [NUM_PHYS-1:0]  alarm_cbit,
   output logic [1:0]           calendar_busy,
+  output logic                 select_pending,
   output logic                 word_valid,
   output logic [PHY_SLOTS-1:0] word_slot0,
   output logic [PHY_SLOTS-1:0] word_slot1,
@@ -103,7 +104,8 @@ module fes_top_deskew
   assign strobe_now = rx_enable && state == RUN && !fault && &fill_ok;
   assign boundary   = strobe_now && at_start && !first_word;
 
-  assign rx_boundary = boundary;
+  assign rx_boundary    = boundary;
+  assign select_pending = state == ARMED;
 
   // --------------------------------------------------------------------------
   // Receive calendar choice

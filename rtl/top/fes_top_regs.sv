@@ -38,6 +38,7 @@ module fes_top_regs
   input  logic [NUM_SLOTS*ENTRY_W-1:0]   rx_calendar_a,
   input  logic [NUM_SLOTS*ENTRY_W-1:0]   rx_calendar_b,
   input  logic [1:0]                     rx_calendar_busy,
+  input  logic                           rx_select_pending,
   input  logic                           tx_active,
   input  logic [2:0]                     tx_state,
   input  logic                           rx_active,
@@ -307,7 +308,7 @@ module fes_top_regs
     end else if (write && command_access) begin
       dynamic_ok = !(command[0] && !(tx_state == SWITCH_IDLE && tx_enable && !tx_holdoff)) &&
                    !(command[1] && (tx_state == SWITCH_IDLE || tx_state == SWITCH_LATCHED)) &&
-                   !(command[2] && !(far_cr_seen && !answered));
+                   !(command[2] && !(far_cr_seen && !answered && !rx_select_pending));
     end
   end
 
