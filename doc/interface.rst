@@ -338,7 +338,8 @@ Addr    Name            Access  Reset         Content
                                               returns 0.
 0x024   SWITCH_STATUS   RO      0x0000_0000   [0] transmit calendar in use (C sent), [3:1]
                                               transmit switch state, [4] receive calendar in
-                                              use, [5] far-end CR seen, [6] CA sent, [7] receive
+                                              use, [5] far-end CR seen (on the receive
+                                              calendar in use), [6] CA sent, [7] receive
                                               switch answered
 0x028   ALARMS          RW1C    0x0000_0000   [0] deskew overflow, [1] multiframe flags apart,
                                               [2] lock lost after arm, [7:4] C mismatch of PHY
@@ -377,8 +378,11 @@ calendar is locked, as follows:
 - the standby transmit calendar from an accepted ``TX_REQUEST`` until the flip or the
   cancel,
 - the active receive calendar while ``rx_enable`` is 1,
-- the standby receive calendar from an accepted ``RX_READY`` or an arm until answered
-  clears (specification, section 6.4).
+- the standby receive calendar while the receive switch is answered, from an accepted
+  ``RX_READY``, or from an arm that keeps the answer, until answered clears
+  (specification, section 6.4),
+- both receive calendars while the deskew controller is in ARMED, from an arm until
+  the receive select is loaded at address 0.
 
 An accepted write to ``TX_CAL_A[g]`` or ``TX_CAL_B[g]`` is also written, over the
 register bus, to instance ``g mod 4`` at ``TX_CAL_A[g / 4]`` or ``TX_CAL_B[g / 4]``,
@@ -541,6 +545,11 @@ the Manaslu-FES Specification, section 6.
 |                            | drops once CR is seen low with valid overhead on all four PHYs,  |
 |                            | and answered clears at the next receive multiframe boundary. A   |
 |                            | second RX_READY while answered is refused.                       |
++----------------------------+------------------------------------------------------------------+
+| An arm while a far-end     | RX_READY is refused in ARMED. After the arm's first address 0 it |
+| request is pending         | is accepted while CR is seen, unless CA was sent at the arm or   |
+|                            | the arm falls in the window after a core reset, where answered   |
+|                            | is kept (specification, section 6.4).                            |
 +----------------------------+------------------------------------------------------------------+
 | A write to the standby     | Accepted before the cycle in which RX_READY executes, refused    |
 | receive calendar and       | from that cycle until answered clears.                           |
