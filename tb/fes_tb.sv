@@ -22,10 +22,10 @@ module fes_tb;
   localparam real APB_PHASE_NS   = 3.3;
   localparam real SKEW_LIMIT_NS  = 300.0;
 
-  // The far end starts two frames before the OMF change at frame 16, so
-  // that frame lock comes first and multiframe lock lands inside the arm
-  // window of frames 8 to 23.
-  localparam int  START_FRAME    = 14;
+  // The far end starts two frames before the OMF change at frame 0, so that
+  // frame lock and the OMF reference come first. The change at frame 16
+  // then confirms multiframe lock inside the arm window of frames 8 to 23.
+  localparam int  START_FRAME    = 30;
 
   localparam logic [31:0] ID_VALUE = 32'h4645_5302;
 
@@ -341,6 +341,7 @@ module fes_tb;
   int          fe_lost;
   bit          fe_restart_pending;
   int          fe_restart_frame;
+  int          fe_grid_restart;
   logic [19:0] fe_group;
   logic [7:0]  fe_phy_number [NUM_PHYS];
   block_t      fe_block0 [NUM_PHYS];
@@ -548,6 +549,12 @@ module fes_tb;
         for (int k = 0; k < NUM_PHYS; k++)
           blocks[k][h] = IDLE_BLOCK;
       end else if (valid[h]) begin
+        // A restart on the old overhead grid sends the new block 0 in place
+        // of overhead block fe_grid_restart, with no block lost or added
+        if (fe_grid_restart != 0 && fe_pos == 0 && fe_oh == fe_grid_restart) begin
+          fe_grid_restart = 0;
+          fe_restart();
+        end
         for (int k = 0; k < NUM_PHYS; k++)
           blocks[k][h] = fe_block(k);
         if (fe_pos != 0)
@@ -624,48 +631,77 @@ module fes_tb;
   bit          reset_pin;
   bit          reset_region;
 
-  int          lock_state     [NUM_PHYS];
-  int          lock_run       [NUM_PHYS];
-  int          lock_index     [NUM_PHYS];
-  int          lock_remaining [NUM_PHYS];
-  bit          mf_locked      [NUM_PHYS];
-  int          mf_frame       [NUM_PHYS];
-  bit          mf_mismatch    [NUM_PHYS];
-  bit          omf_last       [NUM_PHYS];
-  bit          omf_seen       [NUM_PHYS];
-  bit          lock_history   [NUM_PHYS][LOCK_RING];
+  int          lock_state      [NUM_PHYS];
+  int          lock_run        [NUM_PHYS];
+  int          lock_index      [NUM_PHYS];
+  int          lock_remaining  [NUM_PHYS];
+  bit          mf_locked       [NUM_PHYS];
+  int          mf_frame        [NUM_PHYS];
+  bit          mf_mismatch     [NUM_PHYS];
+  bit          mf_candidate    [NUM_PHYS];
+  int          candidate_frame [NUM_PHYS];
+  bit          omf_last        [NUM_PHYS];
+  bit          omf_seen        [NUM_PHYS];
+  bit          bad_block0      [NUM_PHYS];
+  bit          lock_history    [NUM_PHYS][LOCK_RING];
 
   function automatic void lock_reset(int k);
-    lock_state[k]     = LOCK_HUNT;
-    lock_run[k]       = 0;
-    lock_index[k]     = 0;
-    lock_remaining[k] = 0;
-    mf_locked[k]      = 1'b0;
-    mf_frame[k]       = 0;
-    mf_mismatch[k]    = 1'b0;
-    omf_last[k]       = 1'b0;
-    omf_seen[k]       = 1'b0;
+    lock_state[k]      = LOCK_HUNT;
+    lock_run[k]        = 0;
+    lock_index[k]      = 0;
+    lock_remaining[k]  = 0;
+    mf_locked[k]       = 1'b0;
+    mf_frame[k]        = 0;
+    mf_mismatch[k]     = 1'b0;
+    mf_candidate[k]    = 1'b0;
+    candidate_frame[k] = 0;
+    omf_last[k]        = 1'b0;
+    omf_seen[k]        = 1'b0;
+    bad_block0[k]      = 1'b0;
   endfunction
 
+  // An OMF change against the previous block 0 starts a candidate, which
+  // gives multiframe lock at the block 0 that completes 16 frames of the
+  // expected OMF. After a loss, the next block 0 only gives the reference.
   function automatic void mf_block0(int k, bit omf);
     int step;
+    bit lost;
+    lost = 1'b0;
     if (mf_locked[k]) begin
       step = (mf_frame[k] + 1) % FRAMES_PER_MF;
       if (omf != (step >= 16) && mf_mismatch[k]) begin
         mf_locked[k]   = 1'b0;
         mf_frame[k]    = 0;
         mf_mismatch[k] = 1'b0;
+        lost           = 1'b1;
       end else begin
         mf_frame[k]    = step;
         mf_mismatch[k] = omf != (step >= 16);
       end
+    end else if (mf_candidate[k] && omf == ((candidate_frame[k] + 1) % FRAMES_PER_MF >= 16)) begin
+      step = (candidate_frame[k] + 1) % FRAMES_PER_MF;
+      if (step % 16 == 0) begin
+        mf_locked[k]       = 1'b1;
+        mf_frame[k]        = step;
+        mf_mismatch[k]     = 1'b0;
+        mf_candidate[k]    = 1'b0;
+        candidate_frame[k] = 0;
+      end else begin
+        candidate_frame[k] = step;
+      end
     end else if (omf_seen[k] && omf != omf_last[k]) begin
-      mf_locked[k]   = 1'b1;
-      mf_frame[k]    = omf ? 16 : 0;
-      mf_mismatch[k] = 1'b0;
+      mf_candidate[k]    = 1'b1;
+      candidate_frame[k] = omf ? 16 : 0;
+    end else begin
+      mf_candidate[k]    = 1'b0;
+      candidate_frame[k] = 0;
     end
-    omf_last[k] = omf;
-    omf_seen[k] = 1'b1;
+    if (lost) begin
+      omf_seen[k] = 1'b0;
+    end else begin
+      omf_last[k] = omf;
+      omf_seen[k] = 1'b1;
+    end
   endfunction
 
   // A block that fails an expected position is not taken as a candidate
@@ -675,6 +711,7 @@ module fes_tb;
     bit start;
     bit other;
     bit good;
+    bit lost;
     ordered = block[1:0] == SYNC_CONTROL && block[9:2] == TYPE_ORDERED;
     start   = ordered && block[39:36] == OCODE_FRAME;
     other   = ordered && block[39:36] == OCODE_OTHER;
@@ -684,6 +721,7 @@ module fes_tb;
         lock_run[k]       = 1;
         lock_index[k]     = 0;
         lock_remaining[k] = 20 * rounds;
+        bad_block0[k]     = 1'b0;
       end
       return;
     end
@@ -707,20 +745,29 @@ module fes_tb;
       end
       return;
     end
+    // Four bad blocks in a row, or a bad block 0 in two frames in a row,
+    // lose frame lock
+    lost = !good && (lock_run[k] == 3 || (lock_index[k] == 0 && bad_block0[k]));
+    if (lock_index[k] == 0)
+      bad_block0[k] = !good;
     if (good) begin
       lock_run[k] = 0;
-    end else if (lock_run[k] == 3) begin
-      lock_state[k]  = LOCK_HUNT;
-      mf_locked[k]   = 1'b0;
-      mf_frame[k]    = 0;
-      mf_mismatch[k] = 1'b0;
-      omf_seen[k]    = 1'b0;
+    end else if (lost) begin
+      lock_state[k]      = LOCK_HUNT;
+      mf_locked[k]       = 1'b0;
+      mf_frame[k]        = 0;
+      mf_mismatch[k]     = 1'b0;
+      mf_candidate[k]    = 1'b0;
+      candidate_frame[k] = 0;
+      omf_seen[k]        = 1'b0;
       return;
     end else begin
       lock_run[k]++;
     end
-    if (lock_index[k] == 0)
+    if (lock_index[k] == 0) begin
+      rx_block0_cycle[k] = cycle;
       mf_block0(k, block[11]);
+    end
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
@@ -763,6 +810,11 @@ module fes_tb;
   // one cycle before they would have shown it
   int rpf_first [NUM_PHYS];
   int rpf_near  [NUM_PHYS];
+
+  // Cycles of the last block 0 taken in frame lock and of the last block 0
+  // sent, in the units of lock_history
+  longint rx_block0_cycle [NUM_PHYS];
+  longint tx_block0_cycle;
 
   function automatic void count_lock_edges(int k);
     if (lock_at(k, RPF_LATENCY) != lock_at(k, RPF_LATENCY + 1))
@@ -1037,6 +1089,7 @@ module fes_tb;
           error($sformatf("PHY %0d frame %0d sends RPF %0d, expected %0d from its receive lock", k, tx_frame,
                           block[12], expected_rpf(k)));
         count_lock_edges(k);
+        tx_block0_cycle = cycle;
         expected[12] = block[12];
         tx_b0[k] = block;
       end else begin
@@ -1888,6 +1941,7 @@ module fes_tb;
         lock_history[k][s] = 1'b0;
       rpf_first[k] = 0;
       rpf_near[k]  = 0;
+      rx_block0_cycle[k] = 0;
     end
     reset_sync1       = 1'b0;
     reset_sync2       = 1'b0;
@@ -1895,6 +1949,7 @@ module fes_tb;
     reset_pin         = 1'b0;
     reset_region      = 1'b0;
     rpf_both_expected = 1'b0;
+    tx_block0_cycle   = 0;
     for (int s = 0; s < RING; s++) begin
       ring_index[s][0] = -1;
       ring_index[s][1] = -1;
@@ -1931,6 +1986,7 @@ module fes_tb;
     fe_slip           = 1'b0;
     fe_restart_pending = 1'b0;
     fe_restart_frame  = START_FRAME;
+    fe_grid_restart   = 0;
     fe_group          = 20'hA5C3E;
     tx_mf_count       = 0;
     tx_mfs_cycle      = 0;
@@ -2180,6 +2236,9 @@ module fes_tb;
       program_calendar(0, 1);
     set_control(1'b1, 1'b1);
     wait_rx_synced(400 * frame_cycles() + 20000);
+
+    // The first arm after a reset holds the receive answer until a boundary
+    wait_status(A_SWITCH_STATUS, 32'h0, 32'h80, 2 * multiframe_cycles());
   endtask
 
   // The far end raises CA so that block 1 of the first frame carrying it
@@ -2271,20 +2330,20 @@ module fes_tb;
     expect_switch_state(0);
   endtask
 
-  // Receive switch as the far end asks for it. `corrupt` inverts the C bit
-  // of PHY 1 one multiframe early and of PHY 2 at the flip.
-  task automatic rx_switch(input bit corrupt);
-    int which;
-    which = !rx_active_model;
-    if (debug)
-      note("receive switch");
+  // The far end writes its standby transmit calendar and raises CR. This
+  // end's standby receive calendar is written to match before.
+  task automatic rx_switch_request(input int which);
     plan_calendar(1, which, 50, NUM_CLIENTS - 1);
     program_calendar(1, which);
     far_end_follows(which);
     fe_cr = 1'b1;
     wait_status(A_SWITCH_STATUS, 32'h20, 32'h20, 6 * frame_cycles() + max_delay() + 2000);
-    exp_ca = 2;
-    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+  endtask
+
+  // From an RX_READY just accepted: CA is sent, the far end flips and then
+  // lowers CR. `corrupt` inverts the C bit of PHY 1 one multiframe early and
+  // of PHY 2 at the flip.
+  task automatic rx_switch_complete(input int which, input bit corrupt);
     wait_cycles(SETTLE);
     exp_ca = 1;
     reg_expect(A_SWITCH_STATUS, {24'h0, 4'b1110, 4'h0} | (32'(rx_active_model) << 4), 32'hF0);
@@ -2315,6 +2374,53 @@ module fes_tb;
     wait_cycles(SETTLE);
     exp_ca = 0;
     cal_write(1, !which, 3, 1'b1, cal_client[1][!which][3]);
+  endtask
+
+  // Receive switch as the far end asks for it
+  task automatic rx_switch(input bit corrupt);
+    int which;
+    which = !rx_active_model;
+    if (debug)
+      note("receive switch");
+    rx_switch_request(which);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    rx_switch_complete(which, corrupt);
+  endtask
+
+  // RX_READY written every 200 cycles while the far-end CR is seen, until it
+  // is accepted. Returns the cycle in which it was accepted, or 0.
+  task automatic rx_ready_repeated(input int limit, output longint accepted_at, output int refusals);
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit          slverr;
+    int          length;
+    longint      deadline;
+    deadline    = cycle + limit;
+    accepted_at = 0;
+    refusals    = 0;
+    forever begin
+      reg_read(A_SWITCH_STATUS, status);
+      if (!status[5]) begin
+        error($sformatf("far-end CR no longer seen after %0d refused RX_READY, SWITCH_STATUS %h", refusals,
+                        status));
+        return;
+      end
+      exp_ca = 2;
+      raw_access(1'b1, A_SWITCH_CMD, CMD_RX_READY, rdata, slverr, length);
+      if (length > 0 && !slverr) begin
+        accepted_at = cycle;
+        return;
+      end
+      exp_ca = 0;
+      refusals++;
+      if (cycle > deadline) begin
+        error($sformatf("RX_READY refused %0d times in %0d cycles while the far-end CR is seen, SWITCH_STATUS %h",
+                        refusals, limit, status));
+        return;
+      end
+      wait_cycles(200);
+    end
   endtask
 
   // Cancel written so that its setup phase is sampled right after the core
@@ -2942,8 +3048,11 @@ module fes_tb;
   // Test: receive switch, RX_READY and the C vote (R9)
   // ==========================================================================
   task automatic test_rxswitch();
-    int crc_before [NUM_PHYS];
-    int which;
+    int          crc_before [NUM_PHYS];
+    int          which;
+    logic [31:0] losses;
+    longint      accepted_at;
+    int          refusals;
 
     start_traffic(1, 1'b0, 50, 0, skew_cycles(50.0), skew_cycles(120.0), skew_cycles(30.0));
     reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
@@ -2997,6 +3106,70 @@ module fes_tb;
     // Switch back cleanly
     rx_switch(1'b0);
     wait_cycles(2000);
+
+    // A request not yet answered stays open across an arm, after a lock
+    // loss on PHY 1 and after rx_enable is set, and RX_READY answers it
+    for (int kind = 0; kind < 2; kind++) begin
+      which = !rx_active_model;
+      rx_switch_request(which);
+      reg_expect(A_SWITCH_STATUS, 32'h20 | (32'(rx_active_model) << 4), 32'hF0);
+      reg_read(phy_address(1, P_LOCK_LOSSES), losses);
+      request_resync();
+      reg_write(A_ALARMS, 32'hFF);
+      if (kind == 0) begin
+        fe_ocode_next[1] = 8'b0011_1100;
+      end else begin
+        set_control(1'b1, 1'b0);
+        wait_cycles(random_below(8 * frame_cycles()));
+        set_control(1'b1, 1'b1);
+      end
+      wait_rx_synced(6 * multiframe_cycles());
+      reg_expect(A_ALARMS, kind == 0 ? 32'h4 : 32'h0, 32'h7);
+      reg_expect(phy_address(1, P_LOCK_LOSSES), kind == 0 ? losses + 1 : losses);
+      reg_expect(A_SWITCH_STATUS, 32'h20 | (32'(rx_active_model) << 4), 32'hF0);
+      rx_ready_repeated(2 * multiframe_cycles(), accepted_at, refusals);
+      if (accepted_at == 0) begin
+        fe_cr = 1'b0;
+        wait_cycles(multiframe_cycles());
+        continue;
+      end
+      if (refusals != 0)
+        error($sformatf("RX_READY refused %0d times after the arm with no CA sent", refusals));
+      rx_switch_complete(which, 1'b0);
+    end
+
+    // RX_READY accepted and CA sent before a lock-loss arm: the far end may
+    // still flip on that CA, here at the first boundary after the arm, so the
+    // answer and the lock of the standby calendar hold until CR is low
+    which = !rx_active_model;
+    rx_switch_request(which);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    wait_cycles(SETTLE);
+    exp_ca = 1;
+    wait_ca_sent();
+    request_resync();
+    reg_write(A_ALARMS, 32'hFF);
+    fe_ocode_next[2] = 8'b0011_1100;
+    wait_rx_synced(6 * multiframe_cycles());
+    fe_c_next = which;
+    reg_expect(A_ALARMS, 32'h4, 32'h7);
+    reg_expect(A_SWITCH_STATUS, 32'hE0 | (32'(rx_active_model) << 4), 32'hF0);
+    cal_write(1, which, 3, 1'b1, 2, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 600);
+    reg_expect(A_SWITCH_STATUS, 32'hE0 | (32'(which) << 4), 32'hF0);
+    rx_active_model = which;
+    reg_expect(A_ALARMS, 32'h00, 32'hF0);
+    cal_write(1, !which, 3, 1'b1, 2, 1'b1);
+    fe_cr  = 1'b0;
+    exp_ca = 2;
+    wait_status(A_SWITCH_STATUS, 32'(which) << 4, 32'hF0, 6 * frame_cycles() + max_delay() + 2000);
+    wait_cycles(SETTLE);
+    exp_ca = 0;
+    cal_write(1, !which, 3, 1'b1, 2);
+    wait_cycles(2000);
   endtask
 
   // ==========================================================================
@@ -3031,7 +3204,12 @@ module fes_tb;
     logic [31:0] status;
     int          rearms;
     longint      enabled_at;
+    int          grid_index [3];
+    logic [31:0] losses [NUM_PHYS];
+    logic [31:0] phy_status;
+    longint      deadline;
 
+    grid_index = '{1, 4, 7};
     skew = skew_cycles(SKEW_LIMIT_NS);
     rpf_both_expected = 1'b1;
     start_traffic(1, 1'b0, 50, 0, skew, skew / 2, skew / 4);
@@ -3138,6 +3316,40 @@ module fes_tb;
       reg_expect(phy_address(k, P_LOCK_LOSSES), k == 2 ? 32'd3 : 32'd2);
     reg_write(A_ALARMS, 32'hFF);
     reg_expect(A_ALARMS, 32'h0);
+
+    // Far end restarts on its old overhead grid, the new block 0 in place of
+    // overhead block i. The old lock sees two bad blocks in eight, one of
+    // them at block 0, so it is lost at the second frame and the new stream
+    // is found.
+    foreach (grid_index[n]) begin
+      request_resync();
+      for (int k = 0; k < NUM_PHYS; k++)
+        reg_read(phy_address(k, P_LOCK_LOSSES), losses[k]);
+      fe_restart_frame = START_FRAME - 2;
+      fe_grid_restart  = grid_index[n];
+      deadline         = cycle + 6 * multiframe_cycles();
+      while (rx_resync && cycle < deadline)
+        @(posedge clk);
+      if (rx_resync) begin
+        reg_read(A_DESKEW_STATUS, status);
+        reg_read(phy_address(0, P_STATUS), phy_status);
+        error($sformatf("no multiframe received after a restart at overhead block %0d: DESKEW_STATUS %h, PHY 0 PHY_STATUS %h",
+                        grid_index[n], status, phy_status));
+        finish_run();
+      end
+      for (int k = 0; k < NUM_PHYS; k++)
+        reg_write(phy_address(k, P_CRC_ERRORS), 32'h0);
+      wait_cycles(multiframe_cycles());
+      reg_expect(A_ALARMS, 32'h4, 32'hF);
+      reg_expect(A_DESKEW_STATUS, 32'h0FF2, 32'h0FF3);
+      for (int k = 0; k < NUM_PHYS; k++) begin
+        reg_expect(phy_address(k, P_LOCK_LOSSES), losses[k] + 1);
+        reg_expect(phy_address(k, P_STATUS), 32'h283, 32'h383);
+        reg_expect(phy_address(k, P_CRC_ERRORS), 32'h0);
+      end
+      reg_write(A_ALARMS, 32'hFF);
+      reg_expect(A_ALARMS, 32'h0);
+    end
   endtask
 
   // ==========================================================================
@@ -3248,6 +3460,10 @@ module fes_tb;
   // ==========================================================================
   task automatic test_m4_reset_lock();
     logic [31:0] entry;
+    int          which;
+    longint      window_end;
+    longint      accepted_at;
+    int          refusals;
 
     start_traffic(1, 1'b0, 50, 0, skew_cycles(60.0), skew_cycles(25.0), skew_cycles(110.0));
 
@@ -3287,20 +3503,24 @@ module fes_tb;
     wait_rx_synced(6 * multiframe_cycles());
 
     // Answered since the arm, without CA: the standby calendar and RX_READY
-    // are refused although the far-end CR is seen, and a boundary with CR
-    // still high does not release them
+    // are refused although the far-end CR is seen, in the first multiframe
+    // read and after the first boundary, where CR is still high
     for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        wait_far_end_multiframe();
+        wait_cycles(max_delay() + 600);
+      end
       reg_expect(A_SWITCH_STATUS, 32'hA0, 32'hF0);
       cal_write(1, 1, 7, !cal_used[1][1][7], 3, 1'b1);
       entry = {23'h0, cal_used[1][1][7], 3'b000, 5'(cal_client[1][1][7])};
       reg_expect(cal_address(1, 1, 7), entry);
       reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
-      wait_far_end_multiframe();
-      wait_cycles(max_delay() + 600);
     end
 
-    // The far end completes its switch onto B and lowers CR. Receive follows
-    // at that boundary without an alarm and releases the standby calendar.
+    // The far end completes its switch onto B at the second boundary after
+    // the arm, the latest that a CA sent before the reset allows, and lowers
+    // CR. Receive follows at that boundary without an alarm and releases the
+    // standby calendar.
     fe_c_next = 1'b1;
     wait_far_end_multiframe();
     fe_cr = 1'b0;
@@ -3315,6 +3535,44 @@ module fes_tb;
 
     // A switch back to A runs as usual
     rx_switch(1'b0);
+    wait_cycles(2000);
+
+    // Core reset while the far end requests B and has no answer. The arm
+    // holds the answer until the second boundary after it, as a CA sent
+    // before the reset would need, and RX_READY is accepted from there.
+    which = !rx_active_model;
+    rx_switch_request(which);
+    reg_expect(A_SWITCH_STATUS, 32'h20 | (32'(rx_active_model) << 4), 32'hF0);
+    save_calendars();
+    core_reset(8);
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    rx_active_model = 1'b0;
+    set_rounds(1);
+    set_pace(1, 1);
+    plan_used   = saved_used;
+    plan_client = saved_client;
+    program_calendar(1, 0);
+    program_calendar(1, 1);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+    set_control(1'b0, 1'b1);
+    program_calendar(0, 0);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    window_end = rx_sync_cycle + 2 * multiframe_cycles();
+    rx_ready_repeated(4 * multiframe_cycles(), accepted_at, refusals);
+    if (debug)
+      note($sformatf("RX_READY accepted after %0d refusals, %0d cycles from the second boundary", refusals,
+                     accepted_at - window_end));
+    if (accepted_at != 0 && refusals == 0)
+      error("RX_READY was accepted at the first attempt, before the second boundary after the arm");
+    if (accepted_at != 0) begin
+      if (accepted_at < window_end - 50 || accepted_at > window_end + 600)
+        error($sformatf("RX_READY accepted in cycle %0d after %0d refusals, the second boundary after the arm is near cycle %0d",
+                        accepted_at, refusals, window_end));
+      rx_switch_complete(which, 1'b0);
+    end
     wait_cycles(2000);
   endtask
 
@@ -3703,6 +3961,43 @@ module fes_tb;
     tx_rpf_mark = tx_rpf_count;
   endtask
 
+  // Both streams run at two blocks a cycle, so a block 0 is received and
+  // sent once a frame, and a pause of PHY 2 moves its block 0s against the
+  // sent ones by whole cycles. The wrong OMFs go into frames 12 and 13, so
+  // that the reference of frame 14 and the change at frame 16 give lock
+  // again at frame 0.
+  task automatic rpf_placed_change(input int target);
+    int     offset;
+    int     first;
+    int     near;
+    longint deadline;
+    offset = int'(((tx_block0_cycle - rx_block0_cycle[RPF_HELD]) % frame_cycles() + frame_cycles()) % frame_cycles());
+    phy_pause[RPF_HELD] = (offset - target + frame_cycles()) % frame_cycles();
+    wait_cycles(phy_pause[RPF_HELD] + 2 * frame_cycles());
+    offset = int'(((tx_block0_cycle - rx_block0_cycle[RPF_HELD]) % frame_cycles() + frame_cycles()) % frame_cycles());
+    if (offset != target)
+      error($sformatf("PHY %0d block 0s are %0d cycles before those sent, expected %0d", RPF_HELD, offset, target));
+    first = rpf_first[RPF_HELD];
+    near  = rpf_near[RPF_HELD];
+    while (!(fe_frame == 11 && fe_oh != 0))
+      @(posedge clk);
+    fe_omf_flips[RPF_HELD] = 2;
+    deadline = cycle + 4 * frame_cycles() + max_delay();
+    while (mf_locked[RPF_HELD] && cycle < deadline)
+      @(posedge clk);
+    deadline = cycle + 24 * frame_cycles();
+    while (!mf_locked[RPF_HELD] && cycle < deadline)
+      @(posedge clk);
+    if (!mf_locked[RPF_HELD])
+      error($sformatf("PHY %0d did not lose and take multiframe lock again", RPF_HELD));
+    wait_cycles(2 * frame_cycles());
+    first = rpf_first[RPF_HELD] - first;
+    near  = rpf_near[RPF_HELD] - near;
+    if (target == RPF_LATENCY ? first != 2 || near != 0 : first != 0 || near != 2)
+      error($sformatf("PHY %0d with block 0s %0d cycles ahead: %0d changes of lock shown first, %0d one cycle before",
+                      RPF_HELD, target, first, near));
+  endtask
+
   task automatic test_rpf_hold();
     set_rounds(1);
     set_pace(1, 1);
@@ -3725,7 +4020,7 @@ module fes_tb;
     tx_rpf_rule = '{2, 2, 2, 2};
     for (int k = 0; k < NUM_PHYS; k++)
       if (k != RPF_HELD)
-        wait_status(phy_address(k, P_STATUS), 32'h3, 32'h3, 40 * frame_cycles());
+        wait_status(phy_address(k, P_STATUS), 32'h3, 32'h3, 48 * frame_cycles());
     reg_expect(phy_address(RPF_HELD, P_STATUS), 32'h0, 32'h3);
     reg_expect(A_DESKEW_STATUS, 32'hB0, 32'hF0);
     tx_rpf_rule = '{0, 0, 0, 0};
@@ -3738,7 +4033,7 @@ module fes_tb;
     // PHY 2's stream back: it locks and sends RPF 0 like the others
     phy_garbage[RPF_HELD] = 0;
     tx_rpf_rule[RPF_HELD] = 2;
-    wait_status(phy_address(RPF_HELD, P_STATUS), 32'h3, 32'h3, 40 * frame_cycles());
+    wait_status(phy_address(RPF_HELD, P_STATUS), 32'h3, 32'h3, 48 * frame_cycles());
     reg_expect(A_DESKEW_STATUS, 32'hF0, 32'hF0);
     tx_rpf_rule[RPF_HELD] = 0;
     tx_rpf_mark = tx_rpf_count;
@@ -3746,15 +4041,12 @@ module fes_tb;
     rpf_sent_since_mark("after PHY 2 locked", 15);
     tx_rpf_rule = '{2, 2, 2, 2};
 
-    // PHY 2 loses multiframe lock on two wrong OMFs and takes it again, once
-    // at every phase of its stream against the transmit frame, so that some
-    // block 0 falls on each side of every change
-    for (int phase = 0; phase < frame_cycles(); phase++) begin
-      phy_pause[RPF_HELD] = 1;
-      fe_omf_flips[RPF_HELD] = 2;
-      wait_cycles(4 * frame_cycles());
-    end
-    wait_cycles(2 * multiframe_cycles());
+    // PHY 2 loses multiframe lock on two wrong OMFs and takes it again,
+    // with its stream delayed so that the block 0 that changes the lock is
+    // RPF_LATENCY cycles before a block 0 sent, which shows the change, and
+    // then one cycle less, which does not
+    for (int target = RPF_LATENCY; target >= RPF_LATENCY - 1; target--)
+      rpf_placed_change(target);
     reg_expect(phy_address(RPF_HELD, P_STATUS), 32'h3, 32'h3);
     if (rpf_first[RPF_HELD] == 0 || rpf_near[RPF_HELD] == 0)
       error($sformatf("PHY %0d: %0d block 0s were the first to show a change of lock and %0d came one cycle before, expected some of each",
