@@ -271,9 +271,9 @@ same columns.
 |     | lock shows, but the model checked and  |          | the lock state (3 cycles) and    | test_shim_sends_rpf_from_delayed_lock; |
 |     | used lock in the same step while the   |          | 3.6 the cycle at which the RPF   | fes_phy_tb +test=rpf_timing (offsets   |
 |     | RTL carries the change through the     |          | samples it against the transmit  | -3 to +5 of gain and loss); fes_tb in  |
-|     | receive pipeline to the lock state and |          | bus. The model carries both as   | every run that locks, with the phase   |
-|     | fills the hole after the transmit bus  |          | delays, and the benches expect   | sweep of +test=regs +rpf_hold          |
-|     | word. The specification gave no        |          | the exact block 0.               |                                        |
+|     | receive pipeline to the lock state and |          | bus. The model carries both as   | every run that locks, with changes of  |
+|     | fills the hole after the transmit bus  |          | delays, and the benches expect   | lock placed 5 and 4 cycles before a    |
+|     | word. The specification gave no        |          | the exact block 0.               | block 0 in +test=regs +rpf_hold        |
 |     | latency from the receive port to the   |          |                                  |                                        |
 |     | lock state, so model and RTL disagreed |          |                                  |                                        |
 |     | on the block 0 nearest any change, and |          |                                  |                                        |
@@ -336,7 +336,66 @@ same columns.
 |     | 1.                                     |          | benches read them.               |                                        |
 +-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
 
-6. Coverage notes
+6. Receive lock and switch findings
+===================================
+
+The cases below fail at the ports of ``fes_top`` with legal input, with ``NUM_CLIENTS`` at
+16 and at 24, in the RTL of release 1.2 and of the first release 1.3 sources. L5 and L6
+were found by the message model once the fix of L4 was in it. Each fix is in the RTL,
+the Python model, the specification and, for the switch, the message model. Every new
+testbench case was seen to fail on the RTL before its fix.
+
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| ID  | Failing case                           | Severity | Fix                              | Covered by                                                   |
++=====+========================================+==========+==================================+==============================================================+
+| L1  | One OMF error while a PHY looked for   | serious  | Multiframe lock needs two OMF    | Model case                                                   |
+|     | the OMF change (block 0 of frame 15    |          | changes 16 frames apart with the | test_one_omf_error_near_a_change_gives_true_frame;           |
+|     | with OMF 1, or of frame 31, 0 or 16)   |          | expected OMF in every frame      | fes_phy_tb +test=lock (frames 15, 31, 0 and 16, CRC good and |
+|     | was taken as the change. The PHY       |          | between (specification 3.4).     | bad)                                                         |
+|     | locked one frame off and never lost    |          |                                  |                                                              |
+|     | the lock, since it then mismatched in  |          |                                  |                                                              |
+|     | single frames 16 apart, and its blocks |          |                                  |                                                              |
+|     | reached the client lanes one frame     |          |                                  |                                                              |
+|     | early with no alarm.                   |          |                                  |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L2  | Two inverted OMFs in frames next to a  | serious  | After a loss of multiframe lock  | Model case                                                   |
+|     | change lost multiframe lock, and the   |          | the next block 0 only gives the  | test_two_omf_errors_around_a_change_lose_and_regain_lock;    |
+|     | change was then looked for against the |          | reference, and the candidate     | fes_phy_tb +test=multiframe (frames 15 and 16, 31 and 0)     |
+|     | OMF in error, so the PHY locked again  |          | rule of L1 applies               |                                                              |
+|     | one frame off.                         |          | (specification 3.4).             |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L3  | A far-end restart whose new block 0    | serious  | A bad block 0 in two frames in a | Model case                                                   |
+|     | fell where the old stream would have   |          | row loses frame lock             | test_far_end_restart_on_old_grid_relocks_on_new_stream;      |
+|     | sent overhead block 1 to 7 left every  |          | (specification 3.4 and 4.5).     | fes_phy_tb +test=lock (i = 1, 4, 7) and +test=rpf_timing     |
+|     | instance in frame lock at a rotated    |          |                                  | (every i, exact loss and gain); fes_tb +test=skew (all four  |
+|     | index (two bad blocks in eight), out   |          |                                  | PHYs, i = 1, 4, 7)                                           |
+|     | of multiframe lock and with the        |          |                                  |                                                              |
+|     | controller in WAIT until a core reset. |          |                                  |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L4  | A far-end request pending, not         | serious  | An arm keeps the answer only     | Murphi message model without the far end's cancel, and its   |
+|     | answered, across one of our arms could |          | while CA is sent or in the       | counterexample with the old rule; model cases                |
+|     | never be answered: every arm set       |          | window after a core reset        | test_receive_switch_request_pending_across_arm,              |
+|     | answered, RX_READY was refused while   |          | (specification 6.4, rule 5 of    | test_receive_switch_reset_window_holds_answer and            |
+|     | answered, and answered waited for a CR |          | 6.6).                            | test_request_pending_across_rearm_is_answered; fes_tb        |
+|     | low that only the far end's flip or    |          |                                  | +test=rxswitch (lock-loss arm, rx_enable arm, answer with CA |
+|     | cancel gives.                          |          |                                  | kept) and +test=m4_reset_lock (core reset)                   |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L5  | With the rule of L4, a CR kept from a  | serious  | The far-end CR counts as seen    | Murphi message model (CR_SEEN_ON_ACTIVE); model case         |
+|     | frame sent before a far-end flip,      |          | only from frames whose C is the  | test_receive_switch_counts_cr_only_on_calendar_in_use        |
+|     | while the frames after it fail their   |          | receive calendar in use          |                                                              |
+|     | CRC on three PHYs, outlived the window |          | (specification 6.4, rule 6 of    |                                                              |
+|     | after a core reset and was answered,   |          | 6.6).                            |                                                              |
+|     | and a later request flipped on that    |          |                                  |                                                              |
+|     | CA.                                    |          |                                  |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L6  | With the rule of L4, an arm without CA | serious  | Both receive calendars refuse    | Murphi message model (ARMED_LOCKS_BOTH, READY_WAITS)         |
+|     | left the standby receive calendar      |          | writes, and RX_READY is refused, |                                                              |
+|     | writable while the arm's vote at       |          | while the controller is in ARMED |                                                              |
+|     | address 0 could still take it into use |          | (specification 6.4, rule 7 of    |                                                              |
+|     | with a new C.                          |          | 6.6).                            |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+
+7. Coverage notes
 =================
 
 Testbench runs are named by their plusargs. A model case is a pytest case of the
