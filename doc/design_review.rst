@@ -322,10 +322,11 @@ same columns.
 | H2  | Five mutants had survived since        | minor    | Each was examined for a legal    | Specification 13; the README's list of |
 |     | release 1.1 with no better test        |          | input that shows it. None was    | survivors                              |
 |     | (fes_phy 91 and 95, top 12, 27 and     |          | found, and the reasons are in    |                                        |
-|     | 104).                                  |          | specification section 13 (91     |                                        |
-|     |                                        |          | also in 8.2). The mapper's       |                                        |
-|     |                                        |          | survivors on its counters' high  |                                        |
-|     |                                        |          | bits are listed with them.       |                                        |
+|     | 104, as drawn on release 1.2's RTL;    |          | specification section 13 (the    |                                        |
+|     | the present RTL draws them as fes_phy  |          | reset of capturing also in 8.2). |                                        |
+|     | 92 and 96 and top 105).                |          | The mapper's survivors on its    |                                        |
+|     |                                        |          | counters' high bits are listed   |                                        |
+|     |                                        |          | with them.                       |                                        |
 +-----+----------------------------------------+----------+----------------------------------+----------------------------------------+
 | H3  | The RPF tests were too tolerant: the   | serious  | Both benches expect the exact    | fes_phy_tb +test=rpf_received and      |
 |     | fes_phy bench accepted either value    |          | value (V1).                      | +test=rpf_timing; fes_tb vector check  |
@@ -381,16 +382,16 @@ testbench case was seen to fail on the RTL before its fix.
 |     | cancel gives.                          |          |                                  | kept) and +test=m4_reset_lock (core reset)                   |
 +-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
 | L5  | With the rule of L4, a CR kept from a  | serious  | The far-end CR counts as seen    | Murphi message model (CR_SEEN_ON_ACTIVE); model case         |
-|     | frame sent before a far-end flip,      |          | only from frames whose C is the  | test_receive_switch_counts_cr_only_on_calendar_in_use        |
-|     | while the frames after it fail their   |          | receive calendar in use          |                                                              |
-|     | CRC on three PHYs, outlived the window |          | (specification 6.4, rule 6 of    |                                                              |
-|     | after a core reset and was answered,   |          | 6.6).                            |                                                              |
-|     | and a later request flipped on that    |          |                                  |                                                              |
+|     | frame sent before a far-end flip,      |          | only from frames whose C is the  | test_receive_switch_counts_cr_only_on_calendar_in_use;       |
+|     | while the frames after it fail their   |          | receive calendar in use          | fes_tb +test=m4_reset_lock (flip after our reset with three  |
+|     | CRC on three PHYs, outlived the window |          | (specification 6.4, rule 6 of    | PHYs failing CRC, then a request on two and on three PHYs)   |
+|     | after a core reset and was answered,   |          | 6.6).                            | and +test=rxswitch (stale CR after a flip, receive held      |
+|     | and a later request flipped on that    |          |                                  | during a flip)                                               |
 |     | CA.                                    |          |                                  |                                                              |
 +-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
-| L6  | With the rule of L4, an arm without CA | serious  | Both receive calendars refuse    | Murphi message model (ARMED_LOCKS_BOTH, READY_WAITS)         |
-|     | left the standby receive calendar      |          | writes, and RX_READY is refused, |                                                              |
-|     | writable while the arm's vote at       |          | while the controller is in ARMED |                                                              |
+| L6  | With the rule of L4, an arm without CA | serious  | Both receive calendars refuse    | Murphi message model (ARMED_LOCKS_BOTH, READY_WAITS); fes_tb |
+|     | left the standby receive calendar      |          | writes, and RX_READY is refused, | +test=rxswitch (calendar writes and RX_READY in ARMED after  |
+|     | writable while the arm's vote at       |          | while the controller is in ARMED | a lock-loss arm and an rx_enable arm, accepted again in RUN) |
 |     | address 0 could still take it into use |          | (specification 6.4, rule 7 of    |                                                              |
 |     | with a new C.                          |          | 6.6).                            |                                                              |
 +-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+

@@ -33,6 +33,9 @@ module fes_tb;
   // overhead block, with sync and block type intact
   localparam logic [3:0] OCODE_WRONG = 4'hC;
 
+  // Frames that fail their CRC until a test ends the fault
+  localparam int FE_BAD_HELD = 1 << 20;
+
   // Least receive latency of fes_phy at the full port rate, PHY port to
   // bus_rx, as the instance testbench measures it (its figure
   // rx_latency_min_cycles). It does not depend on the controller's loop
@@ -329,6 +332,8 @@ module fes_tb;
   logic [3:0]  fe_c_flip_mf;
   logic [3:0]  fe_c_flip_next;
   logic [3:0]  fe_c_flip_always;
+  bit          fe_cr_drop_next;
+  logic [3:0]  fe_bad_next;
   int          fe_bad_frames [NUM_PHYS];
   int          fe_omf_flips  [NUM_PHYS];
   int          fe_crc_errors [NUM_PHYS];
@@ -411,6 +416,15 @@ module fes_tb;
     fe_c           = fe_c_next;
     fe_c_flip_mf   = fe_c_flip_next | fe_c_flip_always;
     fe_c_flip_next = '0;
+
+    // CR and CRC faults planned for this multiframe start
+    if (fe_cr_drop_next)
+      fe_cr = 1'b0;
+    fe_cr_drop_next = 1'b0;
+    for (int k = 0; k < NUM_PHYS; k++)
+      if (fe_bad_next[k])
+        fe_bad_frames[k] = FE_BAD_HELD;
+    fe_bad_next = '0;
     fe_snapshot();
   endfunction
 
@@ -1979,6 +1993,8 @@ module fes_tb;
     fe_c_flip_mf      = '0;
     fe_c_flip_next    = '0;
     fe_c_flip_always  = '0;
+    fe_cr_drop_next   = 1'b0;
+    fe_bad_next       = '0;
     fe_stall          = 0;
     fe_gap_percent    = 0;
     fe_idle_percent   = 0;
@@ -2421,6 +2437,50 @@ module fes_tb;
       end
       wait_cycles(200);
     end
+  endtask
+
+  // Waits for the deskew controller to arm and writes, while it is ARMED,
+  // entry `slot` of both receive calendars and RX_READY with the far-end
+  // request seen. Each must be refused. DESKEW_STATUS is read again after
+  // them and must still give ARMED with the same re-arm count, so every
+  // access fell in the state. From the cycle in which RUN is seen, both
+  // entries read back unchanged and the standby entry takes writes again.
+  task automatic armed_refusals(input int slot);
+    logic [31:0] status;
+    logic [31:0] entry [2];
+    longint      deadline;
+    longint      armed_at;
+    deadline = cycle + 3 * multiframe_cycles();
+    do begin
+      reg_read(A_DESKEW_STATUS, status);
+      if (cycle > deadline) begin
+        error("the deskew controller was not seen in ARMED after the arm");
+        return;
+      end
+    end while (status[1:0] != 2'd1);
+    armed_at = cycle;
+    for (int w = 0; w < 2; w++)
+      entry[w] = {23'h0, cal_used[1][w][slot], 3'b000, 5'(cal_client[1][w][slot])};
+
+    reg_expect(A_SWITCH_STATUS, 32'h20 | (32'(rx_active_model) << 4), 32'hF0);
+    cal_write(1, !rx_active_model, slot, !cal_used[1][!rx_active_model][slot], 4, 1'b1);
+    cal_write(1, rx_active_model, slot, !cal_used[1][rx_active_model][slot], 4, 1'b1);
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+    reg_expect(A_DESKEW_STATUS, {status[31:16], 14'h0, 2'd1}, 32'hFFFF_0003);
+    if (debug)
+      note($sformatf("ARMED seen for %0d cycles of accesses", cycle - armed_at));
+
+    do begin
+      reg_read(A_DESKEW_STATUS, status);
+      if (cycle > deadline) begin
+        error("the deskew controller did not reach RUN after the arm");
+        return;
+      end
+    end while (status[1:0] != 2'd2);
+    for (int w = 0; w < 2; w++)
+      reg_expect(cal_address(1, w, slot), entry[w]);
+    cal_write(1, !rx_active_model, slot, !cal_used[1][!rx_active_model][slot], 4);
+    cal_write(1, !rx_active_model, slot, entry[!rx_active_model][8], int'(entry[!rx_active_model][4:0]));
   endtask
 
   // Cancel written so that its setup phase is sampled right after the core
@@ -3108,7 +3168,8 @@ module fes_tb;
     wait_cycles(2000);
 
     // A request not yet answered stays open across an arm, after a lock
-    // loss on PHY 1 and after rx_enable is set, and RX_READY answers it
+    // loss on PHY 1 and after rx_enable is set, and RX_READY answers it.
+    // In ARMED both receive calendars and RX_READY are refused.
     for (int kind = 0; kind < 2; kind++) begin
       which = !rx_active_model;
       rx_switch_request(which);
@@ -3123,6 +3184,7 @@ module fes_tb;
         wait_cycles(random_below(8 * frame_cycles()));
         set_control(1'b1, 1'b1);
       end
+      armed_refusals(random_below(NUM_SLOTS));
       wait_rx_synced(6 * multiframe_cycles());
       reg_expect(A_ALARMS, kind == 0 ? 32'h4 : 32'h0, 32'h7);
       reg_expect(phy_address(1, P_LOCK_LOSSES), kind == 0 ? losses + 1 : losses);
@@ -3169,6 +3231,72 @@ module fes_tb;
     wait_cycles(SETTLE);
     exp_ca = 0;
     cal_write(1, !which, 3, 1'b1, 2);
+    wait_cycles(2000);
+
+    // The far end flips on our CA and lowers CR, but its frames fail their
+    // CRC on PHYs 0 to 2 from the flip on. Those PHYs keep CR from before
+    // the flip with the old C, so the request is not seen on the calendar
+    // now in use, and CR is not low either. CA and the answer therefore
+    // hold until the frames pass again.
+    which = !rx_active_model;
+    rx_switch_request(which);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    wait_cycles(SETTLE);
+    exp_ca = 1;
+    wait_ca_sent();
+    fe_c_next       = which;
+    fe_cr_drop_next = 1'b1;
+    fe_bad_next     = 4'b0111;
+    wait_far_end_multiframe();
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 600);
+    reg_expect(A_SWITCH_STATUS, 32'hC0 | (32'(which) << 4), 32'hF0);
+    rx_active_model = which;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+    cal_write(1, !which, 3, 1'b1, 2, 1'b1);
+    wait_cycles(2 * frame_cycles());
+    reg_expect(A_SWITCH_STATUS, 32'hC0 | (32'(which) << 4), 32'hF0);
+    for (int k = 0; k < 3; k++)
+      fe_bad_frames[k] = 1;
+    exp_ca = 2;
+    wait_status(A_SWITCH_STATUS, 32'(which) << 4, 32'hF0, 6 * frame_cycles() + max_delay() + 2000);
+    wait_cycles(SETTLE);
+    exp_ca = 0;
+    cal_write(1, !which, 3, 1'b1, 2);
+
+    // Receive is held while the far end flips on our CA and lowers CR. CA
+    // drops on frames whose C is not the calendar in use. A new request on
+    // the far end's new calendar is not seen until the arm takes that
+    // calendar, and RX_READY answers it from there.
+    which = !rx_active_model;
+    rx_switch_request(which);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    wait_cycles(SETTLE);
+    exp_ca = 1;
+    wait_ca_sent();
+    set_control(1'b1, 1'b0);
+    exp_ca          = 2;
+    fe_c_next       = which;
+    fe_cr_drop_next = 1'b1;
+    wait_far_end_multiframe();
+    wait_cycles(max_delay() + 2 * frame_cycles());
+    reg_expect(A_SWITCH_STATUS, 32'h80 | (32'(rx_active_model) << 4), 32'hF0);
+    wait_cycles(SETTLE);
+    exp_ca = 0;
+    fe_cr  = 1'b1;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    reg_expect(A_SWITCH_STATUS, 32'h80 | (32'(rx_active_model) << 4), 32'hF0);
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+    set_control(1'b1, 1'b1);
+    wait_rx_synced(6 * multiframe_cycles());
+    rx_active_model = which;
+    reg_expect(A_SWITCH_STATUS, 32'h20 | (32'(which) << 4), 32'hF0);
+    far_end_follows(!which);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    rx_switch_complete(!which, 1'b0);
     wait_cycles(2000);
   endtask
 
@@ -3573,6 +3701,65 @@ module fes_tb;
                         accepted_at, refusals, window_end));
       rx_switch_complete(which, 1'b0);
     end
+    wait_cycles(2000);
+
+    // Core reset after our CA. The far end flips at its first multiframe
+    // start after the arm and lowers CR, but from the flip on its frames
+    // fail their CRC on PHYs 0 to 2, which keep CR from before the flip with
+    // the old C. Past the window that CR is no request on the calendar in
+    // use, so RX_READY is refused.
+    which = !rx_active_model;
+    rx_switch_request(which);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    wait_cycles(SETTLE);
+    exp_ca = 1;
+    wait_ca_sent();
+    save_calendars();
+    core_reset(8);
+    repeat (9) @(negedge apb_clk);
+    core_settle();
+    rx_active_model = 1'b0;
+    set_rounds(1);
+    set_pace(1, 1);
+    plan_used   = saved_used;
+    plan_client = saved_client;
+    program_calendar(1, 0);
+    program_calendar(1, 1);
+    enable_clients(NUM_CLIENTS - 1);
+    set_numbers();
+    program_calendar(0, 0);
+    set_control(1'b1, 1'b1);
+    wait_status(A_DESKEW_STATUS, 32'h1, 32'h3, 6 * multiframe_cycles());
+    fe_c_next       = which;
+    fe_cr_drop_next = 1'b1;
+    fe_bad_next     = 4'b0111;
+    wait_rx_synced(6 * multiframe_cycles());
+    window_end = rx_sync_cycle + 2 * multiframe_cycles();
+    wait_until(window_end + 600);
+    reg_expect(A_SWITCH_STATUS, 32'(which) << 4, 32'hF0);
+    rx_active_model = which;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+
+    // PHY 2 passes again and the far end asks to switch back. PHYs 0 and 1
+    // still hold the old frame, so only two PHYs carry the request on the
+    // calendar in use.
+    fe_bad_frames[2] = 1;
+    far_end_follows(!which);
+    fe_cr = 1'b1;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    reg_expect(A_SWITCH_STATUS, 32'(which) << 4, 32'hF0);
+    reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+
+    // With PHY 1 passing too, three PHYs carry it and RX_READY answers,
+    // while PHY 0 keeps its CR on the old C
+    fe_bad_frames[1] = 1;
+    wait_cycles(3 * frame_cycles() + max_delay());
+    reg_expect(A_SWITCH_STATUS, 32'h20 | (32'(which) << 4), 32'hF0);
+    exp_ca = 2;
+    reg_write(A_SWITCH_CMD, CMD_RX_READY);
+    rx_switch_complete(!which, 1'b0);
+    fe_bad_frames[0] = 1;
     wait_cycles(2000);
   endtask
 

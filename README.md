@@ -38,6 +38,11 @@ What changes against release 1.2:
 | The four-state reset test takes the tie models from Liberty | `tests/fourstate/reset_check.py` |
 | The top's pending row names its `port_buffers` item alone | `signoff/pending` |
 | The ECO stage checks each round's routed database for shorts and routes their nets again, and buffers endpoints that the hold repair gives up on with setup to spare | `flow/scripts/eco.tcl`, `flow/scripts/route_check.tcl` |
+| Multiframe lock needs two OMF changes 16 frames apart with the expected OMF between them, and takes its reference again after a loss, so one OMF error or two in a row never give a lock one frame off (design review L1, L2) | `rtl/phy/fes_phy_rx_overhead.sv`, `model/fes_overhead.py`, specification 3.4 |
+| A bad block 0 in two frames in a row loses frame lock, which leaves a lock at a rotated index after a far-end restart on the old overhead grid (L3) | `rtl/phy/fes_phy_rx_align.sv`, specification 3.4 and 4.5 |
+| An arm keeps the receive switch's answer only while CA is sent or in the window after a core reset, so a far-end request pending across an arm can be answered (L4); the far-end CR counts as seen only on the receive calendar in use (L5); both receive calendars and `RX_READY` are refused in ARMED (L6) | `rtl/top/fes_top_switch.sv`, `rtl/top/fes_top_deskew.sv`, `rtl/top/fes_top_regs.sv`, `model/fes_switch.py`, `model/murphi/`, specification 6.4 and 6.6 |
+| The message model runs a second time without the far end's cancel, and each new rule turned off gives its counterexample | `model/murphi/`, `make model` |
+| Benches: OMF errors near a change, restarts on the old overhead grid, requests pending across an arm or a core reset, and the first block 0 after a reset at frame 16 | `tb/fes_phy_tb.sv`, `tb/fes_tb.sv` |
 
 Development run D18 (`runs/d18_development.rst`) laid release 1.3 out at commit ce239bb
 with its testbenches of commit 6aefbed. Both partitions passed every check but one each:
@@ -302,8 +307,8 @@ Open:
   `cells_removed`, reason `tool:`); the trial script's comparison of every cell's
   master, place and orientation stands in. Seen on D18's `fes_phy` only.
 - Surviving mutants, each examined for a legal input that shows it and none found
-  (specification, section 13): `fes_phy` 91 (the reset of `u_dsk_read.capturing`,
-  redundant for every legal reset length) and 95, the top's 104 (saturation of the
+  (specification, section 13): `fes_phy` 92 (the reset of `u_dsk_read.capturing`,
+  redundant for every legal reset length) and 96, the top's 105 (saturation of the
   32-bit event counters), the top's 12 (one bit of the calendar select read in
   `u_deskew`, which only drops a busy mark at a cycle that an APB access cannot place)
   and 27 (the clock pin of a `fes_phy` calendar entry's gate inverted, a load half a
