@@ -53,6 +53,12 @@ module fes_tb;
   // instance's period register
   localparam int ROUNDS_SETTLE = 20;
 
+  // Cycles by which a receive multiframe boundary at the deskew controller
+  // can differ from rx_sync_cycle plus whole multiframes. The word at address
+  // 0 reaches the client side about 10 cycles after its strobe, and the
+  // strobes follow the writes, which drift by a few cycles a multiframe.
+  localparam int BOUNDARY_MARGIN = 30;
+
   // Top registers
   localparam logic [15:0] A_ID            = 16'h0000;
   localparam logic [15:0] A_CONTROL       = 16'h0004;
@@ -3113,6 +3119,7 @@ module fes_tb;
     logic [31:0] losses;
     longint      accepted_at;
     int          refusals;
+    longint      deadline;
 
     start_traffic(1, 1'b0, 50, 0, skew_cycles(50.0), skew_cycles(120.0), skew_cycles(30.0));
     reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
@@ -3210,9 +3217,19 @@ module fes_tb;
     wait_cycles(SETTLE);
     exp_ca = 1;
     wait_ca_sent();
-    request_resync();
     reg_write(A_ALARMS, 32'hFF);
     fe_ocode_next[2] = 8'b0011_1100;
+
+    // The resync is requested only once the far end sends the faulty frame.
+    // PHY 2 has the longest delay, so a multiframe begun just before that
+    // frame can reach the client side before the lock loss is seen, and the
+    // client side would pick it up and then lose its blocks in the loss.
+    deadline = cycle + 4 * frame_cycles();
+    while (fe_ocode_now[2] == '0 && cycle < deadline)
+      @(posedge clk);
+    if (fe_ocode_now[2] == '0)
+      error("the far end never sent the frame with the faulty O-codes on PHY 2");
+    request_resync();
     wait_rx_synced(6 * multiframe_cycles());
     fe_c_next = which;
     reg_expect(A_ALARMS, 32'h4, 32'h7);
@@ -3615,8 +3632,8 @@ module fes_tb;
     rx_active_model = 1'b0;
     reg_expect(A_SWITCH_STATUS, 32'h0);
 
-    // Both receive calendars are written before receive is enabled, and the
-    // arm loads calendar A from the C bits
+    // Every calendar is written before receive is enabled, and the arm loads
+    // calendar A from the C bits
     set_rounds(1);
     set_pace(1, 1);
     plan_used   = saved_used;
@@ -3625,24 +3642,31 @@ module fes_tb;
     program_calendar(1, 1);
     enable_clients(NUM_CLIENTS - 1);
     set_numbers();
-    set_control(1'b0, 1'b1);
     program_calendar(0, 0);
+    set_control(1'b0, 1'b1);
     set_control(1'b1, 1'b1);
     wait_rx_synced(6 * multiframe_cycles());
 
     // Answered since the arm, without CA: the standby calendar and RX_READY
     // are refused although the far-end CR is seen, in the first multiframe
-    // read and after the first boundary, where CR is still high
+    // read and after the first boundary, where CR is still high. The word at
+    // address 0 leaves the client side in rx_sync_cycle, so boundary n after
+    // the arm follows n multiframes later, and the second one ends the window.
     for (int pass = 0; pass < 2; pass++) begin
       if (pass == 1) begin
         wait_far_end_multiframe();
         wait_cycles(max_delay() + 600);
+        if (cycle < rx_sync_cycle + multiframe_cycles() + BOUNDARY_MARGIN)
+          error("the second set of window checks starts before the first boundary after the arm");
       end
       reg_expect(A_SWITCH_STATUS, 32'hA0, 32'hF0);
       cal_write(1, 1, 7, !cal_used[1][1][7], 3, 1'b1);
       entry = {23'h0, cal_used[1][1][7], 3'b000, 5'(cal_client[1][1][7])};
       reg_expect(cal_address(1, 1, 7), entry);
       reg_write(A_SWITCH_CMD, CMD_RX_READY, 1'b1);
+      if (cycle > rx_sync_cycle + (pass + 1) * multiframe_cycles() - BOUNDARY_MARGIN)
+        error($sformatf("window checks %0d end in cycle %0d, past boundary %0d after the arm near cycle %0d",
+                        pass, cycle, pass + 1, rx_sync_cycle + (pass + 1) * multiframe_cycles()));
     end
 
     // The far end completes its switch onto B at the second boundary after
