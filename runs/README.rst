@@ -471,6 +471,64 @@ parasitics.
      - not reached
      - not run
      - not reached
+   * - D19
+     - fes_phy
+     - 3ca4415
+     - development run of release 1.3 with the receive lock repairs, partitions
+       only; sign-off passed the 25 checks that ended before the run was stopped
+       for the release run (gatesim and mutants unfinished); every stage repeats
+       in R18
+     - +9.6 (sign-off)
+     - 0 (sign-off)
+     - +6.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,576.1 (sign-off)
+   * - D19
+     - fes_map
+     - 9f582c7
+     - same run, started before the repairs (the mapper's files are the same);
+       stopped in its ECO stage for the release run
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not reached
+   * - R18
+     - fes_phy
+     - cfc217b
+     - release 1.3: new base layers with the remote PHY fault, the metal revision
+       field and the receive lock repairs; one ``make signoff`` from an empty
+       build; sign-off PASS
+     - +9.6 (sign-off)
+     - 0 (sign-off)
+     - +6.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,576.1 (sign-off, 54.3 of spares)
+   * - R18
+     - fes_map
+     - cfc217b
+     - release 1.3, same run; sign-off PASS
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +1.1 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 6,176.1 (sign-off, 124.5 of spares)
+   * - R18
+     - fes_top
+     - cfc217b
+     - release 1.3, same run; sign-off OPEN (electrical: port_buffers tool item);
+       flat, clock, spares, budgets, bus plan (check corrected at 2070f1d) and
+       hand-off pass
+     - +59.9 (sign-off); flat +16.6
+     - 0 (sign-off); flat 0
+     - +12.9 (sign-off); flat +2.2 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,931.0 (sign-off, 67.1 of spares)
 
 2. Records
 ==========
@@ -503,12 +561,14 @@ cells of the partition pins, the top's west ports, every level signed off again)
 reset station's scan link, the repeat of the top) and ``r17_release.rst`` (release
 1.2: the remote PHY fault as a metal-only change on the spares of ``fes_phy``) and
 ``d18_development.rst`` (the first layout of release 1.3, the ECO stage's check for
-shorts and its hold mending, the first metal revision trial).
+shorts and its hold mending, the first metal revision trial) and ``r18_release.rst``
+(release 1.3 with the receive lock repairs, one ``make signoff`` from an empty build,
+its comparison with release 1.2, the metal revision trial and development run D19).
 ``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
-of run R17, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
-``r15_handoff_manifest.txt``, ``r16_handoff_manifest.txt`` and
-``r17_handoff_manifest.txt`` the manifests of the hand-offs of runs R12, R13, R15, R16
-and R17. The layout pictures of the placed and routed levels are in ``img/``.
+of run R18, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
+``r15_handoff_manifest.txt``, ``r16_handoff_manifest.txt``,
+``r17_handoff_manifest.txt`` and ``r18_handoff_manifest.txt`` the manifests of the
+hand-offs of runs R12, R13, R15, R16, R17 and R18. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

@@ -8,20 +8,44 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_phy routed, release 1.2](runs/img/fes_phy_route_r17.png)
+![fes_phy routed, release 1.3](runs/img/fes_phy_route_r18.png)
 
-The picture shows the routed `fes_phy` of run R17 (release 1.2), the level that the
-release changes in metal: the eight deskew SRAMs in the middle and the logic around
-them, with its pins along the edges. The spares taken into use are
-marked in `runs/img/spares_fes_phy.png`, and the routed top of release 1.1, which
-release 1.2 keeps, is `runs/img/fes_top_route_r16.png`.
+The picture shows the routed `fes_phy` of run R18 (release 1.3): the eight deskew
+SRAMs in the middle and the logic around them, with its pins along the edges. The
+routed top of the same run is `runs/img/fes_top_route_r18.png` and the mapper
+`runs/img/fes_map_route_r18.png`.
 
-## Status: release 1.3 in preparation
+## Status: release 1.3 (run R18, commit cfc217b)
 
-Release 1.3 is the next set of base layers (specification, sections 3, 11.9 and 11.10;
-interface, section 5.7). Its sources are complete on the main line, but its release
-run has not been made, so no level of release 1.3 is signed off yet. Release 1.2
-(below) is the last signed-off release.
+Release 1.3 is a new set of base layers (specification, sections 3, 11.9 and 11.10;
+interface, section 5.7) with the repairs of the receive lock and the receive switch
+(design review, section 6). It is run R18 (`runs/r18_release.rst`): one
+`make signoff SIGNOFF_ARGS=--record` of a clean clone of commit cfc217b with an empty
+build folder, at the thread counts pinned in the flow, from 16:54:48 to 20:29:39
+(3 h 35 min, exit status 0). Its verdicts:
+
+- `fes_phy`: **SIGNOFF PASS**, 27 checks passed (setup +9.6 ps at SS, hold +6.2 ps at
+  FF, static drop 0.60%);
+- `fes_map`: **SIGNOFF PASS**, 26 checks passed (setup +10.0 ps, hold +1.1 ps, static
+  drop 0.54%);
+- `fes_top`: **SIGNOFF OPEN**, 28 checks passed (setup +59.9 ps, hold +12.9 ps, static
+  drop 0.81%), open: `electrical`, on its `port_buffers` `tool:` item alone (2,248
+  ports that run straight onto partition pins, tried again on this layout). The top
+  is not signed off.
+
+The scan shift test, the four-state reset test and `make hierarchy` passed in the run.
+After it, the spare report, budgets and clock report passed on its build, and so did
+the bus plan once its check was corrected for the 12-bit status station (commit
+2070f1d; it failed at cfc217b). The hand-off (`make handoff RUN=R18` at commit 63882ee)
+passed its manifest check (36 files, `runs/r18_handoff_manifest.txt`). The metal
+revision trial on the released `fes_phy` moved `PHY_REVISION` bit 0 to its TIEHI in
+metal: the field reads 1 at gate level, `[frozen]` passes 6 of 6, no cell of 42,353
+changed, routing and LVS pass, and `goals` stays open on its two `tool:` rows.
+
+The figures in this section and the table below come from R18's build (sources of
+cfc217b). Commits after cfc217b change only testbenches, documents and the bus plan
+check: `make function`'s checks pass on commit 9b2f7d4 and CI passed on it from a clean
+clone with an empty HOME (929 s).
 
 What changes against release 1.2:
 
@@ -44,28 +68,35 @@ What changes against release 1.2:
 | The message model runs a second time without the far end's cancel, and each new rule turned off gives its counterexample | `model/murphi/`, `make model` |
 | Benches: OMF errors near a change, restarts on the old overhead grid, requests pending across an arm or a core reset, and the first block 0 after a reset at frame 16 | `tb/fes_phy_tb.sv`, `tb/fes_tb.sv` |
 
-Development run D18 (`runs/d18_development.rst`) laid release 1.3 out at commit ce239bb
-with its testbenches of commit 6aefbed. Both partitions passed every check but one each:
-`fes_phy` one M2 short between a held clock leaf and a hold buffer's net (setup
-+10.0 ps, hold +3.2 ps), `fes_map` hold at FF on one scan input (-4.1 ps; setup
-+10.1 ps). The ECO stage was changed for both and tried on D18's routed databases
-(sections 4 and 6 of the record). On `fes_phy` the new check found the short in the
-routed round, the round routed its two nets again, and the stage ended with no short
-(setup +10.1 ps at SS in the flow's view). On `fes_map` the hold mending's buffer cost the
-path 45 to 50 ps of setup at SS, round 1 read -7.2 ps of setup, and round 2 repaired
-it to +10.0 ps with hold +0.9 ps at FF in the flow's view; the stage had not ended and
-no sign-off run was made on it. The top of D18 was stopped
-in its ECO stage to free the machine for those trials, so the top of release 1.3 has
-not been laid out to the end, and its `port_buffers` `tool:` item has not been tried
-again. The function checks of every level (`make function`) pass on the release 1.3
-RTL and benches, and `make ci` passes on commits c26f2ac and 4190f58 (clean clone,
-empty HOME, 1,258 s and 1,134 s).
+| Target (specification) | Limit | Measured (run R18) | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +9.6 ps, fes_map +10.0 ps, fes_top +59.9 ps, flat +16.6 ps | sign-off, `make hierarchy` |
+| Hold at FF | >= 0 | fes_phy +6.2 ps, fes_map +1.1 ps, fes_top +12.9 ps, flat +2.2 ps | sign-off, `make hierarchy` |
+| Flat timing in `shift` | >= 0 | setup +68.1 ps at SS, hold +3.7 ps at FF | `make hierarchy` |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 548.3 ps at SS, 383.3 ps at FF (flat) | `runs/clock_report.txt` |
+| Clock skew through the hierarchy | <= 100 ps | 54.6 ps at SS, 60.9 ps at FF (flat) | `runs/clock_report.txt` |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 519.3 ps at SS; 349.8 ps at FF, the agreed FF arrival (within 10.1 ps) | `runs/clock_report.txt` |
+| Instance clock pins matched | within 10 ps | 9.9 ps at SS, 9.5 ps at FF | `runs/clock_report.txt` |
+| Common trunk of the top's clock | at least 150 ps | 189.6 ps at SS (to `clock_trunk_3/Y`), 118.6 ps at FF | `runs/clock_report.txt` |
+| Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy 20.1 ps, fes_map 13.6 ps) | sign-off |
+| Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
+| Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
+| Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
+| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +79.5 ps at SS, hold +5.4 ps at FF | `doc/bus_plan.rst` |
+| Partition budgets against the layout | layout within budget | 65 port groups within budget at SS and at FF; `fes_phy` `rst_n` 139.8 ps against 200 ps at SS | `doc/budgets.rst` |
+| Placed cells | about 106,000 (107,997 in the size table, specification section 1.2) | 125,664 logic cells placed without tap, end, fill, decap and spare cells (fes_phy 16,944 x 4, fes_map 40,730, fes_top 17,158), 16.4% over the size table; 3,200 spare cells apart | `runs/spare_report.txt` |
+| Spare cells | about 2% of each level's cell area, every row point within 20 um (partitions) or 30 um (top) | fes_phy 17 clusters (2.11%, farthest 18.0 um), fes_map 39 (2.02%, 14.2 um), fes_top 21 (2.29%, 28.0 um); every spare in place and wired as inserted; every revision field reads 0 | `runs/spare_report.txt` |
+| SLVT share | <= 25% of cells | 8.8%, 13.4%, 8.1% | `make hierarchy` |
+| Top channels | <= 12 um | 11.90 um | `make hierarchy` |
+| Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.7% | sign-off, run R18 |
+| DRC and LVS | clean | DRC, LVS and routing pass at every level | sign-off |
+| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.60%, fes_map 0.54%, fes_top 0.81% (estimates) | sign-off `report.json` |
 
-To make release 1.3, one `make signoff SIGNOFF_ARGS=--record` of a clean checkout of
-the release commit with an empty build folder must exit 0, with `fes_phy` and
-`fes_map` at SIGNOFF PASS and `fes_top` at PASS or OPEN on its `port_buffers` row
-alone, followed by the bus plan, budgets, clock and spare reports, the metal revision
-trial on the released `fes_phy` and the hand-off.
+Against release 1.2, four worst slacks fell by more than 2 ps, each traced in the run
+record (section 4): the top's hold (-2.6 ps) and flat hold in `func` (-3.1 ps), both on
+PHY receive inputs of `u_phy2`, whose clock pin is the latest of the four (pin spread
+9.9 ps against 4.9 ps in R17); and flat setup in `func` (-13.8 ps), whose worst path
+moved into the newly laid-out mapper.
 
 ## Release 1.2
 
@@ -279,33 +310,28 @@ spares by name and routes only the changed nets; `fes_phy_rpf` signed off with i
 spare report on the ECO's database; the review findings E1 to E3 (`doc/design_review.rst`,
 section 4) and G1 (generated documents name files relative to the repository).
 
-Closed on the main line for release 1.3, by the function checks and CI (no layout
-yet signed off): the remote PHY fault in the RTL, model, benches and vectors; the
-exact RPF checks of both benches from the specification's latencies (review findings
-V1 and H3, `doc/design_review.rst`, section 5); the metal revision fields and `ID`
-version 2 (V4, V5); the tie models of the four-state test (V3); the mutant survivors
-examined (H2, below).
+Closed in run R18 (release 1.3): the remote PHY fault in the RTL, model, benches and
+vectors; the exact RPF checks of both benches from the specification's latencies
+(review findings V1 and H3, `doc/design_review.rst`, section 5); the metal revision
+fields and `ID` version 2 (V4, V5), read 0 on every final layout, and the metal
+revision trial on the released `fes_phy`; the tie models of the four-state test (V3);
+the narrowed pending row of the top (V2); one `make signoff` at the release commit
+with exit status 0 (H1); the mutant survivors examined (H2, below); the hold of
+`fes_map`'s `scan_in[2]` that D18 missed, which the ECO stage's hold mending buffered;
+the receive lock and switch faults L1 to L6 (design review, section 6), with the
+message model's run without the far end's cancel.
 
 Open:
 
-- The hold of `fes_map`'s `scan_in[2]` into the scan input of
-  `u_tx.g_position[4].g_group[3].data_q[10]` (D18: -4.1 ps at FF in sign-off, +42.6 ps
-  of setup at SS) is closed only in the flow's view of an unfinished ECO trial
-  (`runs/d18_development.rst`, section 6), with no sign-off run behind it.
-- The release run of release 1.3 (review finding H1): one `make signoff` at the
-  release commit that exits 0, with every target of the specification on the new
-  layouts, the comparison with release 1.2, the metal revision trial on the released
-  `fes_phy` and the hand-off. Until then V2 (the narrowed pending row) and the
-  revision section of the spare report on the final databases stand untried on a
-  release layout.
 - The `tool:` item on the top's port buffers (`fes_top:electrical:port_buffers` in
   `signoff/pending`), which keeps the top at SIGNOFF OPEN, so the top is not signed
-  off in any release; `checks/port_stubs.tcl` stands in for it. It has not been tried
-  again on a layout of release 1.3.
+  off in any release; `checks/port_stubs.tcl` stands in for it. Tried again on
+  R18's layout, it reads the same 2,248 ports.
 - The trial's goals: sign-off counts the trial's two moved tie connections as one cell
   added and one removed (rows `fes_phy_revision:goals:cells_added` and
   `cells_removed`, reason `tool:`); the trial script's comparison of every cell's
-  master, place and orientation stands in. Seen on D18's `fes_phy` only.
+  master, place and orientation stands in (no cell of 42,353 changed on R18's
+  `fes_phy`).
 - Surviving mutants, each examined for a legal input that shows it and none found
   (specification, section 13): `fes_phy` 92 (the reset of `u_dsk_read.capturing`,
   redundant for every legal reset length) and 96, the top's 105 (saturation of the
@@ -316,6 +342,16 @@ Open:
   102 and 109, counter bits 24 to 39 and the high byte of the snapshot, which a bench of
   bounded length never reaches). Seven mutants of the same kinds survived in `fes_map`'s
   run R17 as well and were not listed then.
+- The Python model's receive switch arms at the start of reads, so it has no ARMED
+  interval and no ARMED lock, and it counts CR low without valid overhead on all four
+  PHYs; the RTL, the specification and the message model carry both rules.
+- The top bench's `m4_reset_lock` still enables receive before it writes calendar A
+  in its second section, and several lock-loss sections of `rxswitch` and `skew`
+  resynchronize their client checker before the fault takes effect; none failed at
+  seeds 1 to 400 (16 for `skew`).
+- A PHY number or group number write reaches the transmitted block 0 one cycle before
+  its register acknowledge; the interface does not say which block 0 first carries
+  a written number, and the `fes_phy` bench avoids that cycle.
 - A reading of the RTL for mutant 12 found that the top refuses a write to the
   receive calendar that was active before a flip in one or two cycles after the flip,
   a lock that the interface does not name. No test shows it, and the interface has
@@ -372,7 +408,7 @@ likewise, then `fes_top`, whose `levels` item reads the other two runs), and the
 shift test, the four-state reset test of `fes_phy`'s final netlist
 (`make fourstate-final`) and `make hierarchy` follow. It
 runs outside CI; from an empty build it took 3 h 27 min on 15 cores in run R13,
-3 h 06 min in run R16 (release 1.1, no ECO) and 3 h 08 min in run R17 (release 1.2, with the ECO). The thread count of each level's tools is fixed
+3 h 06 min in run R16 (release 1.1, no ECO), 3 h 08 min in run R17 (release 1.2, with the ECO) and 3 h 35 min in run R18 (release 1.3). The thread count of each level's tools is fixed
 in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
 placement and routing repeat only at the same count. `optimize_mirroring` is not used,
 because its flips followed the memory layout of the session (a longer build folder name
