@@ -405,11 +405,11 @@ reference model in ``tests/test_model.py``, named after its subject (for example
 under ``make model``, outside CI. The gate-level, four-state and layout runs named
 above belong to ``make signoff``.
 
-Every testbench run named in the tables of sections 1 to 3 passes on the RTL of the
-full design (``signoff run --only bench`` on each level). The gate-level, four-state,
-layout and flat timing runs named above belong to ``make signoff``; of those only the
-four-state reset simulation has run so far. Rows whose covering run has not run
-are not closed.
+Every testbench run named in the tables of sections 1 to 3, 5 and 6 passes on the RTL
+of the full design (``signoff run --only bench`` on each level, commit 9b2f7d4). The
+gate-level, four-state, layout and flat timing runs named above belong to
+``make signoff``, whose last whole run is R18 (release 1.3). Rows whose covering run
+has not run are not closed.
 
 The rows of section 4 are covered by run R17, the release run of release 1.2: E1 by
 the ``equiv`` item of ``fes_phy_rpf`` (3,527 registers' next states proved equal to
@@ -424,4 +424,11 @@ rows are closed.
 The rows of section 5 are covered as the table says. The model cases and the bench
 runs pass on the RTL of release 1.3 (``make test-model``, ``make function``). H1, V2
 and the revision section of the spare report rest on the release run of release 1.3,
-and are closed only once that run has exited 0 with the verdicts of the plan.
+run R18, which exited 0 with ``fes_phy`` and ``fes_map`` at SIGNOFF PASS and
+``fes_top`` open on its ``port_buffers`` row alone, and whose spare report reads every
+revision field as 0. They are closed.
+
+The rows of section 6 are covered as the table says. Each new testbench case was seen
+to fail on the RTL before its fix, and the message model's runs and counterexamples
+ran under ``make model`` on commit 7487ae9. Run R18 laid out and signed off the RTL
+with all six fixes.
