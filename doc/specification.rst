@@ -276,21 +276,33 @@ locks as follows:
   16 frames after the candidate began, gives multiframe lock with that frame number.
   A block 0 with another OMF ends the candidate, and starts a new one when its OMF
   differs from that of the block 0 before it.
-- In multiframe lock, the frame number counts modulo 32 at each block 0. An OMF that
-  differs from the value expected for the frame number in two frames in a row loses
-  multiframe lock. Loss of frame lock also loses multiframe lock.
+- In multiframe lock, the frame number counts modulo 32 at each block 0, and the OMF
+  of each block 0 is compared with the value expected for its frame number (0 in
+  frames 0 to 15, 1 in frames 16 to 31). In the 16 frames after multiframe lock is
+  given, up to and including the block 0 of the next frame 0 or 16, one mismatch loses
+  the lock. After them, a mismatch loses it when the frame before it, or the frame 16
+  before it, also had one. Loss of frame lock also loses multiframe lock.
 
 A lock needs two OMF changes 16 frames apart with the expected OMF in every frame
-between them. One OMF error, or two in frames next to each other, therefore never
-gives a lock one frame off, and a lock that is right survives a single error.
+between them, and it stands only when the next change comes where it expects. One OMF
+error, or two in frames next to each other, therefore never gives a lock one frame off.
+A lock one frame off sees a mismatch at every OMF change of the stream, 16 frames apart.
+One formed from OMF errors is lost at the first change after it, by the block 0 of its
+next frame 0 or 16 at the latest, so that no deskew write starts on it (section 4.2),
+unless a further error falls on that change. One left by a far-end restart is lost at
+the second change of the new stream at the latest. A lock off by 2 to 30 frames sees
+mismatches in frames next to each other and is lost within two frames of the first
+change after it. A lock that is right survives a single OMF error once its first 16
+frames have passed; two errors in frames next to each other, or 16 frames apart, lose
+it.
 
 The lock state has a fixed latency from the receive port. The multiframe lock state
 (``dsk_locked``, ``PHY_STATUS[1]``) changes in the third cycle after the cycle in which
 the word that decides it is on ``phy_rx_data`` and ``phy_rx_valid`` at the instance's
 ports. That word holds the block 0 that completes a candidate and gives multiframe
-lock, or the block 0 of the second mismatch, or the overhead block that loses frame
-lock. A word on the port in cycle ``n`` therefore shows in ``dsk_locked`` from cycle
-``n + 3``.
+lock, or the block 0 of the mismatch that loses multiframe lock, or the overhead
+block that loses frame lock. A word on the port in cycle ``n`` therefore shows in
+``dsk_locked`` from cycle ``n + 3``.
 
 While in frame lock, every block at an overhead position is removed from the stream.
 Without frame lock nothing is written to the deskew buffer. The first data block
@@ -446,7 +458,10 @@ in the cycle that it is seen. The next arm clears the buffers' pointers, fill an
 on all four instances, and the controller arms again once all four are locked inside
 the window. This covers a far-end reset, in which all four PHYs lose lock together
 and restart on a new multiframe. A restart whose new block 0 falls on the old
-overhead grid loses frame lock by the block 0 rule of section 3.4 within two frames.
+overhead grid at another index loses frame lock by the block 0 rule of section 3.4
+within two frames. One whose new block 0 falls where the old stream would have sent
+a block 0 keeps frame lock, and loses multiframe lock by the OMF rules of section 3.4
+by the second OMF change of the new stream.
 No word from before the loss reaches the mapper after
 the reads stop, apart from the words already in the read pipeline, and every slot is
 placed from the new multiframe start after the re-arm.

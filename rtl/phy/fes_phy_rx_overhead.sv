@@ -54,59 +54,71 @@ module fes_phy_rx_overhead
   // 0 (change to 0) or 16 (change to 1). The candidate counts at each block 0
   // and gives multiframe lock at the block 0 that completes 16 frames of the
   // expected OMF, which is the next change. A block 0 with another OMF ends
-  // the candidate, and starts a new one if it is itself a change. After a
-  // loss of frame lock, and after a loss of multiframe lock by two OMF
-  // mismatches in a row, the next block 0 gives the reference again, so the
-  // OMF of the losing block 0 is not compared.
+  // the candidate, and starts a new one if it is itself a change.
+  //
+  // In lock, mismatch_history holds the OMF mismatches of the last 16 block
+  // 0s, bit 0 the most recent. A mismatch loses the lock when the block 0
+  // before it, or the one 16 frames before it, also had one. The history is
+  // all ones when lock is given, so one mismatch in the 16 frames after lock,
+  // up to and including the next frame 0 or 16, loses it. A lock one frame
+  // off sees a mismatch at every OMF change of the stream, 16 frames apart,
+  // and is lost; a lock that is right survives a single error once those 16
+  // frames have passed.
+  //
+  // After a loss of frame lock, and after a loss of multiframe lock, the
+  // next block 0 gives the reference again, so the OMF of the losing block 0
+  // is not compared.
   logic       omf;
   logic       omf_last;
   logic       omf_seen;
   logic       mismatch;
+  logic [15:0] mismatch_history;
   logic       candidate;
   logic [4:0] candidate_frame;
   logic [4:0] frame_step;
   logic [4:0] candidate_step;
   logic       mf_locked_next;
   logic [4:0] frame_next;
-  logic       mismatch_next;
+  logic [15:0] mismatch_history_next;
   logic       candidate_next;
   logic [4:0] candidate_frame_next;
   logic       mf_lost;
   logic       frame_zero;
 
   assign omf            = block0[11];
+  assign mismatch       = omf != frame_step[4];
   assign frame_step     = frame + 5'd1;
   assign candidate_step = candidate_frame + 5'd1;
 
   always_comb begin
     mf_locked_next       = mf_locked;
     frame_next           = frame;
-    mismatch_next        = mismatch;
+    mismatch_history_next = mismatch_history;
     candidate_next       = candidate;
     candidate_frame_next = candidate_frame;
     mf_lost              = 1'b0;
     if (align_lost) begin
       mf_locked_next       = 1'b0;
       frame_next           = '0;
-      mismatch_next        = 1'b0;
+      mismatch_history_next = '0;
       candidate_next       = 1'b0;
       candidate_frame_next = '0;
     end else if (block0_seen) begin
       if (mf_locked) begin
-        if (omf != frame_step[4] && mismatch) begin
-          mf_locked_next = 1'b0;
-          frame_next     = '0;
-          mismatch_next  = 1'b0;
-          mf_lost        = 1'b1;
+        if (mismatch && (mismatch_history[0] || mismatch_history[15])) begin
+          mf_locked_next        = 1'b0;
+          frame_next            = '0;
+          mismatch_history_next = '0;
+          mf_lost               = 1'b1;
         end else begin
-          frame_next    = frame_step;
-          mismatch_next = omf != frame_step[4];
+          frame_next            = frame_step;
+          mismatch_history_next = {mismatch_history[14:0], mismatch};
         end
       end else if (candidate && omf == candidate_step[4]) begin
         if (candidate_step[3:0] == 4'd0) begin
           mf_locked_next       = 1'b1;
           frame_next           = candidate_step;
-          mismatch_next        = 1'b0;
+          mismatch_history_next = '1;
           candidate_next       = 1'b0;
           candidate_frame_next = '0;
         end else begin
@@ -128,7 +140,7 @@ module fes_phy_rx_overhead
     if (!rst_n) begin
       mf_locked       <= 1'b0;
       frame           <= '0;
-      mismatch        <= 1'b0;
+      mismatch_history <= '0;
       candidate       <= 1'b0;
       candidate_frame <= '0;
       omf_last        <= 1'b0;
@@ -136,7 +148,7 @@ module fes_phy_rx_overhead
     end else begin
       mf_locked       <= mf_locked_next;
       frame           <= frame_next;
-      mismatch        <= mismatch_next;
+      mismatch_history <= mismatch_history_next;
       candidate       <= candidate_next;
       candidate_frame <= candidate_frame_next;
       if (align_lost || mf_lost) begin
