@@ -240,7 +240,7 @@ class OverheadExtractor:
         self.bad_run = 0
         self.block0_bad = False
         self.omf_last = None
-        self.omf_misses = 0
+        self.omf_misses = [False] * 16
         self.candidate = None
         self.block0 = None
         self.mfs_next = False
@@ -257,7 +257,7 @@ class OverheadExtractor:
         self.status.frame = 0
         self.status.oh_valid = False
         self.omf_last = None
-        self.omf_misses = 0
+        self.omf_misses = [False] * 16
         self.candidate = None
         self.mfs_next = False
 
@@ -273,27 +273,30 @@ class OverheadExtractor:
         frame 0 (change to 0) or 16 (change to 1). The candidate gives
         multiframe lock at the block 0 that completes 16 frames of the
         expected OMF, the next change. Another OMF ends it, and starts a new
-        candidate if it is itself a change. After a loss of multiframe lock
-        by two mismatches, the next block 0 gives the reference.
+        candidate if it is itself a change.
+
+        In lock, omf_misses holds the mismatches of the last 16 block 0s,
+        the most recent first. A mismatch loses the lock when the frame
+        before it or the frame 16 before it had one. The list starts all
+        true at lock, so one mismatch in the 16 frames after lock loses it.
+        After a loss, the next block 0 gives the reference.
         """
         status = self.status
         if status.mf_lock:
-            if omf != omf_of(status.frame):
-                self.omf_misses += 1
-            else:
-                self.omf_misses = 0
-            if self.omf_misses == 2:
+            miss = omf != omf_of(status.frame)
+            if miss and (self.omf_misses[0] or self.omf_misses[15]):
                 status.mf_lock = False
                 status.frame = 0
-                self.omf_misses = 0
+                self.omf_misses = [False] * 16
                 self.omf_last = None
                 return
+            self.omf_misses = [miss] + self.omf_misses[:15]
         elif self.candidate is not None and omf == omf_of((self.candidate + 1) % FRAMES_PER_MF):
             self.candidate = (self.candidate + 1) % FRAMES_PER_MF
             if self.candidate % (FRAMES_PER_MF // 2) == 0:
                 status.mf_lock = True
                 status.frame = self.candidate
-                self.omf_misses = 0
+                self.omf_misses = [True] * 16
                 self.candidate = None
         elif self.omf_last is not None and omf != self.omf_last:
             self.candidate = 0 if omf == 0 else FRAMES_PER_MF // 2

@@ -533,12 +533,14 @@ def test_two_omf_errors_around_a_change_lose_and_regain_lock():
     frame_blocks = 8 * period
     start = 6
 
-    # Errored frames, then the loss and the gain after it in frames from the start
-    cases = {(15, 16): (32 + 16 - start, 64 + 16 - start), (31, 0): (64 - start, 96 - start)}
+    # Errored frames, from the multiframe after the gain, then the loss and the
+    # gain after it in frames from the start. Frames 15 and 16 of that
+    # multiframe fall in the 16 frames after the gain, so the next is used.
+    cases = {(15, 16): (64 + 16 - start, 96 + 16 - start), (31, 0): (64 - start, 96 - start)}
     for errors, (lost_frames, regain_frames) in cases.items():
         stream = overhead_stream(1, 4, start_frame=start)
         for frame in errors:
-            offset = 32 + (frame - start) % 32
+            offset = 32 + (frame - start) % 32 + (32 if errors == (15, 16) else 0)
             replace_block0(stream, offset * frame_blocks, 0x5, omf=1 - omf_of(frame))
         extractor, trace = lock_trace(stream)
         assert wrong_frames(trace, stream_frames(1, 4, start)) == [], errors
@@ -583,6 +585,84 @@ def test_far_end_restart_on_old_grid_relocks_on_new_stream():
         assert [position for position in changes(mf_lock) if position >= restart] == [lost, regained], index
         assert trace[regained][2] == truth[regained] == 16, index
         assert wrong_frames(trace, truth, lost) == [], index
+
+
+def test_lock_one_frame_off_from_two_omf_errors_is_lost():
+    period = 21
+    frame_blocks = 8 * period
+
+    # Start frame and errored frames, then the gain, loss and regain in frames
+    # from the start. Errors at 15 and 31 give frame 0 at the true 31; errors
+    # at 0 and 16 give frame 16 at the true 17.
+    cases = {(4, 15, 31): (27, 43, 76), (21, 0, 16): (28, 43, 75)}
+    for (start, *errors), (gain, loss, regain) in cases.items():
+        stream = overhead_stream(1, 4, start_frame=start)
+        for frame in errors:
+            offset = (frame - start) % 32
+            replace_block0(stream, offset * frame_blocks, 0x5, omf=1 - omf_of(frame))
+        truth = stream_frames(1, 4, start)
+        extractor, trace = lock_trace(stream)
+        mf_lock = [locked for _, locked, _ in trace]
+        assert changes(mf_lock) == [gain * frame_blocks, loss * frame_blocks, regain * frame_blocks], errors
+        assert trace[gain * frame_blocks][2] != truth[gain * frame_blocks], errors
+
+        # Lost by the next frame 0 or 16, so no multiframe start is flagged on it
+        assert loss - gain <= 16, errors
+        assert all(trace[frame * frame_blocks][2] != 0 for frame in range(gain + 1, loss)), errors
+        assert wrong_frames(trace, truth, loss * frame_blocks) == [], errors
+        assert trace[regain * frame_blocks][2] == truth[regain * frame_blocks], errors
+        assert all(frame_lock for frame_lock, _, _ in trace[3 * period:]), errors
+
+
+def test_far_end_restart_one_frame_off_loses_multiframe_lock():
+    period = 21
+    frame_blocks = 8 * period
+    start = 6
+
+    # Old frame of the new block 0 of frame 0, then the loss and the regain in
+    # frames from the restart
+    cases = {1: (31, 64), 31: (16, 48)}
+    for old_frame, (loss, regain) in cases.items():
+        restart = (64 + old_frame - start) * frame_blocks
+        old = overhead_stream(1, 3, start_frame=start)
+        new = overhead_stream(1, 3, start_frame=0, payload=0x5678)
+        stream = old[:restart] + new
+        truth = stream_frames(1, 3, start)[:restart] + stream_frames(1, 3, 0)
+        extractor, trace = lock_trace(stream)
+        assert trace[restart - 1][:2] == (True, True), old_frame
+
+        # Frame lock holds, since block 0 stays on its position
+        frame_lock = [locked for locked, _, _ in trace]
+        assert [position for position in changes(frame_lock) if position >= restart] == [], old_frame
+        assert extractor.status.lock_losses == 0, old_frame
+
+        mf_lock = [locked for _, locked, _ in trace]
+        lost = restart + loss * frame_blocks
+        regained = restart + regain * frame_blocks
+        assert [position for position in changes(mf_lock) if position >= restart] == [lost, regained], old_frame
+        assert trace[regained][2] == truth[regained], old_frame
+        assert wrong_frames(trace, truth, lost) == [], old_frame
+
+
+def test_omf_errors_in_lock_first_16_frames_and_16_apart():
+    period = 21
+    frame_blocks = 8 * period
+    start = 6
+    gain = 32 - start
+
+    # Errored frames after the gain at frame 0, and the loss, in frames from the gain
+    cases = {(16,): 16, (17,): None, (20, 36): 36, (20, 35): None, (20, 37): None, (20, 21): 21}
+    for errors, loss in cases.items():
+        stream = overhead_stream(1, 3, start_frame=start)
+        for frame in errors:
+            replace_block0(stream, (gain + frame) * frame_blocks, 0x5, omf=1 - omf_of(frame % 32))
+        extractor, trace = lock_trace(stream)
+        mf_lock = [locked for _, locked, _ in trace]
+        lost = [position for position in changes(mf_lock) if position > gain * frame_blocks]
+        if loss is None:
+            assert lost == [], errors
+        else:
+            assert lost[0] == (gain + loss) * frame_blocks, errors
 
 
 # ----------------------------------------------------------------------------
