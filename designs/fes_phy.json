@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=standard",
-      "+test=lock",
+      "+test=lock,omf_offset",
       "+test=multiframe",
       "+test=deskew",
       "+test=deskew_mixed +loop_cycles=27",

@@ -287,9 +287,9 @@ A lock needs two OMF changes 16 frames apart with the expected OMF in every fram
 between them, and it stands only when the next change comes where it expects. One OMF
 error, or two in frames next to each other, therefore never gives a lock one frame off.
 A lock one frame off sees a mismatch at every OMF change of the stream, 16 frames apart.
-One formed from OMF errors is lost at the first change after it, by the block 0 of its
-next frame 0 or 16 at the latest, so that no deskew write starts on it (section 4.2),
-unless a further error falls on that change. One left by a far-end restart is lost at
+One formed from OMF errors is lost at the first change after it or at the block 0
+before that change, by the block 0 of its next frame 0 or 16 at the latest, so that no
+deskew write starts on it (section 4.2), unless a further error falls there. One left by a far-end restart is lost at
 the second change of the new stream at the latest. A lock off by 2 to 30 frames sees
 mismatches in frames next to each other and is lost within two frames of the first
 change after it. A lock that is right survives a single OMF error once its first 16

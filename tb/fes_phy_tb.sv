@@ -20,7 +20,6 @@ module fes_phy_tb;
   localparam int STATUS_WINDOW  = 12;
   localparam int DESKEW_WINDOW  = 16;
   localparam int STROBE_WINDOW  = 10;
-  localparam int MAX_ERRORS     = 10;
   localparam int FILL_MAX       = 2047;
   localparam int TX_WATCH       = 8;
 
@@ -205,11 +204,13 @@ module fes_phy_tb;
   // Run state
   // ==========================================================================
   string test_name;
+  string test_names [$];
   int    cycle;
   int    errors;
   bit    checking;
   int    loop_cycles;
   int    cycle_limit;
+  int    max_errors;
 
   // rst_n of the last cycles, and the reset that the logic sees now
   logic [RESET_LATENCY-1:0] rst_n_line;
@@ -217,7 +218,7 @@ module fes_phy_tb;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= MAX_ERRORS) $display("ERROR cycle %0d: %s", cycle, what);
+    if (errors <= max_errors) $display("ERROR cycle %0d: %s", cycle, what);
   endfunction
 
   function automatic void finish_run();
@@ -427,6 +428,11 @@ module fes_phy_tb;
   int          line_frames_sent;
   bit [31:0]   line_rpf_frames;
 
+  // First data block after each block 0 of frame 0 of the far end's current
+  // multiframe sequence
+  bit          far_start_next;
+  bit          far_starts [logic [BLOCK_W-1:0]];
+
   int          fault_bad_index;
   int          fault_bad_count;
   bit          fault_bad_active;
@@ -493,6 +499,7 @@ module fes_phy_tb;
       line_index          = 0;
       line_frame          = fault_restart_frame;
       fault_restart_index = -1;
+      far_starts.delete();
     end
 
     if (line_index == 0) begin
@@ -564,6 +571,7 @@ module fes_phy_tb;
       if (line_index == 0) begin
         line_sent_frame = line_frame;
         line_frames_sent++;
+        far_start_next  = line_frame == 0;
       end
       line_index++;
       if (line_index == 8) begin
@@ -573,6 +581,8 @@ module fes_phy_tb;
     end else begin
       block = line_data();
       if (line_budget > 0) line_budget--;
+      if (far_start_next) far_starts[block] = 1'b1;
+      far_start_next = 1'b0;
     end
 
     // one data block dropped, so the overhead comes a block early
@@ -644,7 +654,8 @@ module fes_phy_tb;
   int                 mf_candidate_frame;
   bit                 omf_seen;
   logic               omf_last;
-  int                 omf_errors;
+  int                 mf_age;
+  bit [31:0]          omf_missed;
   logic [BLOCK_W-1:0] block0;
   bit                 mfs_next;
   logic               mfs_c;
@@ -670,6 +681,11 @@ module fes_phy_tb;
   int                 fill_strobes [RING];
   bit                 fill_free    [RING];
   int                 mfs_read;
+  int                 mfs_words;
+  logic [BLOCK_W-1:0] mfs_word_block;
+  bit                 writing_shown;
+  int                 writing_starts;
+  int                 writing_start_frame;
 
   // Lock changes, with the cycle of the receive word that made each
   bit lock_shown;
@@ -753,24 +769,38 @@ module fes_phy_tb;
 
   // The candidate's block 0 comes before frame lock and is not read. The
   // first block 0 read in frame lock, and the first after a loss of the
-  // multiframe lock by two mismatches, only give the reference OMF.
+  // multiframe lock, only give the reference OMF.
+  //
+  // mf_age numbers the block 0s read since the multiframe lock was given,
+  // and omf_missed holds their mismatches by age modulo 32. Up to age 16 one
+  // mismatch loses the lock; later a mismatch loses it when age - 1 or
+  // age - 16 also had one.
   function automatic void model_block0(logic [BLOCK_W-1:0] block, int n);
     logic omf;
     int   candidate_next;
+    bit   missed;
+    bit   mf_lost;
     block0         = block;
     omf            = block[11];
     candidate_next = (mf_candidate_frame + 1) % 32;
+    mf_lost        = 1'b0;
     if (mf_locked) begin
       mf_frame = (mf_frame + 1) % 32;
-      if (omf != (mf_frame >= 16)) omf_errors++;
-      else omf_errors = 0;
+      mf_age++;
+      missed = omf != (mf_frame >= 16);
+      omf_missed[mf_age % 32] = missed;
+      if (missed) begin
+        if (mf_age <= 16) mf_lost = 1'b1;
+        else if (omf_missed[(mf_age - 1) % 32] || omf_missed[(mf_age - 16) % 32]) mf_lost = 1'b1;
+      end
     end else if (mf_candidate && omf == (candidate_next >= 16)) begin
       mf_candidate_frame = candidate_next;
       if (candidate_next % 16 == 0) begin
         mf_locked    = 1'b1;
         mf_frame     = candidate_next;
         mf_candidate = 1'b0;
-        omf_errors   = 0;
+        mf_age       = 0;
+        omf_missed   = '0;
       end
     end else if (omf_seen && omf != omf_last) begin
       mf_candidate       = 1'b1;
@@ -779,10 +809,9 @@ module fes_phy_tb;
       mf_candidate = 1'b0;
     end
 
-    if (mf_locked && omf_errors == 2) begin
-      mf_locked  = 1'b0;
-      omf_errors = 0;
-      omf_seen   = 1'b0;
+    if (mf_lost) begin
+      mf_locked = 1'b0;
+      omf_seen  = 1'b0;
       if (armed) deskew_free(n);
     end else begin
       omf_seen = 1'b1;
@@ -880,7 +909,7 @@ module fes_phy_tb;
               lock_bad     = 0;
               lock_bad0    = 1'b0;
               omf_seen     = 1'b0;
-              omf_errors   = 0;
+              mf_age       = 0;
               mf_locked    = 1'b0;
               mf_candidate = 1'b0;
               frame_locks++;
@@ -1381,6 +1410,15 @@ module fes_phy_tb;
     end
 
     if (bus_rx[RX_VALID_LSB] === 1'b1 && first_strobe_cycle >= 0 && first_word_cycle < 0) first_word_cycle = n;
+    if (bus_rx[RX_VALID_LSB] === 1'b1 && bus_rx[RX_MFS_BIT] === 1'b1) begin
+      mfs_words++;
+      mfs_word_block = bus_rx[65:0];
+    end
+    if (dsk_writing === 1'b1 && !writing_shown) begin
+      writing_starts++;
+      writing_start_frame = line_sent_frame;
+    end
+    writing_shown = dsk_writing === 1'b1;
     if (phy_tx_valid[0] === 1'b1 && first_tx_in_cycle >= 0 && first_tx_out_cycle < 0) first_tx_out_cycle = n;
 
     // feedthrough stations
@@ -1428,6 +1466,7 @@ module fes_phy_tb;
     lock_bad0     = 1'b0;
     mf_locked     = 1'b0;
     mf_candidate  = 1'b0;
+    mf_age        = 0;
     omf_seen      = 1'b0;
     mfs_next      = 1'b0;
     mf_c          = 1'b0;
@@ -1509,7 +1548,7 @@ module fes_phy_tb;
       if (in_reset_before) check_quiet_outputs();
       else check_outputs(cycle);
     end
-    if (errors >= MAX_ERRORS) finish_run();
+    if (errors >= max_errors) finish_run();
     seen_fill[slot]     = int'(dsk_fill);
     seen_writing[slot]  = dsk_writing === 1'b1;
     seen_locked[slot]   = dsk_locked === 1'b1;
@@ -1786,6 +1825,8 @@ module fes_phy_tb;
     fault_slip_now     = 1'b0;
     fault_restart_index = -1;
     fault_restart_frame = 0;
+    far_start_next      = 1'b0;
+    far_starts.delete();
     line_new_calendar();
     line_start(1, 0, 0);
 
@@ -1960,10 +2001,17 @@ module fes_phy_tb;
     second = (first + 1) % 32;
     what   = $sformatf("OMF inverted in frames %0d and %0d in multiframe lock", first, second);
     wait_for("locked", 80000);
+
+    // Both errors go after the first 16 block 0s of the lock, where one
+    // mismatch alone would lose it.
+    while (mf_age < 16) run(1);
     wait_line_frame((first + 24) % 32, 80000);
     losses = lock_losses;
     fault_omf_frames[first]  = 1'b1;
     fault_omf_frames[second] = 1'b1;
+    wait_line_frame(first, 80000);
+    run(LOCK_LATENCY + 1);
+    if (dsk_locked !== 1'b1) fail($sformatf("%s: dsk_locked %b after the first, expected 1", what, dsk_locked));
     wait_line_frame(second, 80000);
     run(LOCK_LATENCY + 1);
     if (dsk_locked !== 1'b0) fail($sformatf("%s: dsk_locked %b after the second, expected 0", what, dsk_locked));
@@ -2029,6 +2077,10 @@ module fes_phy_tb;
     wait_line_frame(17, 80000);
     if (!mf_locked || mf_frame != 17) fail("multiframe lock not found again at frame 16");
     read_status();
+
+    // errors of frames 30 and 31 in the next multiframe, after the first 16
+    // block 0s of the lock
+    wait_line_frame(1, 80000);
     fault_omf_frames = 32'hC000_0000;
     wait_line_frame(1, 80000);
     wait_line_frame(17, 80000);
@@ -2623,11 +2675,269 @@ module fes_phy_tb;
   endtask
 
   // ==========================================================================
+  // OMF lock against the far end's frame numbers
+  // ==========================================================================
+
+  // Runs to the block 0 numbered `sent` of the stream, checking after each
+  // block 0 that the lock stands on the far end's frame number.
+  task automatic hold_until(string what, int sent);
+    while (line_frames_sent < sent) check_true_frame(what, 1);
+  endtask
+
+  // Inverts the OMF of the block 0 numbered `sent` of the stream, with the
+  // lock checked on the way.
+  task automatic omf_error_at(string what, int sent);
+    hold_until(what, sent - 1);
+    fault_omf_frames[(line_sent_frame + 1) % 32] = 1'b1;
+  endtask
+
+  // The multiframe lock must fall at the block 0 numbered `sent` of the
+  // stream and at no other, with frame lock kept. No deskew write may start
+  // before it when `no_write` is set.
+  task automatic expect_mf_loss(string what, int sent, bit no_write);
+    bit wrote;
+    wrote = 1'b0;
+    if (dsk_locked !== 1'b1) fail($sformatf("%s: dsk_locked %b before the loss", what, dsk_locked));
+    while (dsk_locked === 1'b1) begin
+      if (no_write && dsk_writing === 1'b1 && !wrote) begin
+        wrote = 1'b1;
+        fail($sformatf("%s: deskew write started with dsk_frame %0d and the far end at frame %0d", what, dsk_frame,
+                       line_sent_frame));
+      end
+      if (line_frames_sent > sent + 2) begin
+        run(LOCK_LATENCY + 1);
+        fail($sformatf("%s: multiframe lock kept with dsk_frame %0d and the far end at frame %0d, %0d block 0s after the one that must lose it",
+                       what, dsk_frame, line_sent_frame, line_frames_sent - sent));
+        return;
+      end
+      run(1);
+    end
+    if (line_frames_sent != sent) begin
+      fail($sformatf("%s: multiframe lock lost %0d block 0s from the expected one, far end at frame %0d", what,
+                     line_frames_sent - sent, line_sent_frame));
+    end
+    read('h000);
+    if (last_rdata[1:0] !== 2'b01) fail($sformatf("%s: PHY_STATUS read 0x%08x after the loss", what, last_rdata));
+  endtask
+
+  // Address 0 of the last word read with mfs must hold the first data block
+  // after block 0 of frame 0 of the far end's multiframe.
+  function automatic void check_start_read(string what);
+    if (mfs_words == 0) begin
+      fail($sformatf("%s: no multiframe start read", what));
+    end else if (!far_starts.exists(mfs_word_block)) begin
+      fail($sformatf("%s: the block read at address 0 is not the first data block of a multiframe of the far end", what));
+    end
+  endfunction
+
+  // Case 1. After a loss of frame lock, OMF errors in block 0 of two frames
+  // 16 apart form a multiframe lock one frame off: frame 0 at the far end's
+  // frame 31 for `offset` 1, frame 16 at its frame 17 for `offset` -1. The
+  // lock must be lost before any deskew write starts on it, at the block 0
+  // where it expects the next OMF change, and found again on the far end's
+  // multiframe.
+  task automatic omf_offset_lock(int offset);
+    int          loss_frame;
+    logic [31:0] omf_frames;
+    int          wrong_frame;
+    int          wrong_age;
+    int          relock_frame;
+    int          lock_sent;
+    int          count;
+    int          starts;
+    longint      losses;
+    string       what;
+    if (offset > 0) begin
+      loss_frame   = 3;
+      omf_frames   = 32'h8000_8000;
+      wrong_frame  = 31;
+      wrong_age    = 16;
+      relock_frame = 16;
+    end else begin
+      loss_frame   = 20;
+      omf_frames   = 32'h0001_0001;
+      wrong_frame  = 17;
+      wrong_age    = 15;
+      relock_frame = 0;
+    end
+    what = $sformatf("multiframe lock %0d frame off from OMF errors in frames 0x%08x", offset, omf_frames);
+    line_start(1, 5, 6);
+    line_vary = 1'b1;
+    wait_for("locked", 20000);
+    check_true_frame(what, 2);
+
+    // frame lock lost on blocks 2 to 5 of frame `loss_frame`
+    wait_line_frame(loss_frame, 20000);
+    losses           = lock_losses;
+    fault_bad_index  = 2;
+    fault_bad_count  = 4;
+    fault_omf_frames = omf_frames;
+    wait_for("unlocked", 4000);
+    wait_for("frame lock", 4000);
+    if (line_sent_frame != loss_frame + 1) fail($sformatf("%s: frame lock found in frame %0d", what, line_sent_frame));
+    expect_lock_losses(what, losses + 1);
+
+    // the lock one frame off, armed on
+    wait_for("locked", 40 * 84);
+    lock_sent = line_frames_sent;
+    if (line_sent_frame != wrong_frame || dsk_frame !== 5'((wrong_frame + offset + 32) % 32)) begin
+      fail($sformatf("%s: multiframe lock with dsk_frame %0d at frame %0d of the stream", what, dsk_frame, line_sent_frame));
+    end
+    arm_wanted = 1'b1;
+    starts     = writing_starts;
+    expect_mf_loss(what, lock_sent + wrong_age, 1'b1);
+    if (arm_wanted) fail($sformatf("%s: no arm while the lock stood", what));
+    arm_wanted = 1'b0;
+    expect_relock(what, relock_frame, 40 * 84);
+    expect_lock_losses(what, losses + 1);
+
+    // The arm taken on the lock one frame off stands, so writes start at the
+    // far end's next multiframe start. The reads resume on it.
+    count = 0;
+    while (writing_starts == starts) begin
+      run(1);
+      count++;
+      if (count > 40 * 84) begin
+        fail($sformatf("%s: no deskew write after the relock", what));
+        finish_run();
+      end
+    end
+    if (writing_start_frame != 0) begin
+      fail($sformatf("%s: deskew write started after block 0 of frame %0d of the stream", what, writing_start_frame));
+    end
+    count     = mfs_words;
+    ctl_state = CTL_ARMED;
+    while (mfs_words == count && line_frames_sent < lock_sent + 80) run(1);
+    check_start_read({what, ", arm before the loss"});
+
+    // a new arm reads the far end's multiframe start too
+    ctl_state = CTL_IDLE;
+    run(20);
+    read_multiframe_start();
+    check_start_read({what, ", arm after the relock"});
+    check_true_frame(what, 4);
+    read_status();
+  endtask
+
+  // Case 2. A far-end restart on a new multiframe whose block 0 of frame 0
+  // takes the place of the old block 0 of frame 1 (`offset` 1) or of frame
+  // 31 (`offset` -1), with no block lost or added. Frame lock stays, and the
+  // multiframe lock one frame off must be lost by the second OMF change of
+  // the new stream: at its frame 31 for `offset` 1, at its frame 16 for -1.
+  task automatic omf_restart(int offset);
+    int     lock_sent;
+    int     loss_sent;
+    int     relock_frame;
+    longint losses;
+    string  what;
+    what = $sformatf("far-end restart with block 0 of frame 0 in the place of frame %0d", offset > 0 ? 1 : 31);
+    line_start(2, 5, 6);
+    line_vary = 1'b1;
+    wait_for("locked", 40000);
+    lock_sent = line_frames_sent;
+    read_multiframe_start();
+    check_start_read({what, ", before the restart"});
+    hold_until(what, lock_sent + 20);
+
+    // restart, with the controller reading
+    wait_line_frame(offset > 0 ? 0 : 30, 40000);
+    losses              = lock_losses;
+    fault_restart_index = 0;
+    fault_restart_frame = 0;
+    wait_line_frame(0, 2 * 168);
+    run(LOCK_LATENCY + 1);
+    if (dsk_frame !== 5'((32 + offset) % 32)) begin
+      fail($sformatf("%s: dsk_frame %0d at the new frame 0", what, dsk_frame));
+    end
+    loss_sent    = line_frames_sent + (offset > 0 ? 31 : 16);
+    relock_frame = offset > 0 ? 0 : 16;
+    expect_mf_loss(what, loss_sent, 1'b0);
+    expect_relock(what, relock_frame, 40 * 168);
+    expect_lock_losses(what, losses);
+
+    // a new arm reads the new stream's multiframe start
+    read_multiframe_start();
+    check_start_read({what, ", arm after the relock"});
+    check_true_frame(what, 4);
+    read_status();
+  endtask
+
+  // Edges of the loss rules on a lock that is right: one error at the 16th
+  // block 0 after the lock loses it and one at the 17th does not; after the
+  // first 16 block 0s, errors 15 and 17 frames apart keep it and errors 16
+  // apart lose it.
+  task automatic omf_boundary();
+    int    lock_sent;
+    string what;
+    line_start(1, 5, 6);
+    line_vary = 1'b1;
+    wait_for("locked", 20000);
+    lock_sent = line_frames_sent;
+    what = "one OMF error at the 16th block 0 after the lock";
+    omf_error_at(what, lock_sent + 16);
+    expect_mf_loss(what, lock_sent + 16, 1'b0);
+
+    wait_for("locked", 40 * 84);
+    lock_sent = line_frames_sent;
+    what = "one OMF error at the 17th block 0 after the lock";
+    omf_error_at(what, lock_sent + 17);
+    hold_until(what, lock_sent + 21);
+    what = "OMF errors 15 frames apart";
+    omf_error_at(what, lock_sent + 22);
+    omf_error_at(what, lock_sent + 37);
+    hold_until(what, lock_sent + 40);
+    what = "OMF errors 17 frames apart";
+    omf_error_at(what, lock_sent + 42);
+    omf_error_at(what, lock_sent + 59);
+    hold_until(what, lock_sent + 62);
+    read_status();
+    what = "OMF errors 16 frames apart";
+    omf_error_at(what, lock_sent + 64);
+    omf_error_at(what, lock_sent + 80);
+    expect_mf_loss(what, lock_sent + 80, 1'b0);
+    expect_relock(what, line_sent_frame, 40 * 84);
+    read_status();
+  endtask
+
+  function automatic int test_rounds(string name);
+    case (name)
+      "standard":                              return 1023;
+      "multiframe", "deskew", "deskew_mixed":  return 2;
+      "transmit":                              return 3;
+      default:                                 return 1;
+    endcase
+  endfunction
+
+  // Sections of the OMF lock test, each from an instance reset at its own
+  // frame length; `only` picks one section, 0 runs them all.
+  task automatic test_omf_offset(int only);
+    int rounds_of [5] = '{1, 1, 2, 2, 1};
+    for (int section = 1; section <= 5; section++) begin
+      if (only != 0 && section != only) continue;
+      rounds_next = rounds_of[section - 1];
+      apply_reset(RESET_CYCLES);
+      settings_defaults();
+      case (section)
+        1:       omf_offset_lock(1);
+        2:       omf_offset_lock(-1);
+        3:       omf_restart(1);
+        4:       omf_restart(-1);
+        default: omf_boundary();
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
     int ft_setting;
+    int section;
     if (!$value$plusargs("test=%s", test_name)) test_name = "lock";
+    section = 0;
+    void'($value$plusargs("section=%d", section));
+    max_errors = 10;
+    void'($value$plusargs("max_errors=%d", max_errors));
     loop_cycles = 3;
     void'($value$plusargs("loop_cycles=%d", loop_cycles));
     ft_setting = 1;
@@ -2656,6 +2966,11 @@ module fes_phy_tb;
     last_done       = 1'b0;
     frame_locks     = 0;
     mfs_read        = 0;
+    mfs_words       = 0;
+    mfs_word_block  = '0;
+    writing_shown   = 1'b0;
+    writing_starts  = 0;
+    writing_start_frame = -1;
     first_strobe_cycle = -1;
     first_word_cycle   = -1;
     first_tx_in_cycle  = -1;
@@ -2681,14 +2996,22 @@ module fes_phy_tb;
     settings_defaults();
     model_reset(0);
 
+    // +test may name several tests, separated by commas, which run in turn
+    // from an instance reset each.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      test_name = test_names[0];
+    end
+
     if (test_name == "standard") cycle_limit = 1800000;
-    case (test_name)
-      "standard":  rounds_next = 1023;
-      "multiframe": rounds_next = 2;
-      "deskew", "deskew_mixed": rounds_next = 2;
-      "transmit":  rounds_next = 3;
-      default:     rounds_next = 1;
-    endcase
+    rounds_next = test_rounds(test_name);
 
     rst_n        = test_name == "reset";
     // The partition's reset stages hold whatever they powered up with until
@@ -2719,20 +3042,29 @@ module fes_phy_tb;
       test_reset();
     end else begin
       run(RESET_CYCLES + RESET_LATENCY);
-      case (test_name)
-        "standard":     test_standard();
-        "lock":         test_lock();
-        "multiframe":   test_multiframe();
-        "deskew":       test_deskew(1'b0);
-        "deskew_mixed": test_deskew(1'b1);
-        "overflow":     test_overflow();
-        "transmit":     test_transmit();
-        "registers":    test_registers();
-        "rpf_sent":     test_rpf_sent();
-        "rpf_received": test_rpf_received();
-        "rpf_timing":   test_rpf_timing();
-        default:        fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (test_names[i]) begin
+        test_name = test_names[i];
+        if (i > 0) begin
+          rounds_next = test_rounds(test_name);
+          apply_reset(RESET_CYCLES);
+          settings_defaults();
+        end
+        case (test_name)
+          "standard":     test_standard();
+          "lock":         test_lock();
+          "multiframe":   test_multiframe();
+          "deskew":       test_deskew(1'b0);
+          "deskew_mixed": test_deskew(1'b1);
+          "overflow":     test_overflow();
+          "transmit":     test_transmit();
+          "registers":    test_registers();
+          "rpf_sent":     test_rpf_sent();
+          "rpf_received": test_rpf_received();
+          "rpf_timing":   test_rpf_timing();
+          "omf_offset":   test_omf_offset(section);
+          default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
     end
     run(40);
     if (lock_changes[0] + lock_changes[1] > 0) begin
