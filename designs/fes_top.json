@@ -84,7 +84,7 @@
       "+test=switch2",
       "+test=refuse",
       "+test=rxswitch",
-      "+test=skew",
+      "+test=skew +restart_offset",
       "+test=corereset",
       "+test=m4_reset_lock",
       "+test=fabric",

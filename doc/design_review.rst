@@ -61,7 +61,7 @@ case or costs margin. The findings are listed in the table below.
 +-----+------------------------------------------+----------+------------------------------------+----------------------------+
 | R7  | At r rounds the group carries 8 x        | serious  | The workload runs at 64 rounds     | fes_tb +test=workload      |
 |     | 20r/(20r+1) blocks per cycle, 7.62 at    |          | (7.994) with its streams starting  | figures                    |
-|     | one round and 7.96 at ten, under the     |          | one frame before a multiframe      | tx_blocks_per_cycle,       |
+|     | one round and 7.96 at ten, under the     |          | two frames before a multiframe     | tx_blocks_per_cycle,       |
 |     | bound of 7.99. The standard length needs |          | start, and the standard length is  | rx_blocks_per_cycle,       |
 |     | about 5 million cycles to lock and arm.  |          | checked by the instance testbench. | fes_phy_tb +test=standard  |
 +-----+------------------------------------------+----------+------------------------------------+----------------------------+
@@ -341,8 +341,9 @@ same columns.
 ===================================
 
 The cases below fail at the ports of ``fes_top`` with legal input, with ``NUM_CLIENTS`` at
-16 and at 24, in the RTL of release 1.2 and of the first release 1.3 sources. L5 and L6
-were found by the message model once the fix of L4 was in it. Each fix is in the RTL,
+16 and at 24, in the RTL of release 1.2 and of the first release 1.3 sources, and L7
+and L8 in the RTL of release 1.3. L5 and L6 were found by the message model once the
+fix of L4 was in it. Each fix is in the RTL,
 the Python model, the specification and, for the switch, the message model. Every new
 testbench case was seen to fail on the RTL before its fix.
 
@@ -394,6 +395,27 @@ testbench case was seen to fail on the RTL before its fix.
 |     | writable while the arm's vote at       |          | while the controller is in ARMED | a lock-loss arm and an rx_enable arm, accepted again in RUN) |
 |     | address 0 could still take it into use |          | (specification 6.4, rule 7 of    |                                                              |
 |     | with a new C.                          |          | 6.6).                            |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L7  | Two OMF errors 16 frames apart while a | serious  | In the 16 frames after           | Model case                                                   |
+|     | PHY looked for multiframe lock (block  |          | multiframe lock is given, one    | test_lock_one_frame_off_from_two_omf_errors_is_lost;         |
+|     | 0 of frame 15 with OMF 1 and of frame  |          | OMF mismatch loses it, so a lock | fes_phy_tb +test=omf_offset, sections 1 and 2 (deskew armed  |
+|     | 31 with OMF 0, or of frames 0 and 16   |          | from such errors is lost by its  | on the lock, address 0 read after the re-arm)                |
+|     | the other way) completed a candidate   |          | next frame 0 or 16, before a     |                                                              |
+|     | one frame off. The lock then           |          | write starts on it               |                                                              |
+|     | mismatched only in single frames 16    |          | (specification 3.4).             |                                                              |
+|     | apart, so it was never lost, and the   |          |                                  |                                                              |
+|     | next arm started that PHY one frame    |          |                                  |                                                              |
+|     | from the other three with no alarm.    |          |                                  |                                                              |
++-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
+| L8  | A far-end restart whose new block 0 of | serious  | After those 16 frames, a         | Model cases                                                  |
+|     | frame 0 came where the old stream      |          | mismatch loses the lock when the | test_far_end_restart_one_frame_off_loses_multiframe_lock and |
+|     | would have sent block 0 of frame 1 or  |          | frame 16 before it had one, so a | test_omf_errors_in_lock_first_16_frames_and_16_apart;        |
+|     | 31 kept frame lock and left every PHY  |          | lock one frame off is lost by    | fes_phy_tb +test=omf_offset, sections 3 to 5; fes_tb         |
+|     | in multiframe lock one frame off, with |          | the second OMF change of the new | +test=restart_offset (all four PHYs, re-arm after one PHY    |
+|     | no alarm. A PHY that later locked      |          | stream (specification 3.4 and    | locks afresh)                                                |
+|     | afresh took the far end's count, and   |          | 4.5).                            |                                                              |
+|     | the next arm started it one frame from |          |                                  |                                                              |
+|     | the other three.                       |          |                                  |                                                              |
 +-----+----------------------------------------+----------+----------------------------------+--------------------------------------------------------------+
 
 7. Coverage notes

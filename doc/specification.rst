@@ -1620,7 +1620,7 @@ other than the RTL's author: ``fes_phy_tb``, ``fes_map_tb`` and the system testb
 ``fes_tb``. A run of ``fes_phy_tb`` at the standard length (``R`` = 1023) checks the
 overhead spacing and the frame lock. The sustained workload of ``fes_tb`` runs the
 group at every cycle with 64 rounds (8 x 1,280/1,281 = 7.994 blocks per cycle), with
-its PHY streams starting one frame before a multiframe start, and prints the figures
+its PHY streams starting two frames before a multiframe start, and prints the figures
 in the table below. At one round the group carries only 7.62 blocks per cycle, and at
 ten rounds 7.96, both under the bound.
 

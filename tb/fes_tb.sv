@@ -353,6 +353,7 @@ module fes_tb;
   bit          fe_restart_pending;
   int          fe_restart_frame;
   int          fe_grid_restart;
+  int          fe_frame_restart;
   logic [19:0] fe_group;
   logic [7:0]  fe_phy_number [NUM_PHYS];
   block_t      fe_block0 [NUM_PHYS];
@@ -391,12 +392,15 @@ module fes_tb;
   // Delay lines between the far end and the PHY ports
   logic [133:0] ring_word  [NUM_PHYS][RING];
   int           ring_index [RING][2];
+  int           ring_frame [RING][2];
   int           ring_wp;
   int           phy_rp      [NUM_PHYS];
   int           phy_pause   [NUM_PHYS];
   int           phy_garbage [NUM_PHYS];
   longint       fe_arrival  [NUM_PHYS][ARRIVAL];
   longint       mfs_arrival [NUM_PHYS];
+  int           port_frame  [NUM_PHYS];
+  longint       port_block0_cycle [NUM_PHYS];
 
   function automatic int phy_delay(int k);
     return (ring_wp - phy_rp[k] + RING) % RING;
@@ -565,6 +569,7 @@ module fes_tb;
 
     for (int h = 0; h < 2; h++) begin
       ring_index[slot][h] = -1;
+      ring_frame[slot][h] = -1;
       if (valid[h] && fe_lost > 0) begin
         for (int k = 0; k < NUM_PHYS; k++)
           blocks[k][h] = IDLE_BLOCK;
@@ -575,6 +580,14 @@ module fes_tb;
           fe_grid_restart = 0;
           fe_restart();
         end
+
+        // A restart in place of the block 0 of old frame fe_frame_restart
+        if (fe_frame_restart >= 0 && fe_pos == 0 && fe_oh == 0 && fe_frame == fe_frame_restart) begin
+          fe_frame_restart = -1;
+          fe_restart();
+        end
+        if (fe_pos == 0 && fe_oh == 0)
+          ring_frame[slot][h] = fe_frame;
         for (int k = 0; k < NUM_PHYS; k++)
           blocks[k][h] = fe_block(k);
         if (fe_pos != 0)
@@ -620,6 +633,10 @@ module fes_tb;
             fe_arrival[k][ring_index[phy_rp[k]][h] % ARRIVAL] = cycle;
           if (word[132+h] && ring_index[phy_rp[k]][h] == 0)
             mfs_arrival[k] = cycle;
+          if (word[132+h] && ring_frame[phy_rp[k]][h] >= 0) begin
+            port_frame[k]        = ring_frame[phy_rp[k]][h];
+            port_block0_cycle[k] = cycle;
+          end
         end
       end
       phy_rp[k] = (phy_rp[k] + 1) % RING;
@@ -657,7 +674,8 @@ module fes_tb;
   int          lock_remaining  [NUM_PHYS];
   bit          mf_locked       [NUM_PHYS];
   int          mf_frame        [NUM_PHYS];
-  bit          mf_mismatch     [NUM_PHYS];
+  int          mf_age          [NUM_PHYS];
+  bit          mf_miss         [NUM_PHYS][16];
   bit          mf_candidate    [NUM_PHYS];
   int          candidate_frame [NUM_PHYS];
   bit          omf_last        [NUM_PHYS];
@@ -672,7 +690,7 @@ module fes_tb;
     lock_remaining[k]  = 0;
     mf_locked[k]       = 1'b0;
     mf_frame[k]        = 0;
-    mf_mismatch[k]     = 1'b0;
+    mf_age[k]          = 0;
     mf_candidate[k]    = 1'b0;
     candidate_frame[k] = 0;
     omf_last[k]        = 1'b0;
@@ -683,29 +701,36 @@ module fes_tb;
   // An OMF change against the previous block 0 starts a candidate, which
   // gives multiframe lock at the block 0 that completes 16 frames of the
   // expected OMF. After a loss, the next block 0 only gives the reference.
+  // In lock, mf_miss keeps the mismatch of each frame by its number modulo
+  // 16, so the entry read before it is written is that of 16 frames before.
   function automatic void mf_block0(int k, bit omf);
     int step;
+    bit miss;
     bit lost;
     lost = 1'b0;
     if (mf_locked[k]) begin
       step = (mf_frame[k] + 1) % FRAMES_PER_MF;
-      if (omf != (step >= 16) && mf_mismatch[k]) begin
-        mf_locked[k]   = 1'b0;
-        mf_frame[k]    = 0;
-        mf_mismatch[k] = 1'b0;
-        lost           = 1'b1;
+      miss = omf != (step >= 16);
+      mf_age[k]++;
+      if (miss && (mf_age[k] <= 16 || mf_miss[k][(step + 15) % 16] || mf_miss[k][step % 16])) begin
+        mf_locked[k] = 1'b0;
+        mf_frame[k]  = 0;
+        mf_age[k]    = 0;
+        lost         = 1'b1;
       end else begin
-        mf_frame[k]    = step;
-        mf_mismatch[k] = omf != (step >= 16);
+        mf_frame[k]           = step;
+        mf_miss[k][step % 16] = miss;
       end
     end else if (mf_candidate[k] && omf == ((candidate_frame[k] + 1) % FRAMES_PER_MF >= 16)) begin
       step = (candidate_frame[k] + 1) % FRAMES_PER_MF;
       if (step % 16 == 0) begin
         mf_locked[k]       = 1'b1;
         mf_frame[k]        = step;
-        mf_mismatch[k]     = 1'b0;
+        mf_age[k]          = 0;
         mf_candidate[k]    = 1'b0;
         candidate_frame[k] = 0;
+        for (int f = 0; f < 16; f++)
+          mf_miss[k][f] = 1'b0;
       end else begin
         candidate_frame[k] = step;
       end
@@ -776,7 +801,7 @@ module fes_tb;
       lock_state[k]      = LOCK_HUNT;
       mf_locked[k]       = 1'b0;
       mf_frame[k]        = 0;
-      mf_mismatch[k]     = 1'b0;
+      mf_age[k]          = 0;
       mf_candidate[k]    = 1'b0;
       candidate_frame[k] = 0;
       omf_seen[k]        = 1'b0;
@@ -1949,6 +1974,8 @@ module fes_tb;
       fe_phy_number[k] = 8'h20 + 8'(k);
       fe_block0[k]     = '0;
       mfs_arrival[k]   = 0;
+      port_frame[k]    = 0;
+      port_block0_cycle[k] = 0;
       rx_latency_min[k] = 1 << 30;
       rx_latency_max[k] = 0;
       for (int s = 0; s < RING; s++)
@@ -1973,6 +2000,8 @@ module fes_tb;
     for (int s = 0; s < RING; s++) begin
       ring_index[s][0] = -1;
       ring_index[s][1] = -1;
+      ring_frame[s][0] = -1;
+      ring_frame[s][1] = -1;
     end
     for (int w = 0; w < 2; w++)
       for (int s = 0; s < NUM_SLOTS; s++) begin
@@ -2009,6 +2038,7 @@ module fes_tb;
     fe_restart_pending = 1'b0;
     fe_restart_frame  = START_FRAME;
     fe_grid_restart   = 0;
+    fe_frame_restart  = -1;
     fe_group          = 20'hA5C3E;
     tx_mf_count       = 0;
     tx_mfs_cycle      = 0;
@@ -3498,6 +3528,135 @@ module fes_tb;
   endtask
 
   // ==========================================================================
+  // Test: far-end restart one frame from the old multiframe start
+  // ==========================================================================
+  localparam int FRAME_READ_GUARD = 8;
+
+  // Each PHY's frame number against the far end's frame of the last block 0
+  // at its port. The read starts just after a block 0, so that no other
+  // block 0 reaches the port while it is in flight.
+  task automatic expect_port_frames(input string phase);
+    logic [31:0] status;
+    longint      seen;
+    longint      deadline;
+    for (int k = 0; k < NUM_PHYS; k++) begin
+      seen     = port_block0_cycle[k];
+      deadline = cycle + 2 * frame_cycles();
+      while (port_block0_cycle[k] == seen && cycle < deadline)
+        @(posedge clk);
+      wait_cycles(FRAME_READ_GUARD);
+      seen = port_block0_cycle[k];
+      reg_read(phy_address(k, P_STATUS), status);
+      if (cycle >= deadline || port_block0_cycle[k] != seen)
+        error($sformatf("PHY %0d: no quiet frame to read PHY_STATUS in %s", k, phase));
+      else if (status[1:0] != 2'b11 || int'(status[6:2]) != port_frame[k])
+        error($sformatf("PHY %0d reports frame %0d (PHY_STATUS %h) %s, while the far end's last block 0 at its port was of frame %0d",
+                        k, status[6:2], status, phase, port_frame[k]));
+    end
+  endtask
+
+  // The client checker resyncs only once the reads have stopped, because a
+  // multiframe start read before the loss would otherwise end the resync
+  task automatic wait_lock_alarm(input longint deadline, input string phase);
+    logic [31:0] alarms;
+    forever begin
+      reg_read(A_ALARMS, alarms);
+      if (alarms[2])
+        break;
+      if (cycle > deadline) begin
+        error($sformatf("no lock-loss alarm %s", phase));
+        break;
+      end
+    end
+    request_resync();
+  endtask
+
+  task automatic restart_step_expect(input string phase, input int rearms, input logic [31:0] losses [NUM_PHYS]);
+    expect_port_frames(phase);
+    wait_rx_synced(2 * multiframe_cycles());
+    wait_cycles(multiframe_cycles());
+    reg_expect(A_ALARMS, 32'h4, 32'hF);
+    reg_expect(A_DESKEW_STATUS, {16'(rearms), 16'h0FF2}, 32'hFFFF_0FF3);
+    for (int k = 0; k < NUM_PHYS; k++)
+      reg_expect(phy_address(k, P_LOCK_LOSSES), losses[k]);
+    reg_write(A_ALARMS, 32'hFF);
+  endtask
+
+  task automatic test_restart_offset();
+    int          section_rounds [3];
+    int          section_frame  [3];
+    int          held;
+    int          rearms;
+    logic [31:0] status;
+    logic [31:0] losses [NUM_PHYS];
+    longint      restart_cycle;
+    longint      deadline;
+
+    section_rounds = '{1, 1, 2};
+    section_frame  = '{1, 31, 1};
+    fe_gap_percent    = 0;
+    fe_idle_percent   = 0;
+    answer_junk       = 1'b0;
+    rpf_both_expected = 1'b1;
+
+    foreach (section_rounds[n]) begin
+      // Traffic at the full port rate with up to 30 cycles of skew
+      // The old stream is replaced by idles long enough to lose frame lock,
+      // so that no arm is taken on a lock left from before
+      if (n == 0 || section_rounds[n] != rounds) begin
+        set_control(1'b0, 1'b0);
+        far_end_stop();
+        for (int k = 0; k < NUM_PHYS; k++)
+          phy_garbage[k] = 2 * frame_cycles();
+        wait_cycles(2 * frame_cycles() + 200);
+        reg_write(A_ALARMS, 32'hFF);
+        start_traffic(section_rounds[n], 1'b0, 100, random_below(31), random_below(31), random_below(31),
+                      random_below(31));
+        wait_cycles(multiframe_cycles());
+        reg_expect(A_ALARMS, 32'h0);
+        expect_port_frames("in RUN before the restart");
+      end
+
+      // Restart with frame 0 in place of the block 0 of old frame 1 or 31
+      reg_expect(A_ALARMS, 32'h0);
+      reg_read(A_DESKEW_STATUS, status);
+      rearms = int'(status[31:16]);
+      for (int k = 0; k < NUM_PHYS; k++)
+        reg_read(phy_address(k, P_LOCK_LOSSES), losses[k]);
+      fe_restart_frame = 0;
+      fe_frame_restart = section_frame[n];
+      deadline         = cycle + 2 * multiframe_cycles();
+      while (fe_frame_restart >= 0 && cycle < deadline)
+        @(posedge clk);
+      if (fe_frame_restart >= 0) begin
+        error($sformatf("the far end never reached old frame %0d", section_frame[n]));
+        finish_run();
+      end
+      restart_cycle = cycle;
+
+      // Multiframe lock lost by the second OMF change of the new stream
+      wait_lock_alarm(restart_cycle + 32 * frame_cycles() + max_delay() + 20,
+                      $sformatf("by the second OMF change after a restart at old frame %0d", section_frame[n]));
+      wait_status(A_DESKEW_STATUS, 32'h2, 32'h3, 4 * multiframe_cycles());
+      restart_step_expect($sformatf("after the restart at old frame %0d", section_frame[n]), rearms + 1, losses);
+
+      // Three multiframes on, four bad overhead blocks on one PHY
+      wait_until(restart_cycle + 3 * multiframe_cycles());
+      held = random_below(NUM_PHYS);
+      reg_expect(A_ALARMS, 32'h0);
+      reg_read(A_DESKEW_STATUS, status);
+      rearms = int'(status[31:16]);
+      fe_ocode_next[held] = 8'b0011_1100;
+      wait_lock_alarm(cycle + 2 * frame_cycles() + max_delay() + 20,
+                      $sformatf("after four bad overhead blocks on PHY %0d", held));
+      wait_status(A_DESKEW_STATUS, 32'h2, 32'h3, 4 * multiframe_cycles());
+      losses[held]++;
+      restart_step_expect($sformatf("after PHY %0d locked again (restart at old frame %0d)", held,
+                                    section_frame[n]), rearms + 1, losses);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: reset of this core alone while both ends run on calendar B
   // ==========================================================================
   task automatic test_corereset();
@@ -4175,8 +4334,10 @@ module fes_tb;
   // Both streams run at two blocks a cycle, so a block 0 is received and
   // sent once a frame, and a pause of PHY 2 moves its block 0s against the
   // sent ones by whole cycles. The wrong OMFs go into frames 12 and 13, so
-  // that the reference of frame 14 and the change at frame 16 give lock
-  // again at frame 0.
+  // that the change at frame 16 gives lock again at frame 0. The first call
+  // loses the lock at frame 13, two mismatches in a row. The second comes
+  // within 16 frames of the lock that the first gave, so frame 12 alone
+  // loses it, and frame 14 starts a candidate that frame 16 replaces.
   task automatic rpf_placed_change(input int target);
     int     offset;
     int     first;
@@ -4317,12 +4478,15 @@ module fes_tb;
       "fabric":    test_fabric();
       "resets":    test_resets();
       "rpf_hold":  test_rpf_hold();
+      "restart_offset": test_restart_offset();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
-    // +rpf_hold appends the held-PHY test to another one, so that it needs
-    // no run of its own
+    // +rpf_hold and +restart_offset append their tests to another one, so
+    // that they need no run of their own
     if ($test$plusargs("rpf_hold") && test_name != "rpf_hold")
       test_rpf_hold();
+    if ($test$plusargs("restart_offset") && test_name != "restart_offset")
+      test_restart_offset();
     wait_cycles(200);
     $display("%s: %0d transmit words, %0d client blocks received, %0d cycles", test_name, tx_words,
              rx_delivered, cycle);
