@@ -186,13 +186,21 @@ fixed. Each is entered as a finding of its own, with the same columns.
 |     |                                       |          | second boundary after the arm    |                            |
 |     |                                       |          | (specification 6.4).             |                            |
 +-----+---------------------------------------+----------+----------------------------------+----------------------------+
-| M5  | With the arm window of frames 8 to 23 | minor    | None needed. The workload starts | fes_tb +test=workload      |
-|     | and writes starting at a multiframe   |          | its streams so that the first    | prints the cycles taken    |
-|     | start, lock and deskew cannot finish  |          | arm comes soon, and its          |                            |
-|     | in the 6,000 cycles that the plan     |          | throughput window starts after   |                            |
-|     | gave the workload. The reference      |          | the deskew.                      |                            |
-|     | model needs about 92,000 cycles at 64 |          |                                  |                            |
-|     | rounds at the best start frame.       |          |                                  |                            |
+| M5  | With the arm window of frames 8 to 23 | minor    | None needed for the workload,    | fes_tb +test=workload      |
+|     | and writes starting at a multiframe   |          | which starts its streams so that | prints the cycles taken    |
+|     | start, lock and deskew cannot finish  |          | the first arm comes soon, and    |                            |
+|     | in the 6,000 cycles that the plan     |          | whose throughput window starts   |                            |
+|     | gave the workload. The plan's figure  |          | after the deskew. The plan's     |                            |
+|     | of about 92,000 cycles at 64 rounds   |          | figure is missed, because a lock |                            |
+|     | from the best start frame is missed:  |          | taken at the first OMF change    |                            |
+|     | the workload measures 174,265 cycles  |          | cannot tell two OMF errors 16    |                            |
+|     | from the far end's first block to the |          | frames apart from the true       |                            |
+|     | first receive word, from frame 30     |          | multiframe (L7).                 |                            |
+|     | (commit 9ed814a). Multiframe lock     |          |                                  |                            |
+|     | waits for a second OMF change 16      |          |                                  |                            |
+|     | frames after the first (L1, L7), so   |          |                                  |                            |
+|     | an acquisition takes 34 frames        |          |                                  |                            |
+|     | instead of 18.                        |          |                                  |                            |
 +-----+---------------------------------------+----------+----------------------------------+----------------------------+
 | M6  | In run S2 the synchronous reset went  | serious  | The reset is registered at each  | Stage counts and loads     |
 |     | from the rst_n pin of fes_phy to      |          | partition pin and once more per  | from synthesis, fes_tb     |
