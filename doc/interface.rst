@@ -480,8 +480,10 @@ The rules below hold for every register:
 
 Software tells the releases apart by ``ID`` and the three metal revision fields, as
 listed below. The version in ``ID`` counts register-visible changes, not sets of base
-layers, because release 1.1 was laid out again as well. The revision fields exist from
-release 1.3 on, and each metal-only fix of a level adds one to that level's field.
+layers. Releases 1.0 and 1.1 therefore read alike, and so do releases 1.3 and 1.4, which
+differ only in the multiframe lock rules (specification, section 3.4). The revision
+fields exist from release 1.3 on, and each metal-only fix of a level adds one to that
+level's field.
 
 =======  ===========  ============  ============  ============  ================================
 Release  ``ID``       REVISION      PHY_REVISION  MAP_REVISION  RPF
@@ -490,11 +492,12 @@ Release  ``ID``       REVISION      PHY_REVISION  MAP_REVISION  RPF
 1.1      0x4645_5301  refused       refused       refused       sent as 0, read 0
 1.2      0x4645_5301  refused       refused       refused       sent and read (metal fix)
 1.3      0x4645_5302  0             0             0             sent and read (in the RTL)
+1.4      0x4645_5302  0             0             0             sent and read (in the RTL)
 =======  ===========  ============  ============  ============  ================================
 
 Before release 1.3 the addresses of the revision fields are unlisted, so an access to
 them is refused with PSLVERR. The RPF behaviour of releases 1.2 and 1.3 is the same
-(section 5.4).
+(section 5.4), and so is that of release 1.4.
 
 6. Concurrent requests
 ======================
