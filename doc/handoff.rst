@@ -72,13 +72,13 @@ following table.
 Corner  Arrival at the registers that face the ports             Tolerance
 ======  =======================================================  ===========
 SS      520 ps after the ``clk`` port                            15 ps
-FF      349.8 ps after the ``clk`` port (run R18)                10.1 ps
+FF      352.0 ps after the ``clk`` port (run R19)                10.0 ps
 ======  =======================================================  ===========
 
 The SS figure is the design's target, to which the tree is built. The FF figure is the
 mean register arrival of the signed-off tree at FF, and its tolerance is the SS
-tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 349.8 / 519.3 in
-run R18). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
+tolerance scaled by the ratio of the FF and SS mean arrivals (15 x 352.0 / 527.7 in
+run R19). ``clock_report.txt`` derives the FF arrival and its tolerance again from the
 layouts handed off, and its figures are the ones that apply to them.
 
 ``clock_report.txt`` gives the insertion delay from ``clk`` to every flop against its
@@ -148,8 +148,8 @@ buffer. The project's own ``checks/port_stubs.tcl`` stands in for it and passes
 (Manaslu-FES Specification, section 11.7). The verdict line of each level's sign-off run
 is recorded in the manifest, so the hand-off carries that open item with it.
 
-Every partition port is within its budget at SS and FF (``make budgets`` on run R18);
-the reset into ``fes_phy``, whose 200 ps budget is the smallest, arrives 139.8 ps after the partitions' mean
+Every partition port is within its budget at SS and FF (``make budgets`` on run R19);
+the reset into ``fes_phy``, whose 200 ps budget is the smallest, arrives 149.8 ps after the partitions' mean
 register arrival at SS against 200 ps. Every level holds spare cells
 for metal-only fixes (Manaslu-FES Specification, section 11.9), listed with their
 places in ``spare_report.txt`` of the release.

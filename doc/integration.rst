@@ -83,8 +83,8 @@ arrivals are listed below, as delays after the ``clk`` port.
 Corner  Arrival   Tolerance  Source
 ======  ========  =========  ==================================================
 SS      520 ps    15 ps      design target, to which the tree is built
-FF      349.8 ps  10.1 ps    mean register arrival of the signed-off tree at FF
-                             (run R18)
+FF      352.0 ps  10.0 ps    mean register arrival of the signed-off tree at FF
+                             (run R19)
 ======  ========  =========  ==================================================
 
 The FF tolerance is the SS tolerance scaled by the ratio of the FF and SS mean
@@ -143,7 +143,8 @@ block. The top's own cells account for 7.2 mW of the block's figure in its insta
 table, and the rest equals four ``fes_phy`` figures and one ``fes_map``. These figures
 rest on the SRAM's typical-only model and are estimates. Run R17 (release 1.2) gave
 the same figures to 0.1 mW for ``fes_phy_rpf``, ``fes_map`` and ``fes_top_rpf``, and run
-R18 (release 1.3) 48.2 mW, 24.9 mW and 225.0 mW. Power at SS, where leakage is
+R18 (release 1.3) 48.2 mW, 24.9 mW and 225.0 mW, and run R19 (release 1.4) 48.4 mW,
+24.9 mW and 225.7 mW. Power at SS, where leakage is
 higher, was not computed.
 
 7. Scan

@@ -47,7 +47,7 @@ The PHY ports connect straight to ``u_phyK`` and the client ports straight to
 ``u_map``, where each port is registered at its first cell row. No input reaches an
 output in the same cycle. Every port delay counts from a clock arrival agreed per
 corner with the PCS and the client fabric, which is 520 ps after ``clk`` within 15 ps at
-SS and 349.8 ps within 10.1 ps at FF (run R18). The port timing is given in the
+SS and 352.0 ps within 10.0 ps at FF (run R19). The port timing is given in the
 Manaslu-FES Specification, section 12.
 
 1.1 Client lanes

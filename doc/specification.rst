@@ -1546,19 +1546,19 @@ fails on a difference beyond 15 ps.
 At FF the agreed arrival is the mean register arrival that the signed-off tree gives at
 FF. Its tolerance is the SS tolerance scaled by the ratio of the FF and SS means. The
 cells and wires of the tree change speed together between the corners (the ratio of
-each level's means lies between 0.671 and 0.676 in run R18), so the 15 ps window at SS
+each level's means lies between 0.662 and 0.669 in run R19), so the 15 ps window at SS
 corresponds to the scaled window at FF. ``checks/clock_report.py`` derives the FF
-arrival and its tolerance from each run that it reports. The figures of run R18
-(release 1.3) are listed below. They are means over its 25,729 flops, spare registers
+arrival and its tolerance from each run that it reports. The figures of run R19
+(release 1.4) are listed below. They are means over its 25,789 flops, spare registers
 included, without derates. Release 1.0 (run R13) gave 354.3 ps within 10.1 ps, run R15
-gave 346.2 ps, release 1.1 (run R16) 349.5 ps and release 1.2 (run R17) 349.6 ps, each
-within 10.1 ps.
+gave 346.2 ps, release 1.1 (run R16) 349.5 ps, release 1.2 (run R17) 349.6 ps and
+release 1.3 (run R18) 349.8 ps, each within 10.1 ps.
 
 ======  ==============  =========  ===================================================
-Corner  Agreed arrival  Tolerance  Derivation (run R18)
+Corner  Agreed arrival  Tolerance  Derivation (run R19)
 ======  ==============  =========  ===================================================
-SS      520 ps          15 ps      design target, achieved mean 519.3 ps
-FF      349.8 ps        10.1 ps    achieved mean 349.8 ps, tolerance 15 x 349.8 / 519.3
+SS      520 ps          15 ps      design target, achieved mean 527.7 ps
+FF      352.0 ps        10.0 ps    achieved mean 352.0 ps, tolerance 15 x 352.0 / 527.7
 ======  ==============  =========  ===================================================
 
 12.4 Port budgets
