@@ -436,9 +436,9 @@ under ``make model``, outside CI. The gate-level, four-state and layout runs nam
 above belong to ``make signoff``.
 
 Every testbench run named in the tables of sections 1 to 3, 5 and 6 passes on the RTL
-of the full design (``signoff run --only bench`` on each level, commit 9b2f7d4). The
-gate-level, four-state, layout and flat timing runs named above belong to
-``make signoff``, whose last whole run is R18 (release 1.3). Rows whose covering run
+of the full design (``signoff run --only bench`` on each level, inside run R19 at
+commit 380584c). The gate-level, four-state, layout and flat timing runs named above
+belong to ``make signoff``, whose last whole run is R19 (release 1.4). Rows whose covering run
 has not run are not closed.
 
 The rows of section 4 are covered by run R17, the release run of release 1.2: E1 by
@@ -460,5 +460,6 @@ revision field as 0. They are closed.
 
 The rows of section 6 are covered as the table says. Each new testbench case was seen
 to fail on the RTL before its fix, and the message model's runs and counterexamples
-ran under ``make model`` on commit 7487ae9. Run R18 laid out and signed off the RTL
-with all six fixes.
+ran under ``make model`` on commit 7487ae9 and again on 380584c. Run R18 laid out and
+signed off the RTL with the fixes of L1 to L6, and run R19 (release 1.4) the RTL with
+all eight.

@@ -529,6 +529,51 @@ parasitics.
      - 0
      - 0 (sign-off DRC, routing and LVS pass)
      - 2,931.0 (sign-off, 67.1 of spares)
+   * - D20
+     - fes_phy
+     - 09369ae
+     - development run of release 1.4 with the multiframe lock repair, before
+       the benches took the new rule; layout checks pass, bench, coverage,
+       mutants and gatesim fail on the old ``multiframe`` reference; its
+       layout repeats in R19
+     - +8.4 (sign-off)
+     - 0 (sign-off)
+     - +8.6 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,587.7 (sign-off)
+   * - R19
+     - fes_phy
+     - 380584c
+     - release 1.4: new base layers with the multiframe lock repair; one
+       ``make signoff`` from an empty build; sign-off PASS
+     - +8.4 (sign-off)
+     - 0 (sign-off)
+     - +8.6 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,587.7 (sign-off, 54.3 of spares)
+   * - R19
+     - fes_map
+     - 380584c
+     - release 1.4, same run; sign-off PASS; every stage repeats R18
+     - +10.0 (sign-off)
+     - 0 (sign-off)
+     - +1.1 (sign-off)
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 6,176.1 (sign-off, 124.5 of spares)
+   * - R19
+     - fes_top
+     - 380584c
+     - release 1.4, same run; sign-off OPEN (electrical: port_buffers tool item);
+       flat, clock, spares, budgets, bus plan and hand-off pass
+     - +30.3 (sign-off); flat +16.6
+     - 0 (sign-off); flat 0
+     - +13.4 (sign-off); flat +2.1 at FF
+     - 0
+     - 0 (sign-off DRC, routing and LVS pass)
+     - 2,936.4 (sign-off, 67.1 of spares)
 
 2. Records
 ==========
@@ -563,12 +608,15 @@ reset station's scan link, the repeat of the top) and ``r17_release.rst`` (relea
 ``d18_development.rst`` (the first layout of release 1.3, the ECO stage's check for
 shorts and its hold mending, the first metal revision trial) and ``r18_release.rst``
 (release 1.3 with the receive lock repairs, one ``make signoff`` from an empty build,
-its comparison with release 1.2, the metal revision trial and development run D19).
-``clock_report.txt`` is the clock tree excerpt and ``spare_report.txt`` the spare report
-of run R18, and ``r12_handoff_manifest.txt``, ``r13_handoff_manifest.txt``,
-``r15_handoff_manifest.txt``, ``r16_handoff_manifest.txt``,
-``r17_handoff_manifest.txt`` and ``r18_handoff_manifest.txt`` the manifests of the
-hand-offs of runs R12, R13, R15, R16, R17 and R18. The layout pictures of the placed and routed levels are in ``img/``.
+its comparison with release 1.2, the metal revision trial and development run D19) and
+``r19_release.rst`` (release 1.4 with the multiframe lock repair, one ``make signoff``
+from an empty build, its comparison with release 1.3, the metal revision trial and
+development run D20). ``clock_report.txt`` is the clock tree excerpt and
+``spare_report.txt`` the spare report of run R19, and ``r12_handoff_manifest.txt``,
+``r13_handoff_manifest.txt``, ``r15_handoff_manifest.txt``, ``r16_handoff_manifest.txt``,
+``r17_handoff_manifest.txt``, ``r18_handoff_manifest.txt`` and
+``r19_handoff_manifest.txt`` the manifests of the hand-offs of runs R12, R13, R15, R16,
+R17, R18 and R19. The layout pictures of the placed and routed levels are in ``img/``.
 
 3. RTL Freeze
 =============

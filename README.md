@@ -8,14 +8,91 @@ calendars A and B hitlessly at a common multiframe boundary. It is built in ASAP
 8 SRAMs each), one client mapper partition (`fes_map`) and the top (`fes_top`), with
 an APB register interface on its own 100 MHz clock.
 
-![fes_phy routed, release 1.3](runs/img/fes_phy_route_r18.png)
+![fes_phy routed, release 1.4](runs/img/fes_phy_route_r19.png)
 
-The picture shows the routed `fes_phy` of run R18 (release 1.3): the eight deskew
+The picture shows the routed `fes_phy` of run R19 (release 1.4): the eight deskew
 SRAMs in the middle and the logic around them, with its pins along the edges. The
-routed top of the same run is `runs/img/fes_top_route_r18.png` and the mapper
-`runs/img/fes_map_route_r18.png`.
+routed top of the same run is `runs/img/fes_top_route_r19.png` and the mapper
+`runs/img/fes_map_route_r19.png`.
 
-## Status: release 1.3 (run R18, commit cfc217b)
+## Status: release 1.4 (run R19, commit 380584c)
+
+Release 1.4 is a new set of base layers with the repaired multiframe lock rules
+(specification, section 3.4; design review L7 and L8). Ports, outlines, floorplans,
+budgets, limits, latency and throughput are those of release 1.3. It is run R19
+(`runs/r19_release.rst`): one `make signoff SIGNOFF_ARGS=--record` of a clean clone of
+commit 380584c with an empty build folder, at the thread counts pinned in the flow,
+from 22:48:43 to 02:51:41 (4 h 03 min, exit status 0). Its verdicts:
+
+- `fes_phy`: **SIGNOFF PASS**, 27 checks passed (setup +8.4 ps at SS, hold +8.6 ps at
+  FF, static drop 0.61%);
+- `fes_map`: **SIGNOFF PASS**, 26 checks passed (setup +10.0 ps, hold +1.1 ps, static
+  drop 0.54%);
+- `fes_top`: **SIGNOFF OPEN**, 28 checks passed (setup +30.3 ps, hold +13.4 ps, static
+  drop 0.81%), open: `electrical`, on its `port_buffers` `tool:` item alone (2,248
+  ports that run straight onto partition pins, tried again on this layout). The top
+  is not signed off.
+
+The scan shift test, the four-state reset test and `make hierarchy` passed in the run.
+After it, the spare report, budgets, clock report and bus plan passed on its build
+(commit 5b2f027 holds their outputs), and so did the hand-off (`make handoff RUN=R19`
+at commit 5b2f027, 36 files, `runs/r19_handoff_manifest.txt`). The metal
+revision trial on R19's `fes_phy` moved `PHY_REVISION` bit 0 to its TIEHI in metal:
+the field reads 1 at gate level, `[frozen]` passes 6 of 6, no cell of 42,169 changed,
+routing and LVS pass, and `goals` stays open on its two `tool:` rows. The figures in
+this section and the table below come from R19's build (sources of 380584c). Commits
+after 380584c change only documents and generated reports. CI passed on 380584c from a
+clean clone with an empty HOME (1,068 s).
+
+What changes against release 1.3:
+
+| Change | Where |
+|---|---|
+| In the 16 frames after multiframe lock is given, one OMF mismatch loses it; after them, a mismatch loses it when the frame before it or the frame 16 before it had one. A lock one frame off, from two OMF errors 16 frames apart or left by a far-end restart one frame from the old multiframe start, is lost, and no deskew write starts on a lock formed from errors (design review L7, L8). The lock latency is unchanged. | `rtl/phy/fes_phy_rx_overhead.sv`, `model/fes_overhead.py`, specification 3.4 and 4.5 |
+| Benches: a lock one frame off from OMF errors at frames 15 and 31, or 0 and 16, with the deskew armed on it; a far-end restart with the new frame 0 in place of the old frame 1 or 31, on one PHY and on all four with the re-arm; the boundaries of the rule. Each case failed on the RTL of release 1.3. | `fes_phy_tb +test=omf_offset` (run with `lock`), `fes_tb +restart_offset` (run with `skew`), `tests/test_model.py` |
+| Release 1.4 reads `ID` 0x4645_5302 and revision fields 0, as release 1.3 does | interface 5.7 |
+| The agreed FF clock arrival is 352.0 ps within 10.0 ps, from R19 | specification 12.3, interface, integration and hand-off notes |
+
+| Target (specification) | Limit | Measured (run R19) | Source |
+|---|---|---|---|
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | fes_phy +8.4 ps, fes_map +10.0 ps, fes_top +30.3 ps, flat +16.6 ps | sign-off, `make hierarchy` |
+| Hold at FF | >= 0 | fes_phy +8.6 ps, fes_map +1.1 ps, fes_top +13.4 ps, flat +2.1 ps | sign-off, `make hierarchy` |
+| Flat timing in `shift` | >= 0 | setup +57.3 ps at SS, hold +2.1 ps at FF | `make hierarchy` |
+| Clock insertion, `clk` port to any flop | <= 590 ps | 567.5 ps at SS, 392.6 ps at FF (flat) | `runs/clock_report.txt` |
+| Clock skew through the hierarchy | <= 100 ps | 64.8 ps at SS, 68.0 ps at FF (flat) | `runs/clock_report.txt` |
+| Mean register arrival (agreed with PCS and fabric) | 520 ps at SS, within 15 ps | 527.7 ps at SS; 352.0 ps at FF, the agreed FF arrival (within 10.0 ps) | `runs/clock_report.txt` |
+| Instance clock pins matched | within 10 ps | 7.8 ps at SS, 6.6 ps at FF | `runs/clock_report.txt` |
+| Common trunk of the top's clock | at least 150 ps | 195.3 ps at SS (to `clock_trunk_3/Y`), 120.2 ps at FF | `runs/clock_report.txt` |
+| Port register skew, partitions | 5% of the period (47.05 ps) | `clocks` passes at every level (port skew fes_phy 20.4 ps, fes_map 13.6 ps) | sign-off |
+| Transmit throughput | >= 7.99 blocks/cycle | 7.9938 | `fes_tb +test=workload` |
+| Receive throughput | >= 7.99 blocks/cycle | 7.9944 | `fes_tb +test=workload` |
+| Bus latency, receive / transmit | <= 5 cycles, equal on all instances | 3 / 3, spread 0 | `fes_tb +test=workload` |
+| Bus segments, flat slack | >= 0 | 71 segments met; worst setup +50.1 ps at SS, hold +2.1 ps at FF | `doc/bus_plan.rst` |
+| Partition budgets against the layout | layout within budget | 65 port groups within budget at SS and at FF; `fes_phy` `rst_n` 149.8 ps against 200 ps at SS | `doc/budgets.rst` |
+| Placed cells | about 106,000 (107,997 in the size table, specification section 1.2) | 126,388 logic cells placed without tap, end, fill, decap and spare cells (fes_phy 17,109 x 4, fes_map 40,730, fes_top 17,222), 17.0% over the size table; 3,200 spare cells apart | `runs/spare_report.txt` |
+| Spare cells | about 2% of each level's cell area, every row point within 20 um (partitions) or 30 um (top) | fes_phy 17 clusters (2.10%, farthest 18.0 um), fes_map 39 (2.02%, 14.2 um), fes_top 21 (2.28%, 28.0 um); every spare in place and wired as inserted; every revision field reads 0 | `runs/spare_report.txt` |
+| SLVT share | <= 25% of cells | 7.5%, 13.4%, 8.1% | `make hierarchy` |
+| Top channels | <= 12 um | 11.90 um | `make hierarchy` |
+| Coverage, lines and branches | >= 90% | fes_phy 100% / 99.5%, fes_map 100% / 100%, fes_top 99.4% / 98.7% | sign-off, run R19 |
+| DRC and LVS | clean | DRC, LVS and routing pass at every level | sign-off |
+| Static IR drop | partitions <= 1.0%, top <= 2.0% | fes_phy 0.61%, fes_map 0.54%, fes_top 0.81% (estimates) | sign-off `report.json` |
+
+Against release 1.3, four worst slacks fell by more than 2 ps, each traced in the run
+record (section 4): the top's setup (-29.6 ps), now on `u_phy3`'s scan output through
+four buffers that the top's repair placed across the top to `scan_out[14]`; flat setup
+in `shift` (-10.8 ps), the reset synchronizer's recovery from the `rst_n` port, whose
+input delay counts from a register arrival that the top's tree now places 8.4 ps later
+on average; and the bus plan's worst setup (-29.4 ps, `u_phy3`'s status station into
+`u_deskew`) and worst hold (-3.2 ps, the mapper's register response, the flat worst
+hold of +2.1 ps).
+
+## Release 1.3
+
+Release 1.3 keeps a multiframe lock one frame off for good after two OMF errors 16
+frames apart or a far-end restart one frame from the old multiframe start (design
+review L7 and L8); release 1.4 repairs this. To rebuild release 1.3, check out commit
+cfc217b and run `make signoff` from an empty build folder; its documents are at
+d4302ae.
 
 Release 1.3 is a new set of base layers (specification, sections 3, 11.9 and 11.10;
 interface, section 5.7) with the repairs of the receive lock and the receive switch
@@ -321,34 +398,54 @@ with exit status 0 (H1); the mutant survivors examined (H2, below); the hold of
 the receive lock and switch faults L1 to L6 (design review, section 6), with the
 message model's run without the far end's cancel.
 
+
+Closed in run R19 (release 1.4): the multiframe lock faults L7 and L8 (design review,
+section 6) in the RTL, the model, the specification and both benches, each new case
+seen to fail on the RTL of release 1.3; one `make signoff` at the release commit with
+exit status 0, every target of the table above met, and the four worst slacks that fell
+against release 1.3 traced; the metal revision trial on R19's `fes_phy`; the agreed FF
+arrival from R19.
 Open:
 
 - The `tool:` item on the top's port buffers (`fes_top:electrical:port_buffers` in
   `signoff/pending`), which keeps the top at SIGNOFF OPEN, so the top is not signed
   off in any release; `checks/port_stubs.tcl` stands in for it. Tried again on
-  R18's layout, it reads the same 2,248 ports.
+  R19's layout, it reads the same 2,248 ports.
 - The trial's goals: sign-off counts the trial's two moved tie connections as one cell
   added and one removed (rows `fes_phy_revision:goals:cells_added` and
   `cells_removed`, reason `tool:`); the trial script's comparison of every cell's
-  master, place and orientation stands in (no cell of 42,353 changed on R18's
+  master, place and orientation stands in (no cell of 42,169 changed on R19's
   `fes_phy`).
+- Lock and deskew take 174,265 cycles at 64 rounds from the best start frame (frame
+  30), against the plan's figure of about 92,000 (design review M5; `fes_tb
+  +test=workload`, commit 9ed814a). Multiframe lock waits for a second OMF change 16
+  frames after the first, because a lock taken at the first change cannot tell two
+  OMF errors 16 frames apart from the true multiframe.
 - Surviving mutants, each examined for a legal input that shows it and none found
-  (specification, section 13): `fes_phy` 92 (the reset of `u_dsk_read.capturing`,
-  redundant for every legal reset length) and 96, the top's 105 (saturation of the
-  32-bit event counters), the top's 12 (one bit of the calendar select read in
-  `u_deskew`, which only drops a busy mark at a cycle that an APB access cannot place)
-  and 27 (the clock pin of a `fes_phy` calendar entry's gate inverted, a load half a
-  cycle early and still before its ack), and seven of `fes_map` (14, 21, 27, 90, 96,
-  102 and 109, counter bits 24 to 39 and the high byte of the snapshot, which a bench of
-  bounded length never reaches). Seven mutants of the same kinds survived in `fes_map`'s
-  run R17 as well and were not listed then.
+  (specification, section 13): `fes_phy` 93 (the reset of `u_dsk_read.capturing`,
+  redundant for every legal reset length) and 96 (the full flag of an event counter),
+  the top's 104 (saturation of the 32-bit event counters), the top's 12 (one bit of
+  the calendar select read in `u_deskew`, which only drops a busy mark at a cycle that
+  an APB access cannot place) and 27 (the clock pin of a `fes_phy` calendar entry's
+  gate inverted, a load half a cycle early and still before its ack), and seven of
+  `fes_map` (14, 21, 27, 90, 96, 102 and 109, counter bits 24 to 39 and the high byte
+  of the snapshot, which a bench of bounded length never reaches). Mutants are
+  numbered afresh in each run; R18 listed the same kinds as 92, 105, 12, 27 and the
+  seven of `fes_map`.
+- Software cannot tell release 1.4 from release 1.3: both read `ID` 0x4645_5302 and
+  revision fields 0, because `ID` counts register-visible changes only (interface
+  5.7).
+- The top bench runs at `NUM_CLIENTS` = 16 only; the repaired lock logic is in
+  `fes_phy`, which has no client count. The top bench's runs take 56 s in all, over
+  sign-off's 40 s note.
 - The Python model's receive switch arms at the start of reads, so it has no ARMED
   interval and no ARMED lock, and it counts CR low without valid overhead on all four
   PHYs; the RTL, the specification and the message model carry both rules.
 - The top bench's `m4_reset_lock` still enables receive before it writes calendar A
   in its second section, and several lock-loss sections of `rxswitch` and `skew`
   resynchronize their client checker before the fault takes effect; none failed at
-  seeds 1 to 400 (16 for `skew`).
+  seeds 1 to 400 (16 for `skew`). `restart_offset` resynchronizes only once the alarm
+  is seen.
 - A PHY number or group number write reaches the transmitted block 0 one cycle before
   its register acknowledge; the interface does not say which block 0 first carries
   a written number, and the `fes_phy` bench avoids that cycle.
