@@ -505,7 +505,7 @@ likewise, then `fes_top`, whose `levels` item reads the other two runs), and the
 shift test, the four-state reset test of `fes_phy`'s final netlist
 (`make fourstate-final`) and `make hierarchy` follow. It
 runs outside CI; from an empty build it took 3 h 27 min on 15 cores in run R13,
-3 h 06 min in run R16 (release 1.1, no ECO), 3 h 08 min in run R17 (release 1.2, with the ECO) and 3 h 35 min in run R18 (release 1.3). The thread count of each level's tools is fixed
+3 h 06 min in run R16 (release 1.1, no ECO), 3 h 08 min in run R17 (release 1.2, with the ECO), 3 h 35 min in run R18 (release 1.3) and 4 h 03 min in run R19 (release 1.4, on a machine shared with other runs). The thread count of each level's tools is fixed
 in `flow/flow.mk` (`FES_THREADS_fes_phy`, `_fes_map` five, `_fes_top` ten), since
 placement and routing repeat only at the same count. `optimize_mirroring` is not used,
 because its flips followed the memory layout of the session (a longer build folder name
